@@ -208,7 +208,9 @@ On completion the carrier's enable, its training sequence and the timeslot numbe
 Timeslot number
 ~~~~~~~~~~~~~~~
 
-The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. It is 0 after a core reset, with the advance armed. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 63 while the advance is armed adds one to the number and disarms it. Carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst. The first complete window after a core reset therefore reports timeslot 1.
+The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 63 while the advance is armed adds one to the number and disarms it. Carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst.
+
+After a core reset the number is 0 and the advance is armed, so the first accepted sample with a symbol below 64 sets it to 1. A window needs its (0, 0) after the reset, so the first complete window reports timeslot 1 when the reset ended while symbols 64 to 156 were arriving, and timeslot 2 when it ended during symbols 0 to 63.
 
 Ring buffer and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +245,7 @@ Soft bit ``i`` (0 to 115) is in word ``1 + i/4``, bits ``8*(i%4)+7`` to ``8*(i%4
 Registers
 ---------
 
-The register file sits on ``lite_clk``. Addresses are byte addresses. Only aligned 32-bit accesses are defined, and a write with any ``axi_wstrb`` bit at 0 is taken as a full word write. An access to an address that is not in the table is answered with SLVERR (``resp`` = 2), reads return 0 there, and writes there change nothing. All other accesses return OKAY.
+The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bit accesses are defined, and a write with any ``axi_wstrb`` bit at 0 is taken as a full word write. An access to an address that is not in the table, or whose bits 1:0 are not 0, is answered with SLVERR (``resp`` = 2). Reads return 0 there, and writes there change nothing. All other accesses return OKAY, writes to read-only registers included, which change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +284,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only align
      - ``SAMPLES_DISCARDED``
      - R
      - 0
-     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full
+     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes
    * - 0x100 + 4c
      - ``CARRIER[c]``
      - RW
@@ -315,7 +317,7 @@ Clocks and resets
      - every ``core_clk`` register of the top and the partitions, the queue, the counters, the read side of the front-end FIFO and, through its own synchronizer, the write side
      - 2 ``dfe_clk`` periods (32.6 ns)
    * - ``dfe_rst_n``
-     - the input register and write side of the front-end FIFO, and through a synchronizer the read side
+     - the write side of the front-end FIFO, and through a synchronizer the read side
      - 2 ``dfe_clk`` periods (32.6 ns)
    * - ``lite_rst_n``
      - the register file and the AXI channels

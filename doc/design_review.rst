@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second set of cases, also found by reading, was worked into the specification later. The table keeps each failing case, its severity, the fix, and the test or run that covers it. Run names are the testbench's plusargs (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The regional gate closed right after dispatch. The partition's ``idle`` froze at 1 when its clock stopped, so a close rule on "idle and drained" fired before the partition had seen the burst, and the burst was lost on every dispatch to an idle partition.
+     - serious
+     - A busy flag per partition, set at assignment and cleared when the collector accepts the burst's last result word. The gate enable is busy, core reset or test mode.
+     - ``test=workload`` (four bursts back to back on each partition) and the RTL assertion in the dispatcher that no beat goes to a partition whose gate enable is 0
+   * - 2
+     - The two FIFO pointers were reset by independent resets. A front-end reset alone moved the write pointer by several Gray bits at once, and a core reset alone held the read pointer while writes wrapped, so samples were replayed or reordered.
+     - serious
+     - The FIFO is cleared on both sides when either reset is asserted, and samples are discarded and counted until both sides are out of reset.
+     - ``test=reset_dfe``, ``test=reset_core``, every later burst checked against the model
+   * - 3
+     - A burst was complete on the single tag (155, 1). A core reset in symbol 40 left stale rows in the ring and the burst came back with good status, and a replayed tag queued a burst twice.
+     - serious
+     - Per-carrier tag continuity. A window with a missing or repeated tag, or a reset inside it, is dropped and counted, and completion fires once a window.
+     - ``test=framing``
+   * - 4
+     - Partition flops between 250 and 400 ps with top flops near 300 ps gave a 150 ps window against the 100 ps domain skew limit, and an RVT tree of 52,000 cells would not fit.
+     - serious
+     - One 100 ps window for every register of ``core_clk`` and its gates, enable registers included. Partition tree at most 200 ps from its pin with LVT clock buffers.
+     - clock report on the routed design at every corner, and flat timing (not yet run)
+   * - 5
+     - With the gates in the middle channel, partitions 0 and 3 had their clock pins about 99 um behind partitions 1 and 2, so their flops lagged by 60 to 210 ps.
+     - moderate
+     - A trunk strip along the south edge with a balanced spine to four gates, each under its partition's clock pin.
+     - floorplan script and the floorplan check, then the clock report per gate (not yet run)
+   * - 6
+     - Training sequence, enable and timeslot were read at dispatch, so a write for the next timeslot changed a queued burst and every header carried the next timeslot's number.
+     - moderate
+     - The pending entry captures them at completion, and the partition echoes the timeslot. A write applies to bursts completed after its write response.
+     - ``test=axi``
+   * - 7
+     - Counters on ``lite_clk`` missed half of the one-cycle ``core_clk`` events, and a one-cycle ``lite_clk`` strobe acted twice in ``core_clk``.
+     - moderate
+     - Counters on ``core_clk`` in the dispatcher. Strobes into ``core_clk`` qualified by the divider phase.
+     - ``test=overrun`` and ``test=axi``
+   * - 8
+     - A port accepted a transfer in the first cycle of its reset, so a write completed as the flops cleared and its response never came.
+     - moderate
+     - Ready and valid outputs gated by the asynchronously asserted synchronizer output.
+     - ``test=reset_lite``, ``test=reset_core``, ``test=reset_dfe``
+   * - 9
+     - A synchronous core reset of the divider stopped ``lite_clk`` and froze an AXI read, and an unreset divider was unknown in four-state simulation.
+     - moderate
+     - The divider is cleared only while both core and lite resets are asserted.
+     - ``test=reset_core`` (AXI read in flight) and the four-state simulation (not yet written)
+   * - 10
+     - One source point a bump at a 50 um pitch would give the ring SRAMs alone about 1.8% of the top's 2.0% IR share.
+     - moderate
+     - Feed points spread on the M9 straps under 16 um pads at a 50 um pitch.
+     - ``signoff run`` ir check at the top (not yet run)
+   * - 11
+     - The locked cell limits are twice the estimates, so synthesis could reach three times the estimate and pass the size check.
+     - serious as raised
+     - No change. The counts are estimates and the limit is a ceiling. ``BM_UNITS`` is set to bring the partition nearest its estimate, and each synthesis reports the count against 14,000 and 26,000.
+     - cell count table in runs/
+   * - 12
+     - The timeslot number in the header had no source or advance rule. With a count per carrier advanced on completed bursts, a lost sample made every later burst of that carrier carry the wrong number. A block-wide count captured at completion gave late carriers the next timeslot's number.
+     - serious
+     - One block-wide 16-bit number that advances once a timeslot, dropped windows included (armed by symbols 64 to 127, advanced by the next symbol below 64), latched by each carrier when its window opens.
+     - ``test=framing``
+   * - 13
+     - Strict alternation of 156 and 157 symbols averages 156.5, not 156.25. A front end that keeps GSM timing sends 157, 156, 156, 156, so an ingest unit that expected alternation broke one window in four.
+     - serious
+     - Symbol 0 is accepted after symbol 155 or 156 in any timeslot. The testbench drives 157, 156, 156, 156.
+     - ``test=workload``, ``test=framing``
+   * - 14
+     - A core reset of 8 cycles between two ``dfe_clk`` edges released the read side while the write pointer still held 5, so five stale samples were read and the write pointer then jumped by three Gray bits. A stopped ``dfe_clk`` gave the same fault.
+     - serious
+     - The read side stays cleared until the write side's clear, synchronized into ``core_clk``, has been released. Each reset's minimum low time is counted in the slowest clock that it clears.
+     - ``test=reset_sweep``, ``test=reset_core``
+   * - 15
+     - Full load was undefined. Against the workload average the partitions are busy at most 35% of the time, so the 15% idle limit could not be met by any gating.
+     - moderate
+     - Full load is the average power while all four partitions are processing bursts, a window that the workload run prints.
+     - ``test=workload`` and ``test=idle`` windows, idle power script (not yet written)

@@ -1,0 +1,303 @@
+Urbanax-EQ specification
+========================
+
+Urbanax-EQ equalizes the uplink of 16 GSM carriers in a multi-RAT baseband SoC, one instance per sector. The digital front end channelizes the GSM carriers out of the wideband ADC stream and delivers each one at two samples per symbol from two antennas. We keep the samples in ring buffers, hand every complete burst to one of four identical equalizer partitions, and return 116 soft bits a burst. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst to reject interference (leakage from adjacent LTE resource blocks shows up as noise that is colored across antennas and sample phases), and runs two 16-state trellises outward from the midamble.
+
+The block is built in ASAP7 at 900 MHz. Ports, registers and stream formats are in the interface note (doc/interface.rst). The arithmetic is defined bit for bit by the reference model in ``model/equalizer.py``, and the sections below describe it in words.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off configuration
+     - instances
+     - cell estimate
+   * - top
+     - ``urbanax_eq``
+     - ``signoff/urbanax_eq.toml``
+     - 1
+     - 14,000
+   * - partition
+     - ``eq_partition``
+     - ``signoff/eq_partition.toml``
+     - ``u_partition0`` to ``u_partition3``
+     - 26,000
+
+Units
+-----
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``dfe_ingest``
+     - ``dfe_clk``, ``core_clk``
+     - input register, dual-clock FIFO with Gray pointers, burst framing, timeslot number, read-modify-write of ring rows, overrun detection
+   * - ``ring_sram`` (x8)
+     - ``core_clk``
+     - ``fakeram7_256x256`` with registered read data. Ring ``k`` holds carriers ``2k`` (bits 127:0) and ``2k+1`` (bits 255:128), one symbol a row
+   * - ``dispatcher``
+     - ``core_clk``
+     - pending bursts in completion order, choice of partition, busy flags and regional gate enables, streaming on the 128-bit read bus, event counters
+   * - ``softbit_collector``
+     - ``core_clk``
+     - merges the four result streams, one whole burst at a time, in finishing order
+   * - ``axi_regs``
+     - ``lite_clk``
+     - AXI4-Lite slave, ``CARRIER`` registers, counter and status reads
+   * - ``clock_reset``
+     - all
+     - test clock muxes, ``lite_clk`` divider, regional gates, reset synchronizers
+
+.. list-table:: Partition, all on ``eq_clk``
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``burst_receiver``
+     - derotates the 156 beats and writes them to the burst SRAM
+   * - ``channel_estimator``
+     - 5-tap channel of each subchannel by correlation with the training sequence
+   * - ``covariance_estimator``
+     - residuals, 4x4 covariance, normalization, LDL factor, inverse factor and metric weights
+   * - ``whitener``
+     - applies the inverse factor to every row of the burst SRAM in place, and to the taps
+   * - ``branch_metric`` (x ``BM_UNITS``)
+     - one complex branch metric term per cycle
+   * - ``trellis`` (x2)
+     - 16 add-compare-select cells with stored decision pointers, one running backward and one forward from the midamble
+   * - ``traceback``
+     - follows the decision pointers and forms the soft bits
+   * - ``result_sender``
+     - returns the header and 29 soft-bit words
+   * - ``partition_control``
+     - sequences the units and owns the burst SRAM port
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - ring buffer
+     - ``fakeram7_256x256``
+     - 8
+     - 256 symbols of two carriers
+   * - burst buffer
+     - ``fakeram_256x128``
+     - 4
+     - 156 rows of four complex 16-bit samples, raw and then whitened
+   * - decision buffer
+     - ``fakeram_256x64``
+     - 4
+     - one row a trellis step: 16 decision bits and 16 3-bit metric differences. Backward trellis in rows 0 to 60, forward in rows 128 to 188
+
+The macros have no write mask, so the ingest unit reads a ring row, merges the 64-bit sample into its quarter and writes the row back. The Liberty views of the three macros are typical only, so every figure that rests on them is an estimate and they carry a 10% derate.
+
+Burst processing
+----------------
+
+A normal burst has 3 tail bits, 58 data bits, 26 training bits, 58 data bits, 3 tail bits and 8.25 guard periods. In the window of 156 symbols we number the bits ``d[0]`` to ``d[155]`` and map them to symbols ``b = 1 - 2d``. The training sequence occupies ``d[61]`` to ``d[86]``, and the 116 soft bits are ``d[3..60]`` and ``d[87..144]``. The sequences written by software are normally the eight training sequences of 3GPP TS 45.002, *Multiplexing and multiple access on the radio path*, section 5.2.3, whose 16 middle bits have ideal correlation for shifts up to 5. The hardware takes any 26-bit value.
+
+GMSK is close to a linear modulation with a rotation of ``j`` a symbol. Each sample of symbol ``k`` is multiplied by ``(-j)^k`` on entry (an exchange and negation of I and Q, wrapping in 16 bits). After that each of the four subchannels (2 antennas x 2 sample phases, ``s = 2*phase + antenna``) is a linear 5-tap channel in the real symbols ``b``, and the half-symbol offset of phase 1 is absorbed into its taps.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+For each subchannel ``s`` and tap ``l`` = 0 to 4 the tap is ``h[s][l] = (sum over i = 0..15 of r[s][66+i+l] * b[66+i]) >> 4``, separately for I and Q, with an arithmetic (floor) shift. The sum of 16 16-bit values fits 20 bits, so the tap fits 16 bits exactly. Because of the correlation property the estimate is unbiased for channels up to 5 taps.
+
+Noise covariance
+~~~~~~~~~~~~~~~~
+
+For the 16 symbols ``k`` = 66 to 81 the residual is ``e[s][k] = sat16((r[s][k] - sum over l of h[s][l] * b[k-l]) >> 2)``. The covariance ``C[a][b] = sum over k of e[a][k] * conj(e[b][k])`` is kept for ``a >= b``. Because of the shift by 2 and the 16 terms, ``C`` estimates the noise covariance in squared input units. Its diagonal reaches 2^35, so we normalize: with ``m`` the largest diagonal entry, ``n = max(0, bitlength(m) - 22)`` and ``R = C >> n`` (floor, each part). Every entry of ``R`` then fits 23 bits. The shift ``n`` (0 to 14) is reported in the result header as the noise exponent.
+
+LDL factor, inverse and weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We factor ``R = L D L^H`` with a unit lower-triangular ``L`` in Q12 and a real diagonal ``D``, which needs no square root. For column ``j`` the diagonal is ``d[j] = R[j][j] - sum over k<j of ((V[j][k] * conj(L[j][k])).re >> 12)``, with ``V[i][k] = (L[i][k] * d[k]) >> 12`` per part, and it is floored at 1. Below the diagonal ``L[i][j] = divide(R[i][j] - sum over k<j of ((V[i][k] * conj(L[j][k])) >> 12), d[j])``, where ``divide(x, d) = sign(x) * min(32767, floor(|x| * 4096 / d))`` per part. A sequential divider does the 12 real divisions.
+
+The inverse ``M = L^-1`` is again unit lower-triangular in Q12: ``M[i][j] = sat16(-(L[i][j] * 4096 + sum over j<k<i of L[i][k] * M[k][j]) >> 12)``. Applying it to a vector ``v`` gives ``z[0] = v[0]`` and ``z[i] = sat16((v[i] * 4096 + sum over j<i of M[i][j] * v[j]) >> 12)``. The whitener applies it to all 156 rows and to the five taps of every subchannel (the whitened taps ``g``).
+
+After whitening the subchannels are uncorrelated with variances ``d[i] * 2^n``. Their weights ``1/d`` are kept as a pseudo-float: with ``e = bitlength(d[i])``, the mantissa is ``min(255, floor(2^(e+7) / d[i]))`` and the exponent is ``e + 7 + n - 3``. A branch metric term is then ``|delta|^2 / (d * 2^n)`` in units of 1/8 of the noise variance.
+
+Branch metrics and trellises
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trellis state holds the last four bits, and a branch adds one new bit, so a step has 32 branches, indexed ``{state, new bit}``. For the forward trellis at symbol ``k`` (87 to 147) state bit ``i`` is ``d[k-1-i]``, the new bit has tap 0 and state bit ``i`` has tap ``i+1``. The backward trellis runs ``j`` from 60 down to 0 against the row ``j+4``. Its state bit ``i`` is ``d[j+1+i]``, the new bit has tap 4 and state bit ``i`` has tap ``3-i``. The expected value of a branch in subchannel ``s`` is the sum of its five taps, each negated where its bit is 1, and is exact in 19 bits. The term is ``min(4095, (|sat16(y - expected)|^2 * mantissa) >> exponent)``, and the branch metric is the sum of the four terms, saturated at 4095.
+
+Each ``branch_metric`` unit computes one term a cycle and adds up the four terms of its branch. The 32 branches of a step are dealt round-robin to the ``BM_UNITS`` units, so a step takes ``4 * ceil(32 / BM_UNITS)`` cycles of terms.
+
+State metrics are 16 bits and wrap. The spread of the 16 metrics stays below 2^15 (at most the start offset of 8,192 plus four saturated branch metrics), so two metrics are compared by the sign of their 16-bit difference. Each add-compare-select cell for target state ``t`` has the two predecessors ``p0 = t >> 1`` and ``p1 = p0 | 8``. It adds their branch metrics, takes the smaller sum, and on a tie takes ``p0``, the lower predecessor. The decision bit is the chosen predecessor's top bit, that is, the bit leaving the state. The 3-bit metric difference is ``min(7, |c0 - c1| >> 8)``. The start state holds the four training bits next to the data (``d[86..83]`` forward, ``d[61..64]`` backward) at metric 0, and the other states start at 8,192.
+
+The array of cells with stored decision pointers, and a trace-back that follows them from the final cell with a fixed rule for equal scores, follow the paper on the Needleman-Wunsch algorithm on the BioWall (section 3, "Matrix filling" and "Trace-back", and section 5 on the cellular implementation) and the basic cell and trace-back of *Diseño de un Procesador para el Alineamiento Global de Secuencias de DNA* (sections 4.1 and 5). Our cells minimize a distance rather than maximize a score, and our fixed rule is the lower predecessor.
+
+Traceback and soft bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Traceback starts at the state with the smallest final metric, the lower state index on a tie, found by a scan from state 0. The top bit of that state is the oldest bit it holds (``d[3]`` backward, ``d[144]`` forward) and gets reliability 7. From step 60 down to step 4 the decision bit of the current state gives the next bit and its metric difference gives the reliability, and the state becomes ``(state >> 1) | (decision << 3)``. The backward trellis yields ``d[3]`` to ``d[60]`` in order and the forward one ``d[144]`` down to ``d[87]``. A soft bit is ``+(16r + 8)`` for a 0 and ``-(16r + 8)`` for a 1.
+
+This is a simplified soft output. The reliability of a bit is the margin of the one comparison in which it left the survivor's state, not the smallest margin along the path.
+
+Whitening gain
+~~~~~~~~~~~~~~
+
+``model/whitening_gain.py`` compares the full equalizer with one that keeps only the diagonal of the covariance (per-subchannel noise weighting without interference rejection), on 30 bursts per point with one colored interferer seen by both antennas:
+
+.. list-table:: Bit error rate, SNR 4 dB (``whitening_gain.py --bursts 30 --snr 4``)
+   :header-rows: 1
+
+   * - SIR
+     - combining
+     - diagonal only
+   * - -6 dB
+     - 0.0052
+     - 0.1420
+   * - -3 dB
+     - 0.0020
+     - 0.0486
+   * - 0 dB
+     - 0.0009
+     - 0.0055
+   * - +3 dB
+     - 0.0011
+     - 0.0052
+   * - no interferer
+     - 0.0000
+     - 0.0000
+
+At 12 dB SNR the full equalizer made no error at any of these SIRs, against 0.1299 at -6 dB with the diagonal only. The test library in ``tests/cases/bursts`` is made by ``model/make_cases.py`` at 2 to 10 dB SNR, and its 48 bursts decode with 5 bit errors in 5,568.
+
+Cycle budget
+------------
+
+.. list-table:: One burst in a partition, ``BM_UNITS`` = 4
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - receive 156 beats
+     - 160
+   * - channel estimate, covariance, factor, whitening
+     - at most 1,800
+   * - 122 trellis steps of ``4 * ceil(32 / BM_UNITS)`` terms plus pipeline and compare
+     - about 4,900
+   * - traceback and result
+     - about 300
+
+A burst therefore takes about 15,616/``BM_UNITS`` + 2,500 cycles, 6,400 at 4 units. All 16 bursts of a timeslot complete within a few symbols of each other, so each partition takes four in turn, about 25,600 cycles (28.4 us) against the 48 us (43,200 cycles) that the channel decoder reserves. The testbench's workload run measures this as ``timeslot_cycles``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``core_clk``
+     - port, centre of the south edge
+     - 1.1111 ns
+     - trunk root
+   * - ``lite_clk``
+     - divide-by-2 of ``core_clk``, created on the test mux after the divider
+     - 2.2222 ns
+     - synchronous, single-cycle paths to and from ``core_clk``
+   * - ``lite_clk_out``
+     - ``lite_clk`` forwarded on an output port
+     - 2.2222 ns
+     - AXI port budgets count from this pin
+   * - ``eq_clk0`` to ``eq_clk3``
+     - regional gate outputs
+     - 1.1111 ns
+     - synchronous to ``core_clk``
+   * - ``eq_clk``
+     - partition clock port
+     - 1.1111 ns
+     -
+   * - ``dfe_clk``
+     - port, west edge
+     - 16.276 ns
+     - asynchronous to all others
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - ``shift`` mode only
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock mux selects ``scan_clk`` and every gate is forced open through its test enable.
+
+A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. From the dispatch decision to the first partition edge is 2 core cycles, against the limit of 4.
+
+Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-side copy of the divider phase, so it acts once.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-stage synchronizer. Every other flip-flop has a synchronous reset, because ASAP7 scan flops have no reset pin. Each port's ready and valid outputs are gated by the asynchronously asserted synchronizer output, so no port accepts a transfer in the first cycle of its reset.
+
+The front-end FIFO is cleared on both sides when either ``dfe_rst_n`` or ``core_rst_n`` is asserted. The write side is cleared while the ``dfe_clk`` synchronizer of either reset is asserted. The read side is cleared while the core reset is asserted, and also while the write side's clear, brought into ``core_clk`` by a synchronizer with an asynchronous set, is asserted. The read side therefore leaves reset only two core edges after the write side has been cleared at a ``dfe_clk`` edge and has left reset, so the Gray pointers can never jump by more than one code and no stale entry is read. A stopped ``dfe_clk`` keeps the read side cleared.
+
+The minimum low time of a reset lets the slowest clock that it clears see one edge while it is held:
+
+- ``core_rst_n`` clears the write side of the FIFO on ``dfe_clk``, so it is held for 2 ``dfe_clk`` periods (32.6 ns). That is 30 ``core_clk`` cycles, far more than the two cycles that the partitions need to see their reset through the open gates.
+- ``dfe_rst_n`` is held for 2 ``dfe_clk`` periods (32.6 ns).
+- ``lite_rst_n`` is held for 2 ``lite_clk`` periods (4.4 ns).
+
+What each reset alone does is listed in the interface note. The ``lite_clk`` divider is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted, so a core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets.
+
+Floorplan
+---------
+
+We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It starts at 52% at the top and 54% in a partition. The sizes below come from about 0.13 um2 a cell and are replaced by measured areas once the netlists exist.
+
+- Partition: 26,000 cells x 0.13 um2 = 3,380 um2 of cells, plus 1,404 um2 (``fakeram_256x128``, 16.72 x 84 um) and 702 um2 (``fakeram_256x64``, 16.72 x 42 um), is 5,490 um2. At 54% the core is about 10,200 um2, or 81 x 126 um. The two SRAMs stand stacked along the west edge (84 + 42 = 126 um), mirrored so that their pins face the logic. All signal ports are on the north edge and ``eq_clk`` is in the middle of the south edge.
+- Top: 14,000 cells x 0.13 um2 = 1,820 um2, plus eight ``fakeram7_256x256`` (33.25 x 84 um, 2,793 um2 each, 22,344 um2 together). At 52% that is 46,500 um2 outside the partitions. Four partitions at 81 x 126 um add 40,800 um2, so the core is about 87,300 um2 and the outline about 385 x 240 um at 1.6:1.
+- A trunk strip about 12 um high runs along the south edge. The ``core_clk`` pin is in its middle, and a balanced spine carries the clock from the test mux to four regional gates, each under its partition's clock pin. The gate enable registers and the reset synchronizers sit in the strip too.
+- The four partitions stand in a row on the strip with channels of at most 12 um. The middle channel carries the top tree's branch north to the logic band.
+- The eight ring SRAMs stand in a row along the north edge in facing pairs (MY and R0), each pair sharing a channel that holds its row merge and read select logic.
+- A logic band runs west to east between the two rows: the ingest unit at its west end by the ``dfe_`` pins, the dispatcher in the middle, and the collector and register file at the east end by the ``soft_`` and ``axi_`` pins.
+
+The top routes M1 to M7 and a partition M1 to M6.
+
+Clock plan
+----------
+
+.. list-table:: Targets at every corner
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - ``core_clk`` insertion to top flops
+     - 350 ps
+   * - ``core_clk`` insertion to partition flops
+     - 595 ps
+   * - regional gates clocked after the pin
+     - 150 ps
+   * - skew within the top and within each partition
+     - 80 ps
+   * - skew across all registers of ``core_clk`` and its gates
+     - 100 ps
+   * - ``lite_clk`` insertion and skew
+     - 420 ps and 80 ps
+
+The 100 ps across the domain binds hardest, because it is one window for every register of ``core_clk``, ``eq_clk0`` to ``eq_clk3`` and the enable registers. At SS we plan top flops between 270 and 350 ps and partition flops between 270 and 370 ps. Of a partition flop's arrival, about 100 ps is the path from the pin through the test mux and the spine to the gate, 60 ps the gate, 10 ps the branch to the partition's pin and at most 200 ps the partition's own tree. Clock buffers are LVT for that reason. SRAM clock pins hang on the register tree and are balanced with the registers.
+
+Timing plan
+-----------
+
+- The add-compare-select recursion closes in one cycle: one 16-bit adder, one comparator and one mux in 1,111 ps at SS with OCV, scan flops and 35 ps of uncertainty.
+- Multipliers are pipelined, and SRAM outputs are registered next to the macro.
+- Paths from the top into a partition gain the partition's later clock and lose it on hold. Paths from a partition to the top lose it on setup, so results and ``idle`` leave the partition from registers next to its pins.
+- Placed timing at the slow corner must be within about 5% of the period (55 ps) before the floorplan is frozen.
+
+Power
+-----
+
+- Static IR drop is held to 2.0% at the top and 1.0% in a partition, so that the two add to at most 3% per rail. The SRAMs draw 3, 1.5 and 1 mW in that analysis. A partition has its supply straps and pins on M5 and M6. The top grid adds M7, M8 and M9, joins each partition from M7, and is fed on the M9 straps under 16 um pads at a 50 um pitch, which stand for the SoC's bumps.
+- Full load is the average power over the part of the workload run in which all four partitions are processing bursts (the testbench prints that window as ``full_load_start_ns`` and ``full_load_end_ns``). Idle power is the average over the idle run's window (carriers arriving, no burst pending), and must be at most 15% of full load. It is met by closing the regional gates, by clock gates on the top's dispatcher and collector, and by ring SRAMs selected only when accessed.
+- Flip-flops use RVT, clock buffers LVT, repair may use LVT, and SLVT stays at most 32% of cells.

@@ -1,0 +1,129 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``urbanax_eq_tb`` (``tb/urbanax_eq_tb.sv`` and its package) instantiates ``urbanax_eq`` once as ``dut`` with its default parameters. It works only at the ports: it drives the front end, the soft-bit ready and the AXI4-Lite registers, and it never reads a signal inside the DUT. We wrote it from *Urbanax-EQ interface* alone, and every check below rests on a rule of that document.
+
+Every soft-bit word that leaves the DUT is checked. A header is matched to a burst that the bench expects by its carrier (bits 3:0) and timeslot number (bits 23:8), and bits 31:24 and 7:4 and the 29 soft-bit words are compared with the reference model's results. A burst that the bench did not expect, a word out of place, a ``soft_last`` on the wrong word or a soft bit that is not a legal value (magnitude 16r + 8) fails the run. A run passes only if every expected burst has arrived, and it then prints ``BENCH PASS`` as its last line. Every failed check prints a line starting with ``BENCH FAIL``.
+
+Test data
+~~~~~~~~~
+
+The reference model writes three files into ``tests/cases/bursts/``, which the bench reads with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - contents
+   * - ``samples.hex``
+     - 48 x 312
+     - line 312i + 2n + f holds symbol n, phase f of burst i, laid out as ``dfe_data``
+   * - ``training.hex``
+     - 48
+     - training sequence of burst i, as the ``CARRIER`` register holds it
+   * - ``expected.hex``
+     - 48 x 30
+     - header of burst i (carrier i % 16, timeslot 0), then its 29 soft-bit words
+
+Burst (t % 3) * 16 + c is sent on carrier c in the t-th timeslot of a run, unless a run says otherwise. Bursts 32 to 47 use other training sequences than bursts 0 to 31, so the third timeslot of a run changes the ``CARRIER`` registers. A missing or short file fails the run.
+
+Reference behaviour in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps its own copy of the ingest rules and applies them to every sample that the port takes. It follows the tag of each carrier, opens, breaks and completes windows, and advances the timeslot number as *Urbanax-EQ interface* describes them (Burst framing, Timeslot number). On a completion of an enabled carrier it records the burst that it expects, with the timeslot number latched when the window opened. The same bookkeeping gives the values that ``BURSTS_QUEUED`` and ``WINDOWS_DROPPED`` must read. ``SAMPLES_DISCARDED`` must not exceed the number of samples that met a reset.
+
+The bench also keeps the value of every ``CARRIER`` register as it wrote it. We keep register writes at least 200 ns away from a completion on the same carrier, so that the enable and training sequence captured with a burst are never in doubt, and the bench fails itself if a run breaks that rule.
+
+Stimulus timing
+~~~~~~~~~~~~~~~
+
+The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``dfe_clk`` (16.276 ns). ``scan_clk`` does not toggle, and ``test_mode`` and ``scan_en`` stay 0.
+
+Inputs change on falling edges and outputs are sampled on rising edges. ``lite_clk_out`` comes from a divider register, so in simulation its edge arrives after the registers that it clocks have already changed. We therefore take the lite edges on the ``core_clk`` edges at which the divider rises, and drive the AXI inputs on the falling ``core_clk`` edge after a lite edge.
+
+Resets fall asynchronously and are held for exactly their minimum low time: two ``dfe_clk`` periods for ``core_rst_n`` and ``dfe_rst_n`` and two ``lite_clk`` periods for ``lite_rst_n``. A sample is taken as lost when it meets the reset or one of the two ``dfe_clk`` edges after the port rises. The first sample after a reset is offered at the third edge and must be taken. A sample that is still between the port and the ingest unit when a reset falls may be lost, so no run depends on one. Outputs are judged only once a reset has acted, so gate-level runs from a random state are judged correctly.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.2 ms, which takes about 14 s on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks beyond the soft-bit words
+   * - ``workload``
+     - all 16 carriers enabled, a 157-symbol and then a 156-symbol timeslot with a sample at every ``dfe_clk`` edge, carriers interleaved symbol by symbol, ``STATUS`` read continuously
+     - the throughput figure, the full-load window, counters, ``STATUS`` idle at the end
+   * - ``idle``
+     - one 157-symbol timeslot on all 16 carriers at the full rate, every enable 0
+     - no word leaves the DUT, ``BURSTS_QUEUED`` and the other counters stay 0, ``STATUS`` idle
+   * - ``reset_core``
+     - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle
+     - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1
+   * - ``reset_dfe``
+     - front-end reset at symbol 5 with the previous timeslot's bursts pending, timeslot restarted at symbol 0 on the third edge after it, carrier 4 offering (0, 0) in its first cycle, carrier 5 going on with its next tags after the reset
+     - pending bursts arrive unchanged, each open window is counted once, including the one of carrier 5
+   * - ``reset_lite``
+     - lite reset early in a timeslot with the previous bursts pending, a read response waiting, and a write and a read offered in its first cycle
+     - nothing is accepted in that cycle, ``axi_rvalid`` falls with the reset, the write offered in the first cycle after it is served, registers read their reset values, a carrier left disabled gives no burst
+   * - ``reset_all +seed=3``
+     - random front-end, AXI and ``soft_ready`` activity from the start, then all three resets at once at their minimum lengths and two clean timeslots
+     - register reset values, then every burst and counter
+   * - ``reset_sweep``
+     - 15 core resets and 15 front-end resets, each falling in a different ``core_clk`` cycle of the ``dfe_clk`` period after a sample is written, each followed by a complete window. Before a core reset the sample in flight is a (0, 0) of a second carrier, whose later tags would complete a counted window if that sample came back.
+     - no stale sample reaches a burst or reopens a window, counters after every core reset
+   * - ``axi``
+     - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion
+     - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events
+   * - ``backpressure``
+     - six carriers over two timeslots with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot
+     - words stay unchanged until taken, bursts leave in completion order
+   * - ``overrun``
+     - six carriers over two timeslots with ``soft_ready`` held low until the end
+     - ``OVERRUNS`` is 2, ``STATUS`` shows four busy partitions and six queued bursts, delivered plus overruns equals queued
+   * - ``framing``
+     - four carriers over eight timeslots (157, 156, 156, 156, 157, 156, 156, 156): a missing sample, a repeated tag, symbol 200, symbol 0 missing on every carrier, every window restarted at symbol 2, a core reset at symbol 130 and another at symbol 20
+     - ``WINDOWS_DROPPED``, timeslot numbers that advance once per timeslot, the first complete windows report timeslot 1 after the first reset and 2 after the second
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``timeslot_cycles``
+     - ``workload``
+     - ``core_clk`` cycles from the last sample of a timeslot to the last word of its sixteenth burst, the larger of the two timeslots (limit 43,200)
+   * - ``full_load_start_ns``, ``full_load_end_ns``
+     - ``workload``
+     - first and last ``STATUS`` read that showed all four partitions busy, in the first timeslot's processing
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - ``idle``
+     - a 25 us window with all carriers arriving and no burst pending
+
+Running the bench
+-----------------
+
+``tb/run_bench.sh`` builds the bench with Verilator into ``build/bench/`` and runs every entry of ``bench.plusargs`` in ``design.json``, or the runs named on its command line. It takes the RTL list from ``design.json`` when it has one, else every file under ``rtl/``, together with the models in ``tb/models/`` and the ASAP7 cell models. It prints one line per run and ends with ``N passed, M failed``.
+
+- ``RTL_FILES`` replaces the RTL list, for example with a netlist.
+- ``BENCH_ARGS`` adds plusargs to every run, for example ``+seed=5``.
+- ``BENCH_BUILD`` moves the build folder.
+
+Limits of the bench
+-------------------
+
+- The order in which partitions finish cannot be seen at the ports. The ``backpressure`` run checks completion order instead, which equals finishing order as long as a partition takes the same time for every burst. A tie between two partitions cannot be produced, because bursts are streamed to them one at a time.
+- The design review asks for a check that no burst beat reaches a partition whose gate is closed. This needs a look inside the DUT, so the bench covers it only through the lost bursts that such a fault would cause.
+- ``STATUS`` is expected to read ``0x000000F0`` when the block is idle, with the idle bits set, although its reset value is given as 0.
+- The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 63. Carriers that are not in step across symbol 63 would advance it more than once, so every run keeps its carriers in step.

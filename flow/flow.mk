@@ -1,0 +1,65 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(abspath build/flow)
+BM_UNITS  ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=4 BM_UNITS=$(BM_UNITS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+PARTITION_CONFIG  := $(abspath flow/eq_partition/config.mk)
+PARTITION_RESULTS := $(FLOW_WORK)/results/asap7/eq_partition/base
+TOP_CONFIG        := $(abspath flow/urbanax_eq/config.mk)
+TOP_RESULTS       := $(FLOW_WORK)/results/asap7/urbanax_eq/base
+
+# The top level reads the placed partition until the partition is routed.
+PARTITION_VIEW_STAGE ?= 3_place
+PARTITION_CORNERS    := slow fast typ
+PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
+                        $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
+
+.PHONY: synth-partition place-partition abstract-partition synth-top place-top power-sources check-floorplan early
+
+# PARTITION
+synth-partition:
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) synth
+
+place-partition: synth-partition
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) place
+
+abstract-partition: place-partition
+	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
+
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb flow/eq_partition/abstract.tcl constraints/eq_partition.sdc
+	for corner in $(PARTITION_CORNERS); do \
+	  $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(PARTITION_VIEW_STAGE) RUN_SCRIPT=$(abspath flow/eq_partition/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# TOP LEVEL
+synth-top:
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_RESULTS)/1_2_yosys.v
+
+place-top: synth-top abstract-partition
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) place
+
+# The feed points under the pads follow the outline, so the [power] table of
+# signoff/urbanax_eq.toml is printed again whenever the outline changes.
+power-sources:
+	ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash flow/urbanax_eq/power_sources.tcl
+
+# CHECKS
+check-floorplan:
+	status=0; \
+	python3 scripts/check_floorplan.py eq_partition --dont-use "$(FLOW_DONT_USE)" || status=1; \
+	python3 scripts/check_floorplan.py urbanax_eq --dont-use "$(FLOW_DONT_USE)" || status=1; \
+	exit $$status
+
+early:
+	status=0; \
+	signoff run signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.odb || status=1; \
+	signoff run signoff/urbanax_eq.toml --early $(TOP_RESULTS)/3_place.odb || status=1; \
+	exit $$status

@@ -1,0 +1,790 @@
+// Noise covariance of the midamble residuals with its LDL factor, inverse factor and weights.
+module covariance_estimator (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [25:0]  training_sequence,
+  input  logic [639:0] taps,
+  output logic         done,
+  output logic [191:0] inverse,
+  output logic [31:0]  weight_mantissa,
+  output logic [23:0]  weight_exponent,
+  output logic [4:0]   noise_shift,
+  output logic         mem_ce,
+  output logic         mem_we,
+  output logic [7:0]   mem_addr,
+  output logic [127:0] mem_wdata,
+  input  logic [127:0] mem_rdata
+);
+
+  localparam logic [7:0] WINDOW_FIRST = 8'd66;
+  localparam int         ACC_BITS     = 37;
+
+  // ACCUMULATOR MAP
+  // Entries 0 to 3 hold the diagonal, 4 to 9 the real and 10 to 15 the
+  // imaginary parts of the off-diagonal entries (1,0) (2,0) (2,1) (3,0)
+  // (3,1) (3,2), which is also the order of the inverse output.
+  localparam logic [3:0] REAL_BASE      = 4'd4;
+  localparam logic [3:0] IMAGINARY_BASE = 4'd10;
+
+  typedef enum logic [2:0] {
+    OP_ACCUMULATE,                          // x += p
+    OP_DOUBLE,                              // x += 2p
+    OP_SCALED,                              // x += ceil(p / 4096)
+    OP_V_LOAD,                              // v = p
+    OP_V_ADD                                // v += floor(p / 2048)
+  } operation_t;
+
+  typedef struct packed {
+    operation_t operation;
+    logic       first;                      // replaces the entry instead of adding
+    logic [3:0] entry;                      // accumulator, or the part of v
+  } tag_t;
+
+  typedef enum logic [3:0] {
+    STEP_SHIFT,
+    STEP_NORMALIZE,
+    STEP_CLAMP,
+    STEP_DIVIDE,
+    STEP_UPDATE,
+    STEP_FIRST,
+    STEP_PASS,
+    STEP_FINISH,
+    STEP_END
+  } step_kind_t;
+
+  typedef struct packed {
+    step_kind_t kind;
+    logic       diagonal;                   // target is diagonal entry j, else off-diagonal q
+    logic [2:0] target;
+    logic [2:0] a_index;
+    logic [2:0] b_index;
+    logic [1:0] k;
+  } step_t;
+
+  // STEP PROGRAM
+  // The LDL factor in the model's order, then the inverse factor. UPDATE
+  // subtracts (l_a * d_k / 4096) * conj(l_b) / 4096 from its target. FIRST
+  // and PASS build -4096 * m in an off-diagonal entry from -4096 * l and
+  // -l * m, and FINISH rounds it into the factor register.
+  function automatic step_t program_step(input logic [5:0] index);
+    unique case (index)
+      6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd1:  program_step = '{STEP_NORMALIZE, 1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd2:  program_step = '{STEP_CLAMP,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd3:  program_step = '{STEP_DIVIDE,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd4:  program_step = '{STEP_DIVIDE,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd5:  program_step = '{STEP_DIVIDE,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd6:  program_step = '{STEP_UPDATE,    1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd7:  program_step = '{STEP_CLAMP,     1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd8:  program_step = '{STEP_UPDATE,    1'b0, 3'd2, 3'd1, 3'd0, 2'd0};
+      6'd9:  program_step = '{STEP_DIVIDE,    1'b0, 3'd2, 3'd0, 3'd0, 2'd1};
+      6'd10: program_step = '{STEP_UPDATE,    1'b0, 3'd4, 3'd3, 3'd0, 2'd0};
+      6'd11: program_step = '{STEP_DIVIDE,    1'b0, 3'd4, 3'd0, 3'd0, 2'd1};
+      6'd12: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd1, 3'd1, 2'd0};
+      6'd13: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd2, 3'd2, 2'd1};
+      6'd14: program_step = '{STEP_CLAMP,     1'b1, 3'd2, 3'd0, 3'd0, 2'd0};
+      6'd15: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd3, 3'd1, 2'd0};
+      6'd16: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd4, 3'd2, 2'd1};
+      6'd17: program_step = '{STEP_DIVIDE,    1'b0, 3'd5, 3'd0, 3'd0, 2'd2};
+      6'd18: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd3, 3'd3, 2'd0};
+      6'd19: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd4, 3'd4, 2'd1};
+      6'd20: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd5, 3'd5, 2'd2};
+      6'd21: program_step = '{STEP_CLAMP,     1'b1, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd22: program_step = '{STEP_FIRST,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd23: program_step = '{STEP_FIRST,     1'b0, 3'd1, 3'd1, 3'd0, 2'd0};
+      6'd24: program_step = '{STEP_FIRST,     1'b0, 3'd2, 3'd2, 3'd0, 2'd0};
+      6'd25: program_step = '{STEP_FIRST,     1'b0, 3'd3, 3'd3, 3'd0, 2'd0};
+      6'd26: program_step = '{STEP_FIRST,     1'b0, 3'd4, 3'd4, 3'd0, 2'd0};
+      6'd27: program_step = '{STEP_FIRST,     1'b0, 3'd5, 3'd5, 3'd0, 2'd0};
+      6'd28: program_step = '{STEP_FINISH,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd29: program_step = '{STEP_PASS,      1'b0, 3'd1, 3'd2, 3'd0, 2'd0};
+      6'd30: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd4, 3'd0, 2'd0};
+      6'd31: program_step = '{STEP_FINISH,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd32: program_step = '{STEP_FINISH,    1'b0, 3'd2, 3'd0, 3'd0, 2'd0};
+      6'd33: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd5, 3'd1, 2'd0};
+      6'd34: program_step = '{STEP_PASS,      1'b0, 3'd4, 3'd5, 3'd2, 2'd0};
+      6'd35: program_step = '{STEP_FINISH,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd36: program_step = '{STEP_FINISH,    1'b0, 3'd4, 3'd0, 3'd0, 2'd0};
+      6'd37: program_step = '{STEP_FINISH,    1'b0, 3'd5, 3'd0, 3'd0, 2'd0};
+      default: program_step = '{STEP_END,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+    endcase
+  endfunction
+
+  // COVARIANCE ORDER
+  // Sixteen real products per midamble row, {a, b, imaginary part}, issued
+  // at offsets 0 to 15 of the next row slot. Subchannel s is last used at
+  // offset 10, 12, 14 or 15, so its new residual can be written from there.
+  function automatic logic [4:0] covariance_product(input logic [3:0] offset);
+    unique case (offset)
+      4'd0:  covariance_product = {2'd0, 2'd0, 1'b0};
+      4'd1:  covariance_product = {2'd1, 2'd0, 1'b0};
+      4'd2:  covariance_product = {2'd1, 2'd0, 1'b1};
+      4'd3:  covariance_product = {2'd1, 2'd1, 1'b0};
+      4'd4:  covariance_product = {2'd2, 2'd0, 1'b0};
+      4'd5:  covariance_product = {2'd2, 2'd0, 1'b1};
+      4'd6:  covariance_product = {2'd2, 2'd1, 1'b0};
+      4'd7:  covariance_product = {2'd2, 2'd1, 1'b1};
+      4'd8:  covariance_product = {2'd2, 2'd2, 1'b0};
+      4'd9:  covariance_product = {2'd3, 2'd0, 1'b0};
+      4'd10: covariance_product = {2'd3, 2'd0, 1'b1};
+      4'd11: covariance_product = {2'd3, 2'd1, 1'b0};
+      4'd12: covariance_product = {2'd3, 2'd1, 1'b1};
+      4'd13: covariance_product = {2'd3, 2'd2, 1'b0};
+      4'd14: covariance_product = {2'd3, 2'd2, 1'b1};
+      default: covariance_product = {2'd3, 2'd3, 1'b0};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] pair_index(input logic [1:0] a, input logic [1:0] b);
+    unique case ({a, b})
+      4'b0100: pair_index = 3'd0;
+      4'b1000: pair_index = 3'd1;
+      4'b1001: pair_index = 3'd2;
+      4'b1100: pair_index = 3'd3;
+      4'b1101: pair_index = 3'd4;
+      default: pair_index = 3'd5;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] leading_zeros(input logic [21:0] value);
+    leading_zeros = 5'd0;
+    for (int bit_index = 0; bit_index < 22; bit_index++) begin
+      if (value[bit_index]) begin
+        leading_zeros = 5'(21 - bit_index);
+      end
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [24:0] value);
+    if (value > 25'sd32767) begin
+      saturate16 = 16'sd32767;
+    end else if (value < -25'sd32768) begin
+      saturate16 = -16'sd32768;
+    end else begin
+      saturate16 = value[15:0];
+    end
+  endfunction
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROWS,
+    PROGRAM
+  } state_t;
+
+  state_t     state;
+  logic [4:0] slot;                         // row n is read in slot n, its products go in slot n+1
+  logic [3:0] offset;
+  logic [5:0] step_index;
+  logic [3:0] step_cycle;
+  step_t      step;
+  logic       step_ready;
+  logic       step_advance;
+  logic       drained;
+
+  logic signed [15:0]         residual [8];   // component 2s+c of subchannel s
+  logic signed [ACC_BITS-1:0] accumulator [16];
+  logic signed [27:0]         v [2];          // 2v, real and imaginary
+  logic signed [15:0]         factor_re [6];
+  logic signed [15:0]         factor_im [6];
+
+  assign mem_we    = 1'b0;
+  assign mem_wdata = '0;
+
+  for (genvar q = 0; q < 6; q++) begin : g_inverse
+    assign inverse[32*q +: 32] = {factor_im[q], factor_re[q]};
+  end
+
+  // SEQUENCE
+  // The program word is registered, and so is the accumulator index for the
+  // next cycle, to keep the ROM and the index logic off the accumulate path.
+  step_t      next_step;
+  step_kind_t upcoming_kind;
+  logic       upcoming_diagonal;
+  logic [2:0] upcoming_target;
+  logic [3:0] upcoming_cycle;
+
+  assign next_step = program_step(step_index + 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (state != PROGRAM) begin
+      step <= program_step(6'd0);
+    end else if (step_advance) begin
+      step <= next_step;
+    end
+  end
+
+  always_comb begin
+    upcoming_kind     = step.kind;
+    upcoming_diagonal = step.diagonal;
+    upcoming_target   = step.target;
+    upcoming_cycle    = step_cycle;
+    if (step_advance) begin
+      upcoming_kind     = next_step.kind;
+      upcoming_diagonal = next_step.diagonal;
+      upcoming_target   = next_step.target;
+      upcoming_cycle    = '0;
+    end else if (state == PROGRAM && step_ready) begin
+      upcoming_cycle = step_cycle + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      slot       <= '0;
+      offset     <= '0;
+      step_index <= '0;
+      step_cycle <= '0;
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state  <= ROWS;
+            slot   <= '0;
+            offset <= '0;
+          end
+        end
+        ROWS: begin
+          offset <= offset + 4'd1;
+          if (offset == 4'd15) begin
+            slot <= slot + 5'd1;
+            if (slot == 5'd16) begin
+              state      <= PROGRAM;
+              step_index <= '0;
+              step_cycle <= '0;
+            end
+          end
+        end
+        PROGRAM: begin
+          if (step_advance) begin
+            step_index <= step_index + 6'd1;
+            step_cycle <= '0;
+          end else if (step_ready) begin
+            step_cycle <= step_cycle + 4'd1;
+          end
+          if (step.kind == STEP_END && step_ready) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ROW READS
+  // Row 66+n is requested at offset 7 of slot n and stays on mem_rdata from
+  // offset 9 to offset 8 of the next slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_ce <= 1'b0;
+    end else begin
+      mem_ce <= state == ROWS && offset == 4'd6 && slot <= 5'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_addr <= WINDOW_FIRST + 8'(slot);
+  end
+
+  // RESIDUALS
+  // e = sat16((y - sum_l b_l t_l) / 4), one component a cycle from offset 9
+  // in two stages. Each -b_l t_l is a conditional inversion whose carry-in is
+  // gathered into a small constant.
+  logic [4:0]         row_bits;             // training bits of symbols k-4 .. k
+  logic [3:0]         residual_count;
+  logic [2:0]         component;
+  logic               stage2_valid;
+  logic [2:0]         stage2_component;
+  logic [79:0]        tap_column;           // component c of the five taps of subchannel s
+  logic [15:0]        row_sample;
+  logic signed [18:0] tap_term [5];
+  logic [2:0]         carry_a;
+  logic [2:0]         carry_b;
+  logic signed [18:0] partial_a;
+  logic signed [18:0] partial_b;
+  logic signed [18:0] difference;
+
+  always_ff @(posedge clk) begin
+    row_bits <= training_sequence[32'(slot) + 1 +: 5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      residual_count <= '0;
+      stage2_valid   <= 1'b0;
+    end else begin
+      if (state == ROWS && offset == 4'd8 && slot <= 5'd15) begin
+        residual_count <= 4'd8;
+      end else if (residual_count != '0) begin
+        residual_count <= residual_count - 4'd1;
+      end
+      stage2_valid <= residual_count != '0;
+    end
+  end
+
+  assign component = 3'(4'd8 - residual_count);
+
+  always_comb begin
+    for (int l = 0; l < 5; l++) begin
+      tap_column[16*l +: 16] = taps[32*l +: 16];
+      for (int m = 1; m < 8; m++) begin
+        if (component == 3'(m)) begin
+          tap_column[16*l +: 16] = taps[32*(5*(m/2) + l) + 16*(m%2) +: 16];
+        end
+      end
+    end
+    row_sample = mem_rdata[0 +: 16];
+    for (int m = 1; m < 8; m++) begin
+      if (component == 3'(m)) begin
+        row_sample = mem_rdata[16*m +: 16];
+      end
+    end
+  end
+
+  // A training bit of 0 is the symbol +1, so its tap is subtracted.
+  for (genvar l = 0; l < 5; l++) begin : g_tap
+    assign tap_term[l] = 19'(signed'(tap_column[16*l +: 16])) ^ {19{~row_bits[4-l]}};
+  end
+
+  assign carry_a = {2'd0, ~row_bits[4]} + {2'd0, ~row_bits[3]};
+  assign carry_b = {2'd0, ~row_bits[2]} + {2'd0, ~row_bits[1]} + {2'd0, ~row_bits[0]};
+
+  always_ff @(posedge clk) begin
+    partial_a        <= 19'(signed'(row_sample)) + tap_term[0] + tap_term[1] + 19'(carry_a);
+    partial_b        <= tap_term[2] + tap_term[3] + tap_term[4] + 19'(carry_b);
+    stage2_component <= component;
+  end
+
+  assign difference = partial_a + partial_b;
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      residual[stage2_component] <= saturate16(25'(difference >>> 2));
+    end
+  end
+
+  // PRODUCT ISSUE
+  // Each issue is one part of a complex product a*b or a*conj(b), reduced to
+  // x0*y0 +/- x1*y1 for the dot multiplier.
+  logic               issue_valid;
+  tag_t               issue_tag;
+  logic               issue_conjugate;
+  logic               issue_imaginary;
+  logic               issue_negate;
+  logic [31:0]        issue_a;              // {im, re}
+  logic [31:0]        issue_b;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [15:0] x0;
+  logic signed [15:0] x1;
+  logic signed [15:0] y0;
+  logic signed [15:0] y1;
+  logic               subtract;
+
+  logic [4:0]  product_choice;
+  logic [1:0]  d_index;
+  logic [21:0] d_value;
+  logic [31:0] factor_a;
+  logic [31:0] factor_b;
+  logic [31:0] v_high;
+  logic [31:0] v_low;
+  logic [3:0]  target_re;
+  logic [3:0]  target_im;
+
+  assign product_choice = covariance_product(offset);
+  assign d_value        = accumulator[{2'd0, d_index}][21:0];
+  assign factor_a       = {factor_im[step.a_index], factor_re[step.a_index]};
+  assign factor_b       = {factor_im[step.b_index], factor_re[step.b_index]};
+  assign v_high         = {16'(v[1] >>> 14), 16'(v[0] >>> 14)};
+  assign v_low          = {3'd0, v[1][13:1], 3'd0, v[0][13:1]};
+  assign target_re      = step.diagonal ? {1'b0, step.target} : REAL_BASE + 4'(step.target);
+  assign target_im      = IMAGINARY_BASE + 4'(step.target);
+
+  always_comb begin
+    issue_valid     = 1'b0;
+    issue_tag       = '{OP_ACCUMULATE, 1'b0, target_re};
+    issue_conjugate = 1'b0;
+    issue_imaginary = step_cycle[0];
+    issue_negate    = 1'b1;
+    issue_a         = factor_a;
+    issue_b         = factor_b;
+    if (state == ROWS) begin
+      // Pair (a,b) of the previous row, a*conj(b).
+      issue_valid     = slot != 5'd0;
+      issue_conjugate = 1'b1;
+      issue_imaginary = product_choice[0];
+      issue_negate    = 1'b0;
+      issue_a         = {residual[{product_choice[4:3], 1'b1}], residual[{product_choice[4:3], 1'b0}]};
+      issue_b         = {residual[{product_choice[2:1], 1'b1}], residual[{product_choice[2:1], 1'b0}]};
+      if (product_choice[4:3] == product_choice[2:1]) begin
+        issue_tag = '{OP_ACCUMULATE, slot == 5'd1, {2'd0, product_choice[4:3]}};
+      end else if (product_choice[0]) begin
+        issue_tag = '{OP_ACCUMULATE, slot == 5'd1, IMAGINARY_BASE + 4'(pair_index(product_choice[4:3], product_choice[2:1]))};
+      end else begin
+        issue_tag = '{OP_ACCUMULATE, slot == 5'd1, REAL_BASE + 4'(pair_index(product_choice[4:3], product_choice[2:1]))};
+      end
+    end else if (state == PROGRAM) begin
+      unique case (step.kind)
+        STEP_UPDATE: begin
+          // Cycles 0 to 3 form 2v = l_a * d_high * 2048 + l_a * d_low in two
+          // parts each. From cycle 7, when v is complete, -v * conj(l_b) is
+          // added in its high and low halves.
+          issue_valid = step_cycle <= 4'd3 || step_cycle >= 4'd7;
+          issue_negate = 1'b0;
+          if (step_cycle <= 4'd3) begin
+            issue_tag = '{step_cycle[1] ? OP_V_ADD : OP_V_LOAD, 1'b0, {3'd0, step_cycle[0]}};
+            issue_b   = {16'd0, step_cycle[1] ? {5'd0, d_value[10:0]} : {5'd0, d_value[21:11]}};
+          end else begin
+            issue_conjugate = 1'b1;
+            issue_negate    = 1'b1;
+            issue_imaginary = step_cycle >= 4'd9;
+            issue_a         = step_cycle[0] ? v_high : v_low;
+            issue_tag       = '{step_cycle[0] ? OP_DOUBLE : OP_SCALED, 1'b0, step_cycle >= 4'd9 ? target_im : target_re};
+          end
+        end
+        STEP_FIRST: begin
+          issue_valid = 1'b1;
+          issue_tag   = '{OP_ACCUMULATE, 1'b1, step_cycle[0] ? target_im : target_re};
+          issue_b     = {16'd0, 16'sd4096};
+        end
+        STEP_PASS: begin
+          issue_valid = 1'b1;
+          issue_tag   = '{OP_ACCUMULATE, 1'b0, step_cycle[0] ? target_im : target_re};
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign a_re = issue_negate ? -issue_a[15:0] : issue_a[15:0];
+  assign a_im = issue_negate ? -issue_a[31:16] : issue_a[31:16];
+  assign b_re = issue_b[15:0];
+  assign b_im = issue_b[31:16];
+
+  // plain re: ar*br - ai*bi      plain im: ar*bi + ai*br
+  // conj re:  ar*br + ai*bi      conj im:  ai*br - ar*bi
+  always_comb begin
+    x0       = a_re;
+    x1       = a_im;
+    y0       = b_re;
+    y1       = b_im;
+    subtract = ~issue_conjugate;
+    if (issue_imaginary && issue_conjugate) begin
+      x0       = a_im;
+      x1       = a_re;
+      subtract = 1'b1;
+    end else if (issue_imaginary) begin
+      y0       = b_im;
+      y1       = b_re;
+      subtract = 1'b0;
+    end
+  end
+
+  logic [2:0]         valid_pipe;
+  tag_t               tag_pipe [3];
+  logic               product_valid;
+  tag_t               product_tag;
+  logic signed [32:0] product;
+
+  dot_multiplier u_multiplier (
+    .clk      (clk),
+    .subtract (subtract),
+    .x0       (x0),
+    .y0       (y0),
+    .x1       (x1),
+    .y1       (y1),
+    .result   (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= issue_tag;
+    tag_pipe[1] <= tag_pipe[0];
+    tag_pipe[2] <= tag_pipe[1];
+  end
+
+  assign product_valid = valid_pipe[2];
+  assign product_tag   = tag_pipe[2];
+
+  // A step that reads an accumulator or the factor waits until every
+  // product issued before it has been accumulated.
+  assign drained = valid_pipe == '0;
+
+  // ACCUMULATORS
+  logic [3:0]                 read_entry;
+  logic signed [ACC_BITS-1:0] read_value;
+  logic signed [ACC_BITS-1:0] term;
+  logic                       carry;
+  logic signed [ACC_BITS-1:0] base;
+  logic                       accumulate;
+  logic                       write_enable;
+  logic signed [ACC_BITS-1:0] write_value;
+
+  assign accumulate = product_valid && product_tag.operation != OP_V_LOAD && product_tag.operation != OP_V_ADD;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[1]) begin
+      read_entry <= tag_pipe[1].entry;
+    end else begin
+      unique case (upcoming_kind)
+        STEP_NORMALIZE: read_entry <= upcoming_cycle;
+        STEP_CLAMP:     read_entry <= {1'b0, upcoming_target};
+        default: begin
+          if (upcoming_cycle != '0) begin
+            read_entry <= IMAGINARY_BASE + 4'(upcoming_target);
+          end else if (upcoming_diagonal) begin
+            read_entry <= {1'b0, upcoming_target};
+          end else begin
+            read_entry <= REAL_BASE + 4'(upcoming_target);
+          end
+        end
+      endcase
+    end
+  end
+
+  assign read_value = accumulator[read_entry];
+
+  always_comb begin
+    unique case (product_tag.operation)
+      OP_DOUBLE: begin
+        term  = ACC_BITS'(product) <<< 1;
+        carry = 1'b0;
+      end
+      OP_SCALED: begin
+        term  = ACC_BITS'(product >>> 12);
+        carry = product[11:0] != '0;
+      end
+      default: begin
+        term  = ACC_BITS'(product);
+        carry = 1'b0;
+      end
+    endcase
+  end
+
+  assign base = product_tag.first ? '0 : read_value;
+
+  always_comb begin
+    write_enable = 1'b0;
+    write_value  = base + term + ACC_BITS'(carry);
+    if (accumulate) begin
+      write_enable = 1'b1;
+    end else if (state == PROGRAM && step_ready && step.kind == STEP_NORMALIZE) begin
+      write_enable = 1'b1;
+      write_value  = read_value >>> noise_shift;
+    end else if (state == PROGRAM && step_ready && step.kind == STEP_CLAMP) begin
+      write_enable = 1'b1;
+      write_value  = read_value > ACC_BITS'(0) ? read_value : ACC_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      accumulator[read_entry] <= write_value;
+    end
+  end
+
+  // 2v = l * d_high * 2048 + l * d_low / 2048 keeps the floor of the whole
+  // sum for v = floor(2v / 2).
+  always_ff @(posedge clk) begin
+    if (product_valid && product_tag.operation == OP_V_LOAD) begin
+      v[product_tag.entry[0]] <= 28'(product);
+    end else if (product_valid && product_tag.operation == OP_V_ADD) begin
+      v[product_tag.entry[0]] <= v[product_tag.entry[0]] + 28'(product >>> 11);
+    end
+  end
+
+  // DIVIDER
+  typedef enum logic [2:0] {
+    WEIGHT_IDLE,
+    WEIGHT_COUNT,
+    WEIGHT_START,
+    WEIGHT_WAIT,
+    WEIGHT_DONE
+  } weight_state_t;
+
+  weight_state_t      weight_state;
+  logic [1:0]         weight_index;
+  logic [4:0]         zeros;
+  logic               divide_start;
+  logic signed [32:0] numerator;
+  logic [21:0]        divisor;
+  logic               divide_done;
+  logic signed [15:0] quotient;
+
+  assign d_index = weight_state == WEIGHT_IDLE ? step.k : weight_index;
+
+  always_comb begin
+    divide_start = 1'b0;
+    numerator    = 33'(read_value);
+    divisor      = d_value;
+    if (weight_state == WEIGHT_START) begin
+      divide_start = 1'b1;
+      numerator    = 33'sd131072;
+      divisor      = d_value << zeros;
+    end else if (state == PROGRAM && step.kind == STEP_DIVIDE && step_ready) begin
+      divide_start = step_cycle == 4'd0 || (step_cycle == 4'd1 && divide_done);
+    end
+  end
+
+  divider u_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (divide_start),
+    .numerator (numerator),
+    .divisor   (divisor),
+    .done      (divide_done),
+    .quotient  (quotient)
+  );
+
+  // STEP CONTROL
+  always_comb begin
+    step_ready   = drained;
+    step_advance = 1'b0;
+    unique case (step.kind)
+      STEP_NORMALIZE: begin
+        step_advance = step_cycle == 4'd15;
+      end
+      STEP_UPDATE: begin
+        step_ready   = 1'b1;
+        step_advance = step.diagonal ? step_cycle == 4'd8 : step_cycle == 4'd10;
+      end
+      STEP_FIRST, STEP_PASS: begin
+        step_ready   = 1'b1;
+        step_advance = step_cycle == 4'd1;
+      end
+      STEP_FINISH: begin
+        step_advance = drained && step_cycle == 4'd1;
+      end
+      STEP_DIVIDE: begin
+        // The cycle count marks which part is being divided.
+        step_ready   = drained && (step_cycle == 4'd0 || divide_done);
+        step_advance = step_cycle == 4'd2 && divide_done;
+      end
+      STEP_END: begin
+        step_ready = weight_state == WEIGHT_DONE;
+      end
+      default: begin
+        step_advance = drained;
+      end
+    endcase
+    if (state != PROGRAM) begin
+      step_advance = 1'b0;
+    end
+  end
+
+  // NOISE SHIFT
+  // The largest diagonal entry is brought below 2^22. Its bit length is that
+  // of the OR of the four, since none is negative here.
+  logic [ACC_BITS-1:0] diagonal_or;
+  logic [4:0]          shift_needed;
+
+  assign diagonal_or = accumulator[0] | accumulator[1] | accumulator[2] | accumulator[3];
+
+  always_comb begin
+    shift_needed = 5'd0;
+    for (int bit_index = 22; bit_index < ACC_BITS; bit_index++) begin
+      if (diagonal_or[bit_index]) begin
+        shift_needed = 5'(bit_index - 21);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PROGRAM && step.kind == STEP_SHIFT && step_ready) begin
+      noise_shift <= shift_needed;
+    end
+  end
+
+  // FACTOR REGISTER
+  // Holds L during the factorization and M after the inverse steps.
+  always_ff @(posedge clk) begin
+    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 4'd1) begin
+      factor_re[step.target] <= quotient;
+    end
+    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 4'd2) begin
+      factor_im[step.target] <= quotient;
+    end
+    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 4'd0) begin
+      factor_re[step.target] <= saturate16(25'(read_value >>> 12));
+    end
+    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 4'd1) begin
+      factor_im[step.target] <= saturate16(25'(read_value >>> 12));
+    end
+  end
+
+  // WEIGHTS
+  // mantissa = min(255, 2^(e+7) / d) and exponent = e + 4 + shift, with e
+  // the bit length of d. The divider forms 2^29 / (d << (22-e)), the same
+  // quotient, from the numerator 2^17.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_state <= WEIGHT_IDLE;
+      weight_index <= '0;
+    end else begin
+      unique case (weight_state)
+        WEIGHT_IDLE: begin
+          if (state == PROGRAM && step.kind == STEP_FIRST) begin
+            weight_state <= WEIGHT_COUNT;
+            weight_index <= '0;
+          end
+        end
+        WEIGHT_COUNT: begin
+          weight_state <= WEIGHT_START;
+        end
+        WEIGHT_START: begin
+          weight_state <= WEIGHT_WAIT;
+        end
+        WEIGHT_WAIT: begin
+          if (divide_done && weight_index == 2'd3) begin
+            weight_state <= WEIGHT_DONE;
+          end else if (divide_done) begin
+            weight_state <= WEIGHT_COUNT;
+            weight_index <= weight_index + 2'd1;
+          end
+        end
+        WEIGHT_DONE: begin
+          if (state != PROGRAM) begin
+            weight_state <= WEIGHT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_state == WEIGHT_COUNT) begin
+      zeros <= leading_zeros(d_value);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_state == WEIGHT_WAIT && divide_done) begin
+      for (int j = 0; j < 4; j++) begin
+        if (weight_index == 2'(j)) begin
+          weight_mantissa[8*j +: 8] <= quotient[15:8] != '0 ? 8'd255 : quotient[7:0];
+          weight_exponent[6*j +: 6] <= 6'd26 - 6'(zeros) + 6'(noise_shift);
+        end
+      end
+    end
+  end
+
+  // DONE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= state == PROGRAM && step.kind == STEP_END && step_ready;
+    end
+  end
+
+endmodule

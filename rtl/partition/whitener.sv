@@ -1,0 +1,267 @@
+// Applies the inverse noise factor to every burst row in place and to the channel taps.
+module whitener (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [639:0] taps,
+  input  logic [191:0] inverse,
+  output logic         done,
+  output logic [639:0] white_taps,
+  output logic         mem_ce,
+  output logic         mem_we,
+  output logic [7:0]   mem_addr,
+  output logic [127:0] mem_wdata,
+  input  logic [127:0] mem_rdata
+);
+
+  // Items 0 to 155 are the burst rows, items 156 to 160 the tap vectors.
+  localparam logic [7:0] LAST_ROW  = 8'd155;
+  localparam logic [7:0] LAST_ITEM = 8'd160;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      saturate16 = 16'sd32767;
+    end else if (value < -22'sd32768) begin
+      saturate16 = -16'sd32768;
+    end else begin
+      saturate16 = value[15:0];
+    end
+  endfunction
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LEAD,
+    RUN,
+    DRAIN
+  } state_t;
+
+  state_t     state;
+  logic       lead;
+  logic [7:0] item;
+  logic [2:0] phase;
+
+  // SEQUENCE
+  // Each item takes six cycles, one product a cycle: M10 v0, M20 v0, M21 v1,
+  // M30 v0, M31 v1, M32 v2. Row r+1 is read at phase 4 of item r and the
+  // finished row r-1 is written at phase 5, so the two never meet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      lead  <= 1'b0;
+      item  <= '0;
+      phase <= '0;
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state <= LEAD;
+            lead  <= 1'b1;
+          end
+        end
+        LEAD: begin
+          lead <= 1'b0;
+          if (!lead) begin
+            state <= RUN;
+            item  <= '0;
+            phase <= '0;
+          end
+        end
+        RUN: begin
+          phase <= phase + 3'd1;
+          if (phase == 3'd5) begin
+            phase <= '0;
+            if (item == LAST_ITEM) begin
+              state <= DRAIN;
+            end else begin
+              item <= item + 8'd1;
+            end
+          end
+        end
+        DRAIN: begin
+          if (done) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // SOURCE VECTOR
+  logic [7:0]   tap_index;
+  logic [127:0] tap_vector;
+  logic [127:0] source;
+
+  assign tap_index = item - 8'd156;
+
+  always_comb begin
+    tap_vector = '0;
+    for (int l = 0; l < 5; l++) begin
+      if (tap_index == 8'(l)) begin
+        for (int s = 0; s < 4; s++) begin
+          tap_vector[32*s +: 32] = taps[32*(5*s+l) +: 32];
+        end
+      end
+    end
+  end
+
+  assign source = item > LAST_ROW ? tap_vector : mem_rdata;
+
+  // PRODUCTS
+  logic               issue_valid;
+  logic [31:0]        issue_m;
+  logic [31:0]        issue_v;
+  logic               product_valid;
+  logic [2:0]         product_phase;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+
+  assign issue_valid = state == RUN;
+
+  always_comb begin
+    issue_m = inverse[0 +: 32];
+    for (int entry = 1; entry < 6; entry++) begin
+      if (phase == 3'(entry)) begin
+        issue_m = inverse[32*entry +: 32];
+      end
+    end
+    unique case (phase)
+      3'd2, 3'd4: issue_v = source[32 +: 32];
+      3'd5:       issue_v = source[64 +: 32];
+      default:    issue_v = source[0 +: 32];
+    endcase
+  end
+
+  complex_multiplier #(
+    .TAG_WIDTH (3)
+  ) u_multiplier (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (issue_valid),
+    .in_tag     (phase),
+    .a_re       (issue_m[15:0]),
+    .a_im       (issue_m[31:16]),
+    .b_re       (issue_v[15:0]),
+    .b_im       (issue_v[31:16]),
+    .out_valid  (product_valid),
+    .out_tag    (product_phase),
+    .product_re (product_re),
+    .product_im (product_im)
+  );
+
+  // HELD OPERANDS
+  // The next row replaces mem_rdata after phase 5, and v0 goes out with the
+  // finished row.
+  logic [31:0] hold_v0;
+  logic [7:0]  hold_item;
+
+  always_ff @(posedge clk) begin
+    if (state == RUN && phase == 3'd5) begin
+      hold_v0   <= source[0 +: 32];
+      hold_item <= item;
+    end
+  end
+
+  // ACCUMULATION
+  // out_i = sat16((v_i * 4096 + sum_j M_ij v_j) / 4096), one output at a time.
+  // The v_i that starts an output is taken from the source a cycle before its
+  // first product arrives (phases 2, 3 and 5).
+  logic               sum_valid;
+  logic [2:0]         sum_phase;
+  logic signed [33:0] sum_re;
+  logic signed [33:0] sum_im;
+  logic [31:0]        load_v;
+  logic               load;
+  logic signed [33:0] base_re;
+  logic signed [33:0] base_im;
+  logic [31:0]        sum_saturated;
+  logic [31:0]        out1;
+  logic [31:0]        out2;
+  logic [127:0]       finished;
+
+  always_ff @(posedge clk) begin
+    unique case (phase)
+      3'd2:    load_v <= source[32 +: 32];
+      3'd3:    load_v <= source[64 +: 32];
+      3'd5:    load_v <= source[96 +: 32];
+      default: load_v <= load_v;
+    endcase
+  end
+
+  assign load = product_phase == 3'd0 || product_phase == 3'd1 || product_phase == 3'd3;
+
+  assign base_re = load ? 34'(signed'(load_v[15:0])) <<< 12 : sum_re;
+  assign base_im = load ? 34'(signed'(load_v[31:16])) <<< 12 : sum_im;
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_re <= base_re + 34'(product_re);
+      sum_im <= base_im + 34'(product_im);
+    end
+    sum_phase <= product_phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  assign sum_saturated = {saturate16(22'(sum_im >>> 12)), saturate16(22'(sum_re >>> 12))};
+  assign finished      = {sum_saturated, out2, out1, hold_v0};
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_phase == 3'd0) begin
+      out1 <= sum_saturated;
+    end
+    if (sum_valid && sum_phase == 3'd2) begin
+      out2 <= sum_saturated;
+    end
+  end
+
+  // RESULTS
+  // A finished row is written straight from the sum at phase 3, a cycle
+  // before the read of the row after next is presented.
+  logic       finish_row;
+  logic       finish_tap;
+  logic       read_row;
+  logic       read_ce;
+  logic [7:0] read_addr;
+
+  assign finish_row = sum_valid && sum_phase == 3'd5 && hold_item <= LAST_ROW;
+  assign finish_tap = sum_valid && sum_phase == 3'd5 && hold_item > LAST_ROW;
+  assign read_row   = (state == IDLE && start) || (state == RUN && phase == 3'd3 && item < LAST_ROW);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ce <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      read_ce <= read_row;
+      done    <= finish_tap && hold_item == LAST_ITEM;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= state == IDLE ? 8'd0 : item + 8'd1;
+  end
+
+  assign mem_ce    = read_ce || finish_row;
+  assign mem_we    = finish_row;
+  assign mem_addr  = finish_row ? hold_item : read_addr;
+  assign mem_wdata = finished;
+
+  always_ff @(posedge clk) begin
+    if (finish_tap) begin
+      for (int l = 0; l < 5; l++) begin
+        if (hold_item == 8'(156 + l)) begin
+          for (int s = 0; s < 4; s++) begin
+            white_taps[32*(5*s+l) +: 32] <= finished[32*s +: 32];
+          end
+        end
+      end
+    end
+  end
+
+endmodule

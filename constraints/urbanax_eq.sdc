@@ -49,12 +49,6 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 100 [get_clocks scan_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-  # The forwarded clock port carries scan_clk in shift.
-  create_generated_clock -name lite_clk_out -source [get_pins $lite_mux/Y] -divide_by 1 \
-    [get_ports lite_clk_out]
-  set_clock_uncertainty -setup 100 [get_clocks lite_clk_out]
-  set_clock_uncertainty -hold 8 [get_clocks lite_clk_out]
-
   # TEST CONTROLS
   # Shift selects scan_clk on every tree, forces every gate open and bypasses
   # the reset synchronizers.
@@ -142,14 +136,8 @@ if {$mode eq "func"} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {[get_full_name $port] ne "lite_clk_out"} {
-      lappend outputs $port
-    }
-  }
   set_input_delay {*}$outside -max 2000 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 2000 $outputs
-  set_output_delay {*}$outside -min 0 $outputs
+  set_output_delay {*}$outside -max 2000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
 }

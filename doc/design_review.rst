@@ -70,7 +70,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 12
      - The timeslot number in the header had no source or advance rule. With a count per carrier advanced on completed bursts, a lost sample made every later burst of that carrier carry the wrong number. A block-wide count captured at completion gave late carriers the next timeslot's number.
      - serious
-     - One block-wide 16-bit number that advances once a timeslot, dropped windows included (armed by symbols 64 to 127, advanced by the next symbol below 64), latched by each carrier when its window opens.
+     - One block-wide 16-bit number that advances once a timeslot, dropped windows included (armed by symbols 64 to 127, advanced by the next symbol below 32), latched by each carrier when its window opens.
      - ``test=framing``
    * - 13
      - Strict alternation of 156 and 157 symbols averages 156.5, not 156.25. A front end that keeps GSM timing sends 157, 156, 156, 156, so an ingest unit that expected alternation broke one window in four.

@@ -199,7 +199,8 @@ For every carrier the ingest unit keeps the tag of the last sample that it accep
 - The burst window of a carrier opens at a sample tagged (0, 0), whatever came before.
 - While a window is open, every sample of that carrier must carry the successor tag. A sample that does not breaks the window. The window is then dropped, the event counter ``WINDOWS_DROPPED`` advances by one, and the carrier waits for the next (0, 0). A (0, 0) that breaks a window drops it and opens a new one at once.
 - A window completes when the sample tagged (155, 1) is written. The window then closes, so a completion fires once for each window.
-- A core reset closes every window without counting it. A front-end reset discards the samples in flight, and the first sample after it breaks any open window, which is then counted.
+- A core reset closes every window without counting it. A front-end reset does not close windows itself. It discards the samples in flight, and a carrier whose window lost a sample breaks it with its next sample, which is then counted like any other break.
+- Framing does not depend on the enable. Windows of disabled carriers are tracked and their breaks are counted, and only the completion of such a window is ignored.
 
 Samples of symbol 156 are written to the ring like any other, and are not part of a burst.
 
@@ -208,9 +209,9 @@ On completion the carrier's enable, its training sequence and the timeslot numbe
 Timeslot number
 ~~~~~~~~~~~~~~~
 
-The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 63 while the advance is armed adds one to the number and disarms it. Carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst.
+The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 31 while the advance is armed adds one to the number and disarms it. The two ranges are 32 symbols apart at both ends, and carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot as long as no two carriers are 32 or more symbols apart, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst.
 
-After a core reset the number is 0 and the advance is armed, so the first accepted sample with a symbol below 64 sets it to 1. A window needs its (0, 0) after the reset, so the first complete window reports timeslot 1 when the reset ended while symbols 64 to 156 were arriving, and timeslot 2 when it ended during symbols 0 to 63.
+After a core reset the number is 0 and the advance is armed, so the first accepted sample with a symbol below 32 sets it to 1. A window needs its (0, 0) after the reset, so the first complete window reports timeslot 1 when the reset ended while symbols 32 to 156 were arriving, and timeslot 2 when it ended during symbols 0 to 31.
 
 Ring buffer and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +264,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bi
    * - 0x004
      - ``STATUS``
      - R
-     - 0
+     - 0x0F0
      - bits 3:0 partition busy, bits 7:4 partition idle, bits 12:8 pending bursts in the queue (0 to 16)
    * - 0x010
      - ``BURSTS_QUEUED``
@@ -315,10 +316,10 @@ Clocks and resets
      - minimum low time
    * - ``core_rst_n``
      - every ``core_clk`` register of the top and the partitions, the queue, the counters, the read side of the front-end FIFO and, through its own synchronizer, the write side
-     - 2 ``dfe_clk`` periods (32.6 ns)
+     - 2 ``dfe_clk`` periods (32.55 ns)
    * - ``dfe_rst_n``
      - the write side of the front-end FIFO, and through a synchronizer the read side
-     - 2 ``dfe_clk`` periods (32.6 ns)
+     - 2 ``dfe_clk`` periods (32.55 ns)
    * - ``lite_rst_n``
      - the register file and the AXI channels
      - 2 ``lite_clk`` periods (4.4 ns)

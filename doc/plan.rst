@@ -108,7 +108,7 @@ GMSK is close to a linear modulation with a rotation of ``j`` a symbol. Each sam
 Channel estimate
 ~~~~~~~~~~~~~~~~
 
-For each subchannel ``s`` and tap ``l`` = 0 to 4 the tap is ``h[s][l] = (sum over i = 0..15 of r[s][66+i+l] * b[66+i]) >> 4``, separately for I and Q, with an arithmetic (floor) shift. The sum of 16 16-bit values fits 20 bits, so the tap fits 16 bits exactly. Because of the correlation property the estimate is unbiased for channels up to 5 taps.
+For each subchannel ``s`` and tap ``l`` = 0 to 4 the tap is ``h[s][l] = (sum over i = 0..15 of r[s][66+i+l] * b[66+i]) >> 4``, separately for I and Q, with an arithmetic (floor) shift and saturation to 16 bits. The sum of 16 16-bit values fits 20 bits, and only a sum of exactly 2^19 (every product at +32768) needs the saturation. Because of the correlation property the estimate is unbiased for channels up to 5 taps.
 
 Noise covariance
 ~~~~~~~~~~~~~~~~
@@ -244,8 +244,8 @@ The front-end FIFO is cleared on both sides when either ``dfe_rst_n`` or ``core_
 
 The minimum low time of a reset lets the slowest clock that it clears see one edge while it is held:
 
-- ``core_rst_n`` clears the write side of the FIFO on ``dfe_clk``, so it is held for 2 ``dfe_clk`` periods (32.6 ns). That is 30 ``core_clk`` cycles, far more than the two cycles that the partitions need to see their reset through the open gates.
-- ``dfe_rst_n`` is held for 2 ``dfe_clk`` periods (32.6 ns).
+- ``core_rst_n`` clears the write side of the FIFO on ``dfe_clk``, so it is held for 2 ``dfe_clk`` periods (32.55 ns). That is 30 ``core_clk`` cycles, far more than the two cycles that the partitions need to see their reset through the open gates.
+- ``dfe_rst_n`` is held for 2 ``dfe_clk`` periods (32.55 ns).
 - ``lite_rst_n`` is held for 2 ``lite_clk`` periods (4.4 ns).
 
 What each reset alone does is listed in the interface note. The ``lite_clk`` divider is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted, so a core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets.

@@ -102,7 +102,7 @@ def channel_estimate(rows, bits):
                 b = symbol(bits[k])
                 acc_i += b * rows[k + l][s][0]
                 acc_q += b * rows[k + l][s][1]
-            subchannel.append((acc_i >> 4, acc_q >> 4))
+            subchannel.append((saturate(acc_i >> 4, 16), saturate(acc_q >> 4, 16)))
         taps.append(subchannel)
     return taps
 

@@ -408,7 +408,7 @@ module urbanax_eq_tb;
   function automatic void model_take(int carrier, int symbol, int phase, int source, int group);
     if (symbol >= 64 && symbol <= 127) begin
       model_armed = 1'b1;
-    end else if (symbol <= 63 && model_armed) begin
+    end else if (symbol <= 31 && model_armed) begin
       model_timeslot++;
       model_armed = 1'b0;
     end

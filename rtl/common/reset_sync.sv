@@ -2,6 +2,7 @@
 module reset_sync (
   input  logic clock,
   input  logic reset_n,       // asynchronous, active low
+  input  logic hold,          // synchronous, keeps the output in reset
   input  logic test_mode,
   output logic reset_n_sync
 );
@@ -14,7 +15,7 @@ module reset_sync (
   // outputs of the kit cell give an active-low reset without extra gates.
   DFFASRHQNx1_ASAP7_75t_R stage1_reg (
     .CLK    (clock),
-    .D      (1'b1),
+    .D      (~hold),
     .RESETN (reset_n),
     .SETN   (1'b1),
     .QN     (stage1_n)

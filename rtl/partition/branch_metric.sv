@@ -24,6 +24,26 @@ module branch_metric (
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
+  // Squares and products are written as sums of partial-product rows, which
+  // synthesis reduces as one adder tree.
+  function automatic logic [15:0] square8(input logic [7:0] x);
+    logic [15:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      total = total + ((({8'd0, x} >> (bit_index + 1) << (2*bit_index + 2)) | (16'd1 << (2*bit_index))) & {16{x[bit_index]}});
+    end
+    return total;
+  endfunction
+
+  function automatic logic [15:0] product8(input logic [7:0] a, input logic [7:0] b);
+    logic [15:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      total = total + (({8'd0, a} << bit_index) & {16{b[bit_index]}});
+    end
+    return total;
+  endfunction
+
   // CONTROL PIPELINE
   logic [7:1] stage_valid;
   logic [1:0] stage_subchannel [1:7];
@@ -111,25 +131,39 @@ module branch_metric (
   logic [15:0] low_square_q;
 
   always_ff @(posedge clk) begin
-    high_square_i <= magnitude_i[15:8] * magnitude_i[15:8];
-    high_square_q <= magnitude_q[15:8] * magnitude_q[15:8];
-    cross_i       <= magnitude_i[15:8] * magnitude_i[7:0];
-    cross_q       <= magnitude_q[15:8] * magnitude_q[7:0];
-    low_square_i  <= magnitude_i[7:0] * magnitude_i[7:0];
-    low_square_q  <= magnitude_q[7:0] * magnitude_q[7:0];
+    high_square_i <= square8(magnitude_i[15:8]);
+    high_square_q <= square8(magnitude_q[15:8]);
+    cross_i       <= product8(magnitude_i[15:8], magnitude_i[7:0]);
+    cross_q       <= product8(magnitude_q[15:8], magnitude_q[7:0]);
+    low_square_i  <= square8(magnitude_i[7:0]);
+    low_square_q  <= square8(magnitude_q[7:0]);
   end
 
   // SQUARE AND MANTISSA
+  // The high and low squares do not overlap, so the sum has four operands,
+  // reduced by two rows of 3:2 compressors.
+  logic [31:0] square_first;
+  logic [31:0] square_second;
+  logic [31:0] square_third;
+  logic [31:0] square_fourth;
+  logic [31:0] square_sum;
+  logic [31:0] square_carry;
+  logic [31:0] square_final_sum;
+  logic [31:0] square_final_carry;
   logic [31:0] square;
   logic [7:0]  mantissa;
 
+  assign square_first       = {high_square_i, low_square_i};
+  assign square_second      = {high_square_q, low_square_q};
+  assign square_third       = {7'd0, cross_i, 9'd0};
+  assign square_fourth      = {7'd0, cross_q, 9'd0};
+  assign square_sum         = square_first ^ square_second ^ square_third;
+  assign square_carry       = (square_first & square_second | square_first & square_third | square_second & square_third) << 1;
+  assign square_final_sum   = square_sum ^ square_carry ^ square_fourth;
+  assign square_final_carry = (square_sum & square_carry | square_sum & square_fourth | square_carry & square_fourth) << 1;
+
   always_ff @(posedge clk) begin
-    square <= {high_square_i, 16'd0}
-            + {high_square_q, 16'd0}
-            + {7'd0, cross_i, 9'd0}
-            + {7'd0, cross_q, 9'd0}
-            + {16'd0, low_square_i}
-            + {16'd0, low_square_q};
+    square   <= square_final_sum + square_final_carry;
     mantissa <= weight_mantissa[8*stage_subchannel[3] +: 8];
   end
 

@@ -63,8 +63,7 @@ module burst_receiver (
   end
 
   // DEROTATION
-  // Symbol k is multiplied by (-j)^k. Negation wraps in 16 bits, so -32768
-  // stays -32768 exactly as in the reference model.
+  // Negation wraps in 16 bits, so -32768 stays -32768.
   for (genvar s = 0; s < 4; s++) begin : g_subchannel
     logic [15:0] in_i;
     logic [15:0] in_q;
@@ -83,8 +82,7 @@ module burst_receiver (
   end
 
   // SRAM WRITE
-  // The beat goes to the SRAM from the input register through the
-  // derotation, so the write is in the cycle after the beat arrives.
+  // A beat is written in the cycle after it arrives.
   assign mem_ce    = beat_valid;
   assign mem_we    = beat_valid;
   assign mem_addr  = row;

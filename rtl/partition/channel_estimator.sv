@@ -22,7 +22,7 @@ module channel_estimator (
   logic [2:0] read_tap;
   logic [3:0] read_term;
 
-  // Request fields travel beside the SRAM read until its data arrives.
+  // Read tags
   logic       term_valid [READ_LATENCY+1];
   logic       term_first [READ_LATENCY+1];
   logic       term_last  [READ_LATENCY+1];
@@ -37,7 +37,6 @@ module channel_estimator (
   assign mem_wdata = '0;
 
   // READ SEQUENCE
-  // Tap l takes rows 66+l to 81+l, one read a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading   <= 1'b0;
@@ -84,7 +83,7 @@ module channel_estimator (
     end
   end
 
-  // A training bit of 1 is the symbol -1, so its row enters negated.
+  // Training bit 5+i belongs to symbol 66+i
   always_ff @(posedge clk) begin
     term_first[0]  <= read_term == 4'd0;
     term_last[0]   <= read_term == 4'(TERMS - 1);
@@ -99,8 +98,8 @@ module channel_estimator (
   end
 
   // ACCUMULATION
-  // The sums run free between taps. A tap is stored in the cycle after its
-  // last term, before the first term of the next tap lands.
+  // The sums run free. A tap is stored in the cycle after its last term,
+  // while the first term of the next tap is being added.
   for (genvar part = 0; part < 8; part++) begin : g_sum
     logic signed [20:0] sample;
     logic signed [20:0] base;

@@ -17,19 +17,18 @@ module covariance_estimator (
   input  logic [127:0] mem_rdata
 );
 
-  localparam logic [7:0] WINDOW_FIRST = 8'd66;
-  localparam int         ACC_BITS     = 37;
+  localparam logic [7:0] WINDOW_FIRST     = 8'd66;
+  localparam int         ACCUMULATOR_BITS = 37;
 
   // ACCUMULATOR MAP
-  // Entries 0 to 3 hold the diagonal, 4 to 9 the real and 10 to 15 the
-  // imaginary parts of the off-diagonal entries (1,0) (2,0) (2,1) (3,0)
-  // (3,1) (3,2), which is also the order of the inverse output.
+  // Entries 0 to 3 hold the diagonal. Entries 4 to 9 and 10 to 15 hold the
+  // real and imaginary parts of (1,0) (2,0) (2,1) (3,0) (3,1) (3,2), the
+  // order of the inverse output.
   localparam logic [3:0] REAL_BASE      = 4'd4;
   localparam logic [3:0] IMAGINARY_BASE = 4'd10;
 
   typedef enum logic [2:0] {
     OP_ACCUMULATE,                          // x += p
-    OP_DOUBLE,                              // x += 2p
     OP_SCALED,                              // x += ceil(p / 4096)
     OP_V_LOAD,                              // v = p
     OP_V_ADD                                // v += floor(p / 2048)
@@ -38,7 +37,7 @@ module covariance_estimator (
   typedef struct packed {
     operation_t operation;
     logic       first;                      // replaces the entry instead of adding
-    logic [3:0] entry;                      // accumulator, or the part of v
+    logic [3:0] entry;                      // accumulator
   } tag_t;
 
   typedef enum logic [3:0] {
@@ -63,10 +62,9 @@ module covariance_estimator (
   } step_t;
 
   // STEP PROGRAM
-  // The LDL factor in the model's order, then the inverse factor. UPDATE
-  // subtracts (l_a * d_k / 4096) * conj(l_b) / 4096 from its target. FIRST
-  // and PASS build -4096 * m in an off-diagonal entry from -4096 * l and
-  // -l * m, and FINISH rounds it into the factor register.
+  // UPDATE subtracts (l_a * d_k / 4096) * conj(l_b) / 4096 from its target.
+  // The inverse is built negated, -4096 * m from FIRST (-4096 * l) and PASS
+  // (-l * m), so that FINISH needs no negation.
   function automatic step_t program_step(input logic [5:0] index);
     unique case (index)
       6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
@@ -176,17 +174,17 @@ module covariance_estimator (
   logic [4:0] slot;                         // row n is read in slot n, its products go in slot n+1
   logic [3:0] offset;
   logic [5:0] step_index;
-  logic [3:0] step_cycle;
+  logic [4:0] step_cycle;
   step_t      step;
   logic       step_ready;
   logic       step_advance;
   logic       drained;
 
-  logic signed [15:0]         residual [8];   // component 2s+c of subchannel s
-  logic signed [ACC_BITS-1:0] accumulator [16];
-  logic signed [27:0]         v [2];          // 2v, real and imaginary
-  logic signed [15:0]         factor_re [6];
-  logic signed [15:0]         factor_im [6];
+  logic signed [15:0]                 residual [8];     // component 2s+c of subchannel s
+  logic signed [ACCUMULATOR_BITS-1:0] accumulator [16];
+  logic signed [27:0]                 v [2];            // 2v, imaginary in 0 and real in 1 when complete
+  logic signed [15:0]                 factor_re [6];
+  logic signed [15:0]                 factor_im [6];
 
   assign mem_we    = 1'b0;
   assign mem_wdata = '0;
@@ -196,36 +194,13 @@ module covariance_estimator (
   end
 
   // SEQUENCE
-  // The program word is registered, and so is the accumulator index for the
-  // next cycle, to keep the ROM and the index logic off the accumulate path.
-  step_t      next_step;
-  step_kind_t upcoming_kind;
-  logic       upcoming_diagonal;
-  logic [2:0] upcoming_target;
-  logic [3:0] upcoming_cycle;
-
-  assign next_step = program_step(step_index + 6'd1);
-
+  // A step that reads an accumulator spends its first cycle setting up the
+  // read, so that the read index comes from flops alone.
   always_ff @(posedge clk) begin
     if (state != PROGRAM) begin
       step <= program_step(6'd0);
     end else if (step_advance) begin
-      step <= next_step;
-    end
-  end
-
-  always_comb begin
-    upcoming_kind     = step.kind;
-    upcoming_diagonal = step.diagonal;
-    upcoming_target   = step.target;
-    upcoming_cycle    = step_cycle;
-    if (step_advance) begin
-      upcoming_kind     = next_step.kind;
-      upcoming_diagonal = next_step.diagonal;
-      upcoming_target   = next_step.target;
-      upcoming_cycle    = '0;
-    end else if (state == PROGRAM && step_ready) begin
-      upcoming_cycle = step_cycle + 4'd1;
+      step <= program_step(step_index + 6'd1);
     end
   end
 
@@ -261,7 +236,7 @@ module covariance_estimator (
             step_index <= step_index + 6'd1;
             step_cycle <= '0;
           end else if (step_ready) begin
-            step_cycle <= step_cycle + 4'd1;
+            step_cycle <= step_cycle + 5'd1;
           end
           if (step.kind == STEP_END && step_ready) begin
             state <= IDLE;
@@ -272,8 +247,7 @@ module covariance_estimator (
   end
 
   // ROW READS
-  // Row 66+n is requested at offset 7 of slot n and stays on mem_rdata from
-  // offset 9 to offset 8 of the next slot.
+  // Row 66+n is on mem_rdata from offset 9 of slot n to offset 8 of slot n+1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ce <= 1'b0;
@@ -287,16 +261,17 @@ module covariance_estimator (
   end
 
   // RESIDUALS
-  // e = sat16((y - sum_l b_l t_l) / 4), one component a cycle from offset 9
-  // in two stages. Each -b_l t_l is a conditional inversion whose carry-in is
-  // gathered into a small constant.
+  // One component a cycle from offset 9. Component m of row n is written at
+  // offset 11+m, inside the window that the product order leaves for it.
   logic [4:0]         row_bits;             // training bits of symbols k-4 .. k
-  logic [3:0]         residual_count;
+  logic [7:0]         select;               // one-hot component m = 2s+c
   logic [2:0]         component;
-  logic               stage2_valid;
-  logic [2:0]         stage2_component;
+  logic               column_valid;
+  logic [2:0]         column_component;
   logic [79:0]        tap_column;           // component c of the five taps of subchannel s
   logic [15:0]        row_sample;
+  logic               partial_valid;
+  logic [2:0]         partial_component;
   logic signed [18:0] tap_term [5];
   logic [2:0]         carry_a;
   logic [2:0]         carry_b;
@@ -305,43 +280,57 @@ module covariance_estimator (
   logic signed [18:0] difference;
 
   always_ff @(posedge clk) begin
-    row_bits <= training_sequence[32'(slot) + 1 +: 5];
+    if (offset == 4'd8) begin
+      row_bits <= training_sequence[32'(slot) + 1 +: 5];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      residual_count <= '0;
-      stage2_valid   <= 1'b0;
+      select        <= '0;
+      column_valid  <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
       if (state == ROWS && offset == 4'd8 && slot <= 5'd15) begin
-        residual_count <= 4'd8;
-      end else if (residual_count != '0) begin
-        residual_count <= residual_count - 4'd1;
+        select <= 8'd1;
+      end else begin
+        select <= {select[6:0], 1'b0};
       end
-      stage2_valid <= residual_count != '0;
+      column_valid  <= select != '0;
+      partial_valid <= column_valid;
     end
   end
 
-  assign component = 3'(4'd8 - residual_count);
+  always_ff @(posedge clk) begin
+    if (state == ROWS && offset == 4'd8) begin
+      component <= '0;
+    end else begin
+      component <= component + 3'd1;
+    end
+  end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 5; l++) begin
-      tap_column[16*l +: 16] = taps[32*l +: 16];
-      for (int m = 1; m < 8; m++) begin
-        if (component == 3'(m)) begin
-          tap_column[16*l +: 16] = taps[32*(5*(m/2) + l) + 16*(m%2) +: 16];
-        end
+      logic [15:0] column;
+      column = '0;
+      for (int m = 0; m < 8; m++) begin
+        column = column | (taps[32*(5*(m/2) + l) + 16*(m%2) +: 16] & {16{select[m]}});
       end
-    end
-    row_sample = mem_rdata[0 +: 16];
-    for (int m = 1; m < 8; m++) begin
-      if (component == 3'(m)) begin
-        row_sample = mem_rdata[16*m +: 16];
-      end
+      tap_column[16*l +: 16] <= column;
     end
   end
 
-  // A training bit of 0 is the symbol +1, so its tap is subtracted.
+  always_ff @(posedge clk) begin
+    logic [15:0] sample;
+    sample = '0;
+    for (int m = 0; m < 8; m++) begin
+      sample = sample | (mem_rdata[16*m +: 16] & {16{select[m]}});
+    end
+    row_sample       <= sample;
+    column_component <= component;
+  end
+
+  // Partial sums
   for (genvar l = 0; l < 5; l++) begin : g_tap
     assign tap_term[l] = 19'(signed'(tap_column[16*l +: 16])) ^ {19{~row_bits[4-l]}};
   end
@@ -350,22 +339,22 @@ module covariance_estimator (
   assign carry_b = {2'd0, ~row_bits[2]} + {2'd0, ~row_bits[1]} + {2'd0, ~row_bits[0]};
 
   always_ff @(posedge clk) begin
-    partial_a        <= 19'(signed'(row_sample)) + tap_term[0] + tap_term[1] + 19'(carry_a);
-    partial_b        <= tap_term[2] + tap_term[3] + tap_term[4] + 19'(carry_b);
-    stage2_component <= component;
+    partial_a         <= 19'(signed'(row_sample)) + tap_term[0] + tap_term[1] + 19'(carry_a);
+    partial_b         <= tap_term[2] + tap_term[3] + tap_term[4] + 19'(carry_b);
+    partial_component <= column_component;
   end
 
   assign difference = partial_a + partial_b;
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      residual[stage2_component] <= saturate16(25'(difference >>> 2));
+    if (partial_valid) begin
+      residual[partial_component] <= saturate16(25'(difference >>> 2));
     end
   end
 
   // PRODUCT ISSUE
-  // Each issue is one part of a complex product a*b or a*conj(b), reduced to
-  // x0*y0 +/- x1*y1 for the dot multiplier.
+  // An issue is the real or imaginary part of a*b or a*conj(b). Its product
+  // is accumulated four cycles later.
   logic               issue_valid;
   tag_t               issue_tag;
   logic               issue_conjugate;
@@ -373,6 +362,13 @@ module covariance_estimator (
   logic               issue_negate;
   logic [31:0]        issue_a;              // {im, re}
   logic [31:0]        issue_b;
+  logic               operand_valid;
+  tag_t               operand_tag;
+  logic               operand_conjugate;
+  logic               operand_imaginary;
+  logic               operand_negate;
+  logic [31:0]        operand_a;
+  logic [31:0]        operand_b;
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
@@ -388,7 +384,7 @@ module covariance_estimator (
   logic [21:0] d_value;
   logic [31:0] factor_a;
   logic [31:0] factor_b;
-  logic [31:0] v_high;
+  logic [31:0] v_high;                      // doubled
   logic [31:0] v_low;
   logic [3:0]  target_re;
   logic [3:0]  target_im;
@@ -397,8 +393,8 @@ module covariance_estimator (
   assign d_value        = accumulator[{2'd0, d_index}][21:0];
   assign factor_a       = {factor_im[step.a_index], factor_re[step.a_index]};
   assign factor_b       = {factor_im[step.b_index], factor_re[step.b_index]};
-  assign v_high         = {16'(v[1] >>> 14), 16'(v[0] >>> 14)};
-  assign v_low          = {3'd0, v[1][13:1], 3'd0, v[0][13:1]};
+  assign v_high         = {15'(v[0] >>> 14), 1'b0, 15'(v[1] >>> 14), 1'b0};
+  assign v_low          = {3'd0, v[0][13:1], 3'd0, v[1][13:1]};
   assign target_re      = step.diagonal ? {1'b0, step.target} : REAL_BASE + 4'(step.target);
   assign target_im      = IMAGINARY_BASE + 4'(step.target);
 
@@ -411,7 +407,7 @@ module covariance_estimator (
     issue_a         = factor_a;
     issue_b         = factor_b;
     if (state == ROWS) begin
-      // Pair (a,b) of the previous row, a*conj(b).
+      // Covariance pair
       issue_valid     = slot != 5'd0;
       issue_conjugate = 1'b1;
       issue_imaginary = product_choice[0];
@@ -429,19 +425,26 @@ module covariance_estimator (
       unique case (step.kind)
         STEP_UPDATE: begin
           // Cycles 0 to 3 form 2v = l_a * d_high * 2048 + l_a * d_low in two
-          // parts each. From cycle 7, when v is complete, -v * conj(l_b) is
+          // parts each. From cycle 8, when v is complete, -v * conj(l_b) is
           // added in its high and low halves.
-          issue_valid = step_cycle <= 4'd3 || step_cycle >= 4'd7;
+          issue_valid = step_cycle <= 5'd3 || step_cycle >= 5'd8;
           issue_negate = 1'b0;
-          if (step_cycle <= 4'd3) begin
-            issue_tag = '{step_cycle[1] ? OP_V_ADD : OP_V_LOAD, 1'b0, {3'd0, step_cycle[0]}};
+          if (step_cycle <= 5'd3) begin
+            if (step_cycle[1]) begin
+              issue_tag = '{OP_V_ADD, 1'b0, 4'd0};
+            end else begin
+              issue_tag = '{OP_V_LOAD, 1'b0, 4'd0};
+            end
             issue_b   = {16'd0, step_cycle[1] ? {5'd0, d_value[10:0]} : {5'd0, d_value[21:11]}};
           end else begin
             issue_conjugate = 1'b1;
             issue_negate    = 1'b1;
-            issue_imaginary = step_cycle >= 4'd9;
-            issue_a         = step_cycle[0] ? v_high : v_low;
-            issue_tag       = '{step_cycle[0] ? OP_DOUBLE : OP_SCALED, 1'b0, step_cycle >= 4'd9 ? target_im : target_re};
+            issue_imaginary = step_cycle >= 5'd10;
+            issue_a         = step_cycle[0] ? v_low : v_high;
+            issue_tag       = '{OP_ACCUMULATE, 1'b0, step_cycle >= 5'd10 ? target_im : target_re};
+            if (step_cycle[0]) begin
+              issue_tag.operation = OP_SCALED;
+            end
           end
         end
         STEP_FIRST: begin
@@ -459,10 +462,28 @@ module covariance_estimator (
     end
   end
 
-  assign a_re = issue_negate ? -issue_a[15:0] : issue_a[15:0];
-  assign a_im = issue_negate ? -issue_a[31:16] : issue_a[31:16];
-  assign b_re = issue_b[15:0];
-  assign b_im = issue_b[31:16];
+  // Operand register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_tag       <= issue_tag;
+    operand_conjugate <= issue_conjugate;
+    operand_imaginary <= issue_imaginary;
+    operand_negate    <= issue_negate;
+    operand_a         <= issue_a;
+    operand_b         <= issue_b;
+  end
+
+  assign a_re = operand_negate ? -operand_a[15:0] : operand_a[15:0];
+  assign a_im = operand_negate ? -operand_a[31:16] : operand_a[31:16];
+  assign b_re = operand_b[15:0];
+  assign b_im = operand_b[31:16];
 
   // plain re: ar*br - ai*bi      plain im: ar*bi + ai*br
   // conj re:  ar*br + ai*bi      conj im:  ai*br - ar*bi
@@ -471,12 +492,12 @@ module covariance_estimator (
     x1       = a_im;
     y0       = b_re;
     y1       = b_im;
-    subtract = ~issue_conjugate;
-    if (issue_imaginary && issue_conjugate) begin
+    subtract = ~operand_conjugate;
+    if (operand_imaginary && operand_conjugate) begin
       x0       = a_im;
       x1       = a_re;
       subtract = 1'b1;
-    end else if (issue_imaginary) begin
+    end else if (operand_imaginary) begin
       y0       = b_im;
       y1       = b_re;
       subtract = 1'b0;
@@ -484,7 +505,8 @@ module covariance_estimator (
   end
 
   logic [2:0]         valid_pipe;
-  tag_t               tag_pipe [3];
+  tag_t               tag_stage0;
+  tag_t               tag_stage1;           // the product of the next cycle
   logic               product_valid;
   tag_t               product_tag;
   logic signed [32:0] product;
@@ -503,103 +525,113 @@ module covariance_estimator (
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], issue_valid};
+      valid_pipe <= {valid_pipe[1:0], operand_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= issue_tag;
-    tag_pipe[1] <= tag_pipe[0];
-    tag_pipe[2] <= tag_pipe[1];
+    tag_stage0  <= operand_tag;
+    tag_stage1  <= tag_stage0;
+    product_tag <= tag_stage1;
   end
 
   assign product_valid = valid_pipe[2];
-  assign product_tag   = tag_pipe[2];
 
-  // A step that reads an accumulator or the factor waits until every
-  // product issued before it has been accumulated.
-  assign drained = valid_pipe == '0;
+  // Steps that read results wait for this.
+  assign drained = valid_pipe == '0 && !operand_valid;
 
   // ACCUMULATORS
-  logic [3:0]                 read_entry;
-  logic signed [ACC_BITS-1:0] read_value;
-  logic signed [ACC_BITS-1:0] term;
-  logic                       carry;
-  logic signed [ACC_BITS-1:0] base;
-  logic                       accumulate;
-  logic                       write_enable;
-  logic signed [ACC_BITS-1:0] write_value;
+  logic [15:0]                        read_select;      // one-hot accumulator index
+  logic signed [ACCUMULATOR_BITS-1:0] read_value;
+  logic signed [ACCUMULATOR_BITS-1:0] term;
+  logic                               carry;
+  logic signed [ACCUMULATOR_BITS-1:0] base;
+  logic                               accumulate;
+  logic                               write_enable;
+  logic signed [ACCUMULATOR_BITS-1:0] write_value;
 
   assign accumulate = product_valid && product_tag.operation != OP_V_LOAD && product_tag.operation != OP_V_ADD;
 
-  always_ff @(posedge clk) begin
+  // The entry is read a cycle ahead into read_value, to keep the decoder
+  // and the wide read mux off the accumulate path. A step uses in cycle c
+  // the entry it selected in cycle c-1.
+  logic [15:0] select_next;
+  logic        forward;
+
+  always_comb begin
     if (valid_pipe[1]) begin
-      read_entry <= tag_pipe[1].entry;
+      select_next = 16'(1) << tag_stage1.entry;
     end else begin
-      unique case (upcoming_kind)
-        STEP_NORMALIZE: read_entry <= upcoming_cycle;
-        STEP_CLAMP:     read_entry <= {1'b0, upcoming_target};
-        default: begin
-          if (upcoming_cycle != '0) begin
-            read_entry <= IMAGINARY_BASE + 4'(upcoming_target);
-          end else if (upcoming_diagonal) begin
-            read_entry <= {1'b0, upcoming_target};
-          end else begin
-            read_entry <= REAL_BASE + 4'(upcoming_target);
-          end
-        end
+      unique case (step.kind)
+        STEP_NORMALIZE: select_next = 16'(1) << step_cycle[3:0];
+        STEP_CLAMP:     select_next = 16'(1) << step.target;
+        default:        select_next = 16'(1) << (step_cycle == '0 ? target_re : target_im);
       endcase
     end
   end
 
-  assign read_value = accumulator[read_entry];
+  // Only two products in a row can meet on one entry.
+  assign forward = valid_pipe[1] && product_valid && accumulate && tag_stage1.entry == product_tag.entry;
 
+  always_ff @(posedge clk) begin
+    logic signed [ACCUMULATOR_BITS-1:0] entry_value;
+    entry_value = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      entry_value = entry_value | (accumulator[entry] & {ACCUMULATOR_BITS{select_next[entry]}});
+    end
+    read_select <= select_next;
+    if (forward) begin
+      read_value <= write_value;
+    end else begin
+      read_value <= entry_value;
+    end
+  end
+
+  // Accumulate
   always_comb begin
-    unique case (product_tag.operation)
-      OP_DOUBLE: begin
-        term  = ACC_BITS'(product) <<< 1;
-        carry = 1'b0;
-      end
-      OP_SCALED: begin
-        term  = ACC_BITS'(product >>> 12);
-        carry = product[11:0] != '0;
-      end
-      default: begin
-        term  = ACC_BITS'(product);
-        carry = 1'b0;
-      end
-    endcase
+    if (product_tag.operation == OP_SCALED) begin
+      term  = ACCUMULATOR_BITS'(product >>> 12);
+      carry = product[11:0] != '0;
+    end else begin
+      term  = ACCUMULATOR_BITS'(product);
+      carry = 1'b0;
+    end
   end
 
   assign base = product_tag.first ? '0 : read_value;
 
   always_comb begin
     write_enable = 1'b0;
-    write_value  = base + term + ACC_BITS'(carry);
+    write_value  = base + term + ACCUMULATOR_BITS'(carry);
     if (accumulate) begin
       write_enable = 1'b1;
-    end else if (state == PROGRAM && step_ready && step.kind == STEP_NORMALIZE) begin
+    end else if (state == PROGRAM && step_ready && step.kind == STEP_NORMALIZE && step_cycle != '0) begin
       write_enable = 1'b1;
       write_value  = read_value >>> noise_shift;
-    end else if (state == PROGRAM && step_ready && step.kind == STEP_CLAMP) begin
+    end else if (state == PROGRAM && step_ready && step.kind == STEP_CLAMP && step_cycle == 5'd1) begin
       write_enable = 1'b1;
-      write_value  = read_value > ACC_BITS'(0) ? read_value : ACC_BITS'(1);
+      write_value  = read_value > ACCUMULATOR_BITS'(0) ? read_value : ACCUMULATOR_BITS'(1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      accumulator[read_entry] <= write_value;
+  for (genvar entry = 0; entry < 16; entry++) begin : g_accumulator
+    always_ff @(posedge clk) begin
+      if (write_enable && read_select[entry]) begin
+        accumulator[entry] <= write_value;
+      end
     end
   end
 
-  // 2v = l * d_high * 2048 + l * d_low / 2048 keeps the floor of the whole
-  // sum for v = floor(2v / 2).
+  // 2v = l * d_high + l * d_low / 2048 keeps a single floor for
+  // v = floor(2v / 2). Parts arrive real, imaginary, real, imaginary, so v
+  // shifts and the adder always takes the older place.
   always_ff @(posedge clk) begin
     if (product_valid && product_tag.operation == OP_V_LOAD) begin
-      v[product_tag.entry[0]] <= 28'(product);
+      v[0] <= 28'(product);
+      v[1] <= v[0];
     end else if (product_valid && product_tag.operation == OP_V_ADD) begin
-      v[product_tag.entry[0]] <= v[product_tag.entry[0]] + 28'(product >>> 11);
+      v[0] <= v[1] + 28'(product >>> 11);
+      v[1] <= v[0];
     end
   end
 
@@ -632,7 +664,7 @@ module covariance_estimator (
       numerator    = 33'sd131072;
       divisor      = d_value << zeros;
     end else if (state == PROGRAM && step.kind == STEP_DIVIDE && step_ready) begin
-      divide_start = step_cycle == 4'd0 || (step_cycle == 4'd1 && divide_done);
+      divide_start = step_cycle == 5'd1 || (step_cycle == 5'd2 && divide_done);
     end
   end
 
@@ -652,23 +684,25 @@ module covariance_estimator (
     step_advance = 1'b0;
     unique case (step.kind)
       STEP_NORMALIZE: begin
-        step_advance = step_cycle == 4'd15;
+        step_advance = drained && step_cycle == 5'd16;
+      end
+      STEP_CLAMP: begin
+        step_advance = drained && step_cycle == 5'd1;
       end
       STEP_UPDATE: begin
         step_ready   = 1'b1;
-        step_advance = step.diagonal ? step_cycle == 4'd8 : step_cycle == 4'd10;
+        step_advance = step.diagonal ? step_cycle == 5'd9 : step_cycle == 5'd11;
       end
       STEP_FIRST, STEP_PASS: begin
         step_ready   = 1'b1;
-        step_advance = step_cycle == 4'd1;
+        step_advance = step_cycle == 5'd1;
       end
       STEP_FINISH: begin
-        step_advance = drained && step_cycle == 4'd1;
+        step_advance = drained && step_cycle == 5'd2;
       end
       STEP_DIVIDE: begin
-        // The cycle count marks which part is being divided.
-        step_ready   = drained && (step_cycle == 4'd0 || divide_done);
-        step_advance = step_cycle == 4'd2 && divide_done;
+        step_ready   = drained && (step_cycle <= 5'd1 || divide_done);
+        step_advance = step_cycle == 5'd3 && divide_done;
       end
       STEP_END: begin
         step_ready = weight_state == WEIGHT_DONE;
@@ -683,16 +717,16 @@ module covariance_estimator (
   end
 
   // NOISE SHIFT
-  // The largest diagonal entry is brought below 2^22. Its bit length is that
-  // of the OR of the four, since none is negative here.
-  logic [ACC_BITS-1:0] diagonal_or;
-  logic [4:0]          shift_needed;
+  // The bit length of the largest diagonal entry is that of the OR of all
+  // four, since none is negative here.
+  logic [ACCUMULATOR_BITS-1:0] diagonal_or;
+  logic [4:0]                  shift_needed;
 
   assign diagonal_or = accumulator[0] | accumulator[1] | accumulator[2] | accumulator[3];
 
   always_comb begin
     shift_needed = 5'd0;
-    for (int bit_index = 22; bit_index < ACC_BITS; bit_index++) begin
+    for (int bit_index = 22; bit_index < ACCUMULATOR_BITS; bit_index++) begin
       if (diagonal_or[bit_index]) begin
         shift_needed = 5'(bit_index - 21);
       end
@@ -706,26 +740,25 @@ module covariance_estimator (
   end
 
   // FACTOR REGISTER
-  // Holds L during the factorization and M after the inverse steps.
+  // Holds L during the factorization and M after it.
   always_ff @(posedge clk) begin
-    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 4'd1) begin
+    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 5'd2) begin
       factor_re[step.target] <= quotient;
     end
-    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 4'd2) begin
+    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 5'd3) begin
       factor_im[step.target] <= quotient;
     end
-    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 4'd0) begin
+    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 5'd1) begin
       factor_re[step.target] <= saturate16(25'(read_value >>> 12));
     end
-    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 4'd1) begin
+    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 5'd2) begin
       factor_im[step.target] <= saturate16(25'(read_value >>> 12));
     end
   end
 
   // WEIGHTS
-  // mantissa = min(255, 2^(e+7) / d) and exponent = e + 4 + shift, with e
-  // the bit length of d. The divider forms 2^29 / (d << (22-e)), the same
-  // quotient, from the numerator 2^17.
+  // The mantissa 2^(e+7) / d, with e the bit length of d, is formed as
+  // 2^29 / (d << (22-e)) from the numerator 2^17.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_state <= WEIGHT_IDLE;

@@ -4,7 +4,7 @@ module divider (
   input  logic               rst_n,
   input  logic               start,
   input  logic signed [32:0] numerator,
-  input  logic [21:0]        divisor,        // at least 1
+  input  logic [21:0]        divisor,      // at least 1
   output logic               done,
   output logic signed [15:0] quotient      // valid from done until the next start
 );

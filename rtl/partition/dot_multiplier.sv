@@ -23,7 +23,6 @@ module dot_multiplier (
   logic [32:0] carry0_q;
   logic [32:0] sum1_q;
   logic [32:0] carry1_q;
-  logic [32:0] mask;
 
   // OPERANDS
   always_ff @(posedge clk) begin
@@ -49,19 +48,18 @@ module dot_multiplier (
     .carry (carry1)
   );
 
+  // A subtracted product is stored with both carry-save halves inverted, and
+  // the combine adds the missing 2.
   always_ff @(posedge clk) begin
     sum0_q   <= sum0;
     carry0_q <= carry0;
-    sum1_q   <= sum1;
-    carry1_q <= carry1;
+    sum1_q   <= sum1 ^ {33{subtract_pipe[0]}};
+    carry1_q <= carry1 ^ {33{subtract_pipe[0]}};
   end
 
   // COMBINE
-  // A subtracted product enters as both carry-save halves inverted plus 2.
-  assign mask = {33{subtract_pipe[1]}};
-
   always_ff @(posedge clk) begin
-    result <= sum0_q + carry0_q + (sum1_q ^ mask) + (carry1_q ^ mask) + {31'd0, subtract_pipe[1], 1'b0};
+    result <= sum0_q + carry0_q + sum1_q + carry1_q + {31'd0, subtract_pipe[1], 1'b0};
   end
 
 endmodule

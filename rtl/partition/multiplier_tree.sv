@@ -39,7 +39,6 @@ module multiplier_tree (
   assign partial[16] = WIDTH'(33'h180010000);
 
   // WALLACE REDUCTION
-  // Rows are taken in threes through full adders, 17 rows to 2 in six levels.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int COUNT  = rows_at(level);
     localparam int GROUPS = COUNT / 3;

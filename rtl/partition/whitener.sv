@@ -41,9 +41,9 @@ module whitener (
   logic [2:0] phase;
 
   // SEQUENCE
-  // Each item takes six cycles, one product a cycle: M10 v0, M20 v0, M21 v1,
-  // M30 v0, M31 v1, M32 v2. Row r+1 is read at phase 4 of item r and the
-  // finished row r-1 is written at phase 5, so the two never meet.
+  // An item takes six cycles for M10 v0, M20 v0, M21 v1, M30 v0, M31 v1 and
+  // M32 v2. Row r+1 is read at phase 4 of item r and row r is written back
+  // at phase 3 of item r+1, so the two never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -149,8 +149,7 @@ module whitener (
   );
 
   // HELD OPERANDS
-  // The next row replaces mem_rdata after phase 5, and v0 goes out with the
-  // finished row.
+  // The next row replaces mem_rdata after phase 5.
   logic [31:0] hold_v0;
   logic [7:0]  hold_item;
 
@@ -162,9 +161,8 @@ module whitener (
   end
 
   // ACCUMULATION
-  // out_i = sat16((v_i * 4096 + sum_j M_ij v_j) / 4096), one output at a time.
-  // The v_i that starts an output is taken from the source a cycle before its
-  // first product arrives (phases 2, 3 and 5).
+  // One output at a time. The v_i that starts an output is taken a cycle
+  // before its first product arrives.
   logic               sum_valid;
   logic [2:0]         sum_phase;
   logic signed [33:0] sum_re;
@@ -221,8 +219,7 @@ module whitener (
   end
 
   // RESULTS
-  // A finished row is written straight from the sum at phase 3, a cycle
-  // before the read of the row after next is presented.
+  // A finished row goes to the SRAM straight from the sum.
   logic       finish_row;
   logic       finish_tap;
   logic       read_row;
@@ -252,6 +249,7 @@ module whitener (
   assign mem_addr  = finish_row ? hold_item : read_addr;
   assign mem_wdata = finished;
 
+  // Whitened taps
   always_ff @(posedge clk) begin
     if (finish_tap) begin
       for (int l = 0; l < 5; l++) begin

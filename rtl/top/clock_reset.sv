@@ -51,6 +51,7 @@ module clock_reset
   reset_sync u_core_reset_sync (
     .clock        (core_clock),
     .reset_n      (core_rst_n),
+    .hold         (1'b0),
     .test_mode    (test_mode),
     .reset_n_sync (core_reset_n)
   );
@@ -66,6 +67,7 @@ module clock_reset
   reset_sync u_lite_core_reset_sync (
     .clock        (core_clock),
     .reset_n      (lite_rst_n),
+    .hold         (1'b0),
     .test_mode    (test_mode),
     .reset_n_sync (lite_reset_core_n)
   );
@@ -96,22 +98,24 @@ module clock_reset
   );
 
   // LITE RESET
-  // lite_clk is stopped while both resets are asserted, so the lite
-  // synchronizer is not clocked during that reset and could leave it in any
-  // state. Its reset input is therefore held for two more core cycles after
-  // the divider restarts, so that it is cleared by the first lite edge.
+  // lite_clk is stopped while both resets are asserted, so the lite registers
+  // see no edge during that reset. The synchronizer is therefore held in reset
+  // until two core cycles after the divider restarts, so the lite registers
+  // are cleared by the first lite edges. The hold is synchronous, so the port
+  // alone drives the asynchronous clear.
   logic [1:0] lite_restart;   // divider clear delayed by one and two core cycles
-  logic       lite_hold_n;
+  logic       lite_hold;
 
   always_ff @(posedge core_clock) begin
     lite_restart <= {lite_restart[0], divider_clear};
   end
 
-  assign lite_hold_n = test_mode ? lite_rst_n : lite_rst_n & ~divider_clear & ~(|lite_restart);
+  assign lite_hold = divider_clear | (|lite_restart);
 
   reset_sync u_lite_reset_sync (
     .clock        (lite_clock),
-    .reset_n      (lite_hold_n),
+    .reset_n      (lite_rst_n),
+    .hold         (lite_hold),
     .test_mode    (test_mode),
     .reset_n_sync (lite_reset_n)
   );
@@ -125,6 +129,7 @@ module clock_reset
   reset_sync u_dfe_reset_sync (
     .clock        (dfe_clock),
     .reset_n      (dfe_rst_n),
+    .hold         (1'b0),
     .test_mode    (test_mode),
     .reset_n_sync (dfe_reset_n)
   );
@@ -132,6 +137,7 @@ module clock_reset
   reset_sync u_core_dfe_reset_sync (
     .clock        (dfe_clock),
     .reset_n      (core_rst_n),
+    .hold         (1'b0),
     .test_mode    (test_mode),
     .reset_n_sync (core_reset_dfe_n)
   );
@@ -141,6 +147,7 @@ module clock_reset
   reset_sync u_fifo_read_reset_sync (
     .clock        (core_clock),
     .reset_n      (fifo_write_clear_n),
+    .hold         (1'b0),
     .test_mode    (test_mode),
     .reset_n_sync (write_clear_core_n)
   );

@@ -15,7 +15,7 @@ package urbanax_pkg;
   localparam int TIMESLOT_WIDTH = 16;
   localparam int ARM_SYMBOL_LOW = 64;          // timeslot number arms from here
   localparam int ARM_SYMBOL_HIGH = 127;
-  localparam int ADVANCE_SYMBOL_HIGH = 63;     // and advances below here
+  localparam int ADVANCE_SYMBOL_HIGH = 31;     // and advances below here
 
   // RING BUFFERS
   localparam int RINGS = CARRIERS / 2;

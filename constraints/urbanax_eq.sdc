@@ -3,9 +3,6 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-set resets [get_ports {core_rst_n lite_rst_n dfe_rst_n}]
-set lite_mux u_clock_reset/u_lite_mux/mux_cell
-
 if {$mode eq "func"} {
   # CORE CLOCK
   create_clock -name core_clk -period 1111.1 [get_ports core_clk]
@@ -25,6 +22,7 @@ if {$mode eq "func"} {
   # LITE CLOCK
   # The divided clock is created on the test mux after the divider, because a
   # clock on the divider's own output stops the tree builder.
+  set lite_mux u_clock_reset/u_lite_mux/mux_cell
   create_generated_clock -name lite_clk -source [get_ports core_clk] -divide_by 2 \
     [get_pins $lite_mux/Y]
   # The AXI ports are timed from the forwarded clock at the lite_clk_out pin.
@@ -96,6 +94,8 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 [ports_matching soft_* output]
 
   # SCAN PORTS
+  # The chains are idle in function, so their ports get the budget of any
+  # other port, a fifth of the core period.
   set_input_delay {*}$outside -max 223 [get_ports scan_in[*]]
   set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
   set_output_delay {*}$outside -max 223 [get_ports scan_out[*]]
@@ -110,6 +110,7 @@ if {$mode eq "func"} {
   # RESET PORTS
   # The resets are asserted at any time and released through synchronizers.
   # Each is bounded to one core period on its way to them, with no hold check.
+  set resets [get_ports {core_rst_n lite_rst_n dfe_rst_n}]
   set_max_delay 1111 -ignore_clock_latency -from $resets
   set_false_path -hold -from $resets
 

@@ -1,6 +1,10 @@
 {
   "top": "eq_partition",
   "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff.sv",
     "rtl/partition/branch_metric.sv",
     "rtl/partition/branch_scheduler.sv",
     "rtl/partition/burst_receiver.sv",
@@ -10,6 +14,7 @@
     "rtl/partition/covariance_estimator.sv",
     "rtl/partition/decision_sram.sv",
     "rtl/partition/divider.sv",
+    "rtl/partition/dot_multiplier.sv",
     "rtl/partition/eq_partition.sv",
     "rtl/partition/metric_bank.sv",
     "rtl/partition/multiplier_tree.sv",
@@ -36,10 +41,6 @@
     "top": "urbanax_eq_tb",
     "files": [
       "rtl/top/urbanax_pkg.sv",
-      "rtl/common/clock_gate.sv",
-      "rtl/common/clock_mux.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sync_2ff.sv",
       "rtl/top/axi_regs.sv",
       "rtl/top/clock_reset.sv",
       "rtl/top/dfe_ingest.sv",

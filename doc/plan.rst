@@ -231,7 +231,7 @@ Clocks and modes
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock mux selects ``scan_clk`` and every gate is forced open through its test enable.
 
-A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. From the dispatch decision to the first partition edge is 2 core cycles, against the limit of 4.
+A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. The idle outputs of the partitions and the gate requests are registered in the dispatcher, because both cross the die, so from the dispatch decision to the first partition edge is 3 core cycles, against the limit of 4.
 
 Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-side copy of the divider phase, so it acts once.
 

@@ -20,7 +20,8 @@ PARTITION_CORNERS    := slow fast typ
 PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
-.PHONY: synth-partition place-partition abstract-partition synth-top place-top power-sources check-floorplan early
+.PHONY: synth-partition place-partition abstract-partition synth-top place-top power-sources
+.PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
 # PARTITION
 synth-partition:
@@ -52,14 +53,22 @@ power-sources:
 	ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -exit -no_splash flow/urbanax_eq/power_sources.tcl
 
 # CHECKS
-check-floorplan:
-	status=0; \
-	python3 scripts/check_floorplan.py eq_partition --dont-use "$(FLOW_DONT_USE)" || status=1; \
-	python3 scripts/check_floorplan.py urbanax_eq --dont-use "$(FLOW_DONT_USE)" || status=1; \
-	exit $$status
+check-floorplan: check-floorplan-partition check-floorplan-top
 
-early:
-	status=0; \
-	signoff run signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.odb || status=1; \
-	signoff run signoff/urbanax_eq.toml --early $(TOP_RESULTS)/3_place.odb || status=1; \
-	exit $$status
+check-floorplan-partition:
+	python3 scripts/check_floorplan.py eq_partition --dont-use "$(FLOW_DONT_USE)"
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py urbanax_eq --dont-use "$(FLOW_DONT_USE)"
+
+# The top level is judged on its placed database where one has been built,
+# else on its synthesized netlist.
+TOP_EARLY_INPUT = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_2_yosys.v)
+
+early: early-partition early-top
+
+early-partition:
+	signoff run signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
+
+early-top: synth-top
+	signoff run signoff/urbanax_eq.toml --early $(TOP_EARLY_INPUT)

@@ -2,7 +2,8 @@
 # The SoC feeds the block through 16 um pads, VDD and VSS in alternate
 # columns 25 um apart and in rows 50 um apart, centred on the die. Each pad
 # feeds the M9 straps of its net that run under it, at three points along
-# each strap. The table printed here is [power] of signoff/urbanax_eq.toml.
+# each strap. The table printed here, one line a pad, is [power] of
+# signoff/urbanax_eq.toml.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,7 +32,7 @@ proc straps {block net} {
   return $found
 }
 
-set points [dict create VDD {} VSS {}]
+set pads [dict create VDD {} VSS {}]
 set columns [expr {int(($middle_x - $left - $pad / 2) / $column_pitch)}]
 set rows [expr {int(($middle_y - $bottom - $pad / 2) / $row_pitch)}]
 for {set column -$columns} {$column <= $columns} {incr column} {
@@ -39,26 +40,29 @@ for {set column -$columns} {$column <= $columns} {incr column} {
   set x [expr {$middle_x + $column * $column_pitch}]
   for {set row -$rows} {$row <= $rows} {incr row} {
     set y [expr {$middle_y + $row * $row_pitch}]
+    set points {}
     foreach strap [straps $block $net] {
       lassign $strap strap_x low high
       if {abs($strap_x - $x) > $pad / 2} {
         continue
       }
       foreach offset {-5 0 5} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y > $low && $point_y < $high} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        if {$y + $offset > $low && $y + $offset < $high} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
         }
       }
+    }
+    if {[llength $points]} {
+      dict lappend pads $net [join $points ", "]
     }
   }
 }
 
 puts "\[power\]"
-dict for {net list} $points {
+dict for {net list} $pads {
   puts "sources.$net = \["
-  foreach point $list {
-    puts "  $point,"
+  foreach line $list {
+    puts "  $line,"
   }
   puts "\]"
 }

@@ -118,19 +118,30 @@ module dispatcher
   logic                  commit;
   logic [CARRIERS-1:0]   commit_carrier;
 
-  assign free = ~busy & partition_idle;
+  // The partitions' idle outputs and the gate requests are registered here,
+  // because both cross the die: idle from the partition pins and the request
+  // to the enable registers beside the gates in the trunk strip. Dispatch to
+  // the first partition edge is then 3 cycles, within the limit of 4.
+  logic [PARTITIONS-1:0] idle_registered;
+  logic [PARTITIONS-1:0] gate_request_registered;
+
+  assign free = ~busy & idle_registered;
   assign chosen_partition = free & (~free + 1'b1);
   assign commit = ~stream_active & (|pending_valid) & (|free);
   assign commit_carrier = commit ? oldest : '0;
   assign busy_next = (busy & ~partition_release) | (commit ? chosen_partition : '0);
-  assign gate_request = busy_next;
+  assign gate_request = gate_request_registered;
   assign partition_busy = busy;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       busy <= '0;
+      idle_registered <= '0;
+      gate_request_registered <= '0;
     end else begin
       busy <= busy_next;
+      idle_registered <= partition_idle;
+      gate_request_registered <= busy_next;
     end
   end
 

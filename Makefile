@@ -24,7 +24,14 @@ test:
 	signoff run signoff/urbanax_eq.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/test
 
 # CI
-ci: test place-partition check-floorplan early
+# The partition is placed and judged. The top is judged on its synthesized
+# netlist, which needs the partition's timing views.
+ci: bench test
+	$(MAKE) place-partition
+	$(MAKE) check-floorplan-partition
+	$(MAKE) early-partition
+	$(MAKE) abstract-partition
+	$(MAKE) early-top TOP_EARLY_INPUT=$(TOP_RESULTS)/1_2_yosys.v
 
 clean:
 	rm -rf build/flow build/bench build/signoff

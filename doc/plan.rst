@@ -255,7 +255,7 @@ Floorplan
 
 We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It starts at 52% at the top and 54% in a partition. The sizes below come from about 0.13 um2 a cell and are replaced by measured areas once the netlists exist.
 
-- Partition: 26,000 cells x 0.13 um2 = 3,380 um2 of cells, plus 1,404 um2 (``fakeram_256x128``, 16.72 x 84 um) and 702 um2 (``fakeram_256x64``, 16.72 x 42 um), is 5,490 um2. At 54% the core is about 10,200 um2, or 81 x 126 um. The two SRAMs stand stacked along the west edge (84 + 42 = 126 um), mirrored so that their pins face the logic. All signal ports are on the north edge and ``eq_clk`` is in the middle of the south edge.
+- Partition: 26,000 cells x 0.13 um2 = 3,380 um2 of cells, plus 1,404 um2 (``fakeram_256x128``, 16.72 x 84 um) and 702 um2 (``fakeram_256x64``, 16.72 x 42 um), is 5,490 um2. At 54% the core is about 10,200 um2, or 81 x 126 um. The two SRAMs stand stacked along the east edge (84 + 42 = 126 um) in R0, so that their pins, which are all on the macro's west edge, face the logic. All signal ports are on the north edge and ``eq_clk`` is in the middle of the south edge.
 - Top: 14,000 cells x 0.13 um2 = 1,820 um2, plus eight ``fakeram7_256x256`` (33.25 x 84 um, 2,793 um2 each, 22,344 um2 together). At 52% that is 46,500 um2 outside the partitions. Four partitions at 81 x 126 um add 40,800 um2, so the core is about 87,300 um2 and the outline about 385 x 240 um at 1.6:1.
 - A trunk strip about 12 um high runs along the south edge. The ``core_clk`` pin is in its middle, and a balanced spine carries the clock from the test mux to four regional gates, each under its partition's clock pin. The gate enable registers and the reset synchronizers sit in the strip too.
 - The four partitions stand in a row on the strip with channels of at most 12 um. The middle channel carries the top tree's branch north to the logic band.

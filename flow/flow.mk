@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(abspath build/flow)
-BM_UNITS  ?= 4
+BM_UNITS  ?= 3
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.

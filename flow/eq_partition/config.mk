@@ -5,7 +5,7 @@ export DESIGN_NAME     = eq_partition
 export DESIGN_NICKNAME = eq_partition
 
 # SYNTHESIS
-BM_UNITS ?= 4
+BM_UNITS ?= 3
 export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                             $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
 export VERILOG_TOP_PARAMS = BM_UNITS $(BM_UNITS)

@@ -72,11 +72,11 @@ module burst_receiver (
     assign in_q = beat_data[32*s+16 +: 16];
 
     always_comb begin
-      unique case (row[1:0])
+      case (row[1:0])
         2'd0: derotated[32*s +: 32] = {in_q, in_i};
         2'd1: derotated[32*s +: 32] = {-in_i, in_q};
         2'd2: derotated[32*s +: 32] = {-in_q, -in_i};
-        2'd3: derotated[32*s +: 32] = {in_i, -in_q};
+        default: derotated[32*s +: 32] = {in_i, -in_q};
       endcase
     end
   end

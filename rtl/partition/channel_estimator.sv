@@ -2,6 +2,7 @@
 module channel_estimator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [25:0]  training_sequence,
   output logic         done,
@@ -135,13 +136,24 @@ module channel_estimator (
     assign tap_value[16*part +: 16] = sum[part][20:19] == 2'b01 ? 16'h7fff : sum[part][19:4];
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < TAPS; l++) begin
-      if (store && store_tap == 3'(l)) begin
-        for (int s = 0; s < 4; s++) begin
-          taps[32*(TAPS*s+l) +: 32] <= tap_value[32*s +: 32];
-        end
-      end
+  // One gate per tap column
+  for (genvar l = 0; l < TAPS; l++) begin : g_tap_store
+    logic         tap_clock;
+    logic [127:0] column;
+
+    clock_gate u_tap_gate (
+      .clock       (clk),
+      .enable      (store && store_tap == 3'(l)),
+      .test_enable (scan_en),
+      .gated_clock (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock) begin
+      column <= tap_value;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_subchannel
+      assign taps[32*(TAPS*s+l) +: 32] = column[32*s +: 32];
     end
   end
 

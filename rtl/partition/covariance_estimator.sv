@@ -2,6 +2,7 @@
 module covariance_estimator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [25:0]  training_sequence,
   input  logic [639:0] taps,
@@ -66,7 +67,7 @@ module covariance_estimator (
   // The inverse is built negated, -4096 * m from FIRST (-4096 * l) and PASS
   // (-l * m), so that FINISH needs no negation.
   function automatic step_t program_step(input logic [5:0] index);
-    unique case (index)
+    case (index)
       6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
       6'd1:  program_step = '{STEP_NORMALIZE, 1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
       6'd2:  program_step = '{STEP_CLAMP,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
@@ -114,7 +115,7 @@ module covariance_estimator (
   // at offsets 0 to 15 of the next row slot. Subchannel s is last used at
   // offset 10, 12, 14 or 15, so its new residual can be written from there.
   function automatic logic [4:0] covariance_product(input logic [3:0] offset);
-    unique case (offset)
+    case (offset)
       4'd0:  covariance_product = {2'd0, 2'd0, 1'b0};
       4'd1:  covariance_product = {2'd1, 2'd0, 1'b0};
       4'd2:  covariance_product = {2'd1, 2'd0, 1'b1};
@@ -135,7 +136,7 @@ module covariance_estimator (
   endfunction
 
   function automatic logic [2:0] pair_index(input logic [1:0] a, input logic [1:0] b);
-    unique case ({a, b})
+    case ({a, b})
       4'b0100: pair_index = 3'd0;
       4'b1000: pair_index = 3'd1;
       4'b1001: pair_index = 3'd2;
@@ -212,7 +213,7 @@ module covariance_estimator (
       step_index <= '0;
       step_cycle <= '0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start) begin
             state  <= ROWS;
@@ -241,6 +242,9 @@ module covariance_estimator (
           if (step.kind == STEP_END && step_ready) begin
             state <= IDLE;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -346,10 +350,22 @@ module covariance_estimator (
 
   assign difference = partial_a + partial_b;
 
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      residual[partial_component] <= saturate16(25'(difference >>> 2));
+  for (genvar m = 0; m < 8; m++) begin : g_residual
+    logic               residual_clock;
+    logic signed [15:0] stored;
+
+    clock_gate u_residual_gate (
+      .clock       (clk),
+      .enable      (partial_valid && partial_component == 3'(m)),
+      .test_enable (scan_en),
+      .gated_clock (residual_clock)
+    );
+
+    always_ff @(posedge residual_clock) begin
+      stored <= saturate16(25'(difference >>> 2));
     end
+
+    assign residual[m] = stored;
   end
 
   // PRODUCT ISSUE
@@ -422,7 +438,7 @@ module covariance_estimator (
         issue_tag = '{OP_ACCUMULATE, slot == 5'd1, REAL_BASE + 4'(pair_index(product_choice[4:3], product_choice[2:1]))};
       end
     end else if (state == PROGRAM) begin
-      unique case (step.kind)
+      case (step.kind)
         STEP_UPDATE: begin
           // Cycles 0 to 3 form 2v = l_a * d_high * 2048 + l_a * d_low in two
           // parts each. From cycle 8, when v is complete, -v * conj(l_b) is
@@ -562,7 +578,7 @@ module covariance_estimator (
     if (valid_pipe[1]) begin
       select_next = 16'(1) << tag_stage1.entry;
     end else begin
-      unique case (step.kind)
+      case (step.kind)
         STEP_NORMALIZE: select_next = 16'(1) << step_cycle[3:0];
         STEP_CLAMP:     select_next = 16'(1) << step.target;
         default:        select_next = 16'(1) << (step_cycle == '0 ? target_re : target_im);
@@ -615,24 +631,42 @@ module covariance_estimator (
   end
 
   for (genvar entry = 0; entry < 16; entry++) begin : g_accumulator
-    always_ff @(posedge clk) begin
-      if (write_enable && read_select[entry]) begin
-        accumulator[entry] <= write_value;
-      end
+    logic                               entry_clock;
+    logic signed [ACCUMULATOR_BITS-1:0] stored;
+
+    clock_gate u_entry_gate (
+      .clock       (clk),
+      .enable      (write_enable && read_select[entry]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_value;
     end
+
+    assign accumulator[entry] = stored;
   end
 
   // 2v = l * d_high + l * d_low / 2048 keeps a single floor for
   // v = floor(2v / 2). Parts arrive real, imaginary, real, imaginary, so v
   // shifts and the adder always takes the older place.
-  always_ff @(posedge clk) begin
-    if (product_valid && product_tag.operation == OP_V_LOAD) begin
+  logic v_clock;
+
+  clock_gate u_v_gate (
+    .clock       (clk),
+    .enable      (product_valid && (product_tag.operation == OP_V_LOAD || product_tag.operation == OP_V_ADD)),
+    .test_enable (scan_en),
+    .gated_clock (v_clock)
+  );
+
+  always_ff @(posedge v_clock) begin
+    if (product_tag.operation == OP_V_LOAD) begin
       v[0] <= 28'(product);
-      v[1] <= v[0];
-    end else if (product_valid && product_tag.operation == OP_V_ADD) begin
+    end else begin
       v[0] <= v[1] + 28'(product >>> 11);
-      v[1] <= v[0];
     end
+    v[1] <= v[0];
   end
 
   // DIVIDER
@@ -682,7 +716,7 @@ module covariance_estimator (
   always_comb begin
     step_ready   = drained;
     step_advance = 1'b0;
-    unique case (step.kind)
+    case (step.kind)
       STEP_NORMALIZE: begin
         step_advance = drained && step_cycle == 5'd16;
       end
@@ -741,19 +775,48 @@ module covariance_estimator (
 
   // FACTOR REGISTER
   // Holds L during the factorization and M after it.
-  always_ff @(posedge clk) begin
-    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 5'd2) begin
-      factor_re[step.target] <= quotient;
+  logic               divide_write;
+  logic               finish_write;
+  logic               factor_write_re;
+  logic               factor_write_im;
+  logic signed [15:0] factor_data;
+
+  assign divide_write    = state == PROGRAM && step.kind == STEP_DIVIDE && divide_done;
+  assign finish_write    = state == PROGRAM && step.kind == STEP_FINISH && drained;
+  assign factor_write_re = (divide_write && step_cycle == 5'd2) || (finish_write && step_cycle == 5'd1);
+  assign factor_write_im = (divide_write && step_cycle == 5'd3) || (finish_write && step_cycle == 5'd2);
+  assign factor_data     = step.kind == STEP_DIVIDE ? quotient : saturate16(25'(read_value >>> 12));
+
+  for (genvar q = 0; q < 6; q++) begin : g_factor
+    logic               re_clock;
+    logic               im_clock;
+    logic signed [15:0] stored_re;
+    logic signed [15:0] stored_im;
+
+    clock_gate u_re_gate (
+      .clock       (clk),
+      .enable      (factor_write_re && step.target == 3'(q)),
+      .test_enable (scan_en),
+      .gated_clock (re_clock)
+    );
+
+    clock_gate u_im_gate (
+      .clock       (clk),
+      .enable      (factor_write_im && step.target == 3'(q)),
+      .test_enable (scan_en),
+      .gated_clock (im_clock)
+    );
+
+    always_ff @(posedge re_clock) begin
+      stored_re <= factor_data;
     end
-    if (state == PROGRAM && step.kind == STEP_DIVIDE && divide_done && step_cycle == 5'd3) begin
-      factor_im[step.target] <= quotient;
+
+    always_ff @(posedge im_clock) begin
+      stored_im <= factor_data;
     end
-    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 5'd1) begin
-      factor_re[step.target] <= saturate16(25'(read_value >>> 12));
-    end
-    if (state == PROGRAM && step.kind == STEP_FINISH && drained && step_cycle == 5'd2) begin
-      factor_im[step.target] <= saturate16(25'(read_value >>> 12));
-    end
+
+    assign factor_re[q] = stored_re;
+    assign factor_im[q] = stored_im;
   end
 
   // WEIGHTS
@@ -764,7 +827,7 @@ module covariance_estimator (
       weight_state <= WEIGHT_IDLE;
       weight_index <= '0;
     end else begin
-      unique case (weight_state)
+      case (weight_state)
         WEIGHT_IDLE: begin
           if (state == PROGRAM && step.kind == STEP_FIRST) begin
             weight_state <= WEIGHT_COUNT;
@@ -785,7 +848,7 @@ module covariance_estimator (
             weight_index <= weight_index + 2'd1;
           end
         end
-        WEIGHT_DONE: begin
+        default: begin
           if (state != PROGRAM) begin
             weight_state <= WEIGHT_IDLE;
           end
@@ -800,15 +863,25 @@ module covariance_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weight_state == WEIGHT_WAIT && divide_done) begin
-      for (int j = 0; j < 4; j++) begin
-        if (weight_index == 2'(j)) begin
-          weight_mantissa[8*j +: 8] <= quotient[15:8] != '0 ? 8'd255 : quotient[7:0];
-          weight_exponent[6*j +: 6] <= 6'd26 - 6'(zeros) + 6'(noise_shift);
-        end
-      end
+  for (genvar j = 0; j < 4; j++) begin : g_weight
+    logic       weight_clock;
+    logic [7:0] mantissa;
+    logic [5:0] exponent;
+
+    clock_gate u_weight_gate (
+      .clock       (clk),
+      .enable      (weight_state == WEIGHT_WAIT && divide_done && weight_index == 2'(j)),
+      .test_enable (scan_en),
+      .gated_clock (weight_clock)
+    );
+
+    always_ff @(posedge weight_clock) begin
+      mantissa <= quotient[15:8] != '0 ? 8'd255 : quotient[7:0];
+      exponent <= 6'd26 - 6'(zeros) + 6'(noise_shift);
     end
+
+    assign weight_mantissa[8*j +: 8] = mantissa;
+    assign weight_exponent[6*j +: 6] = exponent;
   end
 
   // DONE

@@ -38,7 +38,7 @@ module divider (
       done  <= 1'b0;
     end else begin
       done <= 1'b0;
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start) begin
             state <= ABSOLUTE;
@@ -55,6 +55,9 @@ module divider (
             done  <= 1'b1;
           end
         end
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end
@@ -69,7 +72,7 @@ module divider (
   assign reduced         = 24'(magnitude[24:0] - 25'(scaled_divisor));
 
   always_ff @(posedge clk) begin
-    unique case (state)
+    case (state)
       IDLE: begin
         if (start) begin
           magnitude      <= numerator;
@@ -92,6 +95,8 @@ module divider (
         end else begin
           magnitude[24:0] <= {magnitude[23:0], 1'b0};
         end
+      end
+      default: begin
       end
     endcase
   end

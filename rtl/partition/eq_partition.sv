@@ -1,6 +1,6 @@
 // Equalizer partition: one burst at a time, from burst beats to soft bits.
 module eq_partition #(
-  parameter int BM_UNITS = 4
+  parameter int BM_UNITS = 3
 ) (
   input  logic         eq_clk,
   input  logic         eq_rst_n,
@@ -189,6 +189,7 @@ module eq_partition #(
   channel_estimator u_channel (
     .clk               (eq_clk),
     .rst_n             (eq_rst_n),
+    .scan_en           (scan_en),
     .start             (channel_start),
     .training_sequence (training_sequence),
     .done              (channel_done),
@@ -203,6 +204,7 @@ module eq_partition #(
   covariance_estimator u_covariance (
     .clk               (eq_clk),
     .rst_n             (eq_rst_n),
+    .scan_en           (scan_en),
     .start             (covariance_start),
     .training_sequence (training_sequence),
     .taps              (taps),
@@ -221,6 +223,7 @@ module eq_partition #(
   whitener u_whitener (
     .clk        (eq_clk),
     .rst_n      (eq_rst_n),
+    .scan_en    (scan_en),
     .start      (whitener_start),
     .taps       (taps),
     .inverse    (inverse),

@@ -177,8 +177,10 @@ module traceback (
   assign write_row     = SOFT_FIRST_ROW + {3'd0, word_index};
 
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      soft_word[8*lane +: 8] <= soft_bit;
+    for (int position = 0; position < 4; position++) begin
+      if (entry_valid && lane == 2'(position)) begin
+        soft_word[8*position +: 8] <= soft_bit;
+      end
     end
     if (last_entry && !forward) begin
       held_pair <= {soft_bit, soft_word[7:0]};

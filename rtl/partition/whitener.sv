@@ -2,6 +2,7 @@
 module whitener (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [639:0] taps,
   input  logic [191:0] inverse,
@@ -51,7 +52,7 @@ module whitener (
       item  <= '0;
       phase <= '0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE: begin
           if (start) begin
             state <= LEAD;
@@ -77,7 +78,7 @@ module whitener (
             end
           end
         end
-        DRAIN: begin
+        default: begin
           if (done) begin
             state <= IDLE;
           end
@@ -124,7 +125,7 @@ module whitener (
         issue_m = inverse[32*entry +: 32];
       end
     end
-    unique case (phase)
+    case (phase)
       3'd2, 3'd4: issue_v = source[32 +: 32];
       3'd5:       issue_v = source[64 +: 32];
       default:    issue_v = source[0 +: 32];
@@ -152,12 +153,18 @@ module whitener (
   // The next row replaces mem_rdata after phase 5.
   logic [31:0] hold_v0;
   logic [7:0]  hold_item;
+  logic        hold_clock;
 
-  always_ff @(posedge clk) begin
-    if (state == RUN && phase == 3'd5) begin
-      hold_v0   <= source[0 +: 32];
-      hold_item <= item;
-    end
+  clock_gate u_hold_gate (
+    .clock       (clk),
+    .enable      (state == RUN && phase == 3'd5),
+    .test_enable (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_v0   <= source[0 +: 32];
+    hold_item <= item;
   end
 
   // ACCUMULATION
@@ -176,12 +183,21 @@ module whitener (
   logic [31:0]        out2;
   logic [127:0]       finished;
 
-  always_ff @(posedge clk) begin
-    unique case (phase)
+  logic load_clock;
+  logic sum_clock;
+
+  clock_gate u_load_gate (
+    .clock       (clk),
+    .enable      (phase == 3'd2 || phase == 3'd3 || phase == 3'd5),
+    .test_enable (scan_en),
+    .gated_clock (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    case (phase)
       3'd2:    load_v <= source[32 +: 32];
       3'd3:    load_v <= source[64 +: 32];
-      3'd5:    load_v <= source[96 +: 32];
-      default: load_v <= load_v;
+      default: load_v <= source[96 +: 32];
     endcase
   end
 
@@ -190,11 +206,19 @@ module whitener (
   assign base_re = load ? 34'(signed'(load_v[15:0])) <<< 12 : sum_re;
   assign base_im = load ? 34'(signed'(load_v[31:16])) <<< 12 : sum_im;
 
+  clock_gate u_sum_gate (
+    .clock       (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    sum_re <= base_re + 34'(product_re);
+    sum_im <= base_im + 34'(product_im);
+  end
+
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_re <= base_re + 34'(product_re);
-      sum_im <= base_im + 34'(product_im);
-    end
     sum_phase <= product_phase;
   end
 
@@ -209,13 +233,29 @@ module whitener (
   assign sum_saturated = {saturate16(22'(sum_im >>> 12)), saturate16(22'(sum_re >>> 12))};
   assign finished      = {sum_saturated, out2, out1, hold_v0};
 
-  always_ff @(posedge clk) begin
-    if (sum_valid && sum_phase == 3'd0) begin
-      out1 <= sum_saturated;
-    end
-    if (sum_valid && sum_phase == 3'd2) begin
-      out2 <= sum_saturated;
-    end
+  logic out1_clock;
+  logic out2_clock;
+
+  clock_gate u_out1_gate (
+    .clock       (clk),
+    .enable      (sum_valid && sum_phase == 3'd0),
+    .test_enable (scan_en),
+    .gated_clock (out1_clock)
+  );
+
+  clock_gate u_out2_gate (
+    .clock       (clk),
+    .enable      (sum_valid && sum_phase == 3'd2),
+    .test_enable (scan_en),
+    .gated_clock (out2_clock)
+  );
+
+  always_ff @(posedge out1_clock) begin
+    out1 <= sum_saturated;
+  end
+
+  always_ff @(posedge out2_clock) begin
+    out2 <= sum_saturated;
   end
 
   // RESULTS
@@ -249,16 +289,24 @@ module whitener (
   assign mem_addr  = finish_row ? hold_item : read_addr;
   assign mem_wdata = finished;
 
-  // Whitened taps
-  always_ff @(posedge clk) begin
-    if (finish_tap) begin
-      for (int l = 0; l < 5; l++) begin
-        if (hold_item == 8'(156 + l)) begin
-          for (int s = 0; s < 4; s++) begin
-            white_taps[32*(5*s+l) +: 32] <= finished[32*s +: 32];
-          end
-        end
-      end
+  // Whitened taps, one gate per column
+  for (genvar l = 0; l < 5; l++) begin : g_white_tap
+    logic         tap_clock;
+    logic [127:0] column;
+
+    clock_gate u_tap_gate (
+      .clock       (clk),
+      .enable      (finish_tap && hold_item == 8'(156 + l)),
+      .test_enable (scan_en),
+      .gated_clock (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock) begin
+      column <= finished;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_subchannel
+      assign white_taps[32*(5*s+l) +: 32] = column[32*s +: 32];
     end
   end
 

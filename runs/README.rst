@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Placed timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derates and the specification's uncertainties, from ``flow/report_place.tcl``. Areas are standard cells plus macros. Hold is not meaningful before the clock tree and is listed for completeness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells (synth)
+     - area (um2)
+     - record
+   * - 1
+     - ``eq_partition``, ``BM_UNITS`` = 4
+     - detailed placement
+     - +35.5
+     - 0
+     - -4.1
+     - not routed
+     - not routed
+     - 85,863
+     - 12,357
+     - ``01_partition_place.rst``
+   * - 2
+     - ``urbanax_eq`` with run 1's views
+     - detailed placement
+     - -263.6
+     - -6,406.8
+     - +9.5
+     - not routed
+     - not routed
+     - 32,226
+     - 26,074
+     - ``02_top_place.rst``

@@ -1,0 +1,47 @@
+# Urbanax-EQ
+
+Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
+
+![Top level after placement](runs/02_top_placed.jpg)
+
+The design is **not signed off**. Both levels are placed. Clock trees, routing, GDS and the whole sign-off run are the next phase.
+
+## Targets and measured results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 24,526 | testbench `test=workload`, `BM_UNITS` = 4 |
+| partition cells | estimate 26,000, ceiling 52,000 | 85,863 | run 1 |
+| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 | 21,148 (yosys with ABC, flat) | RTL trial synthesis |
+| partition placed WNS at SS | better than -55 ps | +35.5 ps | run 1 |
+| top placed WNS at SS | better than -55 ps | -263.6 ps | run 2 |
+| top outline | 1.6:1 | 533.1 x 333.2 um | run 2 |
+| utilization, top / partition | 52% / 54% | 32.5% / 54.1% | runs 2 and 1 |
+| SLVT share | at most 32% of cells | 0% (flow maps RVT and LVT only) | runs 1 and 2 |
+| clock insertion, skew, IR drop, idle power | see doc/plan.rst | not yet measured | |
+
+Run records are in [runs/](runs/README.rst).
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with the arithmetic, floorplan, clock and power plans.
+- [doc/interface.rst](doc/interface.rst): ports, registers, stream formats, framing and resets.
+- [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them.
+- [doc/verification.rst](doc/verification.rst): the testbench runs.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff`, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator and Python 3 with NumPy.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, `signoff run --only lock,design,bench,mutants`, partition placement, floorplan check, early sign-off of both levels |
+| `make bench` | the eleven testbench runs in Verilator |
+| `make test` | lock, design, bench and mutants through `signoff` |
+| `make place-partition`, `make place-top` | the flow through placement at each level |
+| `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
+| `make model` | the whitening gain study of the reference model |
+
+`build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.

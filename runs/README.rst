@@ -39,3 +39,25 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,226
      - 26,074
      - ``02_top_place.rst``
+   * - 3
+     - ``urbanax_eq`` with run 1's views, idle and gate requests registered
+     - detailed placement
+     - -15.6
+     - -125.0
+     - +9.3
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``03_top_place.rst``
+   * - 4
+     - ``eq_partition``, ``BM_UNITS`` = 3, clock-gated held registers
+     - detailed placement
+     - -26.5
+     - -31.3
+     - -4.2
+     - not routed
+     - not routed
+     - 70,325
+     - 10,839
+     - ``04_partition_place.rst``

@@ -61,3 +61,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 70,325
      - 10,839
      - ``04_partition_place.rst``
+   * - 5
+     - ``urbanax_eq`` with run 4's views
+     - detailed placement
+     - +25.1
+     - 0
+     - +9.3
+     - not routed
+     - not routed
+     - 32,305 (with macros)
+     - not recorded
+     - ``05_top_place.rst``

@@ -47,7 +47,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -95,7 +95,8 @@
       "+test=axi",
       "+test=backpressure",
       "+test=overrun",
-      "+test=framing"
+      "+test=framing",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

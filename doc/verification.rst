@@ -41,7 +41,7 @@ The bench also keeps the value of every ``CARRIER`` register as it wrote it. We 
 Stimulus timing
 ~~~~~~~~~~~~~~~
 
-The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``dfe_clk`` (16.276 ns). ``scan_clk`` does not toggle, and ``test_mode`` and ``scan_en`` stay 0.
+The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``dfe_clk`` (16.276 ns). ``scan_clk`` does not toggle, and ``test_mode`` and ``scan_en`` stay 0, except in the ``test_mode`` run. That run sets ``test_mode`` at time 0, holds ``core_clk`` and ``dfe_clk`` low and toggles ``scan_clk`` at 10 ns. The shared drivers and monitors wait on ``scan_clk`` as well as on ``core_clk`` or ``dfe_clk``, so they serve both kinds of run unchanged, and every ``scan_clk`` edge then counts as a lite edge.
 
 Inputs change on falling edges and outputs are sampled on rising edges. ``lite_clk_out`` comes from a divider register, so in simulation its edge arrives after the registers that it clocks have already changed. We therefore take the lite edges on the ``core_clk`` edges at which the divider rises, and drive the AXI inputs on the falling ``core_clk`` edge after a lite edge.
 
@@ -50,7 +50,7 @@ Resets fall asynchronously and are held for exactly their minimum low time: two 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All runs together simulate about 1.2 ms, which takes about 14 s on the RTL.
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.35 ms, which takes about 20 s on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,8 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.2 ms,
      - one 157-symbol timeslot on all 16 carriers at the full rate, every enable 0
      - no word leaves the DUT, ``BURSTS_QUEUED`` and the other counters stay 0, ``STATUS`` idle
    * - ``reset_core``
-     - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle
-     - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1
+     - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle. Then four bursts complete and a second core reset falls at symbol 25 of the next timeslot (about 3.3 us later), while the four partitions still work on them, followed by one clean timeslot.
+     - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1. Before the second reset ``STATUS`` shows four busy partitions and no queue, and none of their results has left. Those bursts never appear, and the four bursts of the clean timeslot are correct.
    * - ``reset_dfe``
      - front-end reset at symbol 5 with the previous timeslot's bursts pending, timeslot restarted at symbol 0 on the third edge after it, carrier 4 offering (0, 0) in its first cycle, carrier 5 going on with its next tags after the reset
      - pending bursts arrive unchanged, each open window is counted once, including the one of carrier 5
@@ -91,6 +91,9 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.2 ms,
    * - ``framing``
      - four carriers over eight timeslots (157, 156, 156, 156, 157, 156, 156, 156): a missing sample, a repeated tag, symbol 200, symbol 0 missing on every carrier, every window restarted at symbol 2, a core reset at symbol 130 and another at symbol 20
      - ``WINDOWS_DROPPED``, timeslot numbers that advance once per timeslot, the first complete windows report timeslot 1 after the first reset and 2 after the second
+   * - ``test_mode``
+     - ``test_mode`` 1 and ``scan_en`` 0 throughout, only ``scan_clk`` toggling, resets driven straight onto the registers for 4 ``scan_clk`` cycles, writes of four ``CARRIER`` registers, then burst 0 on carrier 0 after the tail (symbols 120 to 156) of a timeslot, one sample every 15 ``scan_clk`` cycles (``+sample_cycles=N`` changes this)
+     - ``lite_clk_out`` equals ``scan_clk`` in level and period, register reset values and read-back, the burst reports carrier 0 and timeslot 1 and matches the model, counters, ``STATUS`` idle at the end
 
 Figures
 ~~~~~~~
@@ -126,4 +129,5 @@ Limits of the bench
 - The order in which partitions finish cannot be seen at the ports. The ``backpressure`` run checks completion order instead, which equals finishing order as long as a partition takes the same time for every burst. A tie between two partitions cannot be produced, because bursts are streamed to them one at a time.
 - The design review asks for a check that no burst beat reaches a partition whose gate is closed. This needs a look inside the DUT, so the bench covers it only through the lost bursts that such a fault would cause.
 - ``STATUS`` is expected to read ``0x000000F0`` when the block is idle, with the idle bits set, although its reset value is given as 0.
+- *Urbanax-EQ interface* gives no highest sample rate for test mode. The ``test_mode`` run keeps the spacing in core cycles that samples have at 900 MHz (16.276 / 1.1111, rounded up to 15). With ``scan_clk`` on both sides of the front-end FIFO, the block loses samples to a full FIFO at one sample every 1, 2 or 3 cycles and takes a whole burst at one every 4.
 - The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 63. Carriers that are not in step across symbol 63 would advance it more than once, so every run keeps its carriers in step.

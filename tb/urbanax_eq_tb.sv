@@ -160,18 +160,34 @@ module urbanax_eq_tb;
   // CLOCK GENERATION
   // Inputs change on falling edges and outputs are sampled on rising edges, so that clocks
   // which the DUT derives a delta later (lite_clk, gated clocks) see settled inputs.
+  // The test_mode run toggles scan_clk alone and the other runs never toggle it, so the shared
+  // drivers and monitors wait on scan_clk as well as on core_clk or dfe_clk.
+  function automatic bit scan_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "test_mode";
+  endfunction
+
   initial begin : core_clock
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    if (!scan_run()) forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
   initial begin : dfe_clock
-    #(DFE_FIRST_EDGE_NS);
-    forever begin
-      dfe_clk = 1'b1;
-      #(DFE_PERIOD_NS / 2.0);
-      dfe_clk = 1'b0;
-      #(DFE_PERIOD_NS / 2.0);
+    if (!scan_run()) begin
+      #(DFE_FIRST_EDGE_NS);
+      forever begin
+        dfe_clk = 1'b1;
+        #(DFE_PERIOD_NS / 2.0);
+        dfe_clk = 1'b0;
+        #(DFE_PERIOD_NS / 2.0);
+      end
+    end
+  end
+
+  initial begin : scan_clock
+    if (scan_run()) begin
+      test_mode = 1'b1;
+      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
     end
   end
 
@@ -181,18 +197,19 @@ module urbanax_eq_tb;
   always @(posedge lite_clk_out) lite_edges++;
 
   // The divider output reaches the bench after the lite registers have already moved, so lite
-  // edges are taken on the core_clk edges where the divider rises.
+  // edges are taken on the core_clk edges where the divider rises. In test mode every scan_clk
+  // edge is a lite edge.
   function automatic bit lite_rises_now();
-    return lite_clk_out === 1'b0 && (core_rst_n === 1'b1 || lite_rst_n === 1'b1);
+    return test_mode === 1'b1 || lite_clk_out === 1'b0 && (core_rst_n === 1'b1 || lite_rst_n === 1'b1);
   endfunction
 
   task automatic lite_edge();
-    do @(posedge core_clk); while (!lite_rises_now());
+    do @(posedge core_clk or posedge scan_clk); while (!lite_rises_now());
   endtask
 
   task automatic lite_drive_point();
     lite_edge();
-    @(negedge core_clk);
+    @(negedge core_clk or negedge scan_clk);
   endtask
 
   // RESET PULSES
@@ -239,15 +256,21 @@ module urbanax_eq_tb;
 
   // A record is taken at a rising edge, driven at the falling edge and sampled at the next rising
   // edge. Its resets fall at their offset from the first of these edges.
+  int sample_cycles = 1;    // front-end cycles from one sample to the next
+
   initial begin : front_end_driver
     sample_t record;
     real offset;
+    int hold = 0;
     forever begin
-      @(posedge dfe_clk);
+      @(posedge dfe_clk or posedge scan_clk);
       record = idle_record();
-      if (front_queue.size() != 0) begin
+      if (hold > 0) begin
+        hold--;
+      end else if (front_queue.size() != 0) begin
         record = front_queue.pop_front();
         records_sent++;
+        if (record.valid) hold = sample_cycles - 1;
       end
       if (record.reset_fall != 0) begin
         offset = reset_offsets.pop_front();
@@ -255,7 +278,7 @@ module urbanax_eq_tb;
           pulse_resets(record.reset_fall, offset);
         join_none
       end
-      @(negedge dfe_clk);
+      @(negedge dfe_clk or negedge scan_clk);
       dfe_valid = record.valid;
       dfe_data = record.data;
       dfe_carrier = record.carrier;
@@ -309,12 +332,12 @@ module urbanax_eq_tb;
   endfunction
 
   task automatic wait_records_sent(longint count);
-    while (records_sent < count) @(posedge dfe_clk);
+    while (records_sent < count) @(posedge dfe_clk or posedge scan_clk);
   endtask
 
   task automatic wait_front_end_drained();
-    while (records_sent < records_pushed) @(posedge dfe_clk);
-    repeat (4) @(posedge dfe_clk);
+    while (records_sent < records_pushed) @(posedge dfe_clk or posedge scan_clk);
+    repeat (4) @(posedge dfe_clk or posedge scan_clk);
   endtask
 
   // INGEST MODEL
@@ -450,7 +473,7 @@ module urbanax_eq_tb;
   endfunction
 
   // A sample is taken unless a reset is low at the edge or released within the last two edges
-  always @(posedge dfe_clk) begin
+  always @(posedge dfe_clk or posedge scan_clk) begin
     if (dfe_valid === 1'b1 && dfe_last && dfe_group >= 0) group_last_sample[dfe_group] = core_cycle;
     if (dfe_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
       front_settle = 2;
@@ -566,7 +589,7 @@ module urbanax_eq_tb;
     soft_waiting = 1'b0;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     core_cycle++;
     soft_valid_seen = soft_valid;
     if (core_rst_n !== 1'b1) begin
@@ -601,7 +624,7 @@ module urbanax_eq_tb;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_low_cycles = 0;
 
-  always @(negedge core_clk) begin
+  always @(negedge core_clk or negedge scan_clk) begin
     case (ready_mode)
       READY_ALWAYS: soft_ready = 1'b1;
       READY_HOLD: soft_ready = 1'b0;
@@ -624,7 +647,7 @@ module urbanax_eq_tb;
   bit axi_judged = 1'b0;
 
   task automatic axi_acquire();
-    while (axi_locked) @(negedge core_clk);
+    while (axi_locked) @(negedge core_clk or negedge scan_clk);
     axi_locked = 1'b1;
   endtask
 
@@ -681,7 +704,7 @@ module urbanax_eq_tb;
       if (axi_bvalid === 1'b1) fail($sformatf("bvalid before the write to %03h was accepted", address));
       if (axi_awready === 1'b1) address_done = 1'b1;
       if (axi_wready === 1'b1) data_done = 1'b1;
-      @(negedge core_clk);
+      @(negedge core_clk or negedge scan_clk);
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
     end
@@ -696,11 +719,11 @@ module urbanax_eq_tb;
         completed = 1'b1;
         note_write_done(address, data, response);
       end
-      @(negedge core_clk);
+      @(negedge core_clk or negedge scan_clk);
     end
     if (cycles > AXI_TIMEOUT) fail($sformatf("no write response from %03h", address));
 
-    if (!completed) @(negedge core_clk);
+    if (!completed) @(negedge core_clk or negedge scan_clk);
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_bready = 1'b0;
@@ -723,7 +746,7 @@ module urbanax_eq_tb;
       if (lite_rst_n !== 1'b1) break;
       if (axi_rvalid === 1'b1) fail($sformatf("rvalid before the read of %03h was accepted", address));
       if (axi_arready === 1'b1) address_done = 1'b1;
-      @(negedge core_clk);
+      @(negedge core_clk or negedge scan_clk);
       if (address_done) axi_arvalid = 1'b0;
     end
     if (cycles > AXI_TIMEOUT) fail($sformatf("read of %03h not accepted", address));
@@ -737,11 +760,11 @@ module urbanax_eq_tb;
         response = axi_rresp;
         completed = 1'b1;
       end
-      @(negedge core_clk);
+      @(negedge core_clk or negedge scan_clk);
     end
     if (cycles > AXI_TIMEOUT) fail($sformatf("no read data from %03h", address));
 
-    if (!completed) @(negedge core_clk);
+    if (!completed) @(negedge core_clk or negedge scan_clk);
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
   endtask
@@ -817,7 +840,7 @@ module urbanax_eq_tb;
   logic [31:0] held_rdata = '0;
   logic [1:0] held_rresp = '0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     if (lite_rises_now()) begin
       if (lite_rst_n !== 1'b1) begin
         if (axi_judged && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
@@ -926,7 +949,7 @@ module urbanax_eq_tb;
   int spans_done = 0;
 
   task automatic push_sample(int carrier, int symbol, int phase, int source, int group, bit last = 1'b0);
-    while (front_queue.size() >= QUEUE_DEPTH) @(posedge dfe_clk);
+    while (front_queue.size() >= QUEUE_DEPTH) @(posedge dfe_clk or posedge scan_clk);
     queue_record(make_sample(carrier, symbol, phase, source, group, last));
   endtask
 
@@ -967,7 +990,7 @@ module urbanax_eq_tb;
   initial begin : sequencer
     span_t span;
     forever begin
-      @(posedge dfe_clk);
+      @(posedge dfe_clk or posedge scan_clk);
       if (span_queue.size() != 0) begin
         span = span_queue.pop_front();
         generate_span(span);
@@ -979,7 +1002,7 @@ module urbanax_eq_tb;
   task automatic send_symbols(int group, bit [15:0] carriers, int first, int last, bit timeslot_end);
     int ticket = spans_issued++;
     span_queue.push_back('{group, carriers, first, last, timeslot_end});
-    while (spans_done <= ticket) @(posedge dfe_clk);
+    while (spans_done <= ticket) @(posedge dfe_clk or posedge scan_clk);
   endtask
 
   task automatic send_timeslot(int length, bit [15:0] carriers, output int group);
@@ -1028,7 +1051,7 @@ module urbanax_eq_tb;
     core_rst_n = 1'b1;
     dfe_rst_n = 1'b1;
     lite_rst_n = 1'b1;
-    repeat (3) @(posedge dfe_clk);
+    repeat (3) @(posedge dfe_clk or posedge scan_clk);
     wait_lite_ready();
   endtask
 
@@ -1135,12 +1158,16 @@ module urbanax_eq_tb;
 
   task automatic run_reset_core();
     int group;
+    int busy_group = -1;
+    int busy_bursts = 0;
+    int after_reset = 0;
+    realtime completed_at;
     logic [31:0] data;
     logic [1:0] response;
     bit completed;
     longint edges;
 
-    start_run(200000.0);
+    start_run(250000.0);
     update_training(16'h001F);
     ready_mode = READY_HOLD;
 
@@ -1198,6 +1225,53 @@ module urbanax_eq_tb;
     wait_delivered(40000.0);
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after core reset");
+
+    // Second reset at symbol 25 of the next timeslot, about 3.3 us after four bursts completed.
+    // Their results are at least 5 us away even at six branch-metric units.
+    reset_record = -1;
+    fork
+      begin
+        send_timeslot(156, 16'h000F, busy_group);
+        group = open_group(16'h000F);
+        send_symbols(group, 16'h000F, 0, 24, 1'b0);
+        reset_record = records_pushed;
+        queue_reset_sample(0, 25, 0, slot_burst[0], CORE_RESET, 5.0);
+        queue_sample(0, 25, 1, slot_burst[0], group);
+        queue_sample(1, 25, 0, slot_burst[1], group);
+        queue_sample(1, 25, 1, slot_burst[1], group);
+        send_symbols(group, 16'h000F, 26, 155, 1'b1);
+        send_timeslot(156, 16'h000F, group);
+      end
+    join_none
+
+    // Partitions still at work
+    while (reset_record < 0) #100;
+    wait_records_sent(reset_record - 40);
+    axi_read(STATUS_ADDRESS, data, response);
+    if (data[3:0] !== 4'hF || data[12:8] !== 5'd0)
+      fail($sformatf("STATUS %08h before the second core reset, expected four busy partitions and no queue", data));
+    while (core_rst_n !== 1'b0) #0.1;
+    completed_at = 0.0;
+    for (int c = 0; c < 4; c++) if (last_completion[c] > completed_at) completed_at = last_completion[c];
+    note($sformatf("second core reset %0.0f ns after the last completion", $realtime - completed_at));
+    if ($realtime - completed_at < 2000.0 || $realtime - completed_at > 5000.0)
+      fail($sformatf("bench: second core reset %0.0f ns after the last completion", $realtime - completed_at));
+    if (soft_valid_at_reset !== 1'b0) fail("bench: a result was on the soft-bit port at the second core reset");
+    foreach (expected_bursts[i]) begin
+      if (expected_bursts[i].group != busy_group) continue;
+      busy_bursts++;
+      if (expected_bursts[i].received)
+        fail($sformatf("bench: carrier %0d left its partition before the second core reset", expected_bursts[i].carrier));
+    end
+    if (busy_bursts != 4) fail($sformatf("bench: %0d bursts in the partitions at the second core reset, expected 4", busy_bursts));
+
+    // Bursts after the reset
+    wait_front_end_drained();
+    wait_delivered(40000.0);
+    foreach (expected_bursts[i]) if (expected_bursts[i].group == group) after_reset++;
+    if (after_reset != 4) fail($sformatf("bench: %0d bursts completed after the second core reset, expected 4", after_reset));
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the second core reset");
   endtask
 
   // RUN: FRONT-END RESET ALONE
@@ -1693,9 +1767,89 @@ module urbanax_eq_tb;
     check_counters();
   endtask
 
+  // RUN: TEST MODE
+  task automatic run_test_mode();
+    int group;
+    longint edges;
+    int mismatches = 0;
+    realtime first_rise;
+    real lite_period;
+    int carriers [3] = '{3, 9, 14};
+
+    watchdog_ns = 250000.0;
+    if (test_mode !== 1'b1 || scan_en !== 1'b0) fail("bench: test_mode run started outside test mode");
+
+    // Resets straight onto the registers
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    dfe_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    repeat (4) @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    dfe_rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    repeat (3) @(posedge scan_clk);
+
+    // lite_clk_out against scan_clk
+    @(negedge scan_clk);
+    edges = lite_edges;
+    for (int i = 0; i < 100; i++) begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD_NS / 4.0);
+      if (lite_clk_out !== 1'b1) mismatches++;
+      @(negedge scan_clk);
+      #(SCAN_PERIOD_NS / 4.0);
+      if (lite_clk_out !== 1'b0) mismatches++;
+    end
+    if (mismatches != 0) fail($sformatf("lite_clk_out differed from scan_clk in %0d of 200 half periods", mismatches));
+    if (lite_edges - edges != 100) fail($sformatf("lite_clk_out rose %0d times in 100 scan_clk periods", lite_edges - edges));
+    @(posedge lite_clk_out);
+    first_rise = $realtime;
+    repeat (50) @(posedge lite_clk_out);
+    lite_period = ($realtime - first_rise) / 50.0;
+    if (lite_period < SCAN_PERIOD_NS - 0.001 || lite_period > SCAN_PERIOD_NS + 0.001)
+      fail($sformatf("lite_clk_out period %0.3f ns in test mode, expected %0.3f ns", lite_period, SCAN_PERIOD_NS));
+    note($sformatf("lite_clk_out period %0.3f ns in test mode", lite_period));
+
+    // Registers on scan_clk
+    check_reset_values();
+    check_counters();
+    foreach (carriers[i]) write_register(carrier_address(carriers[i]), register_pattern(carriers[i]));
+    write_register(carrier_address(5), 32'hFFFF_FFFF);
+    foreach (carriers[i])
+      check_register(carrier_address(carriers[i]), register_pattern(carriers[i]) & CARRIER_BITS,
+                     $sformatf("CARRIER[%0d] in test mode", carriers[i]));
+    check_register(carrier_address(5), CARRIER_BITS, "CARRIER[5] after all ones in test mode");
+    check_register(carrier_address(0), 32'h0, "CARRIER[0] in test mode");
+
+    // Samples keep the spacing in core cycles that they have at 900 MHz, because the interface
+    // gives no faster rate for test mode.
+    sample_cycles = int'($ceil(DFE_PERIOD_NS / DEFAULT_CORE_PERIOD_NS));
+    void'($value$plusargs("sample_cycles=%d", sample_cycles));
+    note($sformatf("one sample every %0d scan_clk cycles", sample_cycles));
+
+    // Burst 0 on carrier 0. The tail of a timeslot goes first, so that the window opens on a
+    // (0, 0) that follows a legal tag.
+    auto_training = 1'b0;
+    group = open_group(16'h0001);
+    update_training(16'h0001);
+    send_symbols(group, 16'h0001, 120, 156, 1'b0);
+    send_symbols(group, 16'h0001, 0, WINDOW_SYMBOLS - 1, 1'b1);
+    wait_front_end_drained();
+    if (expected_bursts.size() != 1 || expected_bursts[0].carrier != 4'd0 || expected_bursts[0].timeslot != 16'd1 ||
+        expected_bursts[0].burst != 0)
+      fail($sformatf("bench: %0d bursts expected in test mode, expected burst 0 on carrier 0 in timeslot 1",
+                     expected_bursts.size()));
+
+    wait_delivered(150000.0);
+    if (delivered != 1) fail($sformatf("%0d bursts delivered in test mode, expected 1", delivered));
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the burst in test mode");
+  endtask
+
   // MAIN
-  string run_names [11] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
-                            "reset_sweep", "axi", "backpressure", "overrun", "framing"};
+  string run_names [12] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
+                            "reset_sweep", "axi", "backpressure", "overrun", "framing", "test_mode"};
   bit setup_done = 1'b0;
 
   initial begin : main
@@ -1706,7 +1860,8 @@ module urbanax_eq_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     load_test_data();
-    note($sformatf("run %s, core_clk %0.4f ns, dfe_clk %0.3f ns", test_name, core_period_ns, DFE_PERIOD_NS));
+    if (scan_run()) note($sformatf("run %s, scan_clk %0.1f ns", test_name, SCAN_PERIOD_NS));
+    else note($sformatf("run %s, core_clk %0.4f ns, dfe_clk %0.3f ns", test_name, core_period_ns, DFE_PERIOD_NS));
     foreach (run_names[i]) if (run_names[i] == test_name) known = 1'b1;
     if (!known) begin
       fail($sformatf("no run named %s", test_name));
@@ -1804,6 +1959,14 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("framing")) begin
       run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (selected("test_mode")) begin
+      run_test_mode();
       finish_run();
     end
   end

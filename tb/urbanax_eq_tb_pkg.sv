@@ -12,6 +12,7 @@ package urbanax_eq_tb_pkg;
   localparam real DEFAULT_CORE_PERIOD_NS = 1.1111;
   localparam real DFE_PERIOD_NS = 16.276;
   localparam real DFE_FIRST_EDGE_NS = 3.002;  // keeps dfe_clk edges off the core_clk edges
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // REGISTER MAP
   localparam logic [11:0] CONTROL_ADDRESS = 12'h000;

@@ -40,10 +40,10 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, `signoff run --only lock,design,bench,mutants`, partition placement, floorplan check, early sign-off of both levels |
-| `make bench` | the eleven testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make test` | lock, design, bench and mutants through `signoff` |
 | `make place-partition`, `make place-top` | the flow through placement at each level |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-`build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+`make ci` has not been timed as a whole. Its parts took about 15 minutes for the mutant runs, 20 minutes for the partition's synthesis and placement and a few minutes for each early run. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.

@@ -19,7 +19,7 @@ The design is **not signed off**. Both levels are placed. Clock trees, routing, 
 | partition channels | at most 12 um | 11.83 um | run 5 |
 | utilization, top / partition | 52% / 54% | 36.4% (missed) / 54.0% | runs 5 and 4 |
 | SLVT share | at most 32% of cells | 0% (flow maps RVT and LVT only) | runs 4 and 5 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (missed) / 18 of 20 | `signoff run --only mutants` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (missed) / 18 of 20 | `signoff run --only mutants`, with the twelve runs |
 | clock insertion, skew, setup and hold after routing, IR drop, idle power | see doc/plan.rst | not yet measured | |
 
 Every miss is listed in `signoff/pending`. The partition is 2.7 times its cell estimate after an area round (run 4), which also holds the top's utilization down. Run records are in [runs/](runs/README.rst).

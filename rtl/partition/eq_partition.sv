@@ -23,6 +23,15 @@ module eq_partition #(
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET PIPELINE
+  // The reset arrives with the top's share of the period spent, so it is
+  // registered once here and fans out from the register.
+  logic rst_n;
+
+  always_ff @(posedge eq_clk) begin
+    rst_n <= eq_rst_n;
+  end
+
   // BUFFER PORTS
   logic         burst_ce;
   logic         burst_we;
@@ -37,7 +46,7 @@ module eq_partition #(
 
   burst_sram u_burst_sram (
     .clk       (eq_clk),
-    .rst_n     (eq_rst_n),
+    .rst_n     (rst_n),
     .mem_ce    (burst_ce),
     .mem_we    (burst_we),
     .mem_addr  (burst_addr),
@@ -47,7 +56,7 @@ module eq_partition #(
 
   decision_sram u_decision_sram (
     .clk       (eq_clk),
-    .rst_n     (eq_rst_n),
+    .rst_n     (rst_n),
     .mem_ce    (decision_ce),
     .mem_we    (decision_we),
     .mem_addr  (decision_addr),
@@ -102,7 +111,7 @@ module eq_partition #(
 
   partition_control u_control (
     .clk              (eq_clk),
-    .rst_n            (eq_rst_n),
+    .rst_n            (rst_n),
     .burst_start      (burst_start),
     .idle             (idle),
     .receiver_done    (receiver_done),
@@ -169,7 +178,7 @@ module eq_partition #(
 
   burst_receiver u_receiver (
     .clk               (eq_clk),
-    .rst_n             (eq_rst_n),
+    .rst_n             (rst_n),
     .burst_start       (burst_start),
     .burst_valid       (burst_valid),
     .burst_data        (burst_data),
@@ -188,7 +197,7 @@ module eq_partition #(
 
   channel_estimator u_channel (
     .clk               (eq_clk),
-    .rst_n             (eq_rst_n),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .start             (channel_start),
     .training_sequence (training_sequence),
@@ -203,7 +212,7 @@ module eq_partition #(
 
   covariance_estimator u_covariance (
     .clk               (eq_clk),
-    .rst_n             (eq_rst_n),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .start             (covariance_start),
     .training_sequence (training_sequence),
@@ -222,7 +231,7 @@ module eq_partition #(
 
   whitener u_whitener (
     .clk        (eq_clk),
-    .rst_n      (eq_rst_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .start      (whitener_start),
     .taps       (taps),
@@ -253,7 +262,7 @@ module eq_partition #(
     .BM_UNITS (BM_UNITS)
   ) u_scheduler (
     .clk               (eq_clk),
-    .rst_n             (eq_rst_n),
+    .rst_n             (rst_n),
     .start             (detect_start),
     .white_taps        (white_taps),
     .mem_ce            (scheduler_ce),
@@ -273,7 +282,7 @@ module eq_partition #(
   for (genvar unit = 0; unit < BM_UNITS; unit++) begin : g_unit
     branch_metric u_branch_metric (
       .clk               (eq_clk),
-      .rst_n             (eq_rst_n),
+      .rst_n             (rst_n),
       .term_valid        (term_valid),
       .term_subchannel   (term_subchannel),
       .term_branch       (term_branch[5*unit +: 5]),
@@ -306,7 +315,7 @@ module eq_partition #(
     .BM_UNITS (BM_UNITS)
   ) u_bank (
     .clk                (eq_clk),
-    .rst_n              (eq_rst_n),
+    .rst_n              (rst_n),
     .start              (detect_start),
     .metric_valid       (metric_valid),
     .metric             (metric),
@@ -348,7 +357,7 @@ module eq_partition #(
   // RESULT
   traceback u_traceback (
     .clk              (eq_clk),
-    .rst_n            (eq_rst_n),
+    .rst_n            (rst_n),
     .start            (traceback_start),
     .backward_metrics (backward_metrics),
     .forward_metrics  (forward_metrics),
@@ -362,7 +371,7 @@ module eq_partition #(
 
   result_sender u_sender (
     .clk          (eq_clk),
-    .rst_n        (eq_rst_n),
+    .rst_n        (rst_n),
     .start        (sender_start),
     .carrier      (carrier),
     .timeslot     (timeslot),

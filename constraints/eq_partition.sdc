@@ -17,8 +17,11 @@ if {$mode eq "func"} {
 }
 
 # TEST MODE
-# scan_en is 0 in function and 1 in shift, as the top level drives it.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# scan_en is 0 in function and 1 in shift, as the top level drives it. The
+# flow leaves it free, so that the chains' shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
 
 # DERATES
 # The SRAMs have a typical view only, so their delays carry 10% each way.

@@ -38,3 +38,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"

@@ -30,6 +30,13 @@ lef = "build/flow/results/asap7/eq_partition/base/eq_partition.lef"
 gds = "build/flow/results/asap7/eq_partition/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/eq_partition/base/eq_partition_slow.lib", typical = "build/flow/results/asap7/eq_partition/base/eq_partition_typ.lib", fast = "build/flow/results/asap7/eq_partition/base/eq_partition_fast.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
+
 # PAD FEED POINTS
 # Printed by 'make power-sources' from the floorplan, one line a pad.
 [power]

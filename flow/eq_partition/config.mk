@@ -28,4 +28,5 @@ export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER   = M6
 
 # PLACEMENT
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl

@@ -1,3 +1,8 @@
+# SCAN FLOPS
+# The flops are replaced ahead of the outline, so that it is sized with them.
+source $::env(PROJECT_DIR)/flow/scan.tcl
+scan_swap
+
 # OUTLINE FROM THE SYNTHESIZED NETLIST
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -38,7 +38,8 @@ export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER    = M7
 
 # PLACEMENT
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -30,7 +30,7 @@ ci: bench test
 	$(MAKE) place-partition
 	$(MAKE) check-floorplan-partition
 	$(MAKE) early-partition
-	$(MAKE) abstract-partition
+	$(MAKE) abstract-partition PARTITION_VIEW_STAGE=3_place
 	$(MAKE) early-top TOP_EARLY_INPUT=$(TOP_RESULTS)/1_2_yosys.v
 
 clean:

@@ -33,7 +33,17 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Repair runs in the post-tree hook, once the constraints see the tree.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# alone, so the flow keeps a margin on hold.
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export OR_SEED = 1

@@ -6,21 +6,25 @@ BM_UNITS  ?= 3
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# Results repeat exactly only at one thread count, so it is pinned.
+FLOW_THREADS := 8
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
-       NUM_CORES=4 BM_UNITS=$(BM_UNITS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+       NUM_CORES=$(FLOW_THREADS) BM_UNITS=$(BM_UNITS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 PARTITION_CONFIG  := $(abspath flow/eq_partition/config.mk)
 PARTITION_RESULTS := $(FLOW_WORK)/results/asap7/eq_partition/base
 TOP_CONFIG        := $(abspath flow/urbanax_eq/config.mk)
 TOP_RESULTS       := $(FLOW_WORK)/results/asap7/urbanax_eq/base
 
-# The top level reads the placed partition until the partition is routed.
-PARTITION_VIEW_STAGE ?= 3_place
+# The top level reads the routed partition. Earlier stages serve for trials.
+PARTITION_VIEW_STAGE ?= 6_final
 PARTITION_CORNERS    := slow fast typ
 PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
-.PHONY: synth-partition place-partition abstract-partition synth-top place-top power-sources
+.PHONY: synth-partition place-partition cts-partition final-partition abstract-partition views-partition
+.PHONY: synth-top place-top cts-top final-top power-sources
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
 # PARTITION
@@ -30,10 +34,21 @@ synth-partition:
 place-partition: synth-partition
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) place
 
-abstract-partition: place-partition
+cts-partition: place-partition
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) cts
+
+final-partition: cts-partition
+	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+
+abstract-partition: $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-partition,place-partition)
 	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
 
 $(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb flow/eq_partition/abstract.tcl constraints/eq_partition.sdc
+	$(MAKE) --no-print-directory views-partition
+
+# Writes the views from PARTITION_VIEW_STAGE as it stands, so that the top
+# level can start from an earlier stage while the partition is routed.
+views-partition:
 	for corner in $(PARTITION_CORNERS); do \
 	  $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) CORNERS=$$corner \
 	    ABSTRACT_SOURCE=$(PARTITION_VIEW_STAGE) RUN_SCRIPT=$(abspath flow/eq_partition/abstract.tcl) \
@@ -46,6 +61,12 @@ synth-top:
 
 place-top: synth-top abstract-partition
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) place
+
+cts-top: place-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
+
+final-top: cts-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 
 # The feed points under the pads follow the outline, so the [power] table of
 # signoff/urbanax_eq.toml is printed again whenever the outline changes.

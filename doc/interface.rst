@@ -154,7 +154,7 @@ Top-level ports
      - south
      - scan chains (see below)
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement. In the RTL, ``scan_out`` is driven low and ``scan_in`` is not read.
+In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement, and each chain stays on one clock tree. The stages of the synchronizers keep plain flops and are on no chain. Every scan flop inverts, so a bit shifted in comes out inverted when the chain has an odd length. In the RTL, ``scan_out`` is driven low and ``scan_in`` is not read.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -162,11 +162,11 @@ In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` 
    * - bits
      - chains
    * - 3:0
-     - top level, ``core_clk`` and ``lite_clk`` registers
+     - top level, ``core_clk`` registers
    * - 4
      - top level, ``dfe_clk`` registers
    * - 5
-     - top level, reserved for balancing the ``core_clk`` chains
+     - top level, ``lite_clk`` registers
    * - 21:6
      - four a partition, partition ``p`` on bits ``6+4p`` to ``9+4p``
 

@@ -78,7 +78,11 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(CTS_REPAIR_HOLD)] && !$::env(CTS_REPAIR_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -39,6 +39,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# The bench runs the partition inside the top level, with its ring SRAMs.
+[[macro]]
+name = "fakeram7_256x256"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

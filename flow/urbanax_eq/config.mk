@@ -41,5 +41,14 @@ export MAX_ROUTING_LAYER    = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
 
+# CLOCK TREE AND ROUTING
+# Hold repair after the tree ran out of buffers on a 735 ps miss at the lite
+# reset synchronizer. A divided clock takes the slow corner's latency at the
+# fast corner too when both corners are loaded, which is the likely cause,
+# but it has not been checked one corner at a time yet. Hold is left to the
+# sign-off report until then.
+export CTS_REPAIR_HOLD         = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -98,11 +98,25 @@ if {$mode eq "func"} {
 
   # SCAN PORTS
   # The chains are idle in function, so their ports get the budget of any
-  # other port, a fifth of the core period.
-  set_input_delay {*}$outside -max 223 [get_ports scan_in[*]]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-  set_output_delay {*}$outside -max 223 [get_ports scan_out[*]]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+  # other port, a fifth of the period. Chain 4 holds the dfe_clk registers
+  # and is timed on that clock, so that it crosses no domain.
+  set core_scan_in {}
+  set core_scan_out {}
+  for {set chain 0} {$chain < 22} {incr chain} {
+    if {$chain != 4} {
+      lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+      lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+    }
+  }
+  set_input_delay {*}$outside -max 223 $core_scan_in
+  set_input_delay {*}$outside -min 0 $core_scan_in
+  set_output_delay {*}$outside -max 223 $core_scan_out
+  set_output_delay {*}$outside -min 0 $core_scan_out
+  set dfe_outside [at_mean_arrival dfe_clk]
+  set_input_delay {*}$dfe_outside -max 3255 [get_ports {scan_in[4]}]
+  set_input_delay {*}$dfe_outside -min 0 [get_ports {scan_in[4]}]
+  set_output_delay {*}$dfe_outside -max 3255 [get_ports {scan_out[4]}]
+  set_output_delay {*}$dfe_outside -min 0 [get_ports {scan_out[4]}]
 
   # REGISTER PORTS
   set_input_delay -clock lite_clk_out -max 1000 [ports_matching axi_* input]

@@ -37,6 +37,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
 
+# CROSSINGS
+# Synthesis merges the top bit of the write pointer's Gray code with the same
+# bit of its binary count, so that register stands for it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dfe_ingest.u_fifo.read_gray", "u_dfe_ingest.u_fifo.write_gray", "u_dfe_ingest.u_fifo.write_binary[3]"]
+reason = "Gray-coded pointers of the sample FIFO, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dfe_ingest.u_fifo.storage"]
+reason = "sample FIFO words, read in core_clk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_dfe_reset_sync.*"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in core_clk and in dfe_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["dfe_rst_n"]
+to = ["u_clock_reset.u_dfe_reset_sync.*"]
+modes = ["func"]
+reason = "front-end reset, asserted asynchronously and released through a synchronizer in dfe_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lite_rst_n"]
+to = ["u_clock_reset.u_lite_reset_sync.*", "u_clock_reset.u_lite_core_reset_sync.*"]
+modes = ["func"]
+reason = "register-file reset, asserted asynchronously and released through a synchronizer in lite_clk and in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_core_dfe_reset_sync.stage2_reg", "u_clock_reset.u_dfe_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "the FIFO write side's clear, taken into core_clk through the read-side reset synchronizer"
+
 # PAD FEED POINTS
 # Printed by 'make power-sources' from the floorplan, one line a pad.
 [power]

@@ -41,7 +41,7 @@ The bench also keeps the value of every ``CARRIER`` register as it wrote it. We 
 Stimulus timing
 ~~~~~~~~~~~~~~~
 
-The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``dfe_clk`` (16.276 ns). ``scan_clk`` does not toggle, and ``test_mode`` and ``scan_en`` stay 0, except in the ``test_mode`` run. That run sets ``test_mode`` at time 0, holds ``core_clk`` and ``dfe_clk`` low and toggles ``scan_clk`` at 10 ns. The shared drivers and monitors wait on ``scan_clk`` as well as on ``core_clk`` or ``dfe_clk``, so they serve both kinds of run unchanged, and every ``scan_clk`` edge then counts as a lite edge.
+The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``dfe_clk`` (16.276 ns). ``scan_clk`` does not toggle, and ``test_mode`` and ``scan_en`` stay 0, except in the ``test_mode`` run. That run sets ``test_mode`` at time 0 and toggles ``scan_clk`` at 10 ns, while ``core_clk`` and ``dfe_clk`` keep running on the ports at their own rates, which the block must ignore in test mode. The bench keeps its own copies of those two clocks for its timing, and stops them in that run. The shared drivers and monitors wait on ``scan_clk`` as well as on the bench's ``core_clk`` or ``dfe_clk``, so they serve both kinds of run unchanged, and every ``scan_clk`` edge then counts as a lite edge.
 
 Inputs change on falling edges and outputs are sampled on rising edges. ``lite_clk_out`` comes from a divider register, so in simulation its edge arrives after the registers that it clocks have already changed. We therefore take the lite edges on the ``core_clk`` edges at which the divider rises, and drive the AXI inputs on the falling ``core_clk`` edge after a lite edge.
 
@@ -50,7 +50,7 @@ Resets fall asynchronously and are held for exactly their minimum low time: two 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All runs together simulate about 1.35 ms, which takes about 20 s on the RTL.
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.37 ms, which takes about 23 s of processor time on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +92,19 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.35 ms
      - four carriers over eight timeslots (157, 156, 156, 156, 157, 156, 156, 156): a missing sample, a repeated tag, symbol 200, symbol 0 missing on every carrier, every window restarted at symbol 2, a core reset at symbol 130 and another at symbol 20
      - ``WINDOWS_DROPPED``, timeslot numbers that advance once per timeslot, the first complete windows report timeslot 1 after the first reset and 2 after the second
    * - ``test_mode``
-     - ``test_mode`` 1 and ``scan_en`` 0 throughout, only ``scan_clk`` toggling, resets driven straight onto the registers for 4 ``scan_clk`` cycles, writes of four ``CARRIER`` registers, then burst 0 on carrier 0 after the tail (symbols 120 to 156) of a timeslot, one sample every 15 ``scan_clk`` cycles (``+sample_cycles=N`` changes this)
-     - ``lite_clk_out`` equals ``scan_clk`` in level and period, register reset values and read-back, the burst reports carrier 0 and timeslot 1 and matches the model, counters, ``STATUS`` idle at the end
+     - ``test_mode`` 1 and ``scan_en`` 0 throughout, ``core_clk`` and ``dfe_clk`` running beside ``scan_clk``, resets driven straight onto the registers for 4 ``scan_clk`` cycles, writes of four ``CARRIER`` registers, then burst 0 on carrier 0 after the tail (symbols 120 to 156) of a timeslot, one sample every 15 ``scan_clk`` cycles (``+sample_cycles=N`` changes this). Then eight FIFO fills (below).
+     - ``lite_clk_out`` equals ``scan_clk`` in level and period, register reset values and read-back, the burst reports carrier 0 and timeslot 1 and matches the model, counters, ``STATUS`` idle at the end, and the losses of the FIFO fills
+
+FIFO fills
+~~~~~~~~~~
+
+The ``test_mode`` run ends with eight fills of the front-end FIFO, because only there do both sides of the FIFO share a clock. Each fill is 24 samples on consecutive ``scan_clk`` cycles, closer than the 4 cycles that *Urbanax-EQ interface* asks for, so some of them are lost. Every sample is a (0, 0) of carrier 2, which is disabled and has an open window. A sample that is taken therefore breaks one window, and a sample that is lost is counted as a discard. One more sample after each fill carries its losses across. The bench checks the following for every fill:
+
+- ``WINDOWS_DROPPED`` and ``SAMPLES_DISCARDED`` together advance by the number of samples sent.
+- At least one sample was lost.
+- Every fill loses as many samples as the first.
+
+Before fill r, single samples 8 cycles apart move the FIFO pointers on, so that fill r starts r entries (modulo 8) past fill 0. A drained FIFO differs from another only in its pointers, so a loss count that changes from fill to fill shows a pointer or full flag that depends on the pointer value. The bench leaves its ingest model out of these samples and adds the measured counts to it afterwards.
 
 Figures
 ~~~~~~~
@@ -123,11 +134,35 @@ Running the bench
 - ``BENCH_ARGS`` adds plusargs to every run, for example ``+seed=5``.
 - ``BENCH_BUILD`` moves the build folder.
 
+Four-state simulation
+---------------------
+
+``scripts/xcheck.sh`` simulates the RTL of the top level in Icarus Verilog 13 (``iverilog -g2012``) with its own small testbench, ``xcheck_tb`` in ``tb/xcheck_tb.sv``, and the models in ``tb/models/``. Icarus initialises nothing, so every register and every SRAM word starts at X. With the clocks running, all three resets fall together from that state and rise after their minimum low times (32.55 ns for ``core_rst_n`` and ``dfe_rst_n``, 4.4 ns for ``lite_rst_n``). Four ``dfe_clk`` periods later every synchronizer has released, and from then on the outputs below are judged at every change and at every clock edge. ``soft_ready`` is held low until then, so that no output register is cleared by a ready that happens to be high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - judged
+   * - ``lite_clk_out``, ``soft_valid``, ``soft_last``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``, ``axi_rvalid``, ``axi_rresp``, ``scan_out``
+     - must never be X or Z
+   * - ``axi_rdata``
+     - must be known in every response, because the registers carry the status
+
+During the judged time the testbench writes and reads ``CARRIER`` registers, writes an unmapped address, reads ``CONTROL``, ``STATUS`` and the four counters twice, sends 128 samples spread over all carriers and drives ``soft_ready`` at random. It then runs 3 us more (``+stretch_ns=N`` changes this). A run takes about 7 s.
+
+The script prints one ``XCHECK FAIL`` line for each output at its first unknown value and ends with ``XCHECK PASS`` or ``XCHECK FAIL``. It exits with 1 on a failure, and also when Icarus cannot build the simulation, when the simulation crashes or passes ``XCHECK_TIMEOUT`` (600 s), and when no verdict is printed. ``RTL_FILES`` replaces the RTL list, for example with a changed copy of one file, and ``XCHECK_BUILD`` moves the build folder from ``build/xcheck/``.
+
+- Icarus leaves out the concurrent assertion of the top level (``-gsupported-assertions``), and ``if`` on an unknown condition takes the ``else`` branch, as in any RTL simulation.
+- On the RTL as it stands the check fails. ``soft_last``, ``axi_bresp`` and ``axi_rresp`` are unknown from reset until the first transfer on their channel, because their registers are loaded only by a transfer and have no reset. Their valid is 0 all that time. With those three registers reset, the check passes.
+
 Limits of the bench
 -------------------
 
 - The order in which partitions finish cannot be seen at the ports. The ``backpressure`` run checks completion order instead, which equals finishing order as long as a partition takes the same time for every burst. A tie between two partitions cannot be produced, because bursts are streamed to them one at a time.
 - The design review asks for a check that no burst beat reaches a partition whose gate is closed. This needs a look inside the DUT, so the bench covers it only through the lost bursts that such a fault would cause.
-- ``STATUS`` is expected to read ``0x000000F0`` when the block is idle, with the idle bits set, although its reset value is given as 0.
-- *Urbanax-EQ interface* gives no highest sample rate for test mode. The ``test_mode`` run keeps the spacing in core cycles that samples have at 900 MHz (16.276 / 1.1111, rounded up to 15). With ``scan_clk`` on both sides of the front-end FIFO, the block loses samples to a full FIFO at one sample every 1, 2 or 3 cycles and takes a whole burst at one every 4.
+- The ``test_mode`` run sends its burst with the spacing in core cycles that samples have at 900 MHz (16.276 / 1.1111, rounded up to 15), well above the 4 cycles that test mode needs. With ``scan_clk`` on both sides of the front-end FIFO, the block loses samples to a full FIFO at one sample every 1, 2 or 3 cycles and takes a whole burst at one every 4.
+- How many samples a fill loses depends on the FIFO depth, which the interface does not give. The FIFO fills therefore compare the fills with each other and with the counters, not with a fixed figure. The current RTL loses 11 of each 24.
+- A regional gate that stays open while its partition is idle changes nothing at the ports, so the bench cannot see it. The partitions' results show only that every gate opens when it must.
+- A backward trellis that started state 15 at the metric of the start state would differ only in a burst weak enough for state 15 to survive the first four steps. No burst in ``tests/cases/bursts`` is that weak, so the bench cannot see this fault.
 - The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 63. Carriers that are not in step across symbol 63 would advance it more than once, so every run keeps its carriers in step.

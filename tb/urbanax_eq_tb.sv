@@ -21,8 +21,10 @@ module urbanax_eq_tb;
 
   // CLOCKS AND RESETS
   real core_period_ns = DEFAULT_CORE_PERIOD_NS;
-  logic core_clk = 1'b0;
+  logic core_clk = 1'b0;       // bench timing, stopped in the test_mode run
   logic dfe_clk = 1'b0;
+  logic core_clk_pin = 1'b0;   // DUT ports, running in every run
+  logic dfe_clk_pin = 1'b0;
   logic scan_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic dfe_rst_n = 1'b1;
@@ -70,9 +72,9 @@ module urbanax_eq_tb;
   wire [21:0] scan_out;
 
   urbanax_eq dut (
-    .core_clk(core_clk),
+    .core_clk(core_clk_pin),
     .core_rst_n(core_rst_n),
-    .dfe_clk(dfe_clk),
+    .dfe_clk(dfe_clk_pin),
     .dfe_rst_n(dfe_rst_n),
     .dfe_valid(dfe_valid),
     .dfe_data(dfe_data),
@@ -160,27 +162,34 @@ module urbanax_eq_tb;
   // CLOCK GENERATION
   // Inputs change on falling edges and outputs are sampled on rising edges, so that clocks
   // which the DUT derives a delta later (lite_clk, gated clocks) see settled inputs.
-  // The test_mode run toggles scan_clk alone and the other runs never toggle it, so the shared
-  // drivers and monitors wait on scan_clk as well as on core_clk or dfe_clk.
+  // The test_mode run keeps core_clk and dfe_clk running on the ports, which the block must
+  // ignore, but stops the bench's own copies. Its shared drivers and monitors then follow
+  // scan_clk alone, because they wait on scan_clk as well as on core_clk or dfe_clk.
   function automatic bit scan_run();
     string name;
     return $value$plusargs("test=%s", name) && name == "test_mode";
   endfunction
 
   initial begin : core_clock
+    bit bench_timing = !scan_run();
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    if (!scan_run()) forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk_pin = ~core_clk_pin;
+      if (bench_timing) core_clk = core_clk_pin;
+    end
   end
 
   initial begin : dfe_clock
-    if (!scan_run()) begin
-      #(DFE_FIRST_EDGE_NS);
-      forever begin
-        dfe_clk = 1'b1;
-        #(DFE_PERIOD_NS / 2.0);
-        dfe_clk = 1'b0;
-        #(DFE_PERIOD_NS / 2.0);
-      end
+    bit bench_timing = !scan_run();
+    #(DFE_FIRST_EDGE_NS);
+    forever begin
+      dfe_clk_pin = 1'b1;
+      if (bench_timing) dfe_clk = 1'b1;
+      #(DFE_PERIOD_NS / 2.0);
+      dfe_clk_pin = 1'b0;
+      if (bench_timing) dfe_clk = 1'b0;
+      #(DFE_PERIOD_NS / 2.0);
     end
   end
 
@@ -356,6 +365,7 @@ module urbanax_eq_tb;
   int model_dropped = 0;
   int discard_bound = 0;
   int front_settle = 2;
+  bit model_paused = 1'b0;   // samples kept out of the model
   int completions = 0;
 
   // CARRIER register shadow
@@ -481,7 +491,7 @@ module urbanax_eq_tb;
     end else if (front_settle != 0) begin
       front_settle--;
       if (dfe_valid === 1'b1) discard_bound++;
-    end else if (dfe_valid === 1'b1) begin
+    end else if (dfe_valid === 1'b1 && !model_paused) begin
       model_take(int'(dfe_carrier), int'(dfe_phase[8:1]), int'(dfe_phase[0]), dfe_source, dfe_group);
     end
   end
@@ -1767,6 +1777,99 @@ module urbanax_eq_tb;
     check_counters();
   endtask
 
+  // RUN: TEST MODE, FIFO FILLS
+  // Every sample is a (0, 0) of a disabled carrier whose window is open, so each one taken
+  // counts one broken window and each one lost counts one discard. The fill is repeated from a
+  // drained FIFO, with single samples in between that move the pointers of fill r on by r
+  // entries, modulo 8. Every repetition must lose the same number of samples, because a drained
+  // FIFO differs from another only in its pointers.
+  localparam int FILL_SAMPLES = 24;
+  localparam int FILL_ROUNDS = 8;
+  localparam int FILL_CARRIER = 2;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int OFFSET_CYCLES = 8;
+
+  function automatic void queue_idle(int cycles);
+    for (int i = 0; i < cycles; i++) queue_record(idle_record());
+  endfunction
+
+  function automatic void queue_fill_sample();
+    queue_record(make_sample(FILL_CARRIER, 0, 0, -1, -1));
+  endfunction
+
+  task automatic read_loss_counters(output int dropped, output int discarded);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(WINDOWS_DROPPED_ADDRESS, data, response);
+    dropped = int'(data[15:0]);
+    axi_read(SAMPLES_DISCARDED_ADDRESS, data, response);
+    discarded = int'(data[15:0]);
+  endtask
+
+  task automatic check_fifo_fills();
+    int dropped_start;
+    int discarded_start;
+    int dropped_before;
+    int discarded_before;
+    int dropped;
+    int discarded;
+    int first_loss = -1;
+    int taken = 0;
+
+    wait_front_end_drained();
+    model_paused = 1'b1;
+    sample_cycles = 1;
+    queue_fill_sample();
+    queue_idle(DRAIN_CYCLES);
+    wait_front_end_drained();
+    read_loss_counters(dropped_start, discarded_start);
+    dropped_before = dropped_start;
+    discarded_before = discarded_start;
+
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      int sent = 0;
+      int lost;
+
+      // Pointer offset
+      for (int i = 0; i < ((round - taken) & (FILL_ROUNDS - 1)); i++) begin
+        queue_fill_sample();
+        queue_idle(OFFSET_CYCLES - 1);
+        sent++;
+      end
+      queue_idle(DRAIN_CYCLES);
+
+      // Back-to-back samples, then one that carries their losses across
+      for (int i = 0; i < FILL_SAMPLES; i++) begin
+        queue_fill_sample();
+        sent++;
+      end
+      queue_idle(DRAIN_CYCLES);
+      queue_fill_sample();
+      sent++;
+      queue_idle(DRAIN_CYCLES);
+      wait_front_end_drained();
+
+      read_loss_counters(dropped, discarded);
+      lost = discarded - discarded_before;
+      note($sformatf("FIFO fill %0d: %0d samples sent, %0d windows broken, %0d discarded",
+                     round, sent, dropped - dropped_before, lost));
+      if (dropped - dropped_before + lost != sent)
+        fail($sformatf("FIFO fill %0d: %0d samples sent, but %0d windows broken and %0d discarded",
+                       round, sent, dropped - dropped_before, lost));
+      if (lost == 0) fail($sformatf("FIFO fill %0d lost no sample of %0d back to back", round, FILL_SAMPLES));
+      if (first_loss < 0) first_loss = lost;
+      else if (lost != first_loss)
+        fail($sformatf("FIFO fill %0d lost %0d samples, the first lost %0d", round, lost, first_loss));
+      taken += sent - lost;
+      dropped_before = dropped;
+      discarded_before = discarded;
+    end
+
+    model_paused = 1'b0;
+    model_dropped += dropped_before - dropped_start;
+    discard_bound += discarded_before - discarded_start;
+  endtask
+
   // RUN: TEST MODE
   task automatic run_test_mode();
     int group;
@@ -1845,6 +1948,12 @@ module urbanax_eq_tb;
     if (delivered != 1) fail($sformatf("%0d bursts delivered in test mode, expected 1", delivered));
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the burst in test mode");
+
+    // Samples closer than 4 cycles. The fills come last, because their (0, 0) samples move the
+    // timeslot number past the model's.
+    check_fifo_fills();
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the FIFO fills");
   endtask
 
   // MAIN

@@ -86,14 +86,19 @@ The plan was reviewed before design work by reading it against the requirements 
      - Full load was undefined. Against the workload average the partitions are busy at most 35% of the time, so the 15% idle limit could not be met by any gating.
      - moderate
      - Full load is the average power while all four partitions are processing bursts, a window that the workload run prints.
-     - ``test=workload`` and ``test=idle`` windows, idle power script (not yet written)
+     - ``test=workload`` and ``test=idle`` windows, and ``scripts/idle_power.sh``, which has not yet run end to end
    * - 16
      - During a joint core and lite reset the divider is held, so ``lite_clk`` stops and the lite registers, whose resets are synchronous, see no edge while in reset. From an unknown start they left reset in any state. When the synchronizer's clear was then derived from logic rather than from the port, a random start also left ``axi_awready`` and ``axi_bvalid`` high through the reset.
      - moderate
      - The port alone drives the synchronizer's asynchronous clear, and a synchronous hold keeps it in reset until two core cycles after the divider restarts, so the lite registers are cleared by the first lite edges.
-     - ``test=reset_all``, ``test=reset_lite``, and the four-state simulation (not yet committed)
+     - ``test=reset_all``, ``test=reset_lite``, and the four-state simulation ``scripts/xcheck.sh``
    * - 17
      - Found at placement, as an architecture change. The path from a partition's ``idle`` pin through the choice of a free partition to the gate enable register in the trunk strip crossed about 200 um and missed setup by 264 ps at SS.
      - serious
      - ``idle`` and the gate requests are registered beside the dispatcher. The first gated edge comes 3 cycles after the dispatch decision, within the limit of 4.
      - runs 2 and 3 in runs/, and the RTL assertion that no beat reaches a closed gate in every bench run
+   * - 18
+     - Found by the four-state simulation. ``soft_last``, ``axi_bresp`` and ``axi_rresp`` were unknown from reset until the first transfer on their channel, while their valid was 0.
+     - minor
+     - The three registers are reset. The top's routed layout of run 7 predates the change.
+     - ``scripts/xcheck.sh``, and all twelve bench runs

@@ -154,7 +154,7 @@ During the judged time the testbench writes and reads ``CARRIER`` registers, wri
 The script prints one ``XCHECK FAIL`` line for each output at its first unknown value and ends with ``XCHECK PASS`` or ``XCHECK FAIL``. It exits with 1 on a failure, and also when Icarus cannot build the simulation, when the simulation crashes or passes ``XCHECK_TIMEOUT`` (600 s), and when no verdict is printed. ``RTL_FILES`` replaces the RTL list, for example with a changed copy of one file, and ``XCHECK_BUILD`` moves the build folder from ``build/xcheck/``.
 
 - Icarus leaves out the concurrent assertion of the top level (``-gsupported-assertions``), and ``if`` on an unknown condition takes the ``else`` branch, as in any RTL simulation.
-- On the RTL as it stands the check fails. ``soft_last``, ``axi_bresp`` and ``axi_rresp`` are unknown from reset until the first transfer on their channel, because their registers are loaded only by a transfer and have no reset. Their valid is 0 all that time. With those three registers reset, the check passes.
+- Its first run found ``soft_last``, ``axi_bresp`` and ``axi_rresp`` unknown from reset until the first transfer on their channel, because their registers were loaded only by a transfer and had no reset. Their valid was 0 all that time. The three registers are now reset, and the check passes.
 
 Limits of the bench
 -------------------

@@ -120,7 +120,9 @@ module axi_regs
     if (axi_wvalid & axi_wready) begin
       write_data <= axi_wdata;
     end
-    if (write_serve) begin
+    if (!reset_n) begin
+      axi_bresp <= RESP_OKAY;
+    end else if (write_serve) begin
       axi_bresp <= write_known ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -200,7 +202,9 @@ module axi_regs
     if (axi_arvalid & axi_arready) begin
       read_address <= axi_araddr;
     end
-    if (read_serve) begin
+    if (!reset_n) begin
+      axi_rresp <= RESP_OKAY;
+    end else if (read_serve) begin
       axi_rdata <= read_word;
       axi_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
     end

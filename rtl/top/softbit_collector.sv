@@ -138,7 +138,9 @@ module softbit_collector
   end
 
   always_ff @(posedge clock) begin
-    if (output_free & skid_valid) begin
+    if (!reset_n) begin
+      soft_last <= 1'b0;
+    end else if (output_free & skid_valid) begin
       soft_data <= skid_data;
       soft_last <= skid_last;
     end else if (output_free & accept) begin

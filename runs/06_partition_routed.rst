@@ -43,10 +43,14 @@ The partition was built from committed files with ``make final-partition`` at ei
 
 Sign-off passes lock, design, size, placement, structure, grid, crossings, equiv, macros, lvs, electrical, parasitics, corners, slack (36 of 36 items over both modes and corners), exceptions, constrained, clocks, sdc, routing and drc. The drc note says that the deck ran on 46 of the die's 228 windows. Antenna is not applicable, because the kit has no antenna rules.
 
-It fails these checks:
+The first whole run failed these checks:
 
-- bench, coverage, gatesim, power, ir and mutants did not build the bench, because the partition's bench runs inside the top level and the configuration had no entry for the ring SRAM. The entry is added, and the rerun is recorded in the runs table.
+- bench, coverage, gatesim, power, ir and mutants did not build the bench, because the partition's bench runs inside the top level and the configuration had no entry for the ring SRAM. With the entry added, a run of those six checks passed all of them: the bench through the top level, coverage, gatesim on the synthesized and the final netlist, the mutant draws, power (10.1 mW on the workload window, without glitch power, SRAMs as Liberty states them) and IR drop.
 - rtl: 1,393 of 7,117 registers' next states differ from the RTL, most of them ``u_backward.metric``, and four inputs of the decision SRAM. 253 registers of the RTL and 245 of the netlist have no partner, so the proof is incomplete and rests on random cycles. equiv (final netlist against the synthesized one) passes, so the difference lies between the RTL and synthesis. The next step is to keep register names in synthesis and read the random-cycle traces. Until then the gate-level bench is the evidence of function.
 - record: ``runs/signoff.csv`` had no row for the partition yet.
 
+A second whole run with ``--record``, after the configuration fix, ended ``SIGNOFF FAIL eq_partition (not signed off): 26 passed; failed: rtl``, and wrote the partition's rows of ``runs/signoff.csv``. The ``rtl`` failure is listed in ``signoff/pending``, so the verdict with the pending list is open.
+
 Stage times at eight threads: floorplan 34 s, global placement 6.5 min, tree 4.5 min, global route 9.3 min, detailed route 87 min at a peak of 23.8 GB, final report 5.5 min. The picture is ``06_partition_routed.jpg``.
+
+The project's own scan shift simulation (``scripts/scan_shift.sh eq_partition``) passed on the final netlist: four chains of 1,830, 1,831, 1,830 and 1,831 flops, all 7,322 flops on a chain, lengths equal to the stitcher's listing. Utilization by the plan's definition (``scripts/utilization.py``) is 54.1% against 54%.

@@ -72,3 +72,25 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,305 (with macros)
      - not recorded
      - ``05_top_place.rst``
+   * - 6
+     - ``eq_partition`` with scan, tree and routing
+     - GDS, whole sign-off
+     - +32.2
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 70,325
+     - 9,695 (cells)
+     - ``06_partition_routed.rst``
+   * - 7
+     - ``urbanax_eq`` with run 6's views, scan, stock tree
+     - detailed routing, unfinished
+     - -169.9 (tree, SS)
+     - not recorded
+     - -421.1 (tree, SS)
+     - 0
+     - 3,151 in the second pass
+     - not recorded
+     - not recorded
+     - ``07_top_routed.rst``

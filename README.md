@@ -2,48 +2,65 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after placement](runs/05_top_placed.jpg)
+![Partition after routing](runs/06_partition_routed.jpg)
 
-The design is **not signed off**. Both levels are placed. Clock trees, routing, GDS and the whole sign-off run are the next phase.
+The design is **not signed off**. The partition is routed to GDS with its scan chains and clock tree, and its whole sign-off run (run 6) passes 26 checks, among them timing in both modes at both corners, DRC and LVS; it fails only the comparison with the RTL. The top level is placed and has its scan chains and clock tree, but misses timing, because its tree is still the tree builder's own and not the planned trunk; its routing did not finish (run 7), so it has had no whole sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). The last top-level change added resets to `soft_last`, `axi_bresp` and `axi_rresp`, which the four-state simulation found unknown after reset; the top's layout of run 7 was built from the RTL before that change, so the next top run starts from synthesis. Coverage of lines and branches is above 90% and runs in CI with the bench.
+
+Measured areas under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist, `scripts/utilization.py`):
+
+| level | cells | SRAMs | core | utilization | target | outline at the target |
+|---|---|---|---|---|---|---|
+| partition | 9,325 um2 | 2,107 um2 | 116.2 x 182.0 um | 54.1% | 54% | 21,170 um2, 116.2 x 182.0 um at 0.64:1 |
+| top | 4,499 um2 | 22,344 um2 | 75,637 um2 beside the partitions | 35.5% | 52% | 51,620 um2 beside the partitions |
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 30,494 | testbench `test=workload`, `BM_UNITS` = 3 |
-| partition cells after synthesis | estimate 26,000, ceiling 52,000 | 70,325 (missed) | run 4 |
+| partition cells after synthesis | estimate 26,000, ceiling 52,000 | 70,325 (missed) | run 6 |
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 | 32,305 (missed) | run 5 synthesis |
-| partition placed WNS at SS | better than -55 ps | -26.5 ps | run 4 |
-| top placed WNS at SS | better than -55 ps | +25.1 ps | run 5 |
-| top outline | 1.6:1 | 502.0 x 313.7 um (1.600:1) | run 5 |
-| partition channels | at most 12 um | 11.83 um | run 5 |
-| utilization, top / partition | 52% / 54% | 36.4% (missed) / 54.0% | runs 5 and 4 |
-| SLVT share | at most 32% of cells | 0% (flow maps RVT and LVT only) | runs 4 and 5 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (missed) / 18 of 20 | `signoff run --only mutants`, with the twelve runs |
-| clock insertion, skew, setup and hold after routing, IR drop, idle power | see doc/plan.rst | not yet measured | |
+| partition setup / hold, both modes, SS and FF, extracted | 0 ps or better | +32.2 / +13.4 ps | run 6, `signoff run` |
+| partition sign-off | SIGNOFF PASS | 26 checks pass, `rtl` fails (open) | run 6 |
+| top setup / hold after the tree, SS alone | 0 ps or better | -169.9 / -421.1 ps (missed) | run 7, tree stage |
+| top routing and whole sign-off | SIGNOFF PASS | not reached (detailed routing unfinished) | run 7 |
+| utilization, top / partition | 52% / 54% | 35.5% (missed) / 54.1% | runs 7 and 6, `scripts/utilization.py` |
+| partition IR drop | 1.0% | passes `signoff` ir | run 6 |
+| partition power on the workload window | | 10.1 mW (estimate: SRAMs from Liberty only) | run 6 |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, shift simulation passes; top 518 to 1,143 in 6 chains, not simulated | runs 6 and 7 |
+| SLVT share | at most 32% of cells | 0% by construction (flow maps RVT and LVT only), not measured on the final top | |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff run --only mutants`, twelve runs |
+| line / branch coverage | 90% / 90% | 98.7% / 97.2% | `signoff run --only coverage` |
+| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` |
+| clock insertion and skew, idle power, flat timing | see doc/plan.rst | not measured (need the routed top) | |
 
-Every miss is listed in `signoff/pending`. The partition is 2.7 times its cell estimate after an area round (run 4), which also holds the top's utilization down. Run records are in [runs/](runs/README.rst).
+Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the arithmetic, floorplan, clock and power plans.
-- [doc/interface.rst](doc/interface.rst): ports, registers, stream formats, framing and resets.
+- [doc/interface.rst](doc/interface.rst): ports, registers, stream formats, framing, resets and scan chains.
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them.
-- [doc/verification.rst](doc/verification.rst): the testbench runs.
+- [doc/verification.rst](doc/verification.rst): the testbench runs and the four-state simulation.
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator and Python 3 with NumPy.
+The project needs the machine's sign-off command `signoff`, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog 12 or later (`/usr/local/bin`) and Python 3 with NumPy.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, `signoff run --only lock,design,bench,mutants`, partition placement, floorplan check, early sign-off of both levels |
+| `make ci` | the test command: bench, `signoff run --only lock,design,bench,coverage,mutants`, partition placement, floorplan check, early sign-off of both levels |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make test` | lock, design, bench and mutants through `signoff` |
-| `make place-partition`, `make place-top` | the flow through placement at each level |
+| `make test` | lock, design, bench, coverage and mutants through `signoff` |
+| `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views) |
+| `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-`make ci` has not been timed as a whole. Its parts took about 15 minutes for the mutant runs, 20 minutes for the partition's synthesis and placement and a few minutes for each early run. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition took about two hours to GDS at eight threads, most of it in detailed routing (run 6). `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.

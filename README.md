@@ -49,7 +49,7 @@ Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/READM
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog 12 or later (`/usr/local/bin`) and Python 3 with NumPy.
+The project needs the machine's sign-off command `signoff`, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog 13 (`/usr/local/bin`, for the four-state simulation) and Python 3 with NumPy.
 
 ## Use
 

@@ -137,6 +137,13 @@ if {$mode eq "func"} {
   # that a Gray pointer is never seen two codes apart.
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks dfe_clk] -to [get_clocks core_clk]
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfe_clk]
+  # A FIFO word is written at least two core_clk edges before its write
+  # pointer reaches the read side through the synchronizer, and it is read
+  # only after that, so it never changes while the core side samples it.
+  # Every other crossing ends on a synchronizer. Hold between the two
+  # unrelated clocks is therefore not checked.
+  set_false_path -hold -from [get_clocks dfe_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfe_clk]
   # The first stage of each synchronizer may see its input change at any
   # time, so it has no hold check.
   set_false_path -hold -to [get_pins {

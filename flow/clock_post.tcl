@@ -78,10 +78,17 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
-if {[info exists ::env(CTS_REPAIR_HOLD)] && !$::env(CTS_REPAIR_HOLD)} {
-  repair_timing_helper -setup
-} else {
-  repair_timing_helper
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+repair_timing_helper -setup
+if {![info exists ::env(CTS_REPAIR_HOLD)] || $::env(CTS_REPAIR_HOLD)} {
+  # Hold repair stops with an error when it reaches its buffer limit. The
+  # buffers inserted by then stay, and the flow goes on to routing, where
+  # the sign-off report judges what is left.
+  if {[catch {repair_timing_helper -hold} message]} {
+    utl::warn FLW 912 "Hold repair after the tree stopped: $message"
+  }
 }
 detailed_placement
 estimate_parasitics -placement

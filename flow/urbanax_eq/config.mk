@@ -34,6 +34,8 @@ export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
 export POST_TAPCELL_TCL     = $(LEVEL_DIR)/trunk.tcl
+export TRUNK_GATE_CELL      = ICGx4_ASAP7_75t_L
+export TRUNK_DIVIDER_CELL   = SDFHx4_ASAP7_75t_L
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER    = M7
 
@@ -41,13 +43,22 @@ export MAX_ROUTING_LAYER    = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
 
-# CLOCK TREE AND ROUTING
-# Hold repair after the tree ran out of buffers on a 735 ps miss at the lite
-# reset synchronizer. A divided clock takes the slow corner's latency at the
-# fast corner too when both corners are loaded, which is the likely cause,
-# but it has not been checked one corner at a time yet. Hold is left to the
-# sign-off report until then.
-export CTS_REPAIR_HOLD         = 0
+# CLOCK TRUNK AND TREES
+# The trunk from the core test mux to the regional gates and the lite divider
+# is built by hand ahead of the tree builder, and the top tree is balanced
+# against the partitions after it (see the two scripts).
+export PRE_CTS_TCL          = $(LEVEL_DIR)/clock_trunk.tcl
+export CLOCK_BALANCE_TCL    = $(LEVEL_DIR)/clock_balance.tcl
+export TRUNK_ROOT_CELL      = BUFx24_ASAP7_75t_L
+export TRUNK_BRANCH_CELL    = BUFx16f_ASAP7_75t_L
+export BALANCE_CELL         = BUFx4_ASAP7_75t_L
+export BALANCE_STEP_PS      = 25
+# From the clock pin of a regional gate to the mean partition flop at SS: the
+# gate and the partition's own tree (routed partition, run 6).
+export BALANCE_GATE_TO_FLOPS_PS = 330
+
+# Repair at global routing stops the flow when it reaches its buffer limit,
+# so the top repairs hold once, after the tree, where a stop is caught.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT

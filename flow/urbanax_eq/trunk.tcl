@@ -7,65 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-proc place_near {inst x y} {
-  set block [ord::get_db_block]
-  set best NULL
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set distance [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
-    if {$best eq "NULL" || $distance < $closest} {
-      set best $row
-      set closest $distance
-    }
-  }
-  set box [$best getBBox]
-  set taken {}
-  foreach other [$block getInsts] {
-    set bounds [$other getBBox]
-    if {[$other isPlaced] && [$bounds yMin] < [$box yMax] && [$bounds yMax] > [$box yMin]} {
-      lappend taken [list [$bounds xMin] [$bounds xMax]]
-    }
-  }
-
-  set site [[$best getSite] getWidth]
-  set width [[$inst getMaster] getWidth]
-  set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
-  for {set step 0} {$step < 400} {incr step} {
-    foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-      set right [expr {$left + $width}]
-      if {$left < [$box xMin] || $right > [$box xMax]} {
-        continue
-      }
-      set free 1
-      foreach span $taken {
-        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        $inst setOrient [$best getOrient]
-        $inst setLocation $left [$box yMin]
-        $inst setPlacementStatus FIRM
-        return
-      }
-    }
-  }
-  utl::error FLW 905 "No free site near [$inst getName]."
-}
+source $::env(PROJECT_DIR)/flow/urbanax_eq/place_near.tcl
 
 # REGIONAL GATES
 foreach inst [$block getInsts] {
@@ -77,6 +19,9 @@ foreach inst [$block getInsts] {
   if {$gate eq "NULL"} {
     utl::error FLW 906 "Nothing drives the clock pin of [$inst getName]."
   }
+  # The gate is the largest delay in the path to the partition's pin, so it
+  # takes the strongest plain gate in LVT.
+  $gate swapMaster [[ord::get_db] findMaster $::env(TRUNK_GATE_CELL)]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {[[$inst getBBox] yMin] - ($::env(MACRO_ROWS_HALO_Y) + 1) * $dbu}]
@@ -107,4 +52,31 @@ if {[llength $loads] == 1} {
   place_near [[lindex $loads 0] getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]
 } else {
   utl::warn FLW 907 "core_clk has [llength $loads] loads, so no test mux was placed at its pin."
+}
+
+# LITE DIVIDER
+# The divider register and the lite test mux stand beside the core test mux,
+# so that the divider is clocked from the trunk and lite_clk starts early.
+set core_mux [$block findInst u_clock_reset/u_core_mux/mux_cell]
+set divider NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset/lite_divider\$} [$inst getName]]} {
+    set divider $inst
+  }
+}
+if {$core_mux eq "NULL" || $divider eq "NULL"} {
+  utl::error FLW 908 "The core test mux or the lite divider register was not found."
+}
+# Its clock-to-output time is part of the lite_clk insertion, so it takes
+# the strongest scan flop in LVT.
+$divider swapMaster [[ord::get_db] findMaster $::env(TRUNK_DIVIDER_CELL)]
+set x [expr {[[$core_mux getBBox] xMax] + 2 * $dbu}]
+set y [expr {[[$core_mux getBBox] yMin] + 2 * round(1.08 * $dbu)}]
+place_near $divider $x $y
+foreach name {u_clock_reset/u_lite_mux/mux_cell u_clock_reset/u_lite_mux/select_inverter} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 909 "$name was not found."
+  }
+  place_near $inst [expr {[[$divider getBBox] xMax] + $dbu}] $y
 }

@@ -1,0 +1,242 @@
+# BALANCING THE TOP TREE AGAINST THE PARTITIONS
+# Sourced after the tree is built and the constraints are read again, with
+# parasitics estimated. The top tree's branches (the ungated registers, the
+# strip registers and each gated group) are built as separate trees, so they
+# start level but end apart. Each branch is measured by its mean late
+# arrival (the slow corner), and the early branches get a chain of delay
+# buffers at their root so that they end with the latest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set balance_cell $::env(BALANCE_CELL)
+set balance_tolerance 10.0
+set ::balance_count 0
+global_connect
+set head [$block findInst clk_top_head]
+if {$head eq "NULL"} {
+  utl::error FLW 930 "Balance: the top tree's head buffer is missing."
+}
+
+# Every cell on the way from the head down to a clock gate.
+proc balance_gate_paths {head} {
+  set above [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || $driver eq $head} {
+        break
+      }
+      dict set above [$driver getName] 1
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $above
+}
+
+# The root of a sink's branch: the clock pin of the first clock gate above
+# it, or else the highest input on its way up that no clock gate shares.
+# Sinks that the head does not reach are left out.
+proc balance_branch {iterm head above} {
+  set current $iterm
+  set root NULL
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set net [$current getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver findITerm CLK]
+    }
+    if {$driver eq $head} {
+      if {$root eq "NULL"} {
+        set root $current
+      }
+      return $root
+    }
+    if {$root eq "NULL" && [dict exists $above [$driver getName]]} {
+      set root $current
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return NULL
+    }
+    set current [$driver findITerm A]
+  }
+  return NULL
+}
+
+proc balance_latency {name} {
+  set pin [get_pins $name]
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    utl::error FLW 931 "Balance: no clock reaches $name."
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# Mean latency of each branch, keyed by the name of its root pin.
+proc balance_measure {head} {
+  report_worst_slack -max
+  set above [balance_gate_paths $head]
+  set sums [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]] || [$master getName] eq "eq_partition"} {
+        continue
+      }
+      set root [balance_branch $iterm $head $above]
+      if {$root eq "NULL"} {
+        continue
+      }
+      set key "[[$root getInst] getName]/[[$root getMTerm] getName]"
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      dict lappend sums $key [balance_latency $name]
+    }
+  }
+  set means [dict create]
+  dict for {key values} $sums {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    dict set means $key [list [expr {$sum / [llength $values]}] [llength $values]]
+  }
+  return $means
+}
+
+# A chain of delay buffers ahead of one pin, placed beside it. Each buffer
+# takes the pin onto a new net of its own; the placer legalises them later.
+proc balance_delay {pin_name count cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 932 "Balance: no pin $pin_name or no cell $cell."
+  }
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set name "balance_[incr ::balance_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc balance_report {means} {
+  dict for {key value} $means {
+    lassign $value mean count
+    utl::report [format "Balance: %-60s %5d sinks, mean %6.1f ps" $key $count $mean]
+  }
+}
+
+# The clock pin of the gate that drives a partition's clock pin.
+proc balance_gate_clock {partition} {
+  foreach iterm [[[$partition findITerm eq_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  utl::error FLW 933 "Balance: nothing drives the clock pin of [$partition getName]."
+}
+
+# BRANCHES
+for {set round 0} {$round < 4} {incr round} {
+  set means [balance_measure $head]
+  balance_report $means
+  set latest 0.0
+  dict for {key value} $means {
+    set latest [expr {max($latest, [lindex $value 0])}]
+  }
+  set added 0
+  dict for {key value} $means {
+    set deficit [expr {$latest - [lindex $value 0]}]
+    if {$deficit > $balance_tolerance} {
+      set count [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
+      if {$count > 0} {
+        balance_delay $key $count $balance_cell
+        incr added $count
+      }
+    }
+  }
+  utl::report "Balance: round $round, latest branch $latest ps, $added delay buffers added"
+  if {$added == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# PARTITIONS AGAINST THE TOP TREE
+# The top tree ends later than the partitions' flops, so the two branches of
+# the trunk that feed the regional gates get delay buffers until the
+# partitions' flops, by the gate's arrival plus BALANCE_GATE_TO_FLOPS_PS,
+# meet the top tree's mean arrival. The lite divider is on the trunk's root
+# and keeps its early clock.
+proc balance_gate_mean {} {
+  report_worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "eq_partition"} {
+      set sum [expr {$sum + [balance_latency [balance_gate_clock $inst]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set means [balance_measure $head]
+set sum 0.0
+set count 0
+dict for {key value} $means {
+  lassign $value mean sinks
+  set sum [expr {$sum + $mean * $sinks}]
+  incr count $sinks
+}
+set top_mean [expr {$sum / $count}]
+for {set round 0} {$round < 4} {incr round} {
+  set partition_mean [expr {[balance_gate_mean] + $::env(BALANCE_GATE_TO_FLOPS_PS)}]
+  set deficit [expr {$top_mean - $partition_mean}]
+  utl::report [format "Balance: top tree mean %.1f ps, partition flops' mean %.1f ps" $top_mean $partition_mean]
+  set count [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
+  if {$deficit <= $balance_tolerance || $count == 0} {
+    break
+  }
+  foreach branch {clk_trunk_west clk_trunk_east} {
+    balance_delay $branch/A $count $balance_cell
+  }
+  global_connect
+  estimate_parasitics -placement
+}

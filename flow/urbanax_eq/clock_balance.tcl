@@ -171,6 +171,50 @@ proc balance_gate_clock {partition} {
   utl::error FLW 933 "Balance: nothing drives the clock pin of [$partition getName]."
 }
 
+# FORWARDED LITE CLOCK
+# The AXI ports are timed against lite_clk_out at its pin, which the RTL
+# takes from the root of the lite tree. The pin gets a buffer of its own on
+# the leaf of the lite tree nearest to it, so that the forwarded clock leaves
+# with the lite registers' latency and the port paths need no hold padding.
+set port [$block findBTerm lite_clk_out]
+set lite_mux [$block findInst u_clock_reset/u_lite_mux/mux_cell]
+if {$port eq "NULL" || $lite_mux eq "NULL"} {
+  utl::error FLW 934 "Balance: the lite_clk_out pin or the lite mux was not found."
+}
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set nearest NULL
+foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest eq "NULL" || $distance < $closest} {
+        set nearest $leaf
+        set closest $distance
+        set leaf_x $x
+        set leaf_y $y
+      }
+    }
+  }
+}
+if {$nearest eq "NULL"} {
+  utl::error FLW 935 "Balance: no leaf of the lite tree was found."
+}
+$port disconnect
+set port_net [odb::dbNet_create $block lite_clk_out_pin]
+$port_net setSigType CLOCK
+$port connect $port_net
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LITE_PORT_CELL)] lite_clk_out_buffer]
+[$port_buffer findITerm A] connect $nearest
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation $leaf_x $leaf_y
+$port_buffer setPlacementStatus PLACED
+global_connect
+utl::report "Balance: lite_clk_out driven from [$nearest getName]"
+estimate_parasitics -placement
+
 # BRANCHES
 for {set round 0} {$round < 4} {incr round} {
   set means [balance_measure $head]
@@ -240,3 +284,6 @@ for {set round 0} {$round < 4} {incr round} {
   global_connect
   estimate_parasitics -placement
 }
+
+# HOLD AHEAD OF REPAIR
+report_checks -path_delay min -group_path_count 5 -format end

@@ -53,6 +53,7 @@ export TRUNK_ROOT_CELL      = BUFx24_ASAP7_75t_L
 export TRUNK_BRANCH_CELL    = BUFx16f_ASAP7_75t_L
 export BALANCE_CELL         = BUFx4_ASAP7_75t_L
 export BALANCE_STEP_PS      = 25
+export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # From the clock pin of a regional gate to the mean partition flop at SS: the
 # gate and the partition's own tree (routed partition, run 6).
 export BALANCE_GATE_TO_FLOPS_PS = 330

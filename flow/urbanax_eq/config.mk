@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/eq_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/eq_partition_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/eq_partition_typ.lib
+export ADDITIONAL_GDS       = $(PARTITION_VIEWS)/6_final.gds
 
 # FLOORPLAN
 export START_UTILIZATION    = 0.52

@@ -2,7 +2,6 @@ foreach library $::env(POWER_LIBS) {
   read_liberty $library
 }
 read_db $::env(POWER_ODB)
-read_sdc $::env(POWER_SDC)
 
 # PARASITICS
 if {$::env(POWER_SPEF) ne ""} {
@@ -15,7 +14,16 @@ if {$::env(POWER_SPEF) ne ""} {
 # ONE REPORT PER WINDOW AND INSTANCE
 foreach {scope saif report} $::env(POWER_RUNS) {
   puts "window $saif, scope $scope"
-  read_saif -scope $scope $saif
+  read_sdc $::env(POWER_SDC)
+  set activity $report.activity.tcl
+  exec python3 $::env(POWER_SCRIPTS)/window_report.py activity --scope $scope \
+    --clock $::env(POWER_CLOCK) --period-ns $::env(POWER_PERIOD_NS) --out $activity $saif
+  source $activity
+  puts "window $saif: $::window_missing nets of the trace not in the netlist"
+
+  # Clock pins take their clock's own rate, even where a gate stopped the
+  # clock during the window. Without the clocks they keep the traced rate.
+  delete_clock [all_clocks]
   report_activity_annotation > $report.annotation
   report_power -format json > $report
 }

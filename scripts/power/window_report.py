@@ -17,8 +17,24 @@ def rebase(arguments):
     scale = None
     start = None
     low_time = re.compile(r"\(T0 (\d+)\)")
+    # Verilator writes a scope for every cell of the netlist. The nets at each
+    # level already carry the activity, so only the testbench, the top and the
+    # partitions keep their scopes.
+    kept_scope = re.compile(r"^\s*\(INSTANCE\s+(urbanax_eq_tb|dut|u_partition\d+)\s*$")
+    depth = 0
+    skip_below = None
     with source.open() as lines, target.open("w") as out:
         for line in lines:
+            before = depth
+            depth += line.count("(") - line.count(")")
+            if skip_below is not None:
+                if depth <= skip_below:
+                    skip_below = None
+                continue
+            if line.lstrip().startswith("(INSTANCE") and not kept_scope.match(line):
+                if depth > before:
+                    skip_below = before
+                continue
             if scale is None and "(TIMESCALE" in line:
                 match = re.search(r"\(TIMESCALE\s+(\d+)\s*([munpf]?s)\)", line)
                 if not match:
@@ -66,8 +82,9 @@ def annotation(report):
             counts[match.group(1)] = int(match.group(2))
     if "unannotated" not in counts:
         raise SystemExit(f"FAIL: no count of unannotated pins in {report}")
+    # Activities given with set_power_activity -pins are counted as "input".
     total = sum(counts.values())
-    return counts.get("saif", 0) / total if total else 0.0
+    return (counts.get("saif", 0) + counts.get("input", 0)) / total if total else 0.0
 
 
 def scope(arguments):
@@ -87,6 +104,72 @@ def scope(arguments):
             elif text.count(")") > text.count("(") and groups:
                 groups.pop()
     raise SystemExit(f"FAIL: no instance {arguments.name} in {arguments.saif}")
+
+
+def activity(arguments):
+    """Write the activity of the nets at one SAIF path as set_power_activity commands.
+
+    OpenSTA's SAIF reader takes no net name with a hierarchy divider in it,
+    and every net of the flattened netlists has one, so the activity is given
+    to the pins of each net instead.
+    """
+    path = arguments.scope.split("/")
+    stack = []
+    duration = None
+    period = None
+    entry = re.compile(r"^\((\S+)\s+(\(.*\))\)$")
+    nets = 0
+    with open(arguments.saif) as lines, open(arguments.out, "w") as out:
+        out.write("set ::window_missing 0\n"
+                  "proc window_activity {name activity duty} {\n"
+                  "  set net [get_nets -quiet $name]\n"
+                  "  if {$net eq \"\"} {\n"
+                  "    incr ::window_missing\n"
+                  "    return\n"
+                  "  }\n"
+                  f"  set_power_activity -pins [get_pins -of_objects $net] -activity $activity -duty $duty "
+                  f"-clock {arguments.clock}\n"
+                  "}\n")
+        for line in lines:
+            text = line.strip()
+            if text.startswith("(TIMESCALE"):
+                match = re.search(r"\(TIMESCALE\s+(\d+)\s*([munpf]?s)\)", text)
+                if not match:
+                    raise SystemExit(f"FAIL: unreadable timescale in {arguments.saif}: {text}")
+                unit = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[match.group(2)]
+                period = arguments.period_ns / (int(match.group(1)) * unit)
+                continue
+            if text.startswith("(DURATION"):
+                duration = int(re.search(r"\d+", text).group(0))
+                continue
+            match = re.match(r"\(INSTANCE\s+(\S+)", text)
+            if match:
+                stack.append(match.group(1))
+                continue
+            if text == "(NET":
+                stack.append(None)
+                continue
+            if text == ")":
+                if stack:
+                    stack.pop()
+                continue
+            match = entry.match(text)
+            if not match or [name for name in stack if name] != path or stack[-1] is not None:
+                continue
+            if duration is None or period is None:
+                raise SystemExit(f"FAIL: {arguments.saif} gives no timescale or duration ahead of its nets")
+            fields = dict(re.findall(r"\((T0|T1|TC) (\d+)\)", match.group(2)))
+            if set(fields) != {"T0", "T1", "TC"}:
+                raise SystemExit(f"FAIL: {arguments.saif}: net line not understood: {text}")
+            name = match.group(1).replace("\\", "")
+            high, low = int(fields["T1"]), int(fields["T0"])
+            duty = high / (high + low) if high + low else 0.0
+            per_period = int(fields["TC"]) * period / duration
+            out.write(f"window_activity {{{name}}} {per_period:.6g} {duty:.4f}\n")
+            nets += 1
+    if nets == 0:
+        raise SystemExit(f"FAIL: no net found at {arguments.scope} in {arguments.saif}")
+    return 0
 
 
 def summary(arguments):
@@ -136,6 +219,12 @@ def main():
     find = commands.add_parser("scope")
     find.add_argument("--name", default="dut")
     find.add_argument("saif")
+    nets = commands.add_parser("activity")
+    nets.add_argument("--scope", required=True)
+    nets.add_argument("--clock", required=True)
+    nets.add_argument("--period-ns", type=float, required=True)
+    nets.add_argument("--out", required=True)
+    nets.add_argument("saif")
     add = commands.add_parser("summary")
     add.add_argument("--levels", type=int, required=True, help="reports expected per window")
     add.add_argument("reports")
@@ -145,6 +234,8 @@ def main():
         return 0
     if arguments.command == "scope":
         return scope(arguments)
+    if arguments.command == "activity":
+        return activity(arguments)
     return summary(arguments)
 
 

@@ -65,8 +65,12 @@ place-top: synth-top abstract-partition
 cts-top: place-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
 
+# The ECO renames a net that run 8 left with the name of a pin. On a database
+# from the present tree stage it changes nothing.
 final-top: cts-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/eco_lite_root.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_lite_root run
 
 # The feed points under the pads follow the outline, so the [power] table of
 # signoff/urbanax_eq.toml is printed again whenever the outline changes.

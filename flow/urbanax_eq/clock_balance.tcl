@@ -202,7 +202,11 @@ foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
 if {$nearest eq "NULL"} {
   utl::error FLW 935 "Balance: no leaf of the lite tree was found."
 }
+set root_net [$port getNet]
 $port disconnect
+# The tree's root keeps no name of a port, or the written netlist would join
+# it to the pin again.
+$root_net rename lite_clock_root
 set port_net [odb::dbNet_create $block lite_clk_out_pin]
 $port_net setSigType CLOCK
 $port connect $port_net

@@ -116,12 +116,12 @@ for window in idle full; do
   done
 done
 
-POWER_SCRIPTS=$root/scripts/power POWER_CLOCK=core_clk POWER_PERIOD_NS=1.1111 \
+POWER_SCRIPTS=$root/scripts/power POWER_PERIOD_NS=1.1111 \
   POWER_LIBS="${top_libraries[*]}" POWER_ODB=${odb[urbanax_eq]} POWER_SDC=${sdc[urbanax_eq]} \
   POWER_SPEF=${spef[urbanax_eq]} POWER_RUNS=$top_runs \
   openroad -exit -no_splash scripts/power/window_power.tcl >"$build/power_top.log" 2>&1 &
 top_job=$!
-POWER_SCRIPTS=$root/scripts/power POWER_CLOCK=eq_clk POWER_PERIOD_NS=1.1111 \
+POWER_SCRIPTS=$root/scripts/power POWER_PERIOD_NS=1.1111 \
   POWER_LIBS="${libraries[*]}" POWER_ODB=${odb[eq_partition]} POWER_SDC=${sdc[eq_partition]} \
   POWER_SPEF=${spef[eq_partition]} POWER_RUNS=$partition_runs \
   openroad -exit -no_splash scripts/power/window_power.tcl >"$build/power_partition.log" 2>&1 &

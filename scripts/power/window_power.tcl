@@ -11,19 +11,21 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# CLOCK
+# Power needs no timing, and every pin takes its traced rate, so the only
+# clock is a virtual one that scales the traced toggles to a cycle. A real
+# clock would give its pins its own rate even where a gate stopped it.
+set_cmd_units -time ns
+create_clock -name window -period $::env(POWER_PERIOD_NS)
+
 # ONE REPORT PER WINDOW AND INSTANCE
 foreach {scope saif report} $::env(POWER_RUNS) {
   puts "window $saif, scope $scope"
-  read_sdc $::env(POWER_SDC)
   set activity $report.activity.tcl
   exec python3 $::env(POWER_SCRIPTS)/window_report.py activity --scope $scope \
-    --clock $::env(POWER_CLOCK) --period-ns $::env(POWER_PERIOD_NS) --out $activity $saif
+    --clock window --period-ns $::env(POWER_PERIOD_NS) --out $activity $saif
   source $activity
   puts "window $saif: $::window_missing nets of the trace not in the netlist"
-
-  # Clock pins take their clock's own rate, even where a gate stopped the
-  # clock during the window. Without the clocks they keep the traced rate.
-  delete_clock [all_clocks]
   report_activity_annotation > $report.annotation
   report_power -format json > $report
 }

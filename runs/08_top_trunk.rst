@@ -32,3 +32,49 @@ The tree builder builds the top's gated branches as separate trees, so they star
 Delay chains of BUFx4 at each branch's root brought them within 25 ps of one another at about 690 ps. The partitions' flops (gate arrival plus 330 ps of gate and partition tree) were then 154 ps early, so both trunk branches got six delay buffers, which brought the partitions level with the top. This keeps the skew across the ``core_clk`` domain small, which hold and setup across the partition boundary need, at the cost of insertion delay: the top tree is about twice the planned 350 ps, and the regional gates are clocked about 360 ps after the pin, against 150.
 
 The top tree is long because the tree builder puts the nine top clock gates on an H-tree of their own that reaches them late, and builds the ungated registers' tree in seven levels. A trial on this run's placement (tree stage only, not routed) with the nine gates fed from a buffer of their own beside the head, clusters of 50 sinks within 100 um and BUFx16f and BUFx24 in the tree brought every branch to between 479 and 534 ps before balancing, against 544 to 709 here. That is the next fix, together with a partition tree nearer the planned 200 ps.
+
+Routing and sign-off
+--------------------
+
+Hold repair after the tree stopped at its buffer limit (8,849 buffers) with -291.5 ps left at the flow's estimate, and setup read -59.5 ps. Global routing had no overflow (11.77% of the resources, 711,047 um of wire). Detailed routing went from 12,252 violations after its first pass to 0 after its fifth, and the GDS merge took the partition's GDS.
+
+Signoff's equivalence check then found a loop through the lite tree in the netlist. The tree stage had moved the lite_clk_out pin to a new net and left the tree's root under the pin's name, so the written netlist joined the two. ``flow/urbanax_eq/eco_lite_root.tcl`` renames the root on the final database and writes the netlist, DEF and parasitics again, and the tree stage now renames it itself. The whole sign-off run below is on the renamed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run 8)
+   * - equiv, gatesim, routing, lvs, crossings, bench, coverage, mutants, macros, grid, power, placement, size, design, sdc, constrained, exceptions, corners
+     - pass
+   * - slack
+     - setup -42.8 ps at SS in func (15 endpoints); hold -68.7 ps at FF in func (1,442 endpoints, most at the ring SRAMs' data inputs); in shift, hold -116.8 ps at FF (1,537 endpoints) between the dfe_clk and core_clk trees, removal -54.6 ps, output hold -83.5 ps at lite_clk_out
+   * - electrical
+     - slew 4.6 ns at the SE pins of the nine top clock gates (limit 0.32 ns)
+   * - clocks
+     - clock slew 120.6 ps (limit 60) at the four gate enable registers
+   * - rtl
+     - 954 of 5,900 registers differ over random cycles (the array naming of the partition's row)
+   * - structure
+     - 7 constant outputs and 9 unread inputs of the AXI port, not yet under [[allow]]
+   * - ir
+     - the first run's feed points were those of an older outline; printed again, VDD passes and VSS reads 2.45% (limit 2%)
+
+The shift-mode hold misses come from the clock plan. In shift, scan_clk drives both the dfe_clk tree (about 200 ps) and the core_clk tree (about 690 ps), and the flow's constraints never time the two together, so nothing repaired the paths between them. The function-mode hold misses are the ones that the repair left when it stopped.
+
+Own checks on the routed top: the scan shift simulation passes through all six chains. The SLVT share is 0% (50,675 top cells, 345,987 with the four partitions). Utilization at the floorplan is 35.5% against 52%. Idle power ran end to end for the first time: on the routed partitions it reads 0.16 mW idle against 65.7 mW under full load, but the top's own nets are missing from the trace, so the figure for the whole design is not measured.
+
+The clock report and flat timing ran on the routed netlists of both levels with signoff's parasitics (``make clock-report flat-timing``). At SS in func:
+
+::
+
+   func   slow   top insertion (4593 sinks)                       350    773.4  FAIL
+   func   slow   top skew                                          80    685.7  FAIL
+   func   slow   u_partition0 insertion (7324 sinks)              595    630.7  FAIL
+   func   slow   u_partition0 skew                                 80     48.8  PASS
+   func   slow   gate u_eq_gate0 (u_partition0)                   150    306.8  FAIL
+   func   slow   core domain skew (33889 sinks)                   100    685.7  FAIL
+   func   slow   lite insertion (520 sinks)                       420    570.3  FAIL
+   func   slow   lite skew                                         80     12.0  PASS
+
+The top's skew and the domain's skew are both set by the lite divider and its copy, which stay on the trunk at about 90 ps while the rest of the top ends near 700. Flat timing gives the same worst paths as signoff (func setup -42.8 ps at SS, hold -68.7 ps at FF, shift hold -116.8 ps at FF), and hold inside each partition is within 2.1 ps of the partition alone.

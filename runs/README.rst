@@ -94,3 +94,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - not recorded
      - not recorded
      - ``07_top_routed.rst``
+   * - 8
+     - ``urbanax_eq`` with run 6's views, scan, planned trunk
+     - GDS, whole sign-off
+     - -42.8 (sign-off, SS)
+     - -250.3
+     - -68.7 (sign-off, FF)
+     - 0
+     - see record
+     - not recorded
+     - not recorded
+     - ``08_top_trunk.rst``

@@ -81,153 +81,139 @@ reason = "the FIFO write side's clear, taken into core_clk through the read-side
 # Printed by 'make power-sources' from the floorplan, one line a pad.
 [power]
 sources.VDD = [
-  ["M9", 18.080, 11.590], ["M9", 18.080, 16.590], ["M9", 18.080, 21.590],
-  ["M9", 18.080, 61.590], ["M9", 18.080, 66.590], ["M9", 18.080, 71.590],
-  ["M9", 18.080, 111.590], ["M9", 18.080, 116.590], ["M9", 18.080, 121.590],
-  ["M9", 18.080, 161.590], ["M9", 18.080, 166.590], ["M9", 18.080, 171.590],
-  ["M9", 18.080, 211.590], ["M9", 18.080, 216.590], ["M9", 18.080, 221.590],
-  ["M9", 18.080, 261.590], ["M9", 18.080, 266.590], ["M9", 18.080, 271.590],
-  ["M9", 18.080, 311.590], ["M9", 18.080, 316.590], ["M9", 18.080, 321.590],
-  ["M9", 68.080, 11.590], ["M9", 68.080, 16.590], ["M9", 68.080, 21.590],
-  ["M9", 68.080, 61.590], ["M9", 68.080, 66.590], ["M9", 68.080, 71.590],
-  ["M9", 68.080, 111.590], ["M9", 68.080, 116.590], ["M9", 68.080, 121.590],
-  ["M9", 68.080, 161.590], ["M9", 68.080, 166.590], ["M9", 68.080, 171.590],
-  ["M9", 68.080, 211.590], ["M9", 68.080, 216.590], ["M9", 68.080, 221.590],
-  ["M9", 68.080, 261.590], ["M9", 68.080, 266.590], ["M9", 68.080, 271.590],
-  ["M9", 68.080, 311.590], ["M9", 68.080, 316.590], ["M9", 68.080, 321.590],
-  ["M9", 118.080, 11.590], ["M9", 118.080, 16.590], ["M9", 118.080, 21.590],
-  ["M9", 118.080, 61.590], ["M9", 118.080, 66.590], ["M9", 118.080, 71.590],
-  ["M9", 118.080, 111.590], ["M9", 118.080, 116.590], ["M9", 118.080, 121.590],
-  ["M9", 118.080, 161.590], ["M9", 118.080, 166.590], ["M9", 118.080, 171.590],
-  ["M9", 118.080, 211.590], ["M9", 118.080, 216.590], ["M9", 118.080, 221.590],
-  ["M9", 118.080, 261.590], ["M9", 118.080, 266.590], ["M9", 118.080, 271.590],
-  ["M9", 118.080, 311.590], ["M9", 118.080, 316.590], ["M9", 118.080, 321.590],
-  ["M9", 168.080, 11.590], ["M9", 168.080, 16.590], ["M9", 168.080, 21.590],
-  ["M9", 168.080, 61.590], ["M9", 168.080, 66.590], ["M9", 168.080, 71.590],
-  ["M9", 168.080, 111.590], ["M9", 168.080, 116.590], ["M9", 168.080, 121.590],
-  ["M9", 168.080, 161.590], ["M9", 168.080, 166.590], ["M9", 168.080, 171.590],
-  ["M9", 168.080, 211.590], ["M9", 168.080, 216.590], ["M9", 168.080, 221.590],
-  ["M9", 168.080, 261.590], ["M9", 168.080, 266.590], ["M9", 168.080, 271.590],
-  ["M9", 168.080, 311.590], ["M9", 168.080, 316.590], ["M9", 168.080, 321.590],
-  ["M9", 218.080, 11.590], ["M9", 218.080, 16.590], ["M9", 218.080, 21.590],
-  ["M9", 218.080, 61.590], ["M9", 218.080, 66.590], ["M9", 218.080, 71.590],
-  ["M9", 218.080, 111.590], ["M9", 218.080, 116.590], ["M9", 218.080, 121.590],
-  ["M9", 218.080, 161.590], ["M9", 218.080, 166.590], ["M9", 218.080, 171.590],
-  ["M9", 218.080, 211.590], ["M9", 218.080, 216.590], ["M9", 218.080, 221.590],
-  ["M9", 218.080, 261.590], ["M9", 218.080, 266.590], ["M9", 218.080, 271.590],
-  ["M9", 218.080, 311.590], ["M9", 218.080, 316.590], ["M9", 218.080, 321.590],
-  ["M9", 268.080, 11.590], ["M9", 268.080, 16.590], ["M9", 268.080, 21.590],
-  ["M9", 268.080, 61.590], ["M9", 268.080, 66.590], ["M9", 268.080, 71.590],
-  ["M9", 268.080, 111.590], ["M9", 268.080, 116.590], ["M9", 268.080, 121.590],
-  ["M9", 268.080, 161.590], ["M9", 268.080, 166.590], ["M9", 268.080, 171.590],
-  ["M9", 268.080, 211.590], ["M9", 268.080, 216.590], ["M9", 268.080, 221.590],
-  ["M9", 268.080, 261.590], ["M9", 268.080, 266.590], ["M9", 268.080, 271.590],
-  ["M9", 268.080, 311.590], ["M9", 268.080, 316.590], ["M9", 268.080, 321.590],
-  ["M9", 318.080, 11.590], ["M9", 318.080, 16.590], ["M9", 318.080, 21.590],
-  ["M9", 318.080, 61.590], ["M9", 318.080, 66.590], ["M9", 318.080, 71.590],
-  ["M9", 318.080, 111.590], ["M9", 318.080, 116.590], ["M9", 318.080, 121.590],
-  ["M9", 318.080, 161.590], ["M9", 318.080, 166.590], ["M9", 318.080, 171.590],
-  ["M9", 318.080, 211.590], ["M9", 318.080, 216.590], ["M9", 318.080, 221.590],
-  ["M9", 318.080, 261.590], ["M9", 318.080, 266.590], ["M9", 318.080, 271.590],
-  ["M9", 318.080, 311.590], ["M9", 318.080, 316.590], ["M9", 318.080, 321.590],
-  ["M9", 368.080, 11.590], ["M9", 368.080, 16.590], ["M9", 368.080, 21.590],
-  ["M9", 368.080, 61.590], ["M9", 368.080, 66.590], ["M9", 368.080, 71.590],
-  ["M9", 368.080, 111.590], ["M9", 368.080, 116.590], ["M9", 368.080, 121.590],
-  ["M9", 368.080, 161.590], ["M9", 368.080, 166.590], ["M9", 368.080, 171.590],
-  ["M9", 368.080, 211.590], ["M9", 368.080, 216.590], ["M9", 368.080, 221.590],
-  ["M9", 368.080, 261.590], ["M9", 368.080, 266.590], ["M9", 368.080, 271.590],
-  ["M9", 368.080, 311.590], ["M9", 368.080, 316.590], ["M9", 368.080, 321.590],
-  ["M9", 418.080, 11.590], ["M9", 418.080, 16.590], ["M9", 418.080, 21.590],
-  ["M9", 418.080, 61.590], ["M9", 418.080, 66.590], ["M9", 418.080, 71.590],
-  ["M9", 418.080, 111.590], ["M9", 418.080, 116.590], ["M9", 418.080, 121.590],
-  ["M9", 418.080, 161.590], ["M9", 418.080, 166.590], ["M9", 418.080, 171.590],
-  ["M9", 418.080, 211.590], ["M9", 418.080, 216.590], ["M9", 418.080, 221.590],
-  ["M9", 418.080, 261.590], ["M9", 418.080, 266.590], ["M9", 418.080, 271.590],
-  ["M9", 418.080, 311.590], ["M9", 418.080, 316.590], ["M9", 418.080, 321.590],
-  ["M9", 468.080, 11.590], ["M9", 468.080, 16.590], ["M9", 468.080, 21.590],
-  ["M9", 468.080, 61.590], ["M9", 468.080, 66.590], ["M9", 468.080, 71.590],
-  ["M9", 468.080, 111.590], ["M9", 468.080, 116.590], ["M9", 468.080, 121.590],
-  ["M9", 468.080, 161.590], ["M9", 468.080, 166.590], ["M9", 468.080, 171.590],
-  ["M9", 468.080, 211.590], ["M9", 468.080, 216.590], ["M9", 468.080, 221.590],
-  ["M9", 468.080, 261.590], ["M9", 468.080, 266.590], ["M9", 468.080, 271.590],
-  ["M9", 468.080, 311.590], ["M9", 468.080, 316.590], ["M9", 468.080, 321.590],
-  ["M9", 518.080, 11.590], ["M9", 518.080, 16.590], ["M9", 518.080, 21.590],
-  ["M9", 518.080, 61.590], ["M9", 518.080, 66.590], ["M9", 518.080, 71.590],
-  ["M9", 518.080, 111.590], ["M9", 518.080, 116.590], ["M9", 518.080, 121.590],
-  ["M9", 518.080, 161.590], ["M9", 518.080, 166.590], ["M9", 518.080, 171.590],
-  ["M9", 518.080, 211.590], ["M9", 518.080, 216.590], ["M9", 518.080, 221.590],
-  ["M9", 518.080, 261.590], ["M9", 518.080, 266.590], ["M9", 518.080, 271.590],
-  ["M9", 518.080, 311.590], ["M9", 518.080, 316.590], ["M9", 518.080, 321.590],
+  ["M9", 58.080, 10.380], ["M9", 58.080, 15.380],
+  ["M9", 58.080, 55.380], ["M9", 58.080, 60.380], ["M9", 58.080, 65.380],
+  ["M9", 58.080, 105.380], ["M9", 58.080, 110.380], ["M9", 58.080, 115.380],
+  ["M9", 58.080, 155.380], ["M9", 58.080, 160.380], ["M9", 58.080, 165.380],
+  ["M9", 58.080, 205.380], ["M9", 58.080, 210.380], ["M9", 58.080, 215.380],
+  ["M9", 58.080, 255.380], ["M9", 58.080, 260.380], ["M9", 58.080, 265.380],
+  ["M9", 58.080, 305.380], ["M9", 58.080, 310.380], ["M9", 58.080, 315.380],
+  ["M9", 108.080, 10.380], ["M9", 108.080, 15.380],
+  ["M9", 108.080, 55.380], ["M9", 108.080, 60.380], ["M9", 108.080, 65.380],
+  ["M9", 108.080, 105.380], ["M9", 108.080, 110.380], ["M9", 108.080, 115.380],
+  ["M9", 108.080, 155.380], ["M9", 108.080, 160.380], ["M9", 108.080, 165.380],
+  ["M9", 108.080, 205.380], ["M9", 108.080, 210.380], ["M9", 108.080, 215.380],
+  ["M9", 108.080, 255.380], ["M9", 108.080, 260.380], ["M9", 108.080, 265.380],
+  ["M9", 108.080, 305.380], ["M9", 108.080, 310.380], ["M9", 108.080, 315.380],
+  ["M9", 158.080, 10.380], ["M9", 158.080, 15.380],
+  ["M9", 158.080, 55.380], ["M9", 158.080, 60.380], ["M9", 158.080, 65.380],
+  ["M9", 158.080, 105.380], ["M9", 158.080, 110.380], ["M9", 158.080, 115.380],
+  ["M9", 158.080, 155.380], ["M9", 158.080, 160.380], ["M9", 158.080, 165.380],
+  ["M9", 158.080, 205.380], ["M9", 158.080, 210.380], ["M9", 158.080, 215.380],
+  ["M9", 158.080, 255.380], ["M9", 158.080, 260.380], ["M9", 158.080, 265.380],
+  ["M9", 158.080, 305.380], ["M9", 158.080, 310.380], ["M9", 158.080, 315.380],
+  ["M9", 208.080, 10.380], ["M9", 208.080, 15.380],
+  ["M9", 208.080, 55.380], ["M9", 208.080, 60.380], ["M9", 208.080, 65.380],
+  ["M9", 208.080, 105.380], ["M9", 208.080, 110.380], ["M9", 208.080, 115.380],
+  ["M9", 208.080, 155.380], ["M9", 208.080, 160.380], ["M9", 208.080, 165.380],
+  ["M9", 208.080, 205.380], ["M9", 208.080, 210.380], ["M9", 208.080, 215.380],
+  ["M9", 208.080, 255.380], ["M9", 208.080, 260.380], ["M9", 208.080, 265.380],
+  ["M9", 208.080, 305.380], ["M9", 208.080, 310.380], ["M9", 208.080, 315.380],
+  ["M9", 258.080, 10.380], ["M9", 258.080, 15.380],
+  ["M9", 258.080, 55.380], ["M9", 258.080, 60.380], ["M9", 258.080, 65.380],
+  ["M9", 258.080, 105.380], ["M9", 258.080, 110.380], ["M9", 258.080, 115.380],
+  ["M9", 258.080, 155.380], ["M9", 258.080, 160.380], ["M9", 258.080, 165.380],
+  ["M9", 258.080, 205.380], ["M9", 258.080, 210.380], ["M9", 258.080, 215.380],
+  ["M9", 258.080, 255.380], ["M9", 258.080, 260.380], ["M9", 258.080, 265.380],
+  ["M9", 258.080, 305.380], ["M9", 258.080, 310.380], ["M9", 258.080, 315.380],
+  ["M9", 308.080, 10.380], ["M9", 308.080, 15.380],
+  ["M9", 308.080, 55.380], ["M9", 308.080, 60.380], ["M9", 308.080, 65.380],
+  ["M9", 308.080, 105.380], ["M9", 308.080, 110.380], ["M9", 308.080, 115.380],
+  ["M9", 308.080, 155.380], ["M9", 308.080, 160.380], ["M9", 308.080, 165.380],
+  ["M9", 308.080, 205.380], ["M9", 308.080, 210.380], ["M9", 308.080, 215.380],
+  ["M9", 308.080, 255.380], ["M9", 308.080, 260.380], ["M9", 308.080, 265.380],
+  ["M9", 308.080, 305.380], ["M9", 308.080, 310.380], ["M9", 308.080, 315.380],
+  ["M9", 358.080, 10.380], ["M9", 358.080, 15.380],
+  ["M9", 358.080, 55.380], ["M9", 358.080, 60.380], ["M9", 358.080, 65.380],
+  ["M9", 358.080, 105.380], ["M9", 358.080, 110.380], ["M9", 358.080, 115.380],
+  ["M9", 358.080, 155.380], ["M9", 358.080, 160.380], ["M9", 358.080, 165.380],
+  ["M9", 358.080, 205.380], ["M9", 358.080, 210.380], ["M9", 358.080, 215.380],
+  ["M9", 358.080, 255.380], ["M9", 358.080, 260.380], ["M9", 358.080, 265.380],
+  ["M9", 358.080, 305.380], ["M9", 358.080, 310.380], ["M9", 358.080, 315.380],
+  ["M9", 408.080, 10.380], ["M9", 408.080, 15.380],
+  ["M9", 408.080, 55.380], ["M9", 408.080, 60.380], ["M9", 408.080, 65.380],
+  ["M9", 408.080, 105.380], ["M9", 408.080, 110.380], ["M9", 408.080, 115.380],
+  ["M9", 408.080, 155.380], ["M9", 408.080, 160.380], ["M9", 408.080, 165.380],
+  ["M9", 408.080, 205.380], ["M9", 408.080, 210.380], ["M9", 408.080, 215.380],
+  ["M9", 408.080, 255.380], ["M9", 408.080, 260.380], ["M9", 408.080, 265.380],
+  ["M9", 408.080, 305.380], ["M9", 408.080, 310.380], ["M9", 408.080, 315.380],
+  ["M9", 458.080, 10.380], ["M9", 458.080, 15.380],
+  ["M9", 458.080, 55.380], ["M9", 458.080, 60.380], ["M9", 458.080, 65.380],
+  ["M9", 458.080, 105.380], ["M9", 458.080, 110.380], ["M9", 458.080, 115.380],
+  ["M9", 458.080, 155.380], ["M9", 458.080, 160.380], ["M9", 458.080, 165.380],
+  ["M9", 458.080, 205.380], ["M9", 458.080, 210.380], ["M9", 458.080, 215.380],
+  ["M9", 458.080, 255.380], ["M9", 458.080, 260.380], ["M9", 458.080, 265.380],
+  ["M9", 458.080, 305.380], ["M9", 458.080, 310.380], ["M9", 458.080, 315.380],
 ]
 sources.VSS = [
-  ["M9", 43.080, 11.590], ["M9", 43.080, 16.590], ["M9", 43.080, 21.590],
-  ["M9", 43.080, 61.590], ["M9", 43.080, 66.590], ["M9", 43.080, 71.590],
-  ["M9", 43.080, 111.590], ["M9", 43.080, 116.590], ["M9", 43.080, 121.590],
-  ["M9", 43.080, 161.590], ["M9", 43.080, 166.590], ["M9", 43.080, 171.590],
-  ["M9", 43.080, 211.590], ["M9", 43.080, 216.590], ["M9", 43.080, 221.590],
-  ["M9", 43.080, 261.590], ["M9", 43.080, 266.590], ["M9", 43.080, 271.590],
-  ["M9", 43.080, 311.590], ["M9", 43.080, 316.590], ["M9", 43.080, 321.590],
-  ["M9", 93.080, 11.590], ["M9", 93.080, 16.590], ["M9", 93.080, 21.590],
-  ["M9", 93.080, 61.590], ["M9", 93.080, 66.590], ["M9", 93.080, 71.590],
-  ["M9", 93.080, 111.590], ["M9", 93.080, 116.590], ["M9", 93.080, 121.590],
-  ["M9", 93.080, 161.590], ["M9", 93.080, 166.590], ["M9", 93.080, 171.590],
-  ["M9", 93.080, 211.590], ["M9", 93.080, 216.590], ["M9", 93.080, 221.590],
-  ["M9", 93.080, 261.590], ["M9", 93.080, 266.590], ["M9", 93.080, 271.590],
-  ["M9", 93.080, 311.590], ["M9", 93.080, 316.590], ["M9", 93.080, 321.590],
-  ["M9", 143.080, 11.590], ["M9", 143.080, 16.590], ["M9", 143.080, 21.590],
-  ["M9", 143.080, 61.590], ["M9", 143.080, 66.590], ["M9", 143.080, 71.590],
-  ["M9", 143.080, 111.590], ["M9", 143.080, 116.590], ["M9", 143.080, 121.590],
-  ["M9", 143.080, 161.590], ["M9", 143.080, 166.590], ["M9", 143.080, 171.590],
-  ["M9", 143.080, 211.590], ["M9", 143.080, 216.590], ["M9", 143.080, 221.590],
-  ["M9", 143.080, 261.590], ["M9", 143.080, 266.590], ["M9", 143.080, 271.590],
-  ["M9", 143.080, 311.590], ["M9", 143.080, 316.590], ["M9", 143.080, 321.590],
-  ["M9", 193.080, 11.590], ["M9", 193.080, 16.590], ["M9", 193.080, 21.590],
-  ["M9", 193.080, 61.590], ["M9", 193.080, 66.590], ["M9", 193.080, 71.590],
-  ["M9", 193.080, 111.590], ["M9", 193.080, 116.590], ["M9", 193.080, 121.590],
-  ["M9", 193.080, 161.590], ["M9", 193.080, 166.590], ["M9", 193.080, 171.590],
-  ["M9", 193.080, 211.590], ["M9", 193.080, 216.590], ["M9", 193.080, 221.590],
-  ["M9", 193.080, 261.590], ["M9", 193.080, 266.590], ["M9", 193.080, 271.590],
-  ["M9", 193.080, 311.590], ["M9", 193.080, 316.590], ["M9", 193.080, 321.590],
-  ["M9", 243.080, 11.590], ["M9", 243.080, 16.590], ["M9", 243.080, 21.590],
-  ["M9", 243.080, 61.590], ["M9", 243.080, 66.590], ["M9", 243.080, 71.590],
-  ["M9", 243.080, 111.590], ["M9", 243.080, 116.590], ["M9", 243.080, 121.590],
-  ["M9", 243.080, 161.590], ["M9", 243.080, 166.590], ["M9", 243.080, 171.590],
-  ["M9", 243.080, 211.590], ["M9", 243.080, 216.590], ["M9", 243.080, 221.590],
-  ["M9", 243.080, 261.590], ["M9", 243.080, 266.590], ["M9", 243.080, 271.590],
-  ["M9", 243.080, 311.590], ["M9", 243.080, 316.590], ["M9", 243.080, 321.590],
-  ["M9", 293.080, 11.590], ["M9", 293.080, 16.590], ["M9", 293.080, 21.590],
-  ["M9", 293.080, 61.590], ["M9", 293.080, 66.590], ["M9", 293.080, 71.590],
-  ["M9", 293.080, 111.590], ["M9", 293.080, 116.590], ["M9", 293.080, 121.590],
-  ["M9", 293.080, 161.590], ["M9", 293.080, 166.590], ["M9", 293.080, 171.590],
-  ["M9", 293.080, 211.590], ["M9", 293.080, 216.590], ["M9", 293.080, 221.590],
-  ["M9", 293.080, 261.590], ["M9", 293.080, 266.590], ["M9", 293.080, 271.590],
-  ["M9", 293.080, 311.590], ["M9", 293.080, 316.590], ["M9", 293.080, 321.590],
-  ["M9", 343.080, 11.590], ["M9", 343.080, 16.590], ["M9", 343.080, 21.590],
-  ["M9", 343.080, 61.590], ["M9", 343.080, 66.590], ["M9", 343.080, 71.590],
-  ["M9", 343.080, 111.590], ["M9", 343.080, 116.590], ["M9", 343.080, 121.590],
-  ["M9", 343.080, 161.590], ["M9", 343.080, 166.590], ["M9", 343.080, 171.590],
-  ["M9", 343.080, 211.590], ["M9", 343.080, 216.590], ["M9", 343.080, 221.590],
-  ["M9", 343.080, 261.590], ["M9", 343.080, 266.590], ["M9", 343.080, 271.590],
-  ["M9", 343.080, 311.590], ["M9", 343.080, 316.590], ["M9", 343.080, 321.590],
-  ["M9", 393.080, 11.590], ["M9", 393.080, 16.590], ["M9", 393.080, 21.590],
-  ["M9", 393.080, 61.590], ["M9", 393.080, 66.590], ["M9", 393.080, 71.590],
-  ["M9", 393.080, 111.590], ["M9", 393.080, 116.590], ["M9", 393.080, 121.590],
-  ["M9", 393.080, 161.590], ["M9", 393.080, 166.590], ["M9", 393.080, 171.590],
-  ["M9", 393.080, 211.590], ["M9", 393.080, 216.590], ["M9", 393.080, 221.590],
-  ["M9", 393.080, 261.590], ["M9", 393.080, 266.590], ["M9", 393.080, 271.590],
-  ["M9", 393.080, 311.590], ["M9", 393.080, 316.590], ["M9", 393.080, 321.590],
-  ["M9", 443.080, 11.590], ["M9", 443.080, 16.590], ["M9", 443.080, 21.590],
-  ["M9", 443.080, 61.590], ["M9", 443.080, 66.590], ["M9", 443.080, 71.590],
-  ["M9", 443.080, 111.590], ["M9", 443.080, 116.590], ["M9", 443.080, 121.590],
-  ["M9", 443.080, 161.590], ["M9", 443.080, 166.590], ["M9", 443.080, 171.590],
-  ["M9", 443.080, 211.590], ["M9", 443.080, 216.590], ["M9", 443.080, 221.590],
-  ["M9", 443.080, 261.590], ["M9", 443.080, 266.590], ["M9", 443.080, 271.590],
-  ["M9", 443.080, 311.590], ["M9", 443.080, 316.590], ["M9", 443.080, 321.590],
-  ["M9", 493.080, 11.590], ["M9", 493.080, 16.590], ["M9", 493.080, 21.590],
-  ["M9", 493.080, 61.590], ["M9", 493.080, 66.590], ["M9", 493.080, 71.590],
-  ["M9", 493.080, 111.590], ["M9", 493.080, 116.590], ["M9", 493.080, 121.590],
-  ["M9", 493.080, 161.590], ["M9", 493.080, 166.590], ["M9", 493.080, 171.590],
-  ["M9", 493.080, 211.590], ["M9", 493.080, 216.590], ["M9", 493.080, 221.590],
-  ["M9", 493.080, 261.590], ["M9", 493.080, 266.590], ["M9", 493.080, 271.590],
-  ["M9", 493.080, 311.590], ["M9", 493.080, 316.590], ["M9", 493.080, 321.590],
+  ["M9", 33.080, 5.380], ["M9", 33.080, 10.380], ["M9", 33.080, 15.380],
+  ["M9", 33.080, 55.380], ["M9", 33.080, 60.380], ["M9", 33.080, 65.380],
+  ["M9", 33.080, 105.380], ["M9", 33.080, 110.380], ["M9", 33.080, 115.380],
+  ["M9", 33.080, 155.380], ["M9", 33.080, 160.380], ["M9", 33.080, 165.380],
+  ["M9", 33.080, 205.380], ["M9", 33.080, 210.380], ["M9", 33.080, 215.380],
+  ["M9", 33.080, 255.380], ["M9", 33.080, 260.380], ["M9", 33.080, 265.380],
+  ["M9", 33.080, 305.380], ["M9", 33.080, 310.380],
+  ["M9", 83.080, 5.380], ["M9", 83.080, 10.380], ["M9", 83.080, 15.380],
+  ["M9", 83.080, 55.380], ["M9", 83.080, 60.380], ["M9", 83.080, 65.380],
+  ["M9", 83.080, 105.380], ["M9", 83.080, 110.380], ["M9", 83.080, 115.380],
+  ["M9", 83.080, 155.380], ["M9", 83.080, 160.380], ["M9", 83.080, 165.380],
+  ["M9", 83.080, 205.380], ["M9", 83.080, 210.380], ["M9", 83.080, 215.380],
+  ["M9", 83.080, 255.380], ["M9", 83.080, 260.380], ["M9", 83.080, 265.380],
+  ["M9", 83.080, 305.380], ["M9", 83.080, 310.380],
+  ["M9", 133.080, 5.380], ["M9", 133.080, 10.380], ["M9", 133.080, 15.380],
+  ["M9", 133.080, 55.380], ["M9", 133.080, 60.380], ["M9", 133.080, 65.380],
+  ["M9", 133.080, 105.380], ["M9", 133.080, 110.380], ["M9", 133.080, 115.380],
+  ["M9", 133.080, 155.380], ["M9", 133.080, 160.380], ["M9", 133.080, 165.380],
+  ["M9", 133.080, 205.380], ["M9", 133.080, 210.380], ["M9", 133.080, 215.380],
+  ["M9", 133.080, 255.380], ["M9", 133.080, 260.380], ["M9", 133.080, 265.380],
+  ["M9", 133.080, 305.380], ["M9", 133.080, 310.380],
+  ["M9", 183.080, 5.380], ["M9", 183.080, 10.380], ["M9", 183.080, 15.380],
+  ["M9", 183.080, 55.380], ["M9", 183.080, 60.380], ["M9", 183.080, 65.380],
+  ["M9", 183.080, 105.380], ["M9", 183.080, 110.380], ["M9", 183.080, 115.380],
+  ["M9", 183.080, 155.380], ["M9", 183.080, 160.380], ["M9", 183.080, 165.380],
+  ["M9", 183.080, 205.380], ["M9", 183.080, 210.380], ["M9", 183.080, 215.380],
+  ["M9", 183.080, 255.380], ["M9", 183.080, 260.380], ["M9", 183.080, 265.380],
+  ["M9", 183.080, 305.380], ["M9", 183.080, 310.380],
+  ["M9", 233.080, 5.380], ["M9", 233.080, 10.380], ["M9", 233.080, 15.380],
+  ["M9", 233.080, 55.380], ["M9", 233.080, 60.380], ["M9", 233.080, 65.380],
+  ["M9", 233.080, 105.380], ["M9", 233.080, 110.380], ["M9", 233.080, 115.380],
+  ["M9", 233.080, 155.380], ["M9", 233.080, 160.380], ["M9", 233.080, 165.380],
+  ["M9", 233.080, 205.380], ["M9", 233.080, 210.380], ["M9", 233.080, 215.380],
+  ["M9", 233.080, 255.380], ["M9", 233.080, 260.380], ["M9", 233.080, 265.380],
+  ["M9", 233.080, 305.380], ["M9", 233.080, 310.380],
+  ["M9", 283.080, 5.380], ["M9", 283.080, 10.380], ["M9", 283.080, 15.380],
+  ["M9", 283.080, 55.380], ["M9", 283.080, 60.380], ["M9", 283.080, 65.380],
+  ["M9", 283.080, 105.380], ["M9", 283.080, 110.380], ["M9", 283.080, 115.380],
+  ["M9", 283.080, 155.380], ["M9", 283.080, 160.380], ["M9", 283.080, 165.380],
+  ["M9", 283.080, 205.380], ["M9", 283.080, 210.380], ["M9", 283.080, 215.380],
+  ["M9", 283.080, 255.380], ["M9", 283.080, 260.380], ["M9", 283.080, 265.380],
+  ["M9", 283.080, 305.380], ["M9", 283.080, 310.380],
+  ["M9", 333.080, 5.380], ["M9", 333.080, 10.380], ["M9", 333.080, 15.380],
+  ["M9", 333.080, 55.380], ["M9", 333.080, 60.380], ["M9", 333.080, 65.380],
+  ["M9", 333.080, 105.380], ["M9", 333.080, 110.380], ["M9", 333.080, 115.380],
+  ["M9", 333.080, 155.380], ["M9", 333.080, 160.380], ["M9", 333.080, 165.380],
+  ["M9", 333.080, 205.380], ["M9", 333.080, 210.380], ["M9", 333.080, 215.380],
+  ["M9", 333.080, 255.380], ["M9", 333.080, 260.380], ["M9", 333.080, 265.380],
+  ["M9", 333.080, 305.380], ["M9", 333.080, 310.380],
+  ["M9", 383.080, 5.380], ["M9", 383.080, 10.380], ["M9", 383.080, 15.380],
+  ["M9", 383.080, 55.380], ["M9", 383.080, 60.380], ["M9", 383.080, 65.380],
+  ["M9", 383.080, 105.380], ["M9", 383.080, 110.380], ["M9", 383.080, 115.380],
+  ["M9", 383.080, 155.380], ["M9", 383.080, 160.380], ["M9", 383.080, 165.380],
+  ["M9", 383.080, 205.380], ["M9", 383.080, 210.380], ["M9", 383.080, 215.380],
+  ["M9", 383.080, 255.380], ["M9", 383.080, 260.380], ["M9", 383.080, 265.380],
+  ["M9", 383.080, 305.380], ["M9", 383.080, 310.380],
+  ["M9", 433.080, 5.380], ["M9", 433.080, 10.380], ["M9", 433.080, 15.380],
+  ["M9", 433.080, 55.380], ["M9", 433.080, 60.380], ["M9", 433.080, 65.380],
+  ["M9", 433.080, 105.380], ["M9", 433.080, 110.380], ["M9", 433.080, 115.380],
+  ["M9", 433.080, 155.380], ["M9", 433.080, 160.380], ["M9", 433.080, 165.380],
+  ["M9", 433.080, 205.380], ["M9", 433.080, 210.380], ["M9", 433.080, 215.380],
+  ["M9", 433.080, 255.380], ["M9", 433.080, 260.380], ["M9", 433.080, 265.380],
+  ["M9", 433.080, 305.380], ["M9", 433.080, 310.380],
+  ["M9", 483.080, 5.380], ["M9", 483.080, 10.380], ["M9", 483.080, 15.380],
+  ["M9", 483.080, 55.380], ["M9", 483.080, 60.380], ["M9", 483.080, 65.380],
+  ["M9", 483.080, 105.380], ["M9", 483.080, 110.380], ["M9", 483.080, 115.380],
+  ["M9", 483.080, 155.380], ["M9", 483.080, 160.380], ["M9", 483.080, 165.380],
+  ["M9", 483.080, 205.380], ["M9", 483.080, 210.380], ["M9", 483.080, 215.380],
+  ["M9", 483.080, 255.380], ["M9", 483.080, 260.380], ["M9", 483.080, 265.380],
+  ["M9", 483.080, 305.380], ["M9", 483.080, 310.380],
 ]

@@ -2,13 +2,13 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Partition after routing](runs/06_partition_routed.jpg)
+![Top level after routing, run 8](runs/08_top_routed.jpg)
 
-The design is **not signed off**. The partition is routed to GDS with its scan chains and clock tree, and its whole sign-off run (run 6) passes 26 checks, among them timing in both modes at both corners, DRC and LVS; it fails only the comparison with the RTL. The top level is placed and has its scan chains and clock tree, but misses timing, because its tree is still the tree builder's own and not the planned trunk; its routing did not finish (run 7), so it has had no whole sign-off run.
+The design is **not signed off**. Both levels are routed to GDS by `make`. The partition's whole sign-off run (run 6) passes 26 checks, among them timing in both modes at both corners, DRC and LVS, and fails only the comparison with the RTL. The top (run 8) is built with the planned trunk to the regional gates, routes with no violation and passes LVS, equivalence, gate-level simulation and routing in its whole sign-off run. It misses setup by 42.8 ps and hold by 68.7 ps in function, and more in shift, and misses the clock insertion targets, because its own tree is about twice as deep as planned. Every miss is in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). The last top-level change added resets to `soft_last`, `axi_bresp` and `axi_rresp`, which the four-state simulation found unknown after reset; the top's layout of run 7 was built from the RTL before that change, so the next top run starts from synthesis. Coverage of lines and branches is above 90% and runs in CI with the bench.
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). The last top-level change added resets to `soft_last`, `axi_bresp` and `axi_rresp`, which the four-state simulation found unknown after reset; run 8 was built from this RTL. Coverage of lines and branches is above 90% and runs in CI with the bench.
 
 Measured areas under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist, `scripts/utilization.py`):
 
@@ -26,17 +26,18 @@ Measured areas under the plan's definition (standard cells plus SRAMs over the c
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 | 32,305 (missed) | run 5 synthesis |
 | partition setup / hold, both modes, SS and FF, extracted | 0 ps or better | +32.2 / +13.4 ps | run 6, `signoff run` |
 | partition sign-off | SIGNOFF PASS | 26 checks pass, `rtl` fails (open) | run 6 |
-| top setup / hold after the tree, SS alone | 0 ps or better | -169.9 / -421.1 ps (missed) | run 7, tree stage |
-| top routing and whole sign-off | SIGNOFF PASS | not reached (detailed routing unfinished) | run 7 |
-| utilization, top / partition | 52% / 54% | 35.5% (missed) / 54.1% | runs 7 and 6, `scripts/utilization.py` |
+| top setup / hold, func, extracted | 0 ps or better | -42.8 ps at SS / -68.7 ps at FF (missed); shift hold -116.8 ps at FF | run 8, `signoff run` |
+| top routing and whole sign-off | SIGNOFF PASS | routed with 0 violations, GDS; fails slack, electrical, clocks, rtl, structure and ir (see `signoff/pending`) | run 8 |
+| utilization, top / partition | 52% / 54% | 35.5% (missed) / 54.1% | runs 8 and 6, `scripts/utilization.py` |
 | partition IR drop | 1.0% | passes `signoff` ir | run 6 |
 | partition power on the workload window | | 10.1 mW (estimate: SRAMs from Liberty only) | run 6 |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, shift simulation passes; top 518 to 1,143 in 6 chains, not simulated | runs 6 and 7 |
-| SLVT share | at most 32% of cells | 0% by construction (flow maps RVT and LVT only), not measured on the final top | |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains; top 518 to 1,143 in 6 chains; the shift simulation passes at both levels | runs 6 and 8, `scripts/scan_shift.sh` |
+| SLVT share | at most 32% of cells | 0% of 345,987 cells (top and four partitions) | run 8, `scripts/slvt_share.py` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff run --only mutants`, twelve runs |
 | line / branch coverage | 90% / 90% | 98.7% / 97.2% | `signoff run --only coverage` |
 | four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` |
-| clock insertion and skew, idle power, flat timing | see doc/plan.rst | not measured (need the routed top) | |
+| idle power against full load | at most 15% | partitions 0.16 against 65.7 mW; the top's nets are missing from the trace, so not measured as a whole | run 8, `scripts/idle_power.sh` |
+| clock insertion and skew, flat timing | see doc/plan.rst | top insertion 773.4 ps (350), gates 302 to 307 ps (150), partition flops 626 to 631 ps (595), domain skew 685.7 ps (100), lite_clk 570.3 ps (420), partition skew 48.8 ps; flat timing equals signoff's top figures (missed) | run 8, `make clock-report flat-timing` |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 

@@ -59,6 +59,12 @@ Signoff's equivalence check then found a loop through the lite tree in the netli
      - 7 constant outputs and 9 unread inputs of the AXI port, not yet under [[allow]]
    * - ir
      - the first run's feed points were those of an older outline; printed again, VDD passes and VSS reads 2.45% (limit 2%)
+   * - drc
+     - pass on 344 of 1,716 windows drawn by signoff (5,358 s)
+   * - levels, record
+     - the partition's GDS was merged again by this run, so its own run 6 no longer matches it; this run was made without --record
+
+The verdict was SIGNOFF FAIL: 22 checks passed, and rtl, structure, ir, slack, clocks, electrical, levels and record failed. Each now has a pending row.
 
 The shift-mode hold misses come from the clock plan. In shift, scan_clk drives both the dfe_clk tree (about 200 ps) and the core_clk tree (about 690 ps), and the flow's constraints never time the two together, so nothing repaired the paths between them. The function-mode hold misses are the ones that the repair left when it stopped.
 

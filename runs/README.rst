@@ -101,7 +101,7 @@ Every run that decided something has a record in this folder. Placed timing is a
      - -250.3
      - -68.7 (sign-off, FF)
      - 0
-     - see record
+     - 0 judged (344 sampled windows)
      - not recorded
      - not recorded
      - ``08_top_trunk.rst``

@@ -27,7 +27,7 @@ Measured areas under the plan's definition (standard cells plus SRAMs over the c
 | partition setup / hold, both modes, SS and FF, extracted | 0 ps or better | +32.2 / +13.4 ps | run 6, `signoff run` |
 | partition sign-off | SIGNOFF PASS | 26 checks pass, `rtl` fails (open) | run 6 |
 | top setup / hold, func, extracted | 0 ps or better | -42.8 ps at SS / -68.7 ps at FF (missed); shift hold -116.8 ps at FF | run 8, `signoff run` |
-| top routing and whole sign-off | SIGNOFF PASS | routed with 0 violations, GDS; fails slack, electrical, clocks, rtl, structure and ir (see `signoff/pending`) | run 8 |
+| top routing and whole sign-off | SIGNOFF PASS | routed with 0 violations, GDS, DRC and LVS pass; SIGNOFF FAIL with 22 checks passed and slack, electrical, clocks, rtl, structure, ir, levels and record failed (all in `signoff/pending`) | run 8 |
 | utilization, top / partition | 52% / 54% | 35.5% (missed) / 54.1% | runs 8 and 6, `scripts/utilization.py` |
 | partition IR drop | 1.0% | passes `signoff` ir | run 6 |
 | partition power on the workload window | | 10.1 mW (estimate: SRAMs from Liberty only) | run 6 |

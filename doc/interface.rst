@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - async
-     - south
+     - west
      - core domain reset, active low
    * - ``dfe_clk``
      - in
@@ -145,16 +145,16 @@ Top-level ports
      - in
      - 1
      - ``scan_clk``
-     - south
+     - west
      - shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 22
      - ``scan_clk``
-     - south
-     - scan chains (see below)
+     - west, east
+     - scan chains (see below): the top's chains and those of partitions 0 and 2 on the west edge, those of partitions 1 and 3 on the east edge
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement, and each chain stays on one clock tree. The stages of the synchronizers keep plain flops and are on no chain. Every scan flop inverts, so a bit shifted in comes out inverted when the chain has an odd length. In the RTL, ``scan_out`` is driven low and ``scan_in`` is not read.
+In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement, and each chain stays on one clock tree. The stages of the synchronizers keep plain flops and are on no chain. Every scan flop inverts, so a bit shifted in comes out inverted when the chain has an odd length. In the RTL, ``scan_out`` is driven low and ``scan_in`` is not read. While the chains shift, every reset port must be held at 1, and the shift mode is timed that way. The lite divider and the core-side phase register that qualifies the ``CONTROL`` clear are scan flops, cleared together while ``test_mode`` is 1. A pattern can load them apart, so leaving test mode needs at least one ``scan_clk`` edge with ``scan_en`` at 0 after the last shift, or both ``core_rst_n`` and ``lite_rst_n`` asserted afterwards.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -329,14 +329,14 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 - ``core_rst_n`` alone. The queue, the partitions, the collector and the counters are cleared, and every regional gate is held open while the reset is asserted. Open windows close without being counted, and samples are discarded and counted until both sides of the FIFO are out of reset. ``lite_clk`` keeps running, so an AXI transfer in flight completes. The ``CARRIER`` registers keep their values.
 - ``dfe_rst_n`` alone. The front-end FIFO is cleared on both sides. The core side stays cleared until the front-end side has been cleared and has left reset, so no stale sample can be read. Bursts already pending are not affected.
 - ``lite_rst_n`` alone. The register file returns to its reset values (all ``CARRIER`` registers 0, so every carrier is disabled) and any AXI transfer in flight is abandoned. The core domain is not affected, and bursts already pending keep their captured sequences.
-- The divider of ``lite_clk`` is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted.
+- The divider of ``lite_clk`` is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted, or while ``test_mode`` is 1.
 
 No port accepts or offers a transfer while the logic behind it is in reset: ``soft_valid`` is 0 from the moment ``core_rst_n`` falls, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 from the moment ``lite_rst_n`` falls, and samples are not taken while ``dfe_rst_n`` or ``core_rst_n`` is low. The first transfer after a reset ends can be offered in the first cycle after the domain's synchronizer releases, and is served normally.
 
 Partition ports
 ---------------
 
-``eq_partition`` is one hardened macro, used four times. All ports except ``eq_clk`` are on its north edge. ``eq_clk`` is in the middle of its south edge.
+``eq_partition`` is one hardened macro, used four times. All ports are on its north edge, with ``eq_clk`` in its middle.
 
 .. list-table::
    :header-rows: 1

@@ -164,39 +164,45 @@ module urbanax_eq_tb;
   // which the DUT derives a delta later (lite_clk, gated clocks) see settled inputs.
   // The test_mode run keeps core_clk and dfe_clk running on the ports, which the block must
   // ignore, but stops the bench's own copies. Its shared drivers and monitors then follow
-  // scan_clk alone, because they wait on scan_clk as well as on core_clk or dfe_clk.
+  // scan_clk alone, because they wait on scan_clk as well as on core_clk or dfe_clk. When the
+  // run leaves test mode at its end, scan_clk stops low and the bench's copies follow the ports.
   function automatic bit scan_run();
     string name;
     return $value$plusargs("test=%s", name) && name == "test_mode";
   endfunction
 
+  bit scan_timing = 1'b0;   // bench clocks stopped in favour of scan_clk
+
   initial begin : core_clock
-    bit bench_timing = !scan_run();
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns / 2.0);
       core_clk_pin = ~core_clk_pin;
-      if (bench_timing) core_clk = core_clk_pin;
+      if (!scan_timing) core_clk = core_clk_pin;
     end
   end
 
   initial begin : dfe_clock
-    bit bench_timing = !scan_run();
     #(DFE_FIRST_EDGE_NS);
     forever begin
       dfe_clk_pin = 1'b1;
-      if (bench_timing) dfe_clk = 1'b1;
+      if (!scan_timing) dfe_clk = 1'b1;
       #(DFE_PERIOD_NS / 2.0);
       dfe_clk_pin = 1'b0;
-      if (bench_timing) dfe_clk = 1'b0;
+      if (!scan_timing) dfe_clk = 1'b0;
       #(DFE_PERIOD_NS / 2.0);
     end
   end
 
   initial begin : scan_clock
     if (scan_run()) begin
+      scan_timing = 1'b1;
       test_mode = 1'b1;
-      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        if (!scan_timing) break;
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -1870,6 +1876,59 @@ module urbanax_eq_tb;
     discard_bound += discarded_before - discarded_start;
   endtask
 
+  // RUN: TEST MODE, EXIT
+  // test_mode falls between edges of all three clocks, so that no mux passes a short pulse.
+  task automatic leave_test_mode();
+    @(negedge scan_clk);
+    scan_timing = 1'b0;
+    do @(negedge core_clk_pin); while (dfe_clk_pin !== 1'b0);
+    test_mode = 1'b0;
+    sample_cycles = 1;
+    note("test mode left");
+  endtask
+
+  // Core reset alone, with lite_rst_n left released, then a burst and a counter clear at full rate
+  task automatic check_functional_restart(int written_carrier);
+    int group;
+    longint edges;
+    realtime first_rise;
+    real lite_period;
+
+    @(posedge lite_clk_out);
+    first_rise = $realtime;
+    repeat (20) @(posedge lite_clk_out);
+    lite_period = ($realtime - first_rise) / 20.0;
+    if (lite_period < 1.99 * core_period_ns || lite_period > 2.01 * core_period_ns)
+      fail($sformatf("lite_clk_out period %0.3f ns after test mode, expected %0.3f ns", lite_period, 2.0 * core_period_ns));
+
+    edges = lite_edges;
+    pulse_resets(CORE_RESET, 0.25 * core_period_ns);
+    if (lite_edges - edges < 10) fail($sformatf("lite_clk_out gave %0d edges during core reset after test mode", lite_edges - edges));
+    repeat (3) lite_edge();
+    check_register(carrier_address(written_carrier), register_pattern(written_carrier) & CARRIER_BITS,
+                   $sformatf("CARRIER[%0d] after test mode and core reset", written_carrier));
+
+    // Burst at full rate
+    group = open_group(16'h0001);
+    update_training(16'h0001);
+    send_symbols(group, 16'h0001, 120, 156, 1'b0);
+    send_symbols(group, 16'h0001, 0, WINDOW_SYMBOLS - 1, 1'b1);
+    wait_front_end_drained();
+    wait_delivered(40000.0);
+    if (delivered != 2) fail($sformatf("%0d bursts delivered after leaving test mode, expected 2 in the run", delivered));
+    check_counters();
+
+    // Counter clear, then broken windows that must still count
+    write_register(CONTROL_ADDRESS, 32'h1);
+    check_register(CONTROL_ADDRESS, 32'h0, "CONTROL after test mode");
+    check_counters();
+    for (int i = 0; i < 4; i++) queue_fill_sample();
+    wait_front_end_drained();
+    if (model_dropped != 3) fail($sformatf("bench: %0d broken windows after the clear, expected 3", model_dropped));
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after leaving test mode");
+  endtask
+
   // RUN: TEST MODE
   task automatic run_test_mode();
     int group;
@@ -1954,6 +2013,15 @@ module urbanax_eq_tb;
     check_fifo_fills();
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the FIFO fills");
+
+    // Counter clear on scan_clk
+    write_register(CONTROL_ADDRESS, 32'h1);
+    check_register(CONTROL_ADDRESS, 32'h0, "CONTROL in test mode");
+    check_counters();
+
+    // Functional operation after test mode
+    leave_test_mode();
+    check_functional_restart(carriers[0]);
   endtask
 
   // MAIN

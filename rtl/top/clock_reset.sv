@@ -58,11 +58,14 @@ module clock_reset
 
   // LITE DIVIDER
   // The divider stops only while both resets are asserted, so that a core
-  // reset alone leaves lite_clk running for a register access in flight.
+  // reset alone leaves lite_clk running for a register access in flight. It
+  // is also held cleared while test_mode is 1, with the phase register below,
+  // so that a scan pattern cannot leave the two apart.
   logic lite_reset_core_n;
+  logic reset_clear;          // both resets asserted
   logic divider_clear;
   logic lite_divider;
-  logic lite_divider_delayed;
+  logic lite_phase;
 
   reset_sync u_lite_core_reset_sync (
     .clock        (core_clock),
@@ -72,7 +75,8 @@ module clock_reset
     .reset_n_sync (lite_reset_core_n)
   );
 
-  assign divider_clear = ~core_reset_n & ~lite_reset_core_n;
+  assign reset_clear   = ~core_reset_n & ~lite_reset_core_n;
+  assign divider_clear = reset_clear | test_mode;
 
   always_ff @(posedge core_clock) begin
     if (divider_clear) begin
@@ -82,13 +86,25 @@ module clock_reset
     end
   end
 
-  // Core-side copy of the divider phase. It samples the divider one core
-  // cycle late, so it is low in the core cycle that starts at a lite edge.
+  // Core-domain phase register. It toggles in step with the divider from the
+  // same clear, on the top tree, and never samples the divider, whose clock
+  // pin is the root of lite_clk. It is high in the core cycle that begins at
+  // a rising lite_clk edge. In test mode both trees run on scan_clk, so every
+  // core cycle begins at a lite edge.
   always_ff @(posedge core_clock) begin
-    lite_divider_delayed <= lite_divider;
+    if (divider_clear) begin
+      lite_phase <= 1'b0;
+    end else begin
+      lite_phase <= ~lite_phase;
+    end
   end
 
-  assign lite_rise_cycle = ~lite_divider_delayed;
+  assign lite_rise_cycle = lite_phase | test_mode;
+
+  // PHASE CHECK
+  // A scan pattern may load the two apart. The test-mode clear brings them
+  // together at the first capture edge, so the check is off in test mode.
+  lite_phase_agrees: assert property (@(posedge core_clock) disable iff (test_mode) lite_phase == lite_divider);
 
   clock_mux u_lite_mux (
     .clock0    (lite_divider),
@@ -107,10 +123,10 @@ module clock_reset
   logic       lite_hold;
 
   always_ff @(posedge core_clock) begin
-    lite_restart <= {lite_restart[0], divider_clear};
+    lite_restart <= {lite_restart[0], reset_clear};
   end
 
-  assign lite_hold = divider_clear | (|lite_restart);
+  assign lite_hold = reset_clear | (|lite_restart);
 
   reset_sync u_lite_reset_sync (
     .clock        (lite_clock),

@@ -24,3 +24,11 @@ name = ["*"]                   # scan_clk on the eq_clk port
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# OUTLINE
+# 54% of the frozen netlist's cells and SRAMs, at the planned 2.44:1 core,
+# with the core margins. The band allows for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+min = 21200
+max = 22300

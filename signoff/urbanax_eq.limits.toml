@@ -81,3 +81,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_timeslot_cycles"   # 16 bursts delivered within 48 us at 900 MHz
 max = 43200
+
+# OUTLINE
+# 52% of the frozen netlist's cells and ring SRAMs beside four partitions,
+# at 1.6:1 with the core margins. The band allows for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+min = 136400
+max = 143400

@@ -217,3 +217,24 @@ sources.VSS = [
   ["M9", 483.080, 255.380], ["M9", 483.080, 260.380], ["M9", 483.080, 265.380],
   ["M9", 483.080, 305.380], ["M9", 483.080, 310.380],
 ]
+
+# UNUSED AXI BITS
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "no register has writable bits 30:26; a carrier register takes its training sequence in bits 25:0 and its enable in bit 31"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "only full-word writes are defined, and a write with any strobe bit at 0 is taken as a full-word write"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]"]
+reason = "no register has readable bits 30:26; the counters are 16 bits wide and a carrier register uses bits 25:0 and 31"

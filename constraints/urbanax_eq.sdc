@@ -55,6 +55,18 @@ if {$mode eq "func"} {
   # the reset synchronizers.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+
+  # RESETS
+  # The test protocol holds every reset port released while the chains
+  # shift, so no reset edge reaches a synchronizer's asynchronous pins in
+  # this mode. Resets are applied in capture, which is not this mode.
+  set_case_analysis 1 [get_ports {core_rst_n lite_rst_n dfe_rst_n}]
+
+  # FORWARDED CLOCK
+  # lite_clk_out carries scan_clk in shift, as it carries lite_clk in
+  # function, so it is a clock at the pin and not a data output.
+  create_generated_clock -name lite_clk_out -source [get_ports scan_clk] -divide_by 1 \
+    [get_ports lite_clk_out]
 }
 
 # DERATES
@@ -157,12 +169,18 @@ if {$mode eq "func"} {
   set outside [at_mean_arrival scan_clk]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {core_clk dfe_clk test_mode scan_en}} {
+    if {[get_full_name $port] ni {core_clk dfe_clk test_mode scan_en core_rst_n lite_rst_n dfe_rst_n}} {
       lappend inputs $port
     }
   }
   set_input_delay {*}$outside -max 2000 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 2000 [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ne "lite_clk_out"} {
+      lappend outputs $port
+    }
+  }
+  set_output_delay {*}$outside -max 2000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
 }

@@ -102,3 +102,48 @@ The plan was reviewed before design work by reading it against the requirements 
      - minor
      - The three registers are reset. The top's routed layout of run 7 predates the change.
      - ``scripts/xcheck.sh``, and all twelve bench runs
+   * - 19
+     - Floorplan revision 2. The 100 ps domain window rested on a partition tree of 200 ps, but the first partition's stock tree took about 283 ps for a reach of 240 um. Scaled to the new reach of 206 um it is about 243 ps, so partition flops would reach about 410 ps against top flops from 270 ps, a window of about 140 ps.
+     - serious
+     - The partition's own tree is held to 220 ps, measured by a trial at the tree stage in the new shape before the outline was frozen. Top flops are planned at 290 to 350 ps and partition flops at 300 to 390 ps.
+     - ``flow/tree_trial/run.sh`` on the placed partition of run 9, then the clock report on the routed design at every corner
+   * - 20
+     - The interface note still put ``eq_clk`` in the middle of the partition's south edge, opposite the signal pins. In no orientation do both face the horizontal channel, so no gate can stand under the clock pin in the channel, and the lower-left partition's clock pin would sit on the die's south edge.
+     - serious
+     - ``eq_clk`` is in the middle of the partition's north edge among the other ports.
+     - floorplan check (pin sides) on the partition and on each placed instance at the top
+   * - 21
+     - The band is 91.9 um by 472 um. SRAMs (266 um), four 25 um pair channels and a 100 um hub leave 3 um at each end, about 275 um2, against about 570 flops of AXI registers and soft-bit port registers at the east end and about 390 front-end flops at the west end.
+     - serious
+     - Pair channels of 20 um and a hub of 90 um leave about 17 um at each end, and the strip of about 7.5 um under the SRAMs joins the ends to the hub.
+     - top placement of run 9: the layout picture of the band and the placed timing of the ``soft_``, ``axi_`` and ``dfe_`` ports
+   * - 22
+     - The plan's statement that synthesis stays inside the cell ceilings holds only if the ceilings exceed 46,900 and 21,600 cells, and the plan did not state them.
+     - serious as raised
+     - The ceilings are 52,000 and 28,000, so the size check allows 78,000 and 42,000 against about 70,000 and 32,000 measured, and the plan states them.
+     - ``signoff run`` size check at both levels
+   * - 23
+     - The lite budget of 100 + 57 + 250 ps left 13 ps for the mux after the divider, which costs 31 to 54 ps at SS, so a tree built to its budget would give about 440 ps against 420.
+     - minor
+     - About 45 ps is counted for the mux, and the lite tree is capped at 210 ps.
+     - clock report, ``lite_clk`` insertion
+   * - 24
+     - The divider and the phase register are scan flops. A pattern can load them apart, and their only common clear needed both resets, so a core reset after test left every strobe one core cycle late and the agreement check failed.
+     - minor
+     - Both are cleared while ``test_mode`` is 1 as well as while both resets are asserted. Leaving test mode needs one capture edge or both resets (doc/interface.rst).
+     - the RTL assertion that the two agree in every cycle outside test mode, and ``test=test_mode``, which leaves test mode, applies a core reset alone and checks a ``CONTROL`` clear. Loading the two apart needs a force, which the bench may not use, so that case was run only on a scratch copy of the bench (the assertion fired without the test-mode clear and held with it)
+   * - 25
+     - "Partition flops between 270 and 370 ps" was a 100 ps spread within one partition against the 80 ps limit, and it disagreed with the trunk section.
+     - minor
+     - One range, 300 to 390 ps across the partitions, each partition within 80 ps.
+     - clock report per partition
+   * - 26
+     - The partition's two SRAMs (84 and 42 um) cannot stand in one column at a short end of a 93 um core, so side by side the 256x128's pins face the 256x64's back over 42 um.
+     - minor
+     - A gap of 5 um between them for the 256x128's pins, which rise to M5 over the decision SRAM.
+     - partition placement and routing of run 9 with no overflow at the SRAM edge
+   * - 27
+     - Found by the testbench. With the phase register held cleared in test mode, ``lite_rise_cycle`` stayed 0 there, so a ``CONTROL`` clear in test mode was lost.
+     - moderate
+     - ``lite_rise_cycle`` is 1 throughout test mode, where every core cycle begins at a lite edge.
+     - ``test=test_mode``, which now clears the counters in test mode

@@ -233,7 +233,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`
 
 A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. The idle outputs of the partitions and the gate requests are registered in the dispatcher, because both cross the die, so from the dispatch decision to the first partition edge is 3 core cycles, against the limit of 4.
 
-Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-side copy of the divider phase, so it acts once.
+Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-domain phase register, so it acts once. The phase register toggles in step with the divider on the top tree, from the same clear, and never samples the divider. The testbench asserts in every cycle that the two agree.
 
 Resets
 ------
@@ -248,21 +248,39 @@ The minimum low time of a reset lets the slowest clock that it clears see one ed
 - ``dfe_rst_n`` is held for 2 ``dfe_clk`` periods (32.55 ns).
 - ``lite_rst_n`` is held for 2 ``lite_clk`` periods (4.4 ns).
 
-What each reset alone does is listed in the interface note. The ``lite_clk`` divider is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted, so a core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets.
+What each reset alone does is listed in the interface note. The ``lite_clk`` divider and the phase register are cleared while both ``core_rst_n`` and ``lite_rst_n`` are asserted, so a core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets. Both are also cleared while ``test_mode`` is 1, because they are scan flops and a scan pattern can load them apart.
 
 Floorplan
 ---------
 
-We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It starts at 52% at the top and 54% in a partition. The sizes below come from about 0.13 um2 a cell and are replaced by measured areas once the netlists exist.
+We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It is 54% in a partition and 52% at the top. The outline of each level is fixed at RTL freeze as numbers in the flow (``DIE_AREA`` and ``CORE_AREA`` in each level's ``config.mk``), so a new netlist changes the utilization, not the outline.
 
-- Partition: 26,000 cells x 0.13 um2 = 3,380 um2 of cells, plus 1,404 um2 (``fakeram_256x128``, 16.72 x 84 um) and 702 um2 (``fakeram_256x64``, 16.72 x 42 um), is 5,490 um2. At 54% the core is about 10,200 um2, or 81 x 126 um. The two SRAMs stand stacked along the east edge (84 + 42 = 126 um) in R0, so that their pins, which are all on the macro's west edge, face the logic. All signal ports are on the north edge and ``eq_clk`` is in the middle of the south edge.
-- Top: 14,000 cells x 0.13 um2 = 1,820 um2, plus eight ``fakeram7_256x256`` (33.25 x 84 um, 2,793 um2 each, 22,344 um2 together). At 52% that is 46,500 um2 outside the partitions. Four partitions at 81 x 126 um add 40,800 um2, so the core is about 87,300 um2 and the outline about 385 x 240 um at 1.6:1.
-- A trunk strip about 12 um high runs along the south edge. The ``core_clk`` pin is in its middle, and a balanced spine carries the clock from the test mux to four regional gates, each under its partition's clock pin. The gate enable registers and the reset synchronizers sit in the strip too.
-- The four partitions stand in a row on the strip with channels of at most 12 um. The middle channel carries the top tree's branch north to the logic band.
-- The eight ring SRAMs stand in a row along the north edge in facing pairs (MY and R0), each pair sharing a channel that holds its row merge and read select logic.
-- A logic band runs west to east between the two rows: the ingest unit at its west end by the ``dfe_`` pins, the dispatcher in the middle, and the collector and register file at the east end by the ``soft_`` and ``axi_`` pins.
+Sizes
+~~~~~
 
-The top routes M1 to M7 and a partition M1 to M6.
+The first estimate of about 0.13 um2 a cell gave 26,000 cells a partition and 14,000 at the top. The synthesized netlists are far larger, because the estimation units (about 31,000 cells) and not the branch-metric units set a partition's size. With three branch-metric units, the fewest that the throughput allows, and an area round that kept the function, a partition is 70,325 cells (9,309 um2 with scan flops) and the top 32,305 cells (4,499 um2). We plan with about 70,000 cells a partition and 32,000 at the top, about 314,000 in all against the estimate of 118,000. The cell ceilings stay at 52,000 and 28,000, and sign-off's size check allows 1.5 times them (78,000 and 42,000), which the measured counts meet.
+
+The first floorplan stood the four partitions in a row on a trunk strip under a row of SRAMs. A row of four partitions of this size is about 510 um wide, so at 1.6:1 the outline grew to about 510 x 320 um and the top's utilization fell to 35.5%. Revision 2 below replaces it.
+
+Partition
+~~~~~~~~~
+
+- Cells 9,309 um2 and SRAMs 2,107 um2 (``fakeram_256x128``, 16.72 x 84 um, and ``fakeram_256x64``, 16.72 x 42 um) need 21,140 um2 of core at 54%.
+- The core is 4,204 sites by 345 rows, 227.016 x 93.150 um (2.44:1, 21,147 um2), inside a margin of 1.08 um, so the outline is 229.176 x 95.310 um (21,843 um2).
+- The outline's width is 0.024 um more than a multiple of the 0.048 um M5 pitch, whose tracks start at 0.012 um. A copy mirrored in x then keeps every pin on the top's M5 tracks.
+- The two SRAMs do not fit in one column of the 93 um core, so they stand side by side against the south edge at the east end, the burst SRAM flush with the east edge and the decision SRAM 5 um west of it. Both are in R0, so their pins, all on the macro's west edge, face the logic. The burst SRAM's lower pins face the decision SRAM's back across the gap and rise to M5, which passes over both macros.
+- Every port is on the north edge, with ``eq_clk`` in its middle. The logic runs from the burst receiver at the pin edge to the trellis arrays and the traceback.
+
+Top
+~~~
+
+- Cells 4,499 um2 and eight ``fakeram7_256x256`` (33.25 x 84 um, 22,344 um2 together) need 51,620 um2 beside the partitions at 52%. Four partitions add 87,371 um2, so the core is about 139,000 um2.
+- The core is 8,746 sites by 1,090 rows, 472.284 x 294.300 um (138,993 um2), inside a margin of 1.08 um, so the outline is 474.444 x 296.460 um (140,654 um2), 1.60:1.
+- The four partitions form a 2 x 2 block against the south edge, 470.232 x 202.446 um. The lower row is R0 (``u_partition0``) and MY (``u_partition1``), the upper row MX (``u_partition2``) and R180 (``u_partition3``), so every partition's north edge with its pins faces the horizontal channel. The vertical channel is 11.88 um wide and centred on the ``core_clk`` pin, and the horizontal channel is 11.83 um high. Macro corners stay on a 0.432 um grid, which holds the sites and the M4 and M5 tracks, so both channels are a little under 12 um.
+- A band of 91.6 um runs along the north edge above the block. The ring SRAMs stand at its top in four facing pairs (MY then R0, pins towards the pair's channel of 20 um), two pairs on each side of a hub of 90 um centred over the vertical channel. The hub holds the dispatcher, the FIFO's read side, the collector and the clock and reset logic. About 17 um is left at each end of the band, the FIFO's write side and the front-end port registers at the west end by the ``dfe_`` pins and the AXI registers and the collector's port registers at the east end by the ``soft_`` and ``axi_`` pins. A strip of about 7.5 um under the SRAMs joins the ends to the hub.
+- The south edge under the lower partitions is out of the top's reach. Only ``core_clk``, ``scan_clk`` and ``test_mode`` stand in the mouth of the vertical channel, and the other reset, test and scan ports are on the band's west and east edges, each partition's scan ports on its own side.
+
+The top routes M1 to M7 and a partition M1 to M6. A partition has its supply straps and pins on M5 and M6. The top grid adds M7, M8 and M9 and joins each partition from M7. It is fed on the M9 straps under 16 um pads at a 50 um pitch, which stand for the SoC's bumps. The feed points in the top's sign-off configuration are printed from the floorplan (``make power-sources``), and the floorplan check fails when they no longer match it.
 
 Clock plan
 ----------
@@ -285,7 +303,15 @@ Clock plan
    * - ``lite_clk`` insertion and skew
      - 420 ps and 80 ps
 
-The 100 ps across the domain binds hardest, because it is one window for every register of ``core_clk``, ``eq_clk0`` to ``eq_clk3`` and the enable registers. At SS we plan top flops between 270 and 350 ps and partition flops between 270 and 370 ps. Of a partition flop's arrival, about 100 ps is the path from the pin through the test mux and the spine to the gate, 60 ps the gate, 10 ps the branch to the partition's pin and at most 200 ps the partition's own tree. Clock buffers are LVT for that reason. SRAM clock pins hang on the register tree and are balanced with the registers.
+The 100 ps across the domain binds hardest, because it is one window for every register of ``core_clk``, ``eq_clk0`` to ``eq_clk3`` and the enable registers. At SS we plan top flops between 290 and 350 ps and partition flops between 300 and 390 ps, each partition within 80 ps. Clock buffers are LVT.
+
+- The ``core_clk`` test mux and the root buffer stand in the mouth of the vertical channel. The trunk runs up the channel to a buffer at the crossing (about 101 um) and from there about 121 um east and west along the horizontal channel to a branch buffer on each side, which drives the two gates of that side. Each gate stands under its partition's clock pin, with its enable register beside it. The gates are clocked about 110 ps after the pin.
+- A second branch continues from the crossing up the vertical channel to the hub buffer. It clocks the lite divider and two heads at the centre of the top's registers: one for the registers, one for the top's own clock gates. The enable registers hang on a branch of the register head, so that they fall in the top tree's window.
+- Of a partition flop's arrival, about 110 ps is the trunk to the gate, 50 ps the gate, 10 ps the branch to the pin and at most 220 ps the partition's own tree. That tree is measured by a trial at the tree stage in the partition's shape before the outline is frozen (doc/design_review.rst).
+- The lite divider stands at the foot of the hub on the trunk, and its clock pin is the root of ``lite_clk``. It is not a sink of the ``core_clk`` tree. The lite tree is about 100 ps of trunk, 57 ps of divider, about 45 ps of the mux after it and at most 210 ps of tree, inside 420 ps.
+- After the tree is built, a balancing step measures each branch of the top tree, pads the early ones with delay buffers, and pads the trunk's two gate branches until the partitions' flops meet the top tree's mean.
+- In ``shift`` both test muxes pass ``scan_clk`` and hold between the ``dfe_clk`` and ``core_clk`` registers is checked. The balancing step therefore pads the ``dfe_clk`` tree at its root until its registers, seen from the ``scan_clk`` pin, meet the top tree's mean.
+- SRAM clock pins hang on the register tree and are balanced with the registers.
 
 Timing plan
 -----------

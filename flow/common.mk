@@ -20,6 +20,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
+# Array registers stay registers with their own names, so that sign-off pairs
+# every RTL register with its netlist register by name.
+export SYNTH_SLANG_ARGS        = --no-implicit-memories
 export ABC_AREA                = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 

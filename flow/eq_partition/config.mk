@@ -17,10 +17,16 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-export START_UTILIZATION   = 0.54
-# Width over height, as in the planned 81 x 126 um
-export OUTLINE_ASPECT      = 0.64
+# Revision 2 of the floorplan, fixed at RTL freeze (doc/plan.rst, Floorplan):
+# a core of 4,204 sites by 345 rows, 227.016 x 93.150 um (2.44:1), which holds
+# the frozen netlist's cells and SRAMs at 54%, inside a margin of 1.08 um.
 export CORE_MARGIN_UM      = 1.08
+export DIE_AREA            = 0 0 229.176 95.310
+export CORE_AREA           = 1.08 1.08 228.096 94.230
+export PLAN_UTILIZATION    = 0.54
+# The burst SRAM stands at the east end of the core, the decision SRAM west of
+# it, with a gap for the burst SRAM's pins behind the decision SRAM.
+export SRAM_GAP_UM         = 5.0
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
@@ -30,3 +36,10 @@ export MAX_ROUTING_LAYER   = M6
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
+
+# CLOCK TREE
+# From the pin in the middle of the north edge the farthest register is about
+# 210 um away. Clusters of up to 50 sinks within 100 um and the two largest
+# LVT buffers keep the tree to two levels (flow/tree_trial).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 100 \
+                  -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

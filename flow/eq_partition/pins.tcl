@@ -1,6 +1,7 @@
-# CLOCK PIN
-# eq_clk sits in the middle of the south edge, right above the regional gate
-# that drives it in the trunk strip of the top level.
+# PINS ON THE NORTH EDGE
+# Every pin faces the horizontal channel of the top level's 2 x 2 block, so
+# all stand on the north edge. eq_clk sits in its middle, right above the
+# regional gate that drives it in the channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -12,10 +13,10 @@ foreach x $track {
     set nearest $x
   }
 }
-place_pin -pin_name eq_clk -layer M5 -location [list [expr {double($nearest) / $dbu}] 0] \
+place_pin -pin_name eq_clk -layer M5 \
+  -location [list [expr {double($nearest) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   -pin_size {0.024 0.144} -force_to_die_boundary
 
-# SIGNAL PINS
 set north {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "eq_clk"} {

@@ -289,5 +289,57 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# FRONT-END TREE AGAINST THE TOP TREE
+# In shift both test muxes pass scan_clk, and hold between the dfe_clk and
+# core_clk registers is checked. The function constraints do not time the
+# two trees together, so the dfe_clk tree is padded at its root until its
+# registers meet the top tree's mean as seen from scan_clk. That is the wire
+# from the scan_clk pin to each mux, taken from a probe clock on scan_clk,
+# and each tree below its mux, taken from its functional clock.
+proc balance_mean_below {mux} {
+  set sum 0.0
+  set count 0
+  foreach leaf [clock_leaf_nets [[$mux findITerm Y] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set sum [expr {$sum + [balance_latency "[[$iterm getInst] getName]/CLK"]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 936 "Balance: no registers below [$mux getName]."
+  }
+  return [expr {$sum / $count - [balance_latency "[$mux getName]/Y"]}]
+}
+
+set core_mux [$block findInst u_clock_reset/u_core_mux/mux_cell]
+set dfe_mux [$block findInst u_clock_reset/u_dfe_mux/mux_cell]
+if {$core_mux eq "NULL" || $dfe_mux eq "NULL"} {
+  utl::error FLW 937 "Balance: a test mux was not found."
+}
+for {set round 0} {$round < 3} {incr round} {
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  set scan_skew [expr {[balance_latency "[$dfe_mux getName]/B1"] - [balance_latency "[$core_mux getName]/B1"]}]
+  sta::delete_clock [sta::find_clock scan_probe]
+  set core_below [expr {$top_mean - [balance_latency "[$core_mux getName]/Y"]}]
+  set dfe_below [balance_mean_below $dfe_mux]
+  set deficit [expr {$core_below - $dfe_below - $scan_skew}]
+  utl::report [format "Balance: in shift, dfe_clk registers %.1f ps below their mux, top registers %.1f ps, scan_clk %.1f ps later at the dfe mux" \
+    $dfe_below $core_below $scan_skew]
+  set count [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
+  if {$deficit <= $balance_tolerance || $count == 0} {
+    break
+  }
+  foreach iterm [[[$dfe_mux findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      balance_delay "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $count $balance_cell
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # HOLD AHEAD OF REPAIR
 report_checks -path_delay min -group_path_count 5 -format end

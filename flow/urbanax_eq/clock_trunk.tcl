@@ -1,8 +1,9 @@
 # PLANNED CLOCK TRUNK
 # Left to itself, the tree builder balances the regional gates with the top
 # registers and clocks every partition a whole partition tree late. The trunk
-# to the gates and the lite divider is therefore built here from fixed
-# buffers in the strip, and only the nets below it go to the tree builder.
+# to the gates, the lite divider and the top tree's heads is therefore built
+# here from fixed buffers in the channels, and only the nets below it go to
+# the tree builder.
 source $::env(PROJECT_DIR)/flow/clock_pre.tcl
 source $::env(PROJECT_DIR)/flow/urbanax_eq/place_near.tcl
 
@@ -49,6 +50,14 @@ proc centre_x {inst} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# TEST ENABLE
+# test_mode is held at 0 by case analysis in function, so repair during
+# placement never sees the slew of its long net to the gates' test enables.
+# It is repaired here with the case analysis lifted, and held again.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # BUFFERS FROM PLACEMENT
 # Repair during placement buffers the clock nets like any long net, since the
 # clocks are ideal there. Those buffers are taken out before the trunk and
@@ -85,10 +94,14 @@ if {$divider eq "NULL"} {
 }
 
 # ROOT AND BRANCHES
-# The mux drives two buffers beside it: the trunk's root and the feed of the
-# top tree. The trunk's root drives the divider and one branch buffer midway
-# between each pair of gates, and each branch drives its pair.
-set strip_y [expr {[[$mux getBBox] yMin] + 4 * round(0.27 * $dbu)}]
+# The root buffer beside the mux drives one buffer at the channel crossing.
+# That drives a branch buffer between each side's two gates, which stand
+# under their partitions' clock pins, and the hub buffer at the top of the
+# vertical channel. The hub buffer clocks the lite divider, whose clock pin
+# is the root of lite_clk, and the heads of the top tree.
+set crossing [channel_crossing]
+set hub [hub_foot]
+set mux_y [expr {[[$mux getBBox] yMin] + 2 * round(0.27 * $dbu)}]
 set top_loads {}
 foreach iterm [$root getITerms] {
   if {![$iterm isOutputSignal]} {
@@ -96,36 +109,34 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# The head of the top tree stands at the centre of the registers that it
-# clocks, fed from the mux by a strong buffer, so that the tree starts where
-# its sinks are.
-set sum_x 0
-set sum_y 0
-set count 0
-foreach iterm $top_loads {
-  set inst [$iterm getInst]
-  if {$inst in $gates || $inst eq $divider || ![[$inst getMaster] isSequential]} {
-    continue
+set trunk [trunk_buffer clk_trunk_root $::env(TRUNK_ROOT_CELL) $root [centre_x $mux] $mux_y]
+set cross [trunk_buffer clk_trunk_cross $::env(TRUNK_ROOT_CELL) $trunk {*}$crossing]
+set branches {}
+foreach side {west east} {
+  set pair {}
+  foreach gate $gates {
+    set west_side [expr {[centre_x $gate] < [lindex $crossing 0]}]
+    if {$west_side == ($side eq "west")} {
+      lappend pair $gate
+    }
   }
-  lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-  incr count
-}
-set feed [trunk_buffer clk_top_feed $::env(TRUNK_ROOT_CELL) $root [centre_x $mux] $strip_y]
-set top_net [trunk_buffer clk_top_head $::env(TRUNK_BRANCH_CELL) $feed \
-               [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-foreach iterm $top_loads {
-  set inst [$iterm getInst]
-  if {$inst in $gates || $inst eq $divider} {
-    continue
+  if {[llength $pair] != 2} {
+    utl::error FLW 926 "Trunk: expected two gates on the $side side, found [llength $pair]."
   }
-  trunk_move $inst [[$iterm getMTerm] getName] $top_net
+  set x [expr {([centre_x [lindex $pair 0]] + [centre_x [lindex $pair 1]]) / 2}]
+  set branch [trunk_buffer clk_trunk_$side $::env(TRUNK_BRANCH_CELL) $cross $x [lindex $crossing 1]]
+  foreach gate $pair {
+    trunk_move $gate CLK $branch
+  }
+  lappend branches $branch
 }
+set hub_net [trunk_buffer clk_trunk_hub $::env(TRUNK_BRANCH_CELL) $cross {*}$hub]
+trunk_move $divider CLK $hub_net
 
-# The gate enable registers stand beside their gates in the strip, far from
-# the other top registers, so they get a branch of their own.
-set strip_net [trunk_buffer clk_strip_head $::env(TRUNK_BRANCH_CELL) $top_net [centre_x $mux] $strip_y]
+# The enable registers stand beside their gates, far from the other top
+# registers, so they get a branch of their own from the top tree, which the
+# balancing step brings into the top tree's window.
+set enables {}
 foreach gate $gates {
   set cell [driver_of [$gate findITerm ENA]]
   while {$cell ne "NULL" && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
@@ -134,39 +145,61 @@ foreach gate $gates {
   if {$cell eq "NULL" || ![[$cell getMaster] isSequential]} {
     utl::error FLW 923 "Trunk: no enable register found for [$gate getName]."
   }
-  trunk_move $cell CLK $strip_net
+  lappend enables $cell
 }
-set trunk [trunk_buffer clk_trunk_root $::env(TRUNK_ROOT_CELL) $root [centre_x $mux] $strip_y]
-trunk_move $divider CLK $trunk
 
-# The core-side copy of the divider samples it every cycle. On the divider's
-# own clock that path stays short, and the hold repair never has to pad the
-# divider's output, which is part of the lite_clk source path.
-set copy NULL
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_reset/lite_divider_delayed} [$inst getName]]} {
-    set copy $inst
+# The head of the top tree stands at the centre of the registers that it
+# clocks, so that the tree starts where its sinks are. The top's own clock
+# gates hang on a buffer of their own beside it, so that the tree builder
+# does not reach them late through the register tree.
+set sum_x 0
+set sum_y 0
+set count 0
+set icgs {}
+foreach iterm $top_loads {
+  set inst [$iterm getInst]
+  if {$inst in $gates || $inst eq $divider || $inst in $enables} {
+    continue
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend icgs $iterm
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set head_x [expr {$sum_x / $count}]
+set head_y [expr {$sum_y / $count}]
+set top_net [trunk_buffer clk_top_head $::env(TRUNK_BRANCH_CELL) $hub_net $head_x $head_y]
+set gate_net [trunk_buffer clk_gate_head $::env(TRUNK_BRANCH_CELL) $hub_net $head_x $head_y]
+foreach iterm $top_loads {
+  set inst [$iterm getInst]
+  if {$inst in $gates || $inst eq $divider || $inst in $enables} {
+    continue
+  }
+  if {$iterm in $icgs} {
+    trunk_move $inst [[$iterm getMTerm] getName] $gate_net
+  } else {
+    trunk_move $inst [[$iterm getMTerm] getName] $top_net
   }
 }
-if {$copy eq "NULL"} {
-  utl::error FLW 924 "Trunk: the divider's core-side copy was not found."
+set enable_net [trunk_buffer clk_enable_head $::env(TRUNK_BRANCH_CELL) $top_net \
+                  [lindex $crossing 0] [expr {[lindex $crossing 1] + round(0.27 * $dbu)}]]
+foreach cell $enables {
+  trunk_move $cell CLK $enable_net
 }
-trunk_move $copy CLK $trunk
-
-set branches {}
-foreach {first second} $gates side {west east} {
-  set x [expr {([centre_x $first] + [centre_x $second]) / 2}]
-  set branch [trunk_buffer clk_trunk_$side $::env(TRUNK_BRANCH_CELL) $trunk $x $strip_y]
-  trunk_move $first CLK $branch
-  trunk_move $second CLK $branch
-  lappend branches $branch
-}
+utl::report "Trunk: [llength $icgs] top clock gates on clk_gate_head, [llength $enables] enable registers on clk_enable_head"
 global_connect
 
 # TREES
 # Every clock net but the trunk's goes to the tree builder. The nets behind
 # the regional gates hold one pin each and are left out too.
-set ::trunk_nets [list [$root getName] [$feed getName] [$trunk getName]]
+set ::trunk_nets [list [$root getName] [$trunk getName] [$cross getName] [$hub_net getName]]
 foreach branch $branches {
   lappend ::trunk_nets [$branch getName]
 }
@@ -191,6 +224,7 @@ foreach net [$block getNets] {
     lappend tree_nets [$net getName]
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-                       -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 50 \
+                       -sink_clustering_max_diameter 100 -repair_clock_nets \
+                       -buf_list $::env(TOP_CTS_BUF_LIST) -clk_nets $tree_nets]
 utl::report "Trunk: trees on $tree_nets; trunk nets $::trunk_nets"

@@ -26,11 +26,18 @@ export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/eq_partition_typ.lib
 export ADDITIONAL_GDS       = $(PARTITION_VIEWS)/6_final.gds
 
 # FLOORPLAN
-export START_UTILIZATION    = 0.52
-export OUTLINE_ASPECT       = 1.6
+# Revision 2 of the floorplan, fixed at RTL freeze (doc/plan.rst, Floorplan):
+# a core of 8,746 sites by 1,090 rows, 472.284 x 294.300 um, in an outline of
+# 1.6:1. It holds the partitions in a 2 x 2 block against the south edge and
+# the ring SRAMs in a band along the north edge, and the frozen netlist's
+# cells and SRAMs at 52% of the core less the partitions.
 export CORE_MARGIN_UM       = 1.08
-export TRUNK_STRIP_UM       = 12
+export DIE_AREA             = 0 0 474.444 296.460
+export CORE_AREA            = 1.08 1.08 473.364 295.380
+export PLAN_UTILIZATION     = 0.52
 export PARTITION_CHANNEL_UM = 12
+export SRAM_PAIR_CHANNEL_UM = 20
+export HUB_UM               = 90
 export PRE_FLOORPLAN_TCL    = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
@@ -52,12 +59,15 @@ export PRE_CTS_TCL          = $(LEVEL_DIR)/clock_trunk.tcl
 export CLOCK_BALANCE_TCL    = $(LEVEL_DIR)/clock_balance.tcl
 export TRUNK_ROOT_CELL      = BUFx24_ASAP7_75t_L
 export TRUNK_BRANCH_CELL    = BUFx16f_ASAP7_75t_L
+export TOP_CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export BALANCE_CELL         = BUFx4_ASAP7_75t_L
 export BALANCE_STEP_PS      = 25
 export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # From the clock pin of a regional gate to the mean partition flop at SS: the
 # gate and the partition's own tree (routed partition, run 6).
 export BALANCE_GATE_TO_FLOPS_PS = 330
+# The ring SRAMs hang one buffer above their nearest leaf (flow/clock_post.tcl).
+export SRAM_CLOCK_LEVELS_UP = 1
 
 # Repair at global routing stops the flow when it reaches its buffer limit,
 # so the top repairs hold once, after the tree, where a stop is caught.

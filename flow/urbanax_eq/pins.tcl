@@ -1,5 +1,6 @@
 # CLOCK PIN
-# core_clk sits in the middle of the south edge, at the root of the trunk.
+# core_clk sits in the middle of the south edge, in the mouth of the vertical
+# channel, at the root of the trunk.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -15,9 +16,16 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {double($nearest) /
   -pin_size {0.024 0.144} -force_to_die_boundary
 
 # SIGNAL PINS BY EDGE
-# Front-end ports face the ingest unit at the west end, soft-bit and register
-# ports the collector and AXI registers at the east end, and clock, reset and
-# test ports the trunk strip.
+# The south edge under the partitions is out of the top's reach, so only the
+# test clock and test_mode join core_clk in the channel's mouth. Front-end
+# ports face the ingest unit at the band's west end, soft-bit and register
+# ports the collector and AXI registers at its east end. The other reset and
+# test ports go to the band's ends, each partition's scan ports to its side.
+set mouth [expr {double($::env(PARTITION_CHANNEL_UM)) / 2 - 1.0}]
+set centre [expr {double($nearest) / $dbu}]
+set band_bottom [expr {double([$die yMax]) / $dbu - 92.0}]
+set band_top [expr {double([$die yMax]) / $dbu - 2.0}]
+
 set west {}
 set east {}
 set south {}
@@ -26,14 +34,26 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} {
     continue
   }
-  if {[string match dfe_* $name]} {
-    lappend west $name
+  if {$name in {scan_clk test_mode}} {
+    lappend south $name
   } elseif {[regexp {^(soft_|axi_|lite_)} $name]} {
     lappend east $name
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit]} {
+    # Chains 0 to 5 are the top's, then four a partition; partitions 1 and 3
+    # stand on the east side.
+    set partition [expr {$bit < 6 ? -1 : ($bit - 6) / 4}]
+    if {$partition in {1 3}} {
+      lappend east $name
+    } else {
+      lappend west $name
+    }
+  } elseif {$name eq "lite_rst_n"} {
+    lappend east $name
   } else {
-    lappend south $name
+    lappend west $name
   }
 }
-set_io_pin_constraint -region left:* -pin_names $west
-set_io_pin_constraint -region right:* -pin_names $east
-set_io_pin_constraint -region bottom:* -pin_names $south
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre - $mouth}] [expr {$centre + $mouth}]] \
+  -pin_names $south
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $band_bottom $band_top] -pin_names $west
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $band_bottom $band_top] -pin_names $east

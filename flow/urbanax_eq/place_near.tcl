@@ -1,6 +1,7 @@
 # PLACEMENT OF SINGLE CELLS
-# Shared by the trunk hooks: driver_of finds the cell that drives a pin, and
-# place_near puts a cell on the nearest free run of sites to a point, FIRM.
+# Shared by the trunk hooks: driver_of finds the cell that drives a pin,
+# place_near puts a cell on the nearest free run of sites to a point, FIRM,
+# and the channel procs give points of the floorplan in database units.
 proc driver_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -61,3 +62,41 @@ proc place_near {inst x y} {
   utl::error FLW 905 "No free site near [$inst getName]."
 }
 
+
+proc partitions_by_corner {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "eq_partition"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 4} {
+    utl::error FLW 925 "Expected four partitions, found [llength $found]."
+  }
+  return $found
+}
+
+# The middle of the vertical channel, and of the horizontal one.
+proc channel_crossing {} {
+  set xs {}
+  set ys {}
+  foreach inst [partitions_by_corner] {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {([lindex $xs 3] + [lindex $xs 4]) / 2}] [expr {([lindex $ys 3] + [lindex $ys 4]) / 2}]]
+}
+
+# Above the vertical channel, just over the partitions' upper row.
+proc hub_foot {} {
+  set top 0
+  foreach inst [partitions_by_corner] {
+    set top [expr {max($top, [[$inst getBBox] yMax])}]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [lindex [channel_crossing] 0] [expr {$top + round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]]
+}

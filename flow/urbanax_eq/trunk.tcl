@@ -22,9 +22,17 @@ foreach inst [$block getInsts] {
   # The gate is the largest delay in the path to the partition's pin, so it
   # takes the strongest plain gate in LVT.
   $gate swapMaster [[ord::get_db] findMaster $::env(TRUNK_GATE_CELL)]
+  # The pin is on the partition's north edge, which faces the horizontal
+  # channel from below in the lower row and from above in the upper row.
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[[$inst getBBox] yMin] - ($::env(MACRO_ROWS_HALO_Y) + 1) * $dbu}]
+  set bounds [$inst getBBox]
+  set halo [expr {round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
+  if {abs([$box yMax] - [$bounds yMax]) < abs([$box yMin] - [$bounds yMin])} {
+    set y [expr {[$bounds yMax] + $halo}]
+  } else {
+    set y [expr {[$bounds yMin] - $halo - round(0.27 * $dbu)}]
+  }
   place_near $gate $x $y
 
   # The kit's flops have an inverting output only, so an inverter may stand
@@ -55,23 +63,24 @@ if {[llength $loads] == 1} {
 }
 
 # LITE DIVIDER
-# The divider register and the lite test mux stand beside the core test mux,
-# so that the divider is clocked from the trunk and lite_clk starts early.
-set core_mux [$block findInst u_clock_reset/u_core_mux/mux_cell]
+# The divider register and the lite test mux stand at the foot of the hub,
+# where the trunk's hub branch arrives, so that the divider is clocked early
+# from the trunk and lite_clk starts in the middle of the registers it clocks.
 set divider NULL
 foreach inst [$block getInsts] {
   if {[regexp {^u_clock_reset/lite_divider\$} [$inst getName]]} {
     set divider $inst
   }
 }
-if {$core_mux eq "NULL" || $divider eq "NULL"} {
-  utl::error FLW 908 "The core test mux or the lite divider register was not found."
+if {$divider eq "NULL"} {
+  utl::error FLW 908 "The lite divider register was not found."
 }
 # Its clock-to-output time is part of the lite_clk insertion, so it takes
 # the strongest scan flop in LVT.
 $divider swapMaster [[ord::get_db] findMaster $::env(TRUNK_DIVIDER_CELL)]
-set x [expr {[[$core_mux getBBox] xMax] + 2 * $dbu}]
-set y [expr {[[$core_mux getBBox] yMin] + 2 * round(1.08 * $dbu)}]
+set hub_foot [hub_foot]
+set x [lindex $hub_foot 0]
+set y [expr {[lindex $hub_foot 1] + round(2 * 0.27 * $dbu)}]
 place_near $divider $x $y
 foreach name {u_clock_reset/u_lite_mux/mux_cell u_clock_reset/u_lite_mux/select_inverter} {
   set inst [$block findInst $name]

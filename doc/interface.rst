@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - async
-     - west
+     - east
      - core domain reset, active low
    * - ``dfe_clk``
      - in

@@ -23,7 +23,7 @@ PARTITION_CORNERS    := slow fast typ
 PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
-.PHONY: synth-partition place-partition cts-partition final-partition abstract-partition views-partition
+.PHONY: synth-partition place-partition cts-partition final-partition abstract-partition views-partition tree-trial-partition
 .PHONY: synth-top place-top cts-top final-top power-sources
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
@@ -54,6 +54,11 @@ views-partition:
 	    ABSTRACT_SOURCE=$(PARTITION_VIEW_STAGE) RUN_SCRIPT=$(abspath flow/eq_partition/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+
+# Trials of the partition's clock tree on its placed database (doc/plan.rst,
+# Clock plan).
+tree-trial-partition: place-partition
+	TRIAL_BUILD=$(abspath build/tree_trial) flow/tree_trial/run.sh
 
 # TOP LEVEL
 synth-top:

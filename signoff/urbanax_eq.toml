@@ -81,141 +81,103 @@ reason = "the FIFO write side's clear, taken into core_clk through the read-side
 # Printed by 'make power-sources' from the floorplan, one line a pad.
 [power]
 sources.VDD = [
-  ["M9", 58.080, 10.380], ["M9", 58.080, 15.380],
-  ["M9", 58.080, 55.380], ["M9", 58.080, 60.380], ["M9", 58.080, 65.380],
-  ["M9", 58.080, 105.380], ["M9", 58.080, 110.380], ["M9", 58.080, 115.380],
-  ["M9", 58.080, 155.380], ["M9", 58.080, 160.380], ["M9", 58.080, 165.380],
-  ["M9", 58.080, 205.380], ["M9", 58.080, 210.380], ["M9", 58.080, 215.380],
-  ["M9", 58.080, 255.380], ["M9", 58.080, 260.380], ["M9", 58.080, 265.380],
-  ["M9", 58.080, 305.380], ["M9", 58.080, 310.380], ["M9", 58.080, 315.380],
-  ["M9", 108.080, 10.380], ["M9", 108.080, 15.380],
-  ["M9", 108.080, 55.380], ["M9", 108.080, 60.380], ["M9", 108.080, 65.380],
-  ["M9", 108.080, 105.380], ["M9", 108.080, 110.380], ["M9", 108.080, 115.380],
-  ["M9", 108.080, 155.380], ["M9", 108.080, 160.380], ["M9", 108.080, 165.380],
-  ["M9", 108.080, 205.380], ["M9", 108.080, 210.380], ["M9", 108.080, 215.380],
-  ["M9", 108.080, 255.380], ["M9", 108.080, 260.380], ["M9", 108.080, 265.380],
-  ["M9", 108.080, 305.380], ["M9", 108.080, 310.380], ["M9", 108.080, 315.380],
-  ["M9", 158.080, 10.380], ["M9", 158.080, 15.380],
-  ["M9", 158.080, 55.380], ["M9", 158.080, 60.380], ["M9", 158.080, 65.380],
-  ["M9", 158.080, 105.380], ["M9", 158.080, 110.380], ["M9", 158.080, 115.380],
-  ["M9", 158.080, 155.380], ["M9", 158.080, 160.380], ["M9", 158.080, 165.380],
-  ["M9", 158.080, 205.380], ["M9", 158.080, 210.380], ["M9", 158.080, 215.380],
-  ["M9", 158.080, 255.380], ["M9", 158.080, 260.380], ["M9", 158.080, 265.380],
-  ["M9", 158.080, 305.380], ["M9", 158.080, 310.380], ["M9", 158.080, 315.380],
-  ["M9", 208.080, 10.380], ["M9", 208.080, 15.380],
-  ["M9", 208.080, 55.380], ["M9", 208.080, 60.380], ["M9", 208.080, 65.380],
-  ["M9", 208.080, 105.380], ["M9", 208.080, 110.380], ["M9", 208.080, 115.380],
-  ["M9", 208.080, 155.380], ["M9", 208.080, 160.380], ["M9", 208.080, 165.380],
-  ["M9", 208.080, 205.380], ["M9", 208.080, 210.380], ["M9", 208.080, 215.380],
-  ["M9", 208.080, 255.380], ["M9", 208.080, 260.380], ["M9", 208.080, 265.380],
-  ["M9", 208.080, 305.380], ["M9", 208.080, 310.380], ["M9", 208.080, 315.380],
-  ["M9", 258.080, 10.380], ["M9", 258.080, 15.380],
-  ["M9", 258.080, 55.380], ["M9", 258.080, 60.380], ["M9", 258.080, 65.380],
-  ["M9", 258.080, 105.380], ["M9", 258.080, 110.380], ["M9", 258.080, 115.380],
-  ["M9", 258.080, 155.380], ["M9", 258.080, 160.380], ["M9", 258.080, 165.380],
-  ["M9", 258.080, 205.380], ["M9", 258.080, 210.380], ["M9", 258.080, 215.380],
-  ["M9", 258.080, 255.380], ["M9", 258.080, 260.380], ["M9", 258.080, 265.380],
-  ["M9", 258.080, 305.380], ["M9", 258.080, 310.380], ["M9", 258.080, 315.380],
-  ["M9", 308.080, 10.380], ["M9", 308.080, 15.380],
-  ["M9", 308.080, 55.380], ["M9", 308.080, 60.380], ["M9", 308.080, 65.380],
-  ["M9", 308.080, 105.380], ["M9", 308.080, 110.380], ["M9", 308.080, 115.380],
-  ["M9", 308.080, 155.380], ["M9", 308.080, 160.380], ["M9", 308.080, 165.380],
-  ["M9", 308.080, 205.380], ["M9", 308.080, 210.380], ["M9", 308.080, 215.380],
-  ["M9", 308.080, 255.380], ["M9", 308.080, 260.380], ["M9", 308.080, 265.380],
-  ["M9", 308.080, 305.380], ["M9", 308.080, 310.380], ["M9", 308.080, 315.380],
-  ["M9", 358.080, 10.380], ["M9", 358.080, 15.380],
-  ["M9", 358.080, 55.380], ["M9", 358.080, 60.380], ["M9", 358.080, 65.380],
-  ["M9", 358.080, 105.380], ["M9", 358.080, 110.380], ["M9", 358.080, 115.380],
-  ["M9", 358.080, 155.380], ["M9", 358.080, 160.380], ["M9", 358.080, 165.380],
-  ["M9", 358.080, 205.380], ["M9", 358.080, 210.380], ["M9", 358.080, 215.380],
-  ["M9", 358.080, 255.380], ["M9", 358.080, 260.380], ["M9", 358.080, 265.380],
-  ["M9", 358.080, 305.380], ["M9", 358.080, 310.380], ["M9", 358.080, 315.380],
-  ["M9", 408.080, 10.380], ["M9", 408.080, 15.380],
-  ["M9", 408.080, 55.380], ["M9", 408.080, 60.380], ["M9", 408.080, 65.380],
-  ["M9", 408.080, 105.380], ["M9", 408.080, 110.380], ["M9", 408.080, 115.380],
-  ["M9", 408.080, 155.380], ["M9", 408.080, 160.380], ["M9", 408.080, 165.380],
-  ["M9", 408.080, 205.380], ["M9", 408.080, 210.380], ["M9", 408.080, 215.380],
-  ["M9", 408.080, 255.380], ["M9", 408.080, 260.380], ["M9", 408.080, 265.380],
-  ["M9", 408.080, 305.380], ["M9", 408.080, 310.380], ["M9", 408.080, 315.380],
-  ["M9", 458.080, 10.380], ["M9", 458.080, 15.380],
-  ["M9", 458.080, 55.380], ["M9", 458.080, 60.380], ["M9", 458.080, 65.380],
-  ["M9", 458.080, 105.380], ["M9", 458.080, 110.380], ["M9", 458.080, 115.380],
-  ["M9", 458.080, 155.380], ["M9", 458.080, 160.380], ["M9", 458.080, 165.380],
-  ["M9", 458.080, 205.380], ["M9", 458.080, 210.380], ["M9", 458.080, 215.380],
-  ["M9", 458.080, 255.380], ["M9", 458.080, 260.380], ["M9", 458.080, 265.380],
-  ["M9", 458.080, 305.380], ["M9", 458.080, 310.380], ["M9", 458.080, 315.380],
+  ["M9", 38.080, 43.230], ["M9", 38.080, 48.230], ["M9", 38.080, 53.230],
+  ["M9", 38.080, 93.230], ["M9", 38.080, 98.230], ["M9", 38.080, 103.230],
+  ["M9", 38.080, 143.230], ["M9", 38.080, 148.230], ["M9", 38.080, 153.230],
+  ["M9", 38.080, 193.230], ["M9", 38.080, 198.230], ["M9", 38.080, 203.230],
+  ["M9", 38.080, 243.230], ["M9", 38.080, 248.230], ["M9", 38.080, 253.230],
+  ["M9", 88.080, 43.230], ["M9", 88.080, 48.230], ["M9", 88.080, 53.230],
+  ["M9", 88.080, 93.230], ["M9", 88.080, 98.230], ["M9", 88.080, 103.230],
+  ["M9", 88.080, 143.230], ["M9", 88.080, 148.230], ["M9", 88.080, 153.230],
+  ["M9", 88.080, 193.230], ["M9", 88.080, 198.230], ["M9", 88.080, 203.230],
+  ["M9", 88.080, 243.230], ["M9", 88.080, 248.230], ["M9", 88.080, 253.230],
+  ["M9", 138.080, 43.230], ["M9", 138.080, 48.230], ["M9", 138.080, 53.230],
+  ["M9", 138.080, 93.230], ["M9", 138.080, 98.230], ["M9", 138.080, 103.230],
+  ["M9", 138.080, 143.230], ["M9", 138.080, 148.230], ["M9", 138.080, 153.230],
+  ["M9", 138.080, 193.230], ["M9", 138.080, 198.230], ["M9", 138.080, 203.230],
+  ["M9", 138.080, 243.230], ["M9", 138.080, 248.230], ["M9", 138.080, 253.230],
+  ["M9", 188.080, 43.230], ["M9", 188.080, 48.230], ["M9", 188.080, 53.230],
+  ["M9", 188.080, 93.230], ["M9", 188.080, 98.230], ["M9", 188.080, 103.230],
+  ["M9", 188.080, 143.230], ["M9", 188.080, 148.230], ["M9", 188.080, 153.230],
+  ["M9", 188.080, 193.230], ["M9", 188.080, 198.230], ["M9", 188.080, 203.230],
+  ["M9", 188.080, 243.230], ["M9", 188.080, 248.230], ["M9", 188.080, 253.230],
+  ["M9", 238.080, 43.230], ["M9", 238.080, 48.230], ["M9", 238.080, 53.230],
+  ["M9", 238.080, 93.230], ["M9", 238.080, 98.230], ["M9", 238.080, 103.230],
+  ["M9", 238.080, 143.230], ["M9", 238.080, 148.230], ["M9", 238.080, 153.230],
+  ["M9", 238.080, 193.230], ["M9", 238.080, 198.230], ["M9", 238.080, 203.230],
+  ["M9", 238.080, 243.230], ["M9", 238.080, 248.230], ["M9", 238.080, 253.230],
+  ["M9", 288.080, 43.230], ["M9", 288.080, 48.230], ["M9", 288.080, 53.230],
+  ["M9", 288.080, 93.230], ["M9", 288.080, 98.230], ["M9", 288.080, 103.230],
+  ["M9", 288.080, 143.230], ["M9", 288.080, 148.230], ["M9", 288.080, 153.230],
+  ["M9", 288.080, 193.230], ["M9", 288.080, 198.230], ["M9", 288.080, 203.230],
+  ["M9", 288.080, 243.230], ["M9", 288.080, 248.230], ["M9", 288.080, 253.230],
+  ["M9", 338.080, 43.230], ["M9", 338.080, 48.230], ["M9", 338.080, 53.230],
+  ["M9", 338.080, 93.230], ["M9", 338.080, 98.230], ["M9", 338.080, 103.230],
+  ["M9", 338.080, 143.230], ["M9", 338.080, 148.230], ["M9", 338.080, 153.230],
+  ["M9", 338.080, 193.230], ["M9", 338.080, 198.230], ["M9", 338.080, 203.230],
+  ["M9", 338.080, 243.230], ["M9", 338.080, 248.230], ["M9", 338.080, 253.230],
+  ["M9", 388.080, 43.230], ["M9", 388.080, 48.230], ["M9", 388.080, 53.230],
+  ["M9", 388.080, 93.230], ["M9", 388.080, 98.230], ["M9", 388.080, 103.230],
+  ["M9", 388.080, 143.230], ["M9", 388.080, 148.230], ["M9", 388.080, 153.230],
+  ["M9", 388.080, 193.230], ["M9", 388.080, 198.230], ["M9", 388.080, 203.230],
+  ["M9", 388.080, 243.230], ["M9", 388.080, 248.230], ["M9", 388.080, 253.230],
+  ["M9", 438.080, 43.230], ["M9", 438.080, 48.230], ["M9", 438.080, 53.230],
+  ["M9", 438.080, 93.230], ["M9", 438.080, 98.230], ["M9", 438.080, 103.230],
+  ["M9", 438.080, 143.230], ["M9", 438.080, 148.230], ["M9", 438.080, 153.230],
+  ["M9", 438.080, 193.230], ["M9", 438.080, 198.230], ["M9", 438.080, 203.230],
+  ["M9", 438.080, 243.230], ["M9", 438.080, 248.230], ["M9", 438.080, 253.230],
 ]
 sources.VSS = [
-  ["M9", 33.080, 5.380], ["M9", 33.080, 10.380], ["M9", 33.080, 15.380],
-  ["M9", 33.080, 55.380], ["M9", 33.080, 60.380], ["M9", 33.080, 65.380],
-  ["M9", 33.080, 105.380], ["M9", 33.080, 110.380], ["M9", 33.080, 115.380],
-  ["M9", 33.080, 155.380], ["M9", 33.080, 160.380], ["M9", 33.080, 165.380],
-  ["M9", 33.080, 205.380], ["M9", 33.080, 210.380], ["M9", 33.080, 215.380],
-  ["M9", 33.080, 255.380], ["M9", 33.080, 260.380], ["M9", 33.080, 265.380],
-  ["M9", 33.080, 305.380], ["M9", 33.080, 310.380],
-  ["M9", 83.080, 5.380], ["M9", 83.080, 10.380], ["M9", 83.080, 15.380],
-  ["M9", 83.080, 55.380], ["M9", 83.080, 60.380], ["M9", 83.080, 65.380],
-  ["M9", 83.080, 105.380], ["M9", 83.080, 110.380], ["M9", 83.080, 115.380],
-  ["M9", 83.080, 155.380], ["M9", 83.080, 160.380], ["M9", 83.080, 165.380],
-  ["M9", 83.080, 205.380], ["M9", 83.080, 210.380], ["M9", 83.080, 215.380],
-  ["M9", 83.080, 255.380], ["M9", 83.080, 260.380], ["M9", 83.080, 265.380],
-  ["M9", 83.080, 305.380], ["M9", 83.080, 310.380],
-  ["M9", 133.080, 5.380], ["M9", 133.080, 10.380], ["M9", 133.080, 15.380],
-  ["M9", 133.080, 55.380], ["M9", 133.080, 60.380], ["M9", 133.080, 65.380],
-  ["M9", 133.080, 105.380], ["M9", 133.080, 110.380], ["M9", 133.080, 115.380],
-  ["M9", 133.080, 155.380], ["M9", 133.080, 160.380], ["M9", 133.080, 165.380],
-  ["M9", 133.080, 205.380], ["M9", 133.080, 210.380], ["M9", 133.080, 215.380],
-  ["M9", 133.080, 255.380], ["M9", 133.080, 260.380], ["M9", 133.080, 265.380],
-  ["M9", 133.080, 305.380], ["M9", 133.080, 310.380],
-  ["M9", 183.080, 5.380], ["M9", 183.080, 10.380], ["M9", 183.080, 15.380],
-  ["M9", 183.080, 55.380], ["M9", 183.080, 60.380], ["M9", 183.080, 65.380],
-  ["M9", 183.080, 105.380], ["M9", 183.080, 110.380], ["M9", 183.080, 115.380],
-  ["M9", 183.080, 155.380], ["M9", 183.080, 160.380], ["M9", 183.080, 165.380],
-  ["M9", 183.080, 205.380], ["M9", 183.080, 210.380], ["M9", 183.080, 215.380],
-  ["M9", 183.080, 255.380], ["M9", 183.080, 260.380], ["M9", 183.080, 265.380],
-  ["M9", 183.080, 305.380], ["M9", 183.080, 310.380],
-  ["M9", 233.080, 5.380], ["M9", 233.080, 10.380], ["M9", 233.080, 15.380],
-  ["M9", 233.080, 55.380], ["M9", 233.080, 60.380], ["M9", 233.080, 65.380],
-  ["M9", 233.080, 105.380], ["M9", 233.080, 110.380], ["M9", 233.080, 115.380],
-  ["M9", 233.080, 155.380], ["M9", 233.080, 160.380], ["M9", 233.080, 165.380],
-  ["M9", 233.080, 205.380], ["M9", 233.080, 210.380], ["M9", 233.080, 215.380],
-  ["M9", 233.080, 255.380], ["M9", 233.080, 260.380], ["M9", 233.080, 265.380],
-  ["M9", 233.080, 305.380], ["M9", 233.080, 310.380],
-  ["M9", 283.080, 5.380], ["M9", 283.080, 10.380], ["M9", 283.080, 15.380],
-  ["M9", 283.080, 55.380], ["M9", 283.080, 60.380], ["M9", 283.080, 65.380],
-  ["M9", 283.080, 105.380], ["M9", 283.080, 110.380], ["M9", 283.080, 115.380],
-  ["M9", 283.080, 155.380], ["M9", 283.080, 160.380], ["M9", 283.080, 165.380],
-  ["M9", 283.080, 205.380], ["M9", 283.080, 210.380], ["M9", 283.080, 215.380],
-  ["M9", 283.080, 255.380], ["M9", 283.080, 260.380], ["M9", 283.080, 265.380],
-  ["M9", 283.080, 305.380], ["M9", 283.080, 310.380],
-  ["M9", 333.080, 5.380], ["M9", 333.080, 10.380], ["M9", 333.080, 15.380],
-  ["M9", 333.080, 55.380], ["M9", 333.080, 60.380], ["M9", 333.080, 65.380],
-  ["M9", 333.080, 105.380], ["M9", 333.080, 110.380], ["M9", 333.080, 115.380],
-  ["M9", 333.080, 155.380], ["M9", 333.080, 160.380], ["M9", 333.080, 165.380],
-  ["M9", 333.080, 205.380], ["M9", 333.080, 210.380], ["M9", 333.080, 215.380],
-  ["M9", 333.080, 255.380], ["M9", 333.080, 260.380], ["M9", 333.080, 265.380],
-  ["M9", 333.080, 305.380], ["M9", 333.080, 310.380],
-  ["M9", 383.080, 5.380], ["M9", 383.080, 10.380], ["M9", 383.080, 15.380],
-  ["M9", 383.080, 55.380], ["M9", 383.080, 60.380], ["M9", 383.080, 65.380],
-  ["M9", 383.080, 105.380], ["M9", 383.080, 110.380], ["M9", 383.080, 115.380],
-  ["M9", 383.080, 155.380], ["M9", 383.080, 160.380], ["M9", 383.080, 165.380],
-  ["M9", 383.080, 205.380], ["M9", 383.080, 210.380], ["M9", 383.080, 215.380],
-  ["M9", 383.080, 255.380], ["M9", 383.080, 260.380], ["M9", 383.080, 265.380],
-  ["M9", 383.080, 305.380], ["M9", 383.080, 310.380],
-  ["M9", 433.080, 5.380], ["M9", 433.080, 10.380], ["M9", 433.080, 15.380],
-  ["M9", 433.080, 55.380], ["M9", 433.080, 60.380], ["M9", 433.080, 65.380],
-  ["M9", 433.080, 105.380], ["M9", 433.080, 110.380], ["M9", 433.080, 115.380],
-  ["M9", 433.080, 155.380], ["M9", 433.080, 160.380], ["M9", 433.080, 165.380],
-  ["M9", 433.080, 205.380], ["M9", 433.080, 210.380], ["M9", 433.080, 215.380],
-  ["M9", 433.080, 255.380], ["M9", 433.080, 260.380], ["M9", 433.080, 265.380],
-  ["M9", 433.080, 305.380], ["M9", 433.080, 310.380],
-  ["M9", 483.080, 5.380], ["M9", 483.080, 10.380], ["M9", 483.080, 15.380],
-  ["M9", 483.080, 55.380], ["M9", 483.080, 60.380], ["M9", 483.080, 65.380],
-  ["M9", 483.080, 105.380], ["M9", 483.080, 110.380], ["M9", 483.080, 115.380],
-  ["M9", 483.080, 155.380], ["M9", 483.080, 160.380], ["M9", 483.080, 165.380],
-  ["M9", 483.080, 205.380], ["M9", 483.080, 210.380], ["M9", 483.080, 215.380],
-  ["M9", 483.080, 255.380], ["M9", 483.080, 260.380], ["M9", 483.080, 265.380],
-  ["M9", 483.080, 305.380], ["M9", 483.080, 310.380],
+  ["M9", 13.080, 43.230], ["M9", 13.080, 48.230], ["M9", 13.080, 53.230],
+  ["M9", 13.080, 93.230], ["M9", 13.080, 98.230], ["M9", 13.080, 103.230],
+  ["M9", 13.080, 143.230], ["M9", 13.080, 148.230], ["M9", 13.080, 153.230],
+  ["M9", 13.080, 193.230], ["M9", 13.080, 198.230], ["M9", 13.080, 203.230],
+  ["M9", 13.080, 243.230], ["M9", 13.080, 248.230], ["M9", 13.080, 253.230],
+  ["M9", 63.080, 43.230], ["M9", 63.080, 48.230], ["M9", 63.080, 53.230],
+  ["M9", 63.080, 93.230], ["M9", 63.080, 98.230], ["M9", 63.080, 103.230],
+  ["M9", 63.080, 143.230], ["M9", 63.080, 148.230], ["M9", 63.080, 153.230],
+  ["M9", 63.080, 193.230], ["M9", 63.080, 198.230], ["M9", 63.080, 203.230],
+  ["M9", 63.080, 243.230], ["M9", 63.080, 248.230], ["M9", 63.080, 253.230],
+  ["M9", 113.080, 43.230], ["M9", 113.080, 48.230], ["M9", 113.080, 53.230],
+  ["M9", 113.080, 93.230], ["M9", 113.080, 98.230], ["M9", 113.080, 103.230],
+  ["M9", 113.080, 143.230], ["M9", 113.080, 148.230], ["M9", 113.080, 153.230],
+  ["M9", 113.080, 193.230], ["M9", 113.080, 198.230], ["M9", 113.080, 203.230],
+  ["M9", 113.080, 243.230], ["M9", 113.080, 248.230], ["M9", 113.080, 253.230],
+  ["M9", 163.080, 43.230], ["M9", 163.080, 48.230], ["M9", 163.080, 53.230],
+  ["M9", 163.080, 93.230], ["M9", 163.080, 98.230], ["M9", 163.080, 103.230],
+  ["M9", 163.080, 143.230], ["M9", 163.080, 148.230], ["M9", 163.080, 153.230],
+  ["M9", 163.080, 193.230], ["M9", 163.080, 198.230], ["M9", 163.080, 203.230],
+  ["M9", 163.080, 243.230], ["M9", 163.080, 248.230], ["M9", 163.080, 253.230],
+  ["M9", 213.080, 43.230], ["M9", 213.080, 48.230], ["M9", 213.080, 53.230],
+  ["M9", 213.080, 93.230], ["M9", 213.080, 98.230], ["M9", 213.080, 103.230],
+  ["M9", 213.080, 143.230], ["M9", 213.080, 148.230], ["M9", 213.080, 153.230],
+  ["M9", 213.080, 193.230], ["M9", 213.080, 198.230], ["M9", 213.080, 203.230],
+  ["M9", 213.080, 243.230], ["M9", 213.080, 248.230], ["M9", 213.080, 253.230],
+  ["M9", 263.080, 43.230], ["M9", 263.080, 48.230], ["M9", 263.080, 53.230],
+  ["M9", 263.080, 93.230], ["M9", 263.080, 98.230], ["M9", 263.080, 103.230],
+  ["M9", 263.080, 143.230], ["M9", 263.080, 148.230], ["M9", 263.080, 153.230],
+  ["M9", 263.080, 193.230], ["M9", 263.080, 198.230], ["M9", 263.080, 203.230],
+  ["M9", 263.080, 243.230], ["M9", 263.080, 248.230], ["M9", 263.080, 253.230],
+  ["M9", 313.080, 43.230], ["M9", 313.080, 48.230], ["M9", 313.080, 53.230],
+  ["M9", 313.080, 93.230], ["M9", 313.080, 98.230], ["M9", 313.080, 103.230],
+  ["M9", 313.080, 143.230], ["M9", 313.080, 148.230], ["M9", 313.080, 153.230],
+  ["M9", 313.080, 193.230], ["M9", 313.080, 198.230], ["M9", 313.080, 203.230],
+  ["M9", 313.080, 243.230], ["M9", 313.080, 248.230], ["M9", 313.080, 253.230],
+  ["M9", 363.080, 43.230], ["M9", 363.080, 48.230], ["M9", 363.080, 53.230],
+  ["M9", 363.080, 93.230], ["M9", 363.080, 98.230], ["M9", 363.080, 103.230],
+  ["M9", 363.080, 143.230], ["M9", 363.080, 148.230], ["M9", 363.080, 153.230],
+  ["M9", 363.080, 193.230], ["M9", 363.080, 198.230], ["M9", 363.080, 203.230],
+  ["M9", 363.080, 243.230], ["M9", 363.080, 248.230], ["M9", 363.080, 253.230],
+  ["M9", 413.080, 43.230], ["M9", 413.080, 48.230], ["M9", 413.080, 53.230],
+  ["M9", 413.080, 93.230], ["M9", 413.080, 98.230], ["M9", 413.080, 103.230],
+  ["M9", 413.080, 143.230], ["M9", 413.080, 148.230], ["M9", 413.080, 153.230],
+  ["M9", 413.080, 193.230], ["M9", 413.080, 198.230], ["M9", 413.080, 203.230],
+  ["M9", 413.080, 243.230], ["M9", 413.080, 248.230], ["M9", 413.080, 253.230],
+  ["M9", 463.080, 43.230], ["M9", 463.080, 48.230], ["M9", 463.080, 53.230],
+  ["M9", 463.080, 93.230], ["M9", 463.080, 98.230], ["M9", 463.080, 103.230],
+  ["M9", 463.080, 143.230], ["M9", 463.080, 148.230], ["M9", 463.080, 153.230],
+  ["M9", 463.080, 193.230], ["M9", 463.080, 198.230], ["M9", 463.080, 203.230],
+  ["M9", 463.080, 243.230], ["M9", 463.080, 248.230], ["M9", 463.080, 253.230],
 ]
 
 # UNUSED AXI BITS

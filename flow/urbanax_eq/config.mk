@@ -64,8 +64,9 @@ export BALANCE_CELL         = BUFx4_ASAP7_75t_L
 export BALANCE_STEP_PS      = 25
 export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # From the clock pin of a regional gate to the mean partition flop at SS: the
-# gate and the partition's own tree (routed partition, run 6).
-export BALANCE_GATE_TO_FLOPS_PS = 330
+# gate (about 50 ps) and the partition's own tree (191.9 ps after the tree
+# stage of run 9, with estimated wires).
+export BALANCE_GATE_TO_FLOPS_PS = 250
 # The ring SRAMs hang one buffer above their nearest leaf (flow/clock_post.tcl).
 export SRAM_CLOCK_LEVELS_UP = 1
 

@@ -20,7 +20,8 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {double($nearest) /
 # test clock and test_mode join core_clk in the channel's mouth. Front-end
 # ports face the ingest unit at the band's west end, soft-bit and register
 # ports the collector and AXI registers at its east end. The other reset and
-# test ports go to the band's ends, each partition's scan ports to its side.
+# test ports go to the band's ends, each partition's scan ports to its side,
+# and core_rst_n beside its synchronizer at the east end.
 set mouth [expr {double($::env(PARTITION_CHANNEL_UM)) / 2 - 1.0}]
 set centre [expr {double($nearest) / $dbu}]
 set band_bottom [expr {double([$die yMax]) / $dbu - 92.0}]
@@ -47,7 +48,7 @@ foreach bterm [$block getBTerms] {
     } else {
       lappend west $name
     }
-  } elseif {$name eq "lite_rst_n"} {
+  } elseif {$name in {lite_rst_n core_rst_n}} {
     lappend east $name
   } else {
     lappend west $name

@@ -90,7 +90,8 @@ proc channel_crossing {} {
   return [list [expr {([lindex $xs 3] + [lindex $xs 4]) / 2}] [expr {([lindex $ys 3] + [lindex $ys 4]) / 2}]]
 }
 
-# Above the vertical channel, just over the partitions' upper row.
+# Above the vertical channel, just over the partitions' upper row and the
+# rows' halo of 2 um around them.
 proc hub_foot {} {
   set top 0
   foreach inst [partitions_by_corner] {
@@ -98,5 +99,5 @@ proc hub_foot {} {
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  return [list [lindex [channel_crossing] 0] [expr {$top + round(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]]
+  return [list [lindex [channel_crossing] 0] [expr {$top + round(2.5 * $dbu)}]]
 }

@@ -53,9 +53,9 @@ reason = "sample FIFO words, read in core_clk only once the synchronized write p
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_dfe_reset_sync.*"]
+to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_core_dfe_reset_sync.*", "u_soft_reset_sync.*"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through a synchronizer in core_clk and in dfe_clk"
+reason = "core reset, asserted asynchronously and released through synchronizers in core_clk (the core domain and the soft_ port gating) and in dfe_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -21,7 +21,7 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {double($nearest) /
 # ports face the ingest unit at the band's west end, soft-bit and register
 # ports the collector and AXI registers at its east end. The other reset and
 # test ports go to the band's ends, each partition's scan ports to its side,
-# and core_rst_n beside its synchronizer at the east end.
+# and core_rst_n to the east end with the soft_ ports' own synchronizer.
 set mouth [expr {double($::env(PARTITION_CHANNEL_UM)) / 2 - 1.0}]
 set centre [expr {double($nearest) / $dbu}]
 set band_bottom [expr {double([$die yMax]) / $dbu - 92.0}]

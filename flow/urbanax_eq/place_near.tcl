@@ -17,51 +17,51 @@ proc driver_of {iterm} {
 
 proc place_near {inst x y} {
   set block [ord::get_db_block]
-  set best NULL
+  set ranked {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set distance [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
-    if {$best eq "NULL" || $distance < $closest} {
-      set best $row
-      set closest $distance
-    }
+    lappend ranked [list $distance $row]
   }
-  set box [$best getBBox]
-  set taken {}
-  foreach other [$block getInsts] {
-    set bounds [$other getBBox]
-    if {[$other isPlaced] && [$bounds yMin] < [$box yMax] && [$bounds yMax] > [$box yMin]} {
-      lappend taken [list [$bounds xMin] [$bounds xMax]]
-    }
-  }
-
-  set site [[$best getSite] getWidth]
   set width [[$inst getMaster] getWidth]
-  set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
-  for {set step 0} {$step < 400} {incr step} {
-    foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-      set right [expr {$left + $width}]
-      if {$left < [$box xMin] || $right > [$box xMax]} {
-        continue
+  # Rows are cut by the macros, so the nearest piece of row may be full; the
+  # next nearest pieces are tried in turn.
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 199] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set taken {}
+    foreach other [$block getInsts] {
+      set bounds [$other getBBox]
+      if {[$other isPlaced] && [$bounds yMin] < [$box yMax] && [$bounds yMax] > [$box yMin]} {
+        lappend taken [list [$bounds xMin] [$bounds xMax]]
       }
-      set free 1
-      foreach span $taken {
-        if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
-          set free 0
-          break
+    }
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 4000} {incr step} {
+      foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+        set right [expr {$left + $width}]
+        if {$left < [$box xMin] || $right > [$box xMax]} {
+          continue
         }
-      }
-      if {$free} {
-        $inst setOrient [$best getOrient]
-        $inst setLocation $left [$box yMin]
-        $inst setPlacementStatus FIRM
-        return
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 0] < $right && [lindex $span 1] > $left} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $left [$box yMin]
+          $inst setPlacementStatus FIRM
+          return
+        }
       }
     }
   }
   utl::error FLW 905 "No free site near [$inst getName]."
 }
-
 
 proc partitions_by_corner {} {
   set found {}

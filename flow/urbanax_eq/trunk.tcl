@@ -89,22 +89,3 @@ foreach name {u_clock_reset/u_lite_mux/mux_cell u_clock_reset/u_lite_mux/select_
   }
   place_near $inst [expr {[[$divider getBBox] xMax] + $dbu}] $y
 }
-
-# CORE RESET SYNCHRONIZER
-# soft_valid is gated by the synchronizer's output, which is asserted
-# asynchronously, and meets its port budget only from a synchronizer beside
-# the soft_ ports at the band's east end. Every other load takes the reset
-# synchronously, with a whole cycle to reach it.
-set core [$block getCoreArea]
-set x [expr {[$core xMax] - round(8.0 * $dbu)}]
-set y [expr {[$core yMax] - round(45.0 * $dbu)}]
-set found 0
-foreach inst [$block getInsts] {
-  if {[string match u_clock_reset/u_core_reset_sync/* [$inst getName]]} {
-    place_near $inst $x $y
-    incr found
-  }
-}
-if {$found == 0} {
-  utl::error FLW 911 "The core reset synchronizer was not found."
-}

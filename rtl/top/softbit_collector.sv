@@ -4,6 +4,7 @@ module softbit_collector
 (
   input  logic                                   clock,
   input  logic                                   reset_n,
+  input  logic                                   port_reset_n,   // beside the soft_ ports
 
   // PARTITION RESULTS
   input  logic [PARTITIONS-1:0]                  result_valid,
@@ -156,6 +157,6 @@ module softbit_collector
     end
   end
 
-  assign soft_valid = output_valid & reset_n;
+  assign soft_valid = output_valid & port_reset_n;
 
 endmodule

@@ -431,10 +431,25 @@ module urbanax_eq
   // Top-level chains are stitched after placement.
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
+  // SOFT-BIT PORT RESET
+  // soft_valid is gated by a synchronizer of its own, which stands by the
+  // soft_ ports at the east end. The core synchronizer in the hub is too far
+  // from them for the port budget.
+  logic soft_reset_n;
+
+  reset_sync u_soft_reset_sync (
+    .clock        (core_clock),
+    .reset_n      (core_rst_n),
+    .hold         (1'b0),
+    .test_mode    (test_mode),
+    .reset_n_sync (soft_reset_n)
+  );
+
   // SOFT BITS
   softbit_collector u_softbit_collector (
     .clock             (core_clock),
     .reset_n           (core_reset_n),
+    .port_reset_n      (soft_reset_n),
     .result_valid      (result_valid),
     .result_last       (result_last),
     .result_data       (result_data),

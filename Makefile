@@ -8,6 +8,7 @@ all: place-top
 
 include flow/flow.mk
 include flow/signoff_scripts.mk
+include flow/handoff.mk
 
 # FUNCTION
 cases:

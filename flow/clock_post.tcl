@@ -68,24 +68,6 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  # SRAM_CLOCK_LEVELS_UP takes the pin that many buffers above the leaf, so
-  # that the macro is clocked ahead of the registers around it. Its read
-  # data is registered beside it and gains setup, and its inputs, which need
-  # about 50 ps of hold, gain hold.
-  if {[info exists ::env(SRAM_CLOCK_LEVELS_UP)]} {
-    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS_UP) && $best ne $source} {incr level} {
-      set driver NULL
-      foreach other [$best getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        break
-      }
-      set best [[$driver findITerm A] getNet]
-    }
-  }
   $iterm connect $best
   utl::report "Clock: $inst_name on [$best getName] ([llength $leaves] leaves from $net_name)"
 }

@@ -7,8 +7,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_worst_slack -max
 
 set values {}

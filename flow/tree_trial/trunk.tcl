@@ -42,6 +42,11 @@ set column [expr {($logic_east - $logic_west) / $taps}]
 # ROOT AND TAPS
 set port [$block findBTerm eq_clk]
 set root [$port getNet]
+# The port may drive one input buffer, whose output is then the clock net.
+set loads [$root getITerms]
+if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set root [[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
 set box [[lindex [$port getBPins] 0] getBBox]
 set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set sinks {}
@@ -77,10 +82,25 @@ foreach iterm $sinks {
 }
 global_connect
 
+# The tap nets and every net behind a clock gate go to the tree builder.
 set ::trunk_nets [list [$root getName] [$trunk getName]]
 set tree_nets {}
-foreach net $tap_nets {
-  lappend tree_nets [$net getName]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $::trunk_nets} {
+    continue
+  }
+  set sinks 0
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } else {
+      incr sinks
+    }
+  }
+  if {$driven && $sinks > 0} {
+    lappend tree_nets [$net getName]
+  }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 50 \
                        -sink_clustering_max_diameter 100 -repair_clock_nets \

@@ -321,8 +321,10 @@ if {$core_mux eq "NULL" || $dfe_mux eq "NULL"} {
 for {set round 0} {$round < 3} {incr round} {
   create_clock -name scan_probe -period 10000 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
+  report_worst_slack -max
   set scan_skew [expr {[balance_latency "[$dfe_mux getName]/B1"] - [balance_latency "[$core_mux getName]/B1"]}]
   sta::delete_clock [sta::find_clock scan_probe]
+  report_worst_slack -max
   set core_below [expr {$top_mean - [balance_latency "[$core_mux getName]/Y"]}]
   set dfe_below [balance_mean_below $dfe_mux]
   set deficit [expr {$core_below - $dfe_below - $scan_skew}]

@@ -228,3 +228,41 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 50 \
                        -sink_clustering_max_diameter 100 -repair_clock_nets \
                        -buf_list $::env(TOP_CTS_BUF_LIST) -clk_nets $tree_nets]
 utl::report "Trunk: trees on $tree_nets; trunk nets $::trunk_nets"
+
+# LEGAL SITES FOR THE TREE'S BUFFERS
+# The tree builder moves a buffer that falls on a macro to the macro's edge.
+# At the band's north edge that is the core's edge, beyond every row, and the
+# detailed placer after the tree stops there (DPL-0036). Such buffers are
+# taken to the nearest free site first, and left movable.
+rename detailed_placement flow_detailed_placement
+proc detailed_placement {args} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set stranded [expr {[$box yMax] > [$core yMax] || [$box xMax] > [$core xMax]}]
+    foreach macro $macros {
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] &&
+          [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        set stranded 1
+      }
+    }
+    if {$stranded} {
+      place_near $inst [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::report "Trunk: $moved tree buffers taken off the macros before legalizing"
+  uplevel 1 [list flow_detailed_placement {*}$args]
+}

@@ -6,7 +6,15 @@ import sys
 from pathlib import Path
 
 LIMIT = 0.15                  # idle over full load, standard cells only
-MIN_ANNOTATED = 0.95          # share of pins with simulated activity
+
+# The simulated netlists are the routed ones, so a sound trace covers every
+# net. A lost scope or a whole class of names shows as a large gap, and the
+# margin is for the few nets the two tools may name apart. Clock nets, which
+# set most of the idle figure, have no margin.
+MIN_COVERAGE = 0.99           # share of driven and loaded nets with traced activity
+WINDOWS = ("idle", "full")
+INSTANCES = {"urbanax_eq": "urbanax_eq", "u_partition0": "eq_partition", "u_partition1": "eq_partition",
+             "u_partition2": "eq_partition", "u_partition3": "eq_partition"}
 
 
 # SAIF
@@ -73,18 +81,16 @@ def standard_cells(report):
     return (groups["total"] - macro) * 1e3, macro * 1e3
 
 
-def annotation(report):
-    """Share of pins with an activity from the simulation, from report_activity_annotation."""
+def coverage(report):
+    """Net counts by kind, as window_power.tcl writes them."""
     counts = {}
     for line in Path(report).read_text().splitlines():
-        match = re.fullmatch(r"\s*(\w+)\s+(\d+)\s*", line)
-        if match:
-            counts[match.group(1)] = int(match.group(2))
-    if "unannotated" not in counts:
-        raise SystemExit(f"FAIL: no count of unannotated pins in {report}")
-    # Activities given with set_power_activity -pins are counted as "input".
-    total = sum(counts.values())
-    return (counts.get("saif", 0) + counts.get("input", 0)) / total if total else 0.0
+        kind, count = line.split()
+        counts[kind] = int(count)
+    needed = {"traced", "constant", "unconnected", "untraced", "untraced_clock", "missing"}
+    if set(counts) != needed:
+        raise SystemExit(f"FAIL: {report} does not give {sorted(needed)}")
+    return counts
 
 
 def scope(arguments):
@@ -107,11 +113,11 @@ def scope(arguments):
 
 
 def activity(arguments):
-    """Write the activity of the nets at one SAIF path as set_power_activity commands.
+    """Write the activity of the nets at one SAIF path as window_activity calls.
 
     OpenSTA's SAIF reader takes no net name with a hierarchy divider in it,
-    and every net of the flattened netlists has one, so the activity is given
-    to the pins of each net instead.
+    and every net of the flattened netlists has one, so window_power.tcl gives
+    the activity to the pins of each net instead.
     """
     path = arguments.scope.split("/")
     stack = []
@@ -120,16 +126,6 @@ def activity(arguments):
     entry = re.compile(r"^\((\S+)\s+(\(.*\))\)$")
     nets = 0
     with open(arguments.saif) as lines, open(arguments.out, "w") as out:
-        out.write("set ::window_missing 0\n"
-                  "proc window_activity {name activity duty} {\n"
-                  "  set net [get_nets -quiet $name]\n"
-                  "  if {$net eq \"\"} {\n"
-                  "    incr ::window_missing\n"
-                  "    return\n"
-                  "  }\n"
-                  f"  set_power_activity -pins [get_pins -of_objects $net] -activity $activity -duty $duty "
-                  f"-clock {arguments.clock}\n"
-                  "}\n")
         for line in lines:
             text = line.strip()
             if text.startswith("(TIMESCALE"):
@@ -168,40 +164,54 @@ def activity(arguments):
             out.write(f"window_activity {{{name}}} {per_period:.6g} {duty:.4f}\n")
             nets += 1
     if nets == 0:
-        raise SystemExit(f"FAIL: no net found at {arguments.scope} in {arguments.saif}")
+        print(f"no net found at {arguments.scope} in {arguments.saif}")
     return 0
 
 
 def summary(arguments):
+    folder = Path(arguments.reports)
     failures = []
-    figures = {}
-    print(f"{'window':<10} {'level':<14} {'cells mW':>9} {'macros mW':>10} {'annotated':>9}")
-    for window in ("idle", "full"):
-        total = 0.0
-        for report in sorted(Path(arguments.reports).glob(f"{window}.*.json")):
-            level = report.name.split(".")[1]
+    power = {level: dict.fromkeys(WINDOWS, 0.0) for level in INSTANCES.values()}
+    print(f"{'window':<7} {'instance':<13} {'cells mW':>9} {'macros mW':>10} {'nets':>7} {'traced':>7} "
+          f"{'constant':>8} {'unconnected':>11} {'untraced':>8} {'coverage':>8}")
+    for window in WINDOWS:
+        for instance, level in INSTANCES.items():
+            report = folder / f"{window}.{instance}.json"
+            if not report.is_file():
+                failures.append(f"{window} {instance}: no power report")
+                continue
             cells, macros = standard_cells(report)
-            share = annotation(report.with_name(report.name + ".annotation"))
-            total += cells
-            print(f"{window:<10} {level:<14} {cells:>9.3f} {macros:>10.3f} {share:>8.1%}")
-            if share < MIN_ANNOTATED:
-                failures.append(f"{window} {level}: only {share:.1%} of pins have simulated activity")
-        figures[window] = total
-    expected = arguments.levels
-    for window in ("idle", "full"):
-        found = len(list(Path(arguments.reports).glob(f"{window}.*.json")))
-        if found != expected:
-            failures.append(f"{window}: {found} power reports, {expected} expected")
-    if figures["full"] <= 0:
-        failures.append("full-load power is zero")
-        ratio = float("inf")
-    else:
-        ratio = figures["idle"] / figures["full"]
-    print(f"idle standard-cell power: {figures['idle']:.3f} mW")
-    print(f"full-load standard-cell power: {figures['full']:.3f} mW")
-    print(f"idle / full load: {ratio:.1%} (limit {LIMIT:.0%})")
-    if ratio > LIMIT:
-        failures.append(f"idle power is {ratio:.1%} of full load, above {LIMIT:.0%}")
+            counts = coverage(report.with_name(report.name + ".coverage"))
+            signals = counts["traced"] + counts["untraced"]
+            share = counts["traced"] / signals if signals else 0.0
+            nets = signals + counts["constant"] + counts["unconnected"]
+            print(f"{window:<7} {instance:<13} {cells:>9.3f} {macros:>10.3f} {nets:>7} {counts['traced']:>7} "
+                  f"{counts['constant']:>8} {counts['unconnected']:>11} {counts['untraced']:>8} {share:>8.2%}")
+            if share < MIN_COVERAGE:
+                failures.append(f"{window} {instance}: {share:.2%} of driven and loaded nets have traced "
+                                f"activity, below {MIN_COVERAGE:.0%}")
+            if counts["untraced_clock"]:
+                failures.append(f"{window} {instance}: {counts['untraced_clock']} clock nets have no traced activity")
+            if counts["missing"]:
+                failures.append(f"{window} {instance}: {counts['missing']} traced nets are not in the database")
+            power[level][window] += cells
+    print()
+
+    power["design"] = {window: power["urbanax_eq"][window] + power["eq_partition"][window] for window in WINDOWS}
+    print(f"{'level':<22} {'idle mW':>9} {'full mW':>9} {'idle / full':>11}")
+    for level, label in (("urbanax_eq", "urbanax_eq"), ("eq_partition", "eq_partition, four"), ("design", "design")):
+        idle = power[level]["idle"]
+        full = power[level]["full"]
+        ratio = idle / full if full > 0 else None
+        shown = f"{ratio:.2%}" if ratio is not None else "none"
+        print(f"{label:<22} {idle:>9.3f} {full:>9.3f} {shown:>11}")
+    design = power["design"]
+    if design["full"] <= 0:
+        failures.append("full-load power is zero, so there is no idle figure")
+    elif design["idle"] > LIMIT * design["full"]:
+        failures.append(f"idle power is {design['idle'] / design['full']:.2%} of full load, above {LIMIT:.0%}")
+    print(f"limit: idle at most {LIMIT:.0%} of full load for the design, standard cells only")
+
     for failure in failures:
         print(f"FAIL: {failure}")
     print("IDLE POWER " + ("FAIL" if failures else "PASS"))
@@ -221,12 +231,10 @@ def main():
     find.add_argument("saif")
     nets = commands.add_parser("activity")
     nets.add_argument("--scope", required=True)
-    nets.add_argument("--clock", required=True)
     nets.add_argument("--period-ns", type=float, required=True)
     nets.add_argument("--out", required=True)
     nets.add_argument("saif")
     add = commands.add_parser("summary")
-    add.add_argument("--levels", type=int, required=True, help="reports expected per window")
     add.add_argument("reports")
     arguments = parser.parse_args()
     if arguments.command == "rebase":

@@ -106,7 +106,8 @@ proc balance_measure {head} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[string match ICG* [$master getName]] || [$master getName] eq "eq_partition"} {
+      if {[string match ICG* [$master getName]] || [$master getName] eq "eq_partition" ||
+          [$master isBlock]} {
         continue
       }
       set root [balance_branch $iterm $head $above]
@@ -285,6 +286,30 @@ for {set round 0} {$round < 4} {incr round} {
   foreach branch {clk_trunk_west clk_trunk_east} {
     balance_delay $branch/A $count $balance_cell
   }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# RING SRAMS AHEAD OF THE TOP TREE
+set head_pin clk_sram_head/A
+for {set round 0} {$round < 3} {incr round} {
+  report_worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match fakeram7* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [balance_latency "[$inst getName]/clk"]}]
+      incr count
+    }
+  }
+  set sram_mean [expr {$sum / $count}]
+  set deficit [expr {$top_mean - $::env(SRAM_LEAD_PS) - $sram_mean}]
+  utl::report [format "Balance: ring SRAMs' mean %.1f ps, top tree mean %.1f ps" $sram_mean $top_mean]
+  set steps [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
+  if {$deficit <= $balance_tolerance || $steps == 0} {
+    break
+  }
+  balance_delay $head_pin $steps $balance_cell
   global_connect
   estimate_parasitics -placement
 }

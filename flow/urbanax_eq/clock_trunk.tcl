@@ -133,6 +133,24 @@ foreach side {west east} {
 set hub_net [trunk_buffer clk_trunk_hub $::env(TRUNK_BRANCH_CELL) $cross {*}$hub]
 trunk_move $divider CLK $hub_net
 
+# RING SRAM CLOCKS
+# The ring SRAMs stand far from the leaves of the registers' tree, and on
+# the nearest leaf their clock pins saw up to 388 ps of wire. Each gets a
+# buffer of its own beside its clock pin, fed from a branch of the hub, which
+# the balancing step sets SRAM_LEAD_PS ahead of the top tree's mean: the
+# SRAMs' inputs need about 50 ps of hold, and their read data is registered
+# beside them.
+set sram_net [trunk_buffer clk_sram_head $::env(TRUNK_BRANCH_CELL) $hub_net {*}$hub]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [trunk_buffer clk_sram_$index $::env(SRAM_CLOCK_CELL) $sram_net $x $y]
+  incr index
+}
+set ::sram_clock_pins {}
+
 # The enable registers stand beside their gates, far from the other top
 # registers, so they get a branch of their own from the top tree, which the
 # balancing step brings into the top tree's window.

@@ -67,6 +67,9 @@ export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # gate (about 50 ps) and the partition's own tree (191.9 ps after the tree
 # stage of run 9, with estimated wires).
 export BALANCE_GATE_TO_FLOPS_PS = 250
+# The ring SRAMs are clocked this far ahead of the top tree (clock_trunk.tcl).
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export SRAM_LEAD_PS    = 60
 
 # Repair at global routing stops the flow when it reaches its buffer limit,
 # so the top repairs hold once, after the tree, where a stop is caught.

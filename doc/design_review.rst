@@ -106,7 +106,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Floorplan revision 2. The 100 ps domain window rested on a partition tree of 200 ps, but the first partition's stock tree took about 283 ps for a reach of 240 um. Scaled to the new reach of 206 um it is about 243 ps, so partition flops would reach about 410 ps against top flops from 270 ps, a window of about 140 ps.
      - serious
      - The partition's own tree is held to 220 ps, measured by a trial at the tree stage in the new shape before the outline was frozen. Top flops are planned at 290 to 350 ps and partition flops at 300 to 390 ps.
-     - ``flow/tree_trial/run.sh`` on the placed partition of run 9, then the clock report on the routed design at every corner
+     - the tree trials on the placed partition of run 9 (runs/09_floorplan_r2.rst), then the clock report on the routed design at every corner. The trials read 287.6 ps at best, so the 220 ps is missed (signoff/pending)
    * - 20
      - The interface note still put ``eq_clk`` in the middle of the partition's south edge, opposite the signal pins. In no orientation do both face the horizontal channel, so no gate can stand under the clock pin in the channel, and the lower-left partition's clock pin would sit on the die's south edge.
      - serious

@@ -102,9 +102,19 @@ module clock_reset
   assign lite_rise_cycle = lite_phase | test_mode;
 
   // PHASE CHECK
-  // A scan pattern may load the two apart. The test-mode clear brings them
-  // together at the first capture edge, so the check is off in test mode.
-  lite_phase_agrees: assert property (@(posedge core_clock) disable iff (test_mode) lite_phase == lite_divider);
+  // The two start apart at power-up until their first common clear, and a
+  // scan pattern may load them apart, until the test-mode clear brings them
+  // together at the first capture edge. The check starts at the first clear
+  // and is off in test mode.
+  // synthesis translate_off
+  bit phase_cleared = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (divider_clear) phase_cleared <= 1'b1;
+  end
+
+  lite_phase_agrees: assert property (@(posedge core_clock) disable iff (test_mode || !phase_cleared) lite_phase == lite_divider);
+  // synthesis translate_on
 
   clock_mux u_lite_mux (
     .clock0    (lite_divider),

@@ -79,4 +79,13 @@ The ring SRAMs first hung on the nearest leaf of the registers' tree. Four of th
 Routing
 -------
 
-The partition's global routing had no overflow and its detailed routing ended with 0 violations after 111 minutes (24.4 GB). The top's global routing had no overflow (17.39% of the resources, 651,622 um of wire).
+The partition's global routing had no overflow (22.98% of the resources, 460,009 um of wire), also at the SRAMs' gap, and its detailed routing ended with 0 violations after 111 minutes (24.4 GB). The top's global routing had no overflow (17.39% of the resources, 651,622 um of wire).
+
+Partition sign-off
+------------------
+
+The partition's first whole run (``signoff run signoff/eq_partition.toml --record``) passed 25 checks, among them slack in both modes at both corners (setup +69.7 ps, hold +7.8 ps), electrical, DRC, LVS, IR drop and the die-area goal (21,843 um2). It failed three:
+
+- ``rtl`` passed on every item but its pending row: with flat register names every register pairs with its RTL register. The row is removed.
+- ``gatesim``: the gate-level runs start from random register values with the resets released, and the RTL's phase check fired at the first edge, before the bench's first reset had cleared the divider and the phase register together. The check now starts at their first common clear. A rebuilt gate-level bench with seed 1 then passed.
+- ``clocks``: clock slew of 73.5 ps at TT (limit 60) at 50 of 7,322 pins, on leaves loaded to shorten the tree.

@@ -8,14 +8,16 @@ The design is **not signed off**. Both levels are routed to GDS by `make`. The p
 
 ## RTL freeze
 
-The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). The last top-level change added resets to `soft_last`, `axi_bresp` and `axi_rresp`, which the four-state simulation found unknown after reset; run 8 was built from this RTL. Coverage of lines and branches is above 90% and runs in CI with the bench.
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). Since the freeze the top has changed three times, each with its reason in doc/design_review.rst or runs/09_floorplan_r2.rst: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`) and the start of the phase check in simulation (`49c75e0`). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
 
-Measured areas under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist, `scripts/utilization.py`):
+The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 9:
 
-| level | cells | SRAMs | core | utilization | target | outline at the target |
-|---|---|---|---|---|---|---|
-| partition | 9,325 um2 | 2,107 um2 | 116.2 x 182.0 um | 54.1% | 54% | 21,170 um2, 116.2 x 182.0 um at 0.64:1 |
-| top | 4,499 um2 | 22,344 um2 | 75,637 um2 beside the partitions | 35.5% | 52% | 51,620 um2 beside the partitions |
+| level | cells | SRAMs | core | utilization | target |
+|---|---|---|---|---|---|
+| partition | 9,432.5 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
+| top | 4,523.1 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.0% | 52% |
+
+The plan's size is corrected to the measured one: about 70,000 cells a partition and 32,000 at the top, against the estimates of 26,000 and 14,000 (doc/plan.rst, Sizes).
 
 ## Targets and measured results
 

@@ -2,9 +2,9 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 8](runs/08_top_routed.jpg)
+![Top level after routing, run 9](runs/09_top_routed.jpg)
 
-The design is **not signed off**. Both levels are routed to GDS by `make`. The partition's whole sign-off run (run 6) passes 26 checks, among them timing in both modes at both corners, DRC and LVS, and fails only the comparison with the RTL. The top (run 8) is built with the planned trunk to the regional gates, routes with no violation and passes LVS, equivalence, gate-level simulation and routing in its whole sign-off run. It misses setup by 42.8 ps and hold by 68.7 ps in function, and more in shift, and misses the clock insertion targets, because its own tree is about twice as deep as planned. Every miss is in `signoff/pending`.
+The design is **not signed off**. Both levels are built on floorplan revision 2 (a 2 x 2 block of partitions under a band of ring SRAMs) and routed to GDS by `make` with no routing violation (run 9). The partition's recorded sign-off run is SIGNOFF OPEN: 27 checks pass, among them timing in both modes at every corner, DRC, LVS, IR drop and the comparison with the RTL, and clock slew is open (73.5 ps against 60 at 50 pins). The top's run 9 sign-off, without DRC and the design-level checks, fails setup by 213.7 ps and hold by 131.2 ps, IR drop on VSS (6.44%), clock and test-enable slew, one LVS short and the comparison with the RTL on 246 registers, because its clock tree is about 560 ps deep against the planned 350. Every miss is in `signoff/pending`.
 
 ## RTL freeze
 
@@ -21,25 +21,28 @@ The plan's size is corrected to the measured one: about 70,000 cells a partition
 
 ## Targets and measured results
 
+Figures are from run 9 (commit `5d2c4a0` for the flow and RTL that built it) unless another run is named.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 30,494 | testbench `test=workload`, `BM_UNITS` = 3 |
-| partition cells after synthesis | estimate 26,000, ceiling 52,000 | 70,325 (missed) | run 6 |
-| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 | 32,305 (missed) | run 5 synthesis |
-| partition setup / hold, both modes, SS and FF, extracted | 0 ps or better | +32.2 / +13.4 ps | run 6, `signoff run` |
-| partition sign-off | SIGNOFF PASS | 26 checks pass, `rtl` fails (open) | run 6 |
-| top setup / hold, func, extracted | 0 ps or better | -42.8 ps at SS / -68.7 ps at FF (missed); shift hold -116.8 ps at FF | run 8, `signoff run` |
-| top routing and whole sign-off | SIGNOFF PASS | routed with 0 violations, GDS, DRC and LVS pass; SIGNOFF FAIL with 22 checks passed and slack, electrical, clocks, rtl, structure, ir, levels and record failed (all in `signoff/pending`) | run 8 |
-| utilization, top / partition | 52% / 54% | 35.5% (missed) / 54.1% | runs 8 and 6, `scripts/utilization.py` |
-| partition IR drop | 1.0% | passes `signoff` ir | run 6 |
-| partition power on the workload window | | 10.1 mW (estimate: SRAMs from Liberty only) | run 6 |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains; top 518 to 1,143 in 6 chains; the shift simulation passes at both levels | runs 6 and 8, `scripts/scan_shift.sh` |
-| SLVT share | at most 32% of cells | 0% of 345,987 cells (top and four partitions) | run 8, `scripts/slvt_share.py` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff run --only mutants`, twelve runs |
-| line / branch coverage | 90% / 90% | 98.7% / 97.2% | `signoff run --only coverage` |
-| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` |
-| idle power against full load | at most 15% | partitions 0.16 against 65.7 mW; the top's nets are missing from the trace, so not measured as a whole | run 8, `scripts/idle_power.sh` |
-| clock insertion and skew, flat timing | see doc/plan.rst | top insertion 773.4 ps (350), gates 302 to 307 ps (150), partition flops 626 to 631 ps (595), domain skew 685.7 ps (100), lite_clk 570.3 ps (420), partition skew 48.8 ps; flat timing equals signoff's top figures (missed) | run 8, `make clock-report flat-timing` |
+| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 9, `signoff run` size |
+| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,331 (estimate missed, ceiling check passes) | run 9, `signoff run` size |
+| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 9, `signoff run` goals and floorplan check |
+| utilization, partition / top | 54% / 52% | 54.6% / 52.0% | run 9, floorplan log and `scripts/check_floorplan.py` |
+| partition setup / hold, both modes, every corner, extracted | 0 ps or better | +69.7 / +7.8 ps | run 9, `signoff run --record` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, clock slew open (73.5 ps at TT, limit 60) | run 9, `signoff run --record` |
+| top setup / hold, extracted | 0 ps or better | setup -147.9 ps (func, SS), soft_data output -213.7 ps; hold -92.5 ps (func, SS), -131.2 ps (shift, SS) (missed) | run 9, `signoff run --only` without drc |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; slack, clocks, electrical, ir, rtl, lvs (one short), macros (views from the partition's tree stage), levels open or failed; drc and the design-level checks not run | run 9 |
+| IR drop, partition / top | 1.0% / 2.0% | passes / VSS 6.44% (missed) | run 9 |
+| clock tree, partition's own | 220 ps planned | 250.9 to 292.0 ps at SS after the tree stage (missed) | run 9, `flow/tree_trial/stat.tcl` on 4_cts |
+| top tree and regional gates | 350 ps and 150 ps | branches 489 to 571 ps before balancing; gates 123 ps before the padding that brings the partitions to the top tree (missed) | run 9, tree stage |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains; top 518 to 1,143 in 6 chains; the shift simulation passes at both levels | runs 6 and 8, `scripts/scan_shift.sh`; not run on run 9 |
+| SLVT share | at most 32% of cells | 0% of 345,987 cells | run 8, `scripts/slvt_share.py`; not run on run 9 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | passes | run 9 partition, `signoff run` mutants |
+| line / branch coverage | 90% / 90% | passes | run 9 partition, `signoff run` coverage |
+| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` (before run 9's RTL changes) |
+| idle power against full load | at most 15% | 7.65% (5.451 against 71.302 mW, standard cells, 100% of nets traced at both levels) | runs 8 and 6, `scripts/idle_power.sh`; not run on run 9 |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -63,7 +66,9 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
 | `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views) |
 | `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization |
+| `make handoff` | the hand-off views of both levels into build/handoff (doc/integration.rst) |
+| `make tree-trial-partition` | the clock tree trials on the placed partition |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition took about two hours to GDS at eight threads, most of it in detailed routing (run 6). `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition took about three hours from synthesis to GDS at eight threads in run 9, of which detailed routing took 111 minutes (24.4 GB); the top's detailed routing took 76 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.

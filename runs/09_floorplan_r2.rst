@@ -89,3 +89,63 @@ The partition's first whole run (``signoff run signoff/eq_partition.toml --recor
 - ``rtl`` passed on every item but its pending row: with flat register names every register pairs with its RTL register. The row is removed.
 - ``gatesim``: the gate-level runs start from random register values with the resets released, and the RTL's phase check fired at the first edge, before the bench's first reset had cleared the divider and the phase register together. The check now starts at their first common clear. A rebuilt gate-level bench with seed 1 then passed.
 - ``clocks``: clock slew of 73.5 ps at TT (limit 60) at 50 of 7,322 pins, on leaves loaded to shorten the tree.
+
+A second whole run with ``--record``, after the fix and with the ``rtl`` row removed, gave SIGNOFF OPEN with 27 checks passed and ``clocks`` open under its pending row. It is in runs/signoff.csv.
+
+Top sign-off
+------------
+
+The top's run (``signoff run signoff/urbanax_eq.toml --only`` every check but drc, mutants, bench and coverage, so that it finished within the session) ended SIGNOFF FAIL with 14 checks passed:
+
+::
+
+   fail setup/func/SS: -0.14785 ns, u_dispatcher/select_half to u_dispatcher/burst_data[90]; 109 of 14759 endpoints
+   fail output_setup/func/SS: -0.21367 ns, u_softbit_collector/soft_data[18] to soft_data[18]; 16 of 90
+   fail hold/func/SS: -0.092515 ns, u_ring3/u_ram/rd_out[246] to u_ring3/row_data[246]; 1006 of 14745
+   fail hold/shift/SS: -0.13116 ns, dfe_data[18] to u_dfe_ingest/input_data[18]; 1067 of 14746
+   fail slew/func/TT: 241.03 ps (at most 60), u_ring3/row_data[253]/CLK; 148 of 5960 pins over
+   fail slew/func/SS: 319 pins over; worst u_ring0/u_read_gate/gate_cell/SE 3.324 ns (at most 0.32)
+   fail drop/VSS: 6.441 % (at most 2), 45.1 mV at place8650 (472.419, 106.38)
+   fail shorts: 1 shorts: net8345 to net8351 to net8352 to net8353
+   fail registers: 246 of 5222 registers' next states differ from the RTL
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - run 9
+   * - top utilization (plan's definition)
+     - 35.5%
+     - 52.0%
+   * - func setup at SS
+     - -42.8 ps
+     - -147.9 ps, -213.7 ps at soft_data
+   * - func hold at FF
+     - -68.7 ps, 1,442 endpoints
+     - -68.7 ps, 43 endpoints (-92.5 ps at SS, 1,006 at the SRAMs' read data)
+   * - shift hold
+     - -116.8 ps at FF
+     - -131.2 ps at SS at the dfe_data ports
+   * - registers apart from the RTL, top / partition
+     - 954 / 1,393
+     - 246 / 0
+   * - structure
+     - 16 unlisted AXI bits
+     - passes
+   * - VSS drop
+     - 2.45%
+     - 6.44%
+
+What this run shows:
+
+- The SRAMs clocked 60 ps ahead of the top tree removed the hold misses at their inputs, but at SS the read data registers beside them now see that lead as hold (-92.5 ps). The lead wants to be smaller, or the hold margin taken on the read side.
+- The flow's hold repair after the tree worked with both corners in one session, where the forwarded ``lite_clk_out`` takes the slow corner's latency at the fast one. It read -84.1 ps at the AXI outputs, which sign-off, one corner at a time, does not show.
+- The repair of ``test_mode`` with its case analysis lifted did not buffer the test enable of the top's clock gates. The cause is not found.
+- The shift hold at the ``dfe_data`` ports is the ports' budget of 0 ns minimum against the dfe_clk tree, which the balancing step left later than the top tree's (it pads the dfe tree only when it is early).
+- The VSS drop peaks at the east end of the horizontal channel between the partitions, where the top's cells hang on the partitions' straps far from a VSS pad column.
+- The LVS short is new and was not diagnosed.
+- ``macros`` fails because the top was built on the partition's views from its tree stage, whose LEF obstructions differ from the final abstract's. The top's flow has to start from the partition's final views.
+- ``goals`` errs only because the subset left out the bench, which measures the throughput.
+
+Not run on run 9: drc, mutants and the bench at the top, scan shift at both levels, the four-state simulation, idle power, SLVT share and the hand-off views.

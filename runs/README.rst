@@ -105,3 +105,25 @@ Every run that decided something has a record in this folder. Placed timing is a
      - not recorded
      - not recorded
      - ``08_top_trunk.rst``
+   * - 9
+     - ``eq_partition``, floorplan revision 2
+     - GDS, whole sign-off (recorded)
+     - +69.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - passes
+     - 71,327
+     - 9,821
+     - ``09_floorplan_r2.rst``
+   * - 9
+     - ``urbanax_eq``, floorplan revision 2, with run 9's partition views from its tree stage
+     - GDS, sign-off without drc
+     - -213.7 (sign-off, SS)
+     - not recorded
+     - -131.2 (sign-off, SS, shift)
+     - 0
+     - not run
+     - 32,331
+     - 4,990
+     - ``09_floorplan_r2.rst``

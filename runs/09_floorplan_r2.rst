@@ -148,4 +148,9 @@ What this run shows:
 - ``macros`` fails because the top was built on the partition's views from its tree stage, whose LEF obstructions differ from the final abstract's. The top's flow has to start from the partition's final views.
 - ``goals`` errs only because the subset left out the bench, which measures the throughput.
 
+Clock report and flat timing
+----------------------------
+
+``make clock-report flat-timing`` on the routed design (excerpt in runs/09_clock_report.txt) fails 30 figures. At SS in func the top's flops reach 616.4 ps (350) with 434.7 ps of skew, partly the divider on the hub branch, which the report counts as a core_clk register; the partitions' flops reach 526.6 to 529.3 ps (595) with 41.7 ps of skew each, and the partition alone 262.7 ps; the regional gates are at 251.5 to 254.0 ps after the pin (150) once padded; lite_clk reaches 578.6 ps (420). Flat timing equals sign-off's figures: func setup -213.7 ps and hold -92.5 ps at SS, shift hold -150.1 ps at SS at the dfe_data registers. Hold inside each partition is the same flat and alone.
+
 Not run on run 9: drc, mutants and the bench at the top, scan shift at both levels, the four-state simulation, idle power, SLVT share and the hand-off views.

@@ -36,7 +36,8 @@ Figures are from run 9 (commit `5d2c4a0` for the flow and RTL that built it) unl
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; slack, clocks, electrical, ir, rtl, lvs (one short), macros (views from the partition's tree stage), levels open or failed; drc and the design-level checks not run | run 9 |
 | IR drop, partition / top | 1.0% / 2.0% | passes / VSS 6.44% (missed) | run 9 |
 | clock tree, partition's own | 220 ps planned | 250.9 to 292.0 ps at SS after the tree stage (missed) | run 9, `flow/tree_trial/stat.tcl` on 4_cts |
-| top tree and regional gates | 350 ps and 150 ps | branches 489 to 571 ps before balancing; gates 123 ps before the padding that brings the partitions to the top tree (missed) | run 9, tree stage |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 616.4, partitions 526.6 to 529.3 (pass), gates 251.5 to 254.0 after padding, partition skew 41.7 (pass), domain skew 434.7, lite 578.6 ps at SS (missed) | run 9, `make clock-report` (runs/09_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func setup -213.7 / hold -92.5 ps at SS, shift hold -150.1 ps at SS (missed) | run 9, `make flat-timing` |
 | scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains; top 518 to 1,143 in 6 chains; the shift simulation passes at both levels | runs 6 and 8, `scripts/scan_shift.sh`; not run on run 9 |
 | SLVT share | at most 32% of cells | 0% of 345,987 cells | run 8, `scripts/slvt_share.py`; not run on run 9 |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | passes | run 9 partition, `signoff run` mutants |

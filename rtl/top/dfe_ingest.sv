@@ -166,8 +166,11 @@ module dfe_ingest
   assign sample_ring = RINGS'(1) << sample_carrier[CARRIER_BITS-1:1];
 
   // CARRIER STATE
+  // The one-bit state is a packed vector. Synthesis flattens an unpacked
+  // array with element 0 at its top bit, so a netlist bit last_phase[i]
+  // would hold carrier 15 - i and pair with the wrong RTL register.
   logic [SYMBOL_BITS-1:0]    last_symbol [CARRIERS];
-  logic                      last_phase [CARRIERS];
+  logic [CARRIERS-1:0]       last_phase;
   logic [ROW_BITS-1:0]       row_pointer [CARRIERS];
   logic [ROW_BITS-1:0]       window_base [CARRIERS];
   logic [TIMESLOT_WIDTH-1:0] window_timeslot [CARRIERS];

@@ -21,7 +21,8 @@ module sample_fifo #(
   localparam int DEPTH = 1 << ADDRESS_BITS;
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
-  logic [WIDTH-1:0]        storage [DEPTH];
+  // Packed, so that the netlist's storage bits keep the RTL's indices
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;

@@ -54,14 +54,42 @@ idle-power: final-top
 	POWER_BUILD=build/power/6_final scripts/idle_power.sh 6_final
 
 # CI
-# The partition is placed and judged. The top is judged on its synthesized
-# netlist, which needs the partition's timing views.
-ci: bench test
-	$(MAKE) place-partition
+# Four groups run side by side: the bench, the signoff test, the partition's
+# placement and the top's synthesis. The partition is judged early on its
+# global placement, and gives the top its views from there, while detailed
+# placement goes on. The floorplan check waits for the legal placement,
+# because global placement still leaves cells in the macro keep-outs.
+CI_JOBS         ?= 4
+CI_GLOBAL_PLACE := 3_3_place_gp
+
+.PHONY: ci-global-place-partition ci-place-partition ci-check-floorplan ci-early-partition
+.PHONY: ci-views-partition ci-synth-top ci-early-top
+
+ci:
+	$(MAKE) -k -j $(CI_JOBS) bench test ci-check-floorplan ci-early-partition ci-early-top
+
+# ORFS gives yosys's netlist and SDC as two targets of one rule, so every flow
+# call runs with one job, or make would start synthesis twice.
+ci-global-place-partition:
+	$(ORFS) -j1 DESIGN_CONFIG=$(PARTITION_CONFIG) $(PARTITION_RESULTS)/$(CI_GLOBAL_PLACE).odb
+
+ci-place-partition: ci-global-place-partition
+	$(MAKE) -j1 place-partition
+
+ci-check-floorplan: ci-place-partition
 	$(MAKE) check-floorplan-partition
-	$(MAKE) early-partition
-	$(MAKE) abstract-partition PARTITION_VIEW_STAGE=3_place
-	$(MAKE) early-top TOP_EARLY_INPUT=$(TOP_RESULTS)/1_2_yosys.v
+
+ci-early-partition: ci-global-place-partition
+	$(MAKE) early-partition PARTITION_EARLY_INPUT=$(PARTITION_RESULTS)/$(CI_GLOBAL_PLACE).odb
+
+ci-views-partition: ci-global-place-partition
+	$(MAKE) -j1 views-partition PARTITION_VIEW_STAGE=$(CI_GLOBAL_PLACE)
+
+ci-synth-top:
+	$(MAKE) -j1 synth-top
+
+ci-early-top: ci-views-partition ci-synth-top
+	$(MAKE) -j1 early-top TOP_EARLY_INPUT=$(TOP_RESULTS)/1_2_yosys.v
 
 clean:
 	rm -rf build/flow build/bench build/signoff

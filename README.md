@@ -73,3 +73,26 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make model` | the whitening gain study of the reference model |
 
 The partition took about three hours from synthesis to GDS at eight threads in run 9, of which detailed routing took 111 minutes (24.4 GB); the top's detailed routing took 76 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+
+## CI
+
+`.ci/run` calls `make ci`, which runs four groups side by side with `make -k -j 4`: the bench, `make test`, the partition's flow through placement and the top's synthesis. Every part runs to its end even when another fails, and CI fails if any part failed. The partition is judged early on its global placement (`3_3_place_gp`) and writes the top's views from there, while its detailed placement goes on. The floorplan check reads the legal placement, because global placement still leaves cells inside the macro keep-outs.
+
+Times of a clean checkout with an empty HOME, at four flow threads and `SIGNOFF_JOBS=4` on four cores (CI itself uses eight):
+
+| part | waits for | time (s) | done at (s) |
+|---|---|---|---|
+| `make bench` | | 227 | 227 |
+| `make test` (mutants 1,317 s) | | 1,318 | 1,318 |
+| top synthesis | | 137 | 137 |
+| partition synthesis | | 499 | 499 |
+| partition floorplan | partition synthesis | 150 | 649 |
+| partition global placement (`3_1` to `3_3`) | partition floorplan | 742 | 1,391 |
+| partition detailed placement (`3_4`, `3_5`) | global placement | 254 | 1,645 |
+| `make check-floorplan-partition` on `3_place` | detailed placement | 8 | 1,653 |
+| `make early-partition` on `3_3_place_gp` | global placement | 182 | 1,573 |
+| partition views, three corners, from `3_3_place_gp` | global placement | 139 | 1,530 |
+| `make early-top` on the synthesized netlist | views, top synthesis | 84 | 1,614 |
+| `make ci` | | | 1,653 |
+
+The same parts one after another take 3,740 s. The partition's synthesis and placement set the length of CI, and `make test` (its mutants) comes next.

@@ -26,4 +26,12 @@ if {$::clock_tree_built} {
 # write_timing_model adds the source latency to every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The abstract obstructs the whole outline on every layer that the partition
+# uses. Bloated from the routed shapes alone, it followed each stage's
+# routing into the core margins, and run 9's top, routed against the tree
+# stage's abstract, ran wires over the final routing there (one LVS short).
+set block [ord::get_db_block]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

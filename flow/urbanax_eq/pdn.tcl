@@ -25,8 +25,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # Each partition has its supply pins on M6 and is joined from the M7 straps.
+# The core grid stops 1.5 um short of a partition's long edges, so that the
+# M5 stripes pass the last rail of the rows that end 2 um from it. With a
+# halo of 2 um they ended on that rail, which got no via, and in run 9 the
+# rail's far end dropped 45 mV.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells eq_partition \
-  -halo {2 2 2 2}
+  -halo {2 1.5 2 1.5}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID

@@ -1,51 +1,11 @@
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
+source $::env(PROJECT_DIR)/flow/clock_nets.tcl
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM takes the nearest leaf net that descends from its original clock
 # net without a clock gate in between, so that it is clocked with the
 # registers. Where the original net had no other sink, it goes back there.
-proc clock_source_net { net } {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return "NULL"
-    }
-  }
-  return "NULL"
-}
-
-proc clock_leaf_nets { source } {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    set has_flop 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
-            && [regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
-        set has_flop 1
-        break
-      }
-    }
-    if {$has_flop && [clock_source_net $net] eq $source} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]

@@ -70,12 +70,14 @@ place-top: synth-top abstract-partition
 cts-top: place-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
 
-# The ECO renames a net that run 8 left with the name of a pin. On a database
-# from the present tree stage it changes nothing.
+# The timing ECO is a no-op on a database with nothing to repair. Otherwise
+# it replaces the global routing result, and the second finish routes it
+# again and redoes the final stages.
 final-top: cts-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/eco_lite_root.tcl) \
-	  RUN_LOG_NAME_STEM=6_eco_lite_root run
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/eco_timing.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_timing run
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 
 # The feed points under the pads follow the outline, so the [power] table of
 # signoff/urbanax_eq.toml is printed again whenever the outline changes.
@@ -97,8 +99,11 @@ TOP_EARLY_INPUT = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESUL
 
 early: early-partition early-top
 
+# CI gives the partition's global placement instead.
+PARTITION_EARLY_INPUT ?= $(PARTITION_RESULTS)/3_place.odb
+
 early-partition:
-	signoff run signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
+	signoff run signoff/eq_partition.toml --early $(PARTITION_EARLY_INPUT)
 
 early-top: synth-top
 	signoff run signoff/urbanax_eq.toml --early $(TOP_EARLY_INPUT)

@@ -39,7 +39,10 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
 
 # CLOCK TREE
 # From the pin in the middle of the north edge the farthest register is about
-# 210 um away. Clusters of up to 50 sinks within 100 um and the two largest
-# LVT buffers keep the tree to two levels (flow/tree_trial).
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 100 \
+# 210 um away, and the tree uses the largest LVT buffers (flow/tree_trial).
+# Leaves of up to 50 sinks within 100 um reached 73.5 ps of slew at TT in
+# run 9 behind a BUFx24, most of it on the wire, where an SRAM's 25 fF clock
+# pin shared the leaf. Leaves of 25 sinks within 40 um keep under the 60 ps
+# limit.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
                   -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -5,9 +5,14 @@
 # start level but end apart. Each branch is measured by its mean late
 # arrival (the slow corner), and the early branches get a chain of delay
 # buffers at their root so that they end with the latest.
+source $::env(PROJECT_DIR)/flow/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_cell $::env(BALANCE_CELL)
+if {![info exists ::balance_stage]} {
+  set ::balance_stage tree
+}
+set ::balance_prefix [dict get {tree balance_ route balance_route_} $::balance_stage]
 set balance_tolerance 10.0
 set ::balance_count 0
 global_connect
@@ -142,7 +147,7 @@ proc balance_delay {pin_name count cell} {
   lassign [$iterm getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
-    set name "balance_[incr ::balance_count]"
+    set name "$::balance_prefix[incr ::balance_count]"
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -152,6 +157,21 @@ proc balance_delay {pin_name count cell} {
     $iterm connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+  }
+}
+
+# After the tree the wires are estimated from placement. After global
+# routing the new buffers are legalized and routed before each measurement,
+# so that every round reads the global routes' parasitics.
+proc balance_update {} {
+  global_connect
+  if {$::balance_stage eq "route"} {
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
   }
 }
 
@@ -177,48 +197,50 @@ proc balance_gate_clock {partition} {
 # takes from the root of the lite tree. The pin gets a buffer of its own on
 # the leaf of the lite tree nearest to it, so that the forwarded clock leaves
 # with the lite registers' latency and the port paths need no hold padding.
-set port [$block findBTerm lite_clk_out]
-set lite_mux [$block findInst u_clock_reset/u_lite_mux/mux_cell]
-if {$port eq "NULL" || $lite_mux eq "NULL"} {
-  utl::error FLW 934 "Balance: the lite_clk_out pin or the lite mux was not found."
-}
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set nearest NULL
-foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-      if {$nearest eq "NULL" || $distance < $closest} {
-        set nearest $leaf
-        set closest $distance
-        set leaf_x $x
-        set leaf_y $y
+if {[$block findInst lite_clk_out_buffer] eq "NULL"} {
+  set port [$block findBTerm lite_clk_out]
+  set lite_mux [$block findInst u_clock_reset/u_lite_mux/mux_cell]
+  if {$port eq "NULL" || $lite_mux eq "NULL"} {
+    utl::error FLW 934 "Balance: the lite_clk_out pin or the lite mux was not found."
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest NULL
+  foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$nearest eq "NULL" || $distance < $closest} {
+          set nearest $leaf
+          set closest $distance
+          set leaf_x $x
+          set leaf_y $y
+        }
       }
     }
   }
+  if {$nearest eq "NULL"} {
+    utl::error FLW 935 "Balance: no leaf of the lite tree was found."
+  }
+  set root_net [$port getNet]
+  $port disconnect
+  # The tree's root keeps no name of a port, or the written netlist would join
+  # it to the pin again.
+  $root_net rename lite_clock_root
+  set port_net [odb::dbNet_create $block lite_clk_out_pin]
+  $port_net setSigType CLOCK
+  $port connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LITE_PORT_CELL)] lite_clk_out_buffer]
+  [$port_buffer findITerm A] connect $nearest
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation $leaf_x $leaf_y
+  $port_buffer setPlacementStatus PLACED
+  global_connect
+  utl::report "Balance: lite_clk_out driven from [$nearest getName]"
+  balance_update
 }
-if {$nearest eq "NULL"} {
-  utl::error FLW 935 "Balance: no leaf of the lite tree was found."
-}
-set root_net [$port getNet]
-$port disconnect
-# The tree's root keeps no name of a port, or the written netlist would join
-# it to the pin again.
-$root_net rename lite_clock_root
-set port_net [odb::dbNet_create $block lite_clk_out_pin]
-$port_net setSigType CLOCK
-$port connect $port_net
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LITE_PORT_CELL)] lite_clk_out_buffer]
-[$port_buffer findITerm A] connect $nearest
-[$port_buffer findITerm Y] connect $port_net
-$port_buffer setLocation $leaf_x $leaf_y
-$port_buffer setPlacementStatus PLACED
-global_connect
-utl::report "Balance: lite_clk_out driven from [$nearest getName]"
-estimate_parasitics -placement
 
 # BRANCHES
 for {set round 0} {$round < 4} {incr round} {
@@ -243,8 +265,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$added == 0} {
     break
   }
-  global_connect
-  estimate_parasitics -placement
+  balance_update
 }
 
 # PARTITIONS AGAINST THE TOP TREE
@@ -286,8 +307,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach branch {clk_trunk_west clk_trunk_east} {
     balance_delay $branch/A $count $balance_cell
   }
-  global_connect
-  estimate_parasitics -placement
+  balance_update
 }
 
 # RING SRAMS AHEAD OF THE TOP TREE
@@ -310,8 +330,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   balance_delay $head_pin $steps $balance_cell
-  global_connect
-  estimate_parasitics -placement
+  balance_update
 }
 
 # FRONT-END TREE AGAINST THE TOP TREE
@@ -364,8 +383,7 @@ for {set round 0} {$round < 3} {incr round} {
       balance_delay "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $count $balance_cell
     }
   }
-  global_connect
-  estimate_parasitics -placement
+  balance_update
 }
 
 # HOLD AHEAD OF REPAIR

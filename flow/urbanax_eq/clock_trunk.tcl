@@ -50,10 +50,13 @@ proc centre_x {inst} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# TEST ENABLE
+# TEST ENABLE AND SCAN CLOCK
 # test_mode is held at 0 by case analysis in function, so repair during
-# placement never sees the slew of its long net to the gates' test enables.
-# It is repaired here with the case analysis lifted, and held again.
+# placement never sees the slew of its long net to the gates' test enables,
+# nor the scan clock's wire to the test muxes behind it. Both are repaired
+# here with the case analysis lifted, and held again. In run 9 this repair
+# ran without parasitics and changed nothing.
+estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
@@ -132,6 +135,58 @@ foreach side {west east} {
 }
 set hub_net [trunk_buffer clk_trunk_hub $::env(TRUNK_BRANCH_CELL) $cross {*}$hub]
 trunk_move $divider CLK $hub_net
+
+# SCAN CLOCK FEED
+# scan_clk enters beside core_clk and reaches the lite and dfe test muxes at
+# the hub and in the band. Buffered for slew only, its wire to the dfe mux
+# took 363 ps more than to the core mux, so that in shift the dfe_clk
+# registers lagged the top tree and missed hold at the dfe_data ports. It
+# gets buffers beside the core trunk's instead, and the balancing step then
+# brings the dfe_clk tree to the top tree in shift.
+set scan_buffers {}
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_buffers [$inst getName]
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $scan_buffers] > 0} {
+  remove_buffers {*}$scan_buffers
+}
+set lite_mux [trunk_find u_clock_reset/u_lite_mux/mux_cell]
+set dfe_mux [trunk_find u_clock_reset/u_dfe_mux/mux_cell]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_sinks {}
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend scan_sinks $iterm
+  }
+}
+set scan_root [trunk_buffer clk_scan_root $::env(TRUNK_BRANCH_CELL) $scan_net [centre_x $mux] $mux_y]
+set scan_cross [trunk_buffer clk_scan_cross $::env(TRUNK_BRANCH_CELL) $scan_root {*}$crossing]
+set scan_hub [trunk_buffer clk_scan_hub $::env(TRUNK_BRANCH_CELL) $scan_cross {*}$hub]
+lassign [[$dfe_mux findITerm Y] getAvgXY] found dfe_x dfe_y
+set scan_dfe [trunk_buffer clk_scan_dfe $::env(TRUNK_BRANCH_CELL) $scan_hub $dfe_x $dfe_y]
+foreach iterm $scan_sinks {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {$inst eq $mux} {
+    trunk_move $inst $pin $scan_root
+  } elseif {$inst eq $lite_mux} {
+    trunk_move $inst $pin $scan_hub
+  } elseif {$inst eq $dfe_mux} {
+    trunk_move $inst $pin $scan_dfe
+  } else {
+    utl::error FLW 927 "Trunk: scan_clk reaches [$inst getName], which is no test mux."
+  }
+}
+utl::report "Trunk: scan_clk fed to the test muxes through 4 buffers, [llength $scan_buffers] repair buffers taken off"
 
 # RING SRAM CLOCKS
 # The ring SRAMs stand far from the leaves of the registers' tree, and on
@@ -217,7 +272,9 @@ global_connect
 # TREES
 # Every clock net but the trunk's goes to the tree builder. The nets behind
 # the regional gates hold one pin each and are left out too.
-set ::trunk_nets [list [$root getName] [$trunk getName] [$cross getName] [$hub_net getName]]
+set ::trunk_nets [list [$root getName] [$trunk getName] [$cross getName] [$hub_net getName] \
+                   [$scan_net getName] [$scan_root getName] [$scan_cross getName] [$scan_hub getName] \
+                   [$scan_dfe getName]]
 foreach branch $branches {
   lappend ::trunk_nets [$branch getName]
 }
@@ -242,8 +299,11 @@ foreach net [$block getNets] {
     lappend tree_nets [$net getName]
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 50 \
-                       -sink_clustering_max_diameter 100 -repair_clock_nets \
+# The ring SRAMs' read registers stand in a row along each SRAM, and leaves
+# of 50 sinks within 100 um stretched over 81 um there and reached 241 ps of
+# slew in run 9, so the top's leaves are kept smaller.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 \
+                       -sink_clustering_max_diameter 50 -repair_clock_nets \
                        -buf_list $::env(TOP_CTS_BUF_LIST) -clk_nets $tree_nets]
 utl::report "Trunk: trees on $tree_nets; trunk nets $::trunk_nets"
 

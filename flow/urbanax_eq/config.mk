@@ -64,15 +64,19 @@ export BALANCE_CELL         = BUFx4_ASAP7_75t_L
 export BALANCE_STEP_PS      = 25
 export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # From the clock pin of a regional gate to the mean partition flop at SS: the
-# gate (about 50 ps) and the partition's own tree (191.9 ps after the tree
-# stage of run 9, with estimated wires).
-export BALANCE_GATE_TO_FLOPS_PS = 250
+# gate and the partition's own tree, 275 ps in run 9's routed clock report
+# (partition flops at 527 ps, their gate's clock pin at 252 ps).
+export BALANCE_GATE_TO_FLOPS_PS = 275
 # The ring SRAMs are clocked this far ahead of the top tree (clock_trunk.tcl).
 export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 export SRAM_LEAD_PS    = 60
 
-# Repair at global routing stops the flow when it reaches its buffer limit,
-# so the top repairs hold once, after the tree, where a stop is caught.
+# The branches are balanced again on the global routes, and timing is
+# repaired after that at the start of detailed routing, so the flow's own
+# repair at global routing is skipped and the tree stage repairs setup only.
+export CTS_REPAIR_HOLD         = 0
+export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/route_balance.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT

@@ -77,6 +77,7 @@ export SRAM_LEAD_PS    = 60
 export CTS_REPAIR_HOLD         = 0
 export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/route_balance.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = $(LEVEL_DIR)/route_eco.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT

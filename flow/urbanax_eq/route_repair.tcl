@@ -1,5 +1,5 @@
 # REPAIR AHEAD OF DETAILED ROUTING
-# Timing is repaired once the branches are balanced on the global routes.
+# Setup is repaired once the branches are balanced on the global routes.
 # In the global routing session, repair after the balancing's incremental
 # routing stopped on the parasitics (EST-0104) and then crashed the router,
 # so it runs here, in a fresh session, and the design is routed globally
@@ -9,29 +9,21 @@ source $::env(LEVEL_SDC)
 source $::env(PROJECT_DIR)/flow/urbanax_eq/flow_exceptions.tcl
 source $::env(FASTROUTE_TCL)
 
-proc repair_parasitics {} {
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    utl::warn FLW 942 "Repair: no global route parasitics ($message), placement parasitics used"
-    estimate_parasitics -placement
-  }
-}
+# Hold waits for the detailed routes (route_eco.tcl). With the global routes
+# as the live source of parasitics, every hold buffer took an incremental
+# route and a legalization, and 80 of about 2,000 endpoints took 15 minutes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 proc repair_step {command} {
   if {[catch {uplevel #0 $command} message]} {
-    utl::warn FLW 940 "Repair: $command stopped on the global routes: $message"
-    estimate_parasitics -placement
-    if {[catch {uplevel #0 $command} message]} {
-      utl::warn FLW 941 "Repair: $command stopped on placement parasitics: $message"
-    }
+    utl::warn FLW 940 "Repair: $command stopped: $message"
   }
 }
 
-repair_parasitics
-report_worst_slack -max
-report_worst_slack -min
 repair_step repair_design_helper
 repair_step {repair_timing_helper -setup}
-repair_step {repair_timing_helper -hold -max_buffer_percent 40}
 detailed_placement
 check_placement
 

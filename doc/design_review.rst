@@ -147,3 +147,23 @@ The plan was reviewed before design work by reading it against the requirements 
      - moderate
      - ``lite_rise_cycle`` is 1 throughout test mode, where every core cycle begins at a lite edge.
      - ``test=test_mode``, which now clears the counters in test mode
+   * - 28
+     - Found by sign-off's comparison with the RTL on run 9's top. Synthesis with flat register names turns an unpacked array into one packed register with element 0 at its top bit, so the netlist's ``last_phase[i]`` held carrier 15 - i, and the FIFO's ``storage`` bits took flat names with no RTL partner. 246 registers differed and 754 had no partner.
+     - moderate
+     - ``last_phase`` and the FIFO's ``storage`` are declared packed, which keeps every bit's index. Function is unchanged.
+     - ``signoff run`` rtl check on a top netlist synthesized with the change (7 of 7 items pass), the bench (12 of 12), and the top's rtl check in run 10
+   * - 29
+     - Found by sign-off's IR check on run 9's top. The core grid stopped at the partitions' 2 um halo, right on the last rail of the channel's rows, so that rail got no via to M5 for 200 um at the east end and dropped 45 mV (6.44%).
+     - serious
+     - The grid's halo is 1.5 um on the partitions' long edges, so the M5 stripes pass that rail. The floorplan of run 10 has 117 vias on it east of x = 265 um, where run 9 had none.
+     - ``signoff run`` ir check at the top in run 10
+   * - 30
+     - Found by LVS on run 9's top. The top was routed against the partition's abstract from its tree stage, whose obstructions left the 1 um core margins open, and the final partition routing used them. Eight top nets ran over partition 3's read-data wires in the merged GDS.
+     - serious
+     - The abstract obstructs the whole outline on every layer that the partition uses, from any stage, so the partition's routing no longer changes it.
+     - ``signoff run`` lvs and macros checks at the top in run 10
+   * - 31
+     - Found in run 9's clock report. The top's branches were balanced on wires estimated from placement, and once routed the ring read trees ended about 100 ps after the ungated registers and the ring SRAMs 70 ps early, so the read data registers missed hold by 92 ps.
+     - serious
+     - The branches, the regional gates, the SRAMs and the ``dfe_clk`` tree are balanced again on the global routes' parasitics, and timing is repaired after that.
+     - the clock report and sign-off timing of run 10

@@ -15,6 +15,7 @@ LITE_INSERTION = 420.0
 LITE_SKEW = 80.0
 
 TOP_REGIONS = ("core", "lite", "dfe")
+LITE_DIVIDER = "u_clock_reset/lite_divider"
 
 
 class ReportError(Exception):
@@ -67,9 +68,17 @@ def spread(latencies):
 def flat_figures(table, mode, corner, folder):
     sinks = read_rows(folder / "clock_sinks.txt", 5)
     gates = read_rows(folder / "clock_gates.txt", 5)
+    # The lite divider's clock pin is the root of lite_clk, not a sink of the
+    # core_clk window, so it is shown on a row of its own.
     regions = {}
+    divider = []
     for region, _, latency, _, pin in sinks:
+        if region == "core" and LITE_DIVIDER in pin:
+            divider.append(latency)
+            continue
         regions.setdefault(region, []).append(latency)
+    if len(divider) != 1:
+        raise ReportError(f"{len(divider)} lite divider clock pins found, 1 expected")
     if "other" in regions:
         stray = [pin for region, _, _, _, pin in sinks if region == "other"]
         raise ReportError(f"{len(stray)} sinks under no known clock root, such as {stray[0]}")
@@ -104,6 +113,7 @@ def flat_figures(table, mode, corner, folder):
     table.row(mode, corner, f"core domain skew ({len(domain)} sinks)", spread(domain), DOMAIN_SKEW)
 
     # LITE AND FRONT-END CLOCKS
+    table.row(mode, corner, "lite divider, root of lite_clk", divider[0])
     table.row(mode, corner, f"lite insertion ({len(regions['lite'])} sinks)", max(regions["lite"]), LITE_INSERTION)
     table.row(mode, corner, "lite skew", spread(regions["lite"]), LITE_SKEW)
     if "dfe" in regions:

@@ -57,7 +57,45 @@ Clocks
 
 The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted (or by test mode) and can differ between the three blocks.
 
-The clock report's figures for the final run (insertion delay and skew per region and per regional gate, at every corner) are in runs/ ... (run N).
+The clock report of run 10 (``make clock-report``, runs/10_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+     - plan (ps)
+   * - top registers, latest
+     - 613.4
+     - 435.8
+     - 350
+   * - skew across the top and the whole ``core_clk`` domain
+     - 129.6
+     - 124.5
+     - 80 / 100
+   * - partition flops, latest (each partition)
+     - 548.1 to 552.0
+     - 350.7 to 354.3
+     - 595
+   * - skew within a partition
+     - 42.9
+     - 33.9
+     - 80
+   * - regional gates' clock pins
+     - 275.5 to 279.5
+     - 172.4 to 176.1
+     - 150
+   * - lite divider (root of ``lite_clk``)
+     - 189.1
+     - 127.0
+     -
+   * - ``lite_clk`` registers, latest
+     - 589.9
+     - 386.8
+     - 420
+
+The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk`` and the figures are 10 to 30 ps later at SS.
 
 Port budgets
 ------------
@@ -162,7 +200,7 @@ Test mode and scan
      - partition ``p`` (four chains a partition)
      - west for partitions 0 and 2, east for 1 and 3
 
-The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. The chain lengths of the final run are in runs/ ... (run N).
+The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. In run 10 the top's chains hold 1,141, 1,142, 1,142, 1,142, 845 (``dfe_clk``) and 518 (``lite_clk``) flops, and each partition's four chains 1,830 or 1,831. The shift simulation (``scripts/scan_shift.sh``) passes on the partition and fails on the top's chain 1, where the pattern arrives one cycle early. That is not yet diagnosed, so chain 1 must not be used for test until it is.
 
 The test protocol must keep these rules:
 
@@ -177,7 +215,7 @@ The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, 
 
 The grid assumes that the SoC's bumps are 16 um pads in rows 50 um apart and in columns 25 um apart, centred on the block. Columns alternate between ``VDD`` and ``VSS``, and the centre column is ``VDD``. On this outline that is 19 columns by 5 rows, 45 ``VDD`` pads and 50 ``VSS`` pads. Each pad feeds the M9 straps of its net that run under it. A bump map with a wider pitch or another assignment of nets changes the IR drop, and the analysis must then be run again with the new feed points.
 
-Static IR drop is held to 2.0% of the supply in the top level and 1.0% in each partition, because the two add up and the block is allowed 3% per rail. The drop is measured from the pads inward, and the SoC's package and bumps are outside this budget. The analysis takes 3 mW for each ring SRAM (256x256), 1.5 mW for each burst SRAM (256x128) and 1 mW for each decision SRAM (256x64). The drop measured on the final run at both levels is in runs/ ... (run N).
+Static IR drop is held to 2.0% of the supply in the top level and 1.0% in each partition, because the two add up and the block is allowed 3% per rail. The drop is measured from the pads inward, and the SoC's package and bumps are outside this budget. The analysis takes 3 mW for each ring SRAM (256x256), 1.5 mW for each burst SRAM (256x128) and 1 mW for each decision SRAM (256x64). In run 10 sign-off measured 1.36% on VDD and 1.29% on VSS at the top, and 0.14% in the partition.
 
 Hand-off views
 --------------
@@ -229,4 +267,57 @@ Notes on the views:
 What is not signed off
 ----------------------
 
-This section is filled from the final sign-off runs. It will give the clock report per region and per regional gate, the worst slack on the Liberty views beside flat timing for each mode and corner, and the idle power against full load, each with the run that measured it.
+The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 10.
+
+Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics and checks those views against the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, Liberty (ps)
+     - setup, flat (ps)
+     - hold, Liberty (ps)
+     - hold, flat (ps)
+   * - func, SS
+     - +2.0
+     - +2.0
+     - +3.0
+     - +3.0
+   * - func, TT
+     - +148.8
+     - not run
+     - -3.6
+     - not run
+   * - func, FF
+     - +230.5
+     - +231.5
+     - -20.4
+     - -30.2
+   * - shift, SS
+     - +7,211.9
+     - +7,193.5
+     - -89.6
+     - -102.9
+   * - shift, TT
+     - +7,358.5
+     - not run
+     - -80.6
+     - not run
+   * - shift, FF
+     - +7,444.0
+     - +7,437.8
+     - -76.4
+     - -81.4
+
+Hold inside each partition is the same flat and alone, so the Liberty view holds for the partition's own paths. The flat figure is up to 13 ps worse than the Liberty figure on paths into the soft-bit port registers and the ``dfe_data`` registers.
+
+Open at the top:
+
+- Hold at FF in function at the soft-bit port registers, and in shift at the ``dfe_data`` ports, whose minimum input delay in shift is 0 ns.
+- Slew of 0.473 ns against 0.32 ns at 111 pins on ``scan_en`` and FIFO nets.
+- Clock slew of 95.8 ps against 60 ps at 19 pins, and the soft-bit skid registers up to 59.3 ps from the mean clock arrival against 55.6 ps.
+- The shift simulation of the top's scan chain 1.
+- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk``.
+
+Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 10 (``scripts/idle_power.sh``), is 5.184 mW against 67.277 mW of standard-cell power, 7.71% against the 15% limit, with every net of both levels traced.

@@ -70,13 +70,9 @@ place-top: synth-top abstract-partition
 cts-top: place-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
 
-# The timing ECO is a no-op on a database with nothing to repair. Otherwise
-# it replaces the global routing result, and the second finish routes it
-# again and redoes the final stages.
+# The ECO on the detailed routes runs inside the routing stage
+# (flow/urbanax_eq/route_eco.tcl).
 final-top: cts-top
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/eco_timing.tcl) \
-	  RUN_LOG_NAME_STEM=6_eco_timing run
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
 
 # The feed points under the pads follow the outline, so the [power] table of

@@ -127,3 +127,25 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,331
      - 4,990
      - ``09_floorplan_r2.rst``
+   * - 10
+     - ``eq_partition`` from run 9's placement, leaves of 25 sinks
+     - GDS, whole sign-off (recorded)
+     - +70.3 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - passes
+     - 71,327
+     - 9,848
+     - ``10_closure.rst``
+   * - 10
+     - ``urbanax_eq`` with run 10's final partition views, balancing on the global routes, hold ECO
+     - GDS, whole sign-off (recorded)
+     - +2.0 (sign-off, SS)
+     - 0
+     - -89.6 (sign-off, SS, shift)
+     - 0
+     - TOPDRC
+     - 32,430
+     - 4,789
+     - ``10_closure.rst``

@@ -2,48 +2,56 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 9](runs/09_top_routed.jpg)
+![Top level after routing, run 10](runs/10_top_routed.jpg)
 
-The design is **not signed off**. Both levels are built on floorplan revision 2 (a 2 x 2 block of partitions under a band of ring SRAMs) and routed to GDS by `make` with no routing violation (run 9). The partition's recorded sign-off run is SIGNOFF OPEN: 27 checks pass, among them timing in both modes at every corner, DRC, LVS, IR drop and the comparison with the RTL, and clock slew is open (73.5 ps against 60 at 50 pins). The top's run 9 sign-off, without DRC and the design-level checks, fails setup by 213.7 ps and hold by 131.2 ps, IR drop on VSS (6.44%), clock and test-enable slew, one LVS short and the comparison with the RTL on 246 registers, because its clock tree is about 560 ps deep against the planned 350. Every miss is in `signoff/pending`.
+The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
+
+The top is **not signed off**. Its run 10 passes the comparison with the RTL, LVS, IR drop, the macro views, the crossings and setup in both modes at every corner, and three checks stay open, each in `signoff/pending`:
+
+- hold: -20.4 ps at FF in function (45 endpoints, from the partitions' result data to the soft-bit port registers), and -89.6 ps at SS in shift at the `dfe_data` ports, whose minimum input delay in shift (0 ns) the flow's repair does not see;
+- slew: 0.473 ns against 0.32 ns at 111 pins on `scan_en` and FIFO nets, which met the limit on the global routes;
+- clocks: clock slew 95.8 ps against 60 ps at 19 pins, and the soft-bit skid registers 56.1 to 59.3 ps from the mean clock arrival against 55.6 ps.
+
+The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below and runs/10_closure.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). Since the freeze the top has changed three times, each with its reason in doc/design_review.rst or runs/09_floorplan_r2.rst: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`) and the start of the phase check in simulation (`49c75e0`). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). Since the freeze the top has changed four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
 
-The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 9:
+The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 10 (`make utilization`):
 
 | level | cells | SRAMs | core | utilization | target |
 |---|---|---|---|---|---|
-| partition | 9,432.5 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
-| top | 4,523.1 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.0% | 52% |
+| partition | 9,448.1 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
+| top | 4,535.0 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.1% | 52% |
 
 The plan's size is corrected to the measured one: about 70,000 cells a partition and 32,000 at the top, against the estimates of 26,000 and 14,000 (doc/plan.rst, Sizes).
 
 ## Targets and measured results
 
-Figures are from run 9 (commit `5d2c4a0` for the flow and RTL that built it) unless another run is named.
+Figures are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), unless another run is named. The sign-off runs read the constraints of commit `ce133ce`, which changed only the top's crossing list and the pending rows.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 30,494 | testbench `test=workload`, `BM_UNITS` = 3 |
-| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 9, `signoff run` size |
-| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,331 (estimate missed, ceiling check passes) | run 9, `signoff run` size |
-| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 9, `signoff run` goals and floorplan check |
-| utilization, partition / top | 54% / 52% | 54.6% / 52.0% | run 9, floorplan log and `scripts/check_floorplan.py` |
-| partition setup / hold, both modes, every corner, extracted | 0 ps or better | +69.7 / +7.8 ps | run 9, `signoff run --record` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, clock slew open (73.5 ps at TT, limit 60) | run 9, `signoff run --record` |
-| top setup / hold, extracted | 0 ps or better | setup -147.9 ps (func, SS), soft_data output -213.7 ps; hold -92.5 ps (func, SS), -131.2 ps (shift, SS) (missed) | run 9, `signoff run --only` without drc |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass; slack, clocks, electrical, ir, rtl, lvs (one short), macros (views from the partition's tree stage), levels open or failed; drc and the design-level checks not run | run 9 |
-| IR drop, partition / top | 1.0% / 2.0% | passes / VSS 6.44% (missed) | run 9 |
-| clock tree, partition's own | 220 ps planned | 250.9 to 292.0 ps at SS after the tree stage (missed) | run 9, `flow/tree_trial/stat.tcl` on 4_cts |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 616.4, partitions 526.6 to 529.3 (pass), gates 251.5 to 254.0 after padding, partition skew 41.7 (pass), domain skew 434.7, lite 578.6 ps at SS (missed) | run 9, `make clock-report` (runs/09_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func setup -213.7 / hold -92.5 ps at SS, shift hold -150.1 ps at SS (missed) | run 9, `make flat-timing` |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains; top 518 to 1,143 in 6 chains; the shift simulation passes at both levels | runs 6 and 8, `scripts/scan_shift.sh`; not run on run 9 |
-| SLVT share | at most 32% of cells | 0% of 345,987 cells | run 8, `scripts/slvt_share.py`; not run on run 9 |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | passes | run 9 partition, `signoff run` mutants |
-| line / branch coverage | 90% / 90% | passes | run 9 partition, `signoff run` coverage |
-| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` (before run 9's RTL changes) |
-| idle power against full load | at most 15% | 7.65% (5.451 against 71.302 mW, standard cells, 100% of nets traced at both levels) | runs 8 and 6, `scripts/idle_power.sh`; not run on run 9 |
+| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 10, `signoff run` size |
+| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 10, `signoff run` size |
+| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 10, `signoff run` goals |
+| utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 10, `make utilization` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
+| top setup, both modes, every corner, extracted | 0 ps or better | met at every corner: +2.0 ps in func at SS, +7.21 ns in shift | run 10, `signoff run --record` |
+| top hold, extracted | 0 ps or better | func -20.4 ps at FF, -3.6 ps at TT; shift -89.6 ps at SS at the dfe_data ports (missed) | run 10, `signoff run --record` |
+| top sign-off | SIGNOFF PASS | TOPVERDICT | run 10, `signoff run --record` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.36% (VDD), 1.29% (VSS) | run 10, `signoff run` ir |
+| clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 613.4 ps with 129.6 ps of skew (the domain the same), partitions 548.1 to 552.0 ps with 42.9 ps (pass), gates 275.5 to 279.5 ps once padded, lite 589.9 ps, at SS in func (missed) | run 10, `make clock-report` (runs/10_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func at SS passes (setup +2.0 ps, hold +3.0 ps); hold -30.2 ps at FF in func and -102.9 ps at SS in shift (missed) | run 10, `make flat-timing` |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, shift simulation passes; top 518 to 1,142 in 6 chains, shift simulation fails on chain 1 (the pattern arrives one cycle early) | run 10, `scripts/scan_shift.sh` |
+| SLVT share | at most 32% of cells | 0% of 330,253 cells | run 10, `scripts/slvt_share.py` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | run 10 partition, `signoff run` mutants |
+| line / branch coverage | 90% / 90% | 98.1% / 95.9% | run 10 partition, `signoff run` coverage |
+| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` on the RTL of run 10 |
+| idle power against full load | at most 15% | 7.71% (5.184 against 67.277 mW, standard cells, 100% of nets traced at both levels) | run 10, `scripts/idle_power.sh` on the routed netlists |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -72,7 +80,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition took about three hours from synthesis to GDS at eight threads in run 9, of which detailed routing took 111 minutes (24.4 GB); the top's detailed routing took 76 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10, and its whole sign-off run about an hour. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
 ## CI
 

@@ -57,7 +57,7 @@ The partition's whole run with ``--record`` is SIGNOFF PASS with 28 checks: setu
 Top sign-off
 ------------
 
-A run of every check but drc, mutants, bench and coverage came first, so that ``signoff/pending`` could be set before the recorded run. It showed rtl, ir, lvs and macros passing, and ``crossings`` failing on an entry of the list: with the FIFO's storage packed, synthesis no longer merges the read pointer's Gray top bit with its binary count, so ``read_binary[3]`` was taken off the list. The open items of the top are:
+The recorded whole run (``signoff run signoff/urbanax_eq.toml --record``) is SIGNOFF OPEN with 26 checks passed, among them DRC (288 windows), LVS, IR, rtl, macros, crossings, gatesim, mutants and levels on the partition's recorded pass, and slack, clocks and electrical open under their pending rows. A run of every check but drc, mutants, bench and coverage came first, so that ``signoff/pending`` could be set before the recorded run. It showed rtl, ir, lvs and macros passing, and ``crossings`` failing on an entry of the list: with the FIFO's storage packed, synthesis no longer merges the read pointer's Gray top bit with its binary count, so ``read_binary[3]`` was taken off the list. The open items of the top are:
 
 ::
 

@@ -145,7 +145,7 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 0
      - -89.6 (sign-off, SS, shift)
      - 0
-     - TOPDRC
+     - passes
      - 32,430
      - 4,789
      - ``10_closure.rst``

@@ -6,7 +6,7 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
 
-The top is **not signed off**. Its run 10 passes the comparison with the RTL, LVS, IR drop, the macro views, the crossings and setup in both modes at every corner, and three checks stay open, each in `signoff/pending`:
+The top is **not signed off**. Its recorded run 10 is SIGNOFF OPEN with 26 checks passed. It passes DRC, the comparison with the RTL, LVS, IR drop, the macro views, the crossings and setup in both modes at every corner, and three checks stay open, each in `signoff/pending`:
 
 - hold: -20.4 ps at FF in function (45 endpoints, from the partitions' result data to the soft-bit port registers), and -89.6 ps at SS in shift at the `dfe_data` ports, whose minimum input delay in shift (0 ns) the flow's repair does not see;
 - slew: 0.473 ns against 0.32 ns at 111 pins on `scan_en` and FIFO nets, which met the limit on the global routes;
@@ -41,7 +41,7 @@ Figures are from run 10, built from commit `ef98b6e` (flow, RTL and constraints)
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
 | top setup, both modes, every corner, extracted | 0 ps or better | met at every corner: +2.0 ps in func at SS, +7.21 ns in shift | run 10, `signoff run --record` |
 | top hold, extracted | 0 ps or better | func -20.4 ps at FF, -3.6 ps at TT; shift -89.6 ps at SS at the dfe_data ports (missed) | run 10, `signoff run --record` |
-| top sign-off | SIGNOFF PASS | TOPVERDICT | run 10, `signoff run --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, IR, rtl, macros, crossings, mutants and levels; slack, clocks and electrical open | run 10, `signoff run --record` |
 | IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.36% (VDD), 1.29% (VSS) | run 10, `signoff run` ir |
 | clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
 | clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 613.4 ps with 129.6 ps of skew (the domain the same), partitions 548.1 to 552.0 ps with 42.9 ps (pass), gates 275.5 to 279.5 ps once padded, lite 589.9 ps, at SS in func (missed) | run 10, `make clock-report` (runs/10_clock_report.txt) |

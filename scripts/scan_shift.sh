@@ -27,6 +27,7 @@ case $level in
     echo "usage: $0 eq_partition [PARTITION_NETLIST]" >&2
     echo "       $0 urbanax_eq [TOP_NETLIST PARTITION_NETLIST]" >&2
     echo "A netlist may be a Verilog file or a database (.odb). Default: the 6_final.v of each level." >&2
+    echo "SCAN_CHAINS=1,3 shifts those chains only, and the verdict then names them." >&2
     exit 2
     ;;
 esac
@@ -65,7 +66,7 @@ done
 # CHAINS AND BENCH
 start=$SECONDS
 python3 scripts/scan/scan_bench.py bench --top "$level" "${options[@]}" --jobs "${SCAN_JOBS:-4}" \
-  --out "$build" "${netlists[@]}"
+  --chains "${SCAN_CHAINS:-}" --out "$build" "${netlists[@]}"
 echo "trace: $((SECONDS - start)) s"
 
 # SIMULATION
@@ -76,7 +77,7 @@ kit=$flow_home/platforms/asap7/verilog/stdcell
 status=0
 timeout 3600 iverilog -g2012 -s scan_shift_tb -o "$build/simulation" \
   "$build/scan_shift_tb.v" "${netlists[@]}" "$build/cell_variants.v" tb/models/fakeram*.sv \
-  "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$kit"/empty.v \
+  "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$build/sequential.v" "$kit"/empty.v \
   >"$build/compile.log" 2>&1 || status=$?
 if [[ $status -ne 0 ]] || grep -v 'sorry: ifnone with an edge-sensitive path' "$build/compile.log" | grep -qi 'error'; then
   grep -v 'sorry: ifnone' "$build/compile.log" | tail -20

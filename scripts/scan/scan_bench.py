@@ -398,6 +398,7 @@ def bench(arguments):
     if design.unknown:
         raise SystemExit(f"no model for cells: {', '.join(sorted(design.unknown)[:10])}")
     cell_models.write_variants(variants, folder / "cell_variants.v", modules)
+    cell_models.write_sequential(folder / "sequential.v")
 
     chains, summary, faults = check_structure(design, arguments.top)
 
@@ -425,7 +426,13 @@ def bench(arguments):
 
     held = dict(item.split("=") for item in arguments.hold)
     cycles = max([chain["length"] for chain in chains] + [summary["chained"] // max(len(chains), 1)]) + MARGIN
-    jobs = split_jobs(chains, arguments.jobs)
+    shifted = chains
+    if arguments.chains:
+        wanted = {int(index) for index in arguments.chains.split(",")}
+        if not wanted <= {chain["index"] for chain in chains}:
+            raise SystemExit(f"FAIL: --chains {arguments.chains} names chains that {arguments.top} does not have")
+        shifted = [chain for chain in chains if chain["index"] in wanted]
+    jobs = split_jobs(shifted, arguments.jobs)
     write_patterns(len(chains), jobs, cycles, folder, arguments.seed)
     write_bench(design, arguments.top, arguments.clock, held, cycles, folder)
     (folder / "chains.json").write_text(json.dumps({"top": arguments.top, "cycles": cycles, "jobs": jobs,
@@ -435,7 +442,8 @@ def bench(arguments):
           f"{summary['kept_out']} synchronizer stages kept out, {summary['loose']} on no chain")
     for note in notes:
         print(f"note: {note}")
-    print(f"bench: {cycles} shift cycles in {len(jobs)} jobs, {len(variants)} renamed cell models")
+    print(f"bench: {cycles} shift cycles in {len(jobs)} jobs, {len(variants)} renamed cell models, "
+          f"{len(shifted)} of {len(chains)} chains shifted")
 
 
 # JUDGE
@@ -463,6 +471,8 @@ def judge(arguments):
     print(f"{'chain':>5} {'flops':>6} {'measured':>8} {'inverts':>7}  {'block':<14} clock tree")
     for chain in data["chains"]:
         index, length = chain["index"], chain["length"]
+        if index not in inputs:
+            continue
         given, seen = inputs[index], outputs[index]
         measured = None
         inverted = None
@@ -496,7 +506,11 @@ def judge(arguments):
         print(f"note: {note}")
     for fault in faults:
         print(f"FAIL: {fault}")
-    print("SCAN SHIFT " + ("FAIL" if faults else "PASS"))
+    # A run on chosen chains is never reported as a pass of the whole level.
+    verdict = "FAIL" if faults else "PASS"
+    if len(inputs) < width:
+        verdict += " on chains " + ",".join(str(index) for index in sorted(inputs)) + " only"
+    print("SCAN SHIFT " + verdict)
     return 1 if faults else 0
 
 
@@ -509,6 +523,7 @@ def main():
     make.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1")
     make.add_argument("--seed", type=int, default=1)
     make.add_argument("--jobs", type=int, default=4)
+    make.add_argument("--chains", default="", help="comma-separated chain numbers to shift; all by default")
     make.add_argument("--out", required=True)
     make.add_argument("netlist", nargs="+")
     check = commands.add_parser("judge")

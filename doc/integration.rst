@@ -200,7 +200,7 @@ Test mode and scan
      - partition ``p`` (four chains a partition)
      - west for partitions 0 and 2, east for 1 and 3
 
-The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. In run 10 the top's chains hold 1,141, 1,142, 1,142, 1,142, 845 (``dfe_clk``) and 518 (``lite_clk``) flops, and each partition's four chains 1,830 or 1,831. The shift simulation (``scripts/scan_shift.sh``) passes on the partition and fails on the top's chain 1, where the pattern arrives one cycle early. That is not yet diagnosed, so chain 1 must not be used for test until it is.
+The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. In run 10 the top's chains hold 1,141, 1,142, 1,142, 1,142, 845 (``dfe_clk``) and 518 (``lite_clk``) flops, and each partition's four chains 1,830 or 1,831. The shift simulation (``scripts/scan_shift.sh``) passes on both levels on run 10's netlists. Its cell models carry a clock-to-output delay of 10 ps on every flop and latch, because at zero delay the lite divider, four cells from the trunk on chain 1, updated before its neighbour behind the table clock gate saw the same edge. Static timing gives that link +3.9 ps of hold at FF.
 
 The test protocol must keep these rules:
 
@@ -317,7 +317,6 @@ Open at the top:
 - Hold at FF in function at the soft-bit port registers, and in shift at the ``dfe_data`` ports, whose minimum input delay in shift is 0 ns.
 - Slew of 0.473 ns against 0.32 ns at 111 pins on ``scan_en`` and FIFO nets.
 - Clock slew of 95.8 ps against 60 ps at 19 pins, and the soft-bit skid registers up to 59.3 ps from the mean clock arrival against 55.6 ps.
-- The shift simulation of the top's scan chain 1.
 - The clock report's insertion targets for the top tree, the regional gates and ``lite_clk``.
 
 Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 10 (``scripts/idle_power.sh``), is 5.184 mW against 67.277 mW of standard-cell power, 7.71% against the 15% limit, with every net of both levels traced.

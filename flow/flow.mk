@@ -24,7 +24,7 @@ PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
 .PHONY: synth-partition place-partition cts-partition final-partition abstract-partition views-partition tree-trial-partition
-.PHONY: synth-top place-top cts-top final-top power-sources
+.PHONY: synth-top place-top cts-top route-top eco-top final-top power-sources
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
 # PARTITION
@@ -37,8 +37,19 @@ place-partition: synth-partition
 cts-partition: place-partition
 	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) cts
 
+# ORFS merges the GDS again on every call of finish, since its KLayout check
+# is a phony prerequisite, and each merge writes a file with a new hash. The
+# merge is called only where the final DEF is newer than the GDS, so that a
+# level's recorded sign-off keeps its GDS.
+define orfs_finish
+	$(ORFS) DESIGN_CONFIG=$(1) $(2)/6_final.v $(2)/6_final.sdc
+	if [ ! -f $(2)/6_final.gds ] || [ $(2)/6_final.def -nt $(2)/6_final.gds ]; then \
+	  $(ORFS) DESIGN_CONFIG=$(1) finish; \
+	fi
+endef
+
 final-partition: cts-partition
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) finish
+	$(call orfs_finish,$(PARTITION_CONFIG),$(PARTITION_RESULTS))
 
 abstract-partition: $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-partition,place-partition)
 	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
@@ -70,10 +81,33 @@ place-top: synth-top abstract-partition
 cts-top: place-top
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
 
-# The ECO on the detailed routes runs inside the routing stage
-# (flow/urbanax_eq/route_eco.tcl).
-final-top: cts-top
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) finish
+route-top: cts-top
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_RESULTS)/5_2_route.odb
+
+# ECO ON THE ROUTED TOP
+# The routing stage repairs hold in function on its extracted routes
+# (route_eco.tcl). Two sessions follow on its database: hold in shift, then
+# the clock fixes and slew, setup and hold in function, with every changed
+# net routed again. The routed database is kept as 5_2_route_pre_eco.odb and
+# the ECO's result takes the stage's name, so that finish continues from it.
+TOP_ECO_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_shift.tcl eco_clock.tcl eco_route.tcl)
+TOP_ECO_RUN      = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/$(1)) \
+                   RUN_LOG_NAME_STEM=$(basename $(1)) $(2) run
+
+eco-top: route-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
+
+$(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $@ ]; then \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
+	fi
+	$(call TOP_ECO_RUN,eco_shift.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb)
+	$(call TOP_ECO_RUN,eco_route.tcl,ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco_route.odb)
+	mv $(TOP_RESULTS)/5_4_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $@
+
+final-top: eco-top
+	$(call orfs_finish,$(TOP_CONFIG),$(TOP_RESULTS))
 
 # The feed points under the pads follow the outline, so the [power] table of
 # signoff/urbanax_eq.toml is printed again whenever the outline changes.

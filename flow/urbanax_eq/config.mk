@@ -80,5 +80,18 @@ export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL   = $(LEVEL_DIR)/route_eco.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO ON THE ROUTED DATABASE
+# Two sessions after routing (flow.mk): hold in shift, then slew, setup, hold
+# and the clock fixes in function, with the design routed again. The
+# margins cover the typical corner, which the flow does not load. On run 10
+# the flow read shift hold at the slow corner 13 ps better than sign-off.
+export ECO_SHIFT_HOLD_MARGIN_PS = 30
+export ECO_HOLD_MARGIN_PS       = 15
+export ECO_SETUP_MARGIN_PS      = 5
+export ECO_SLEW_MARGIN_PCT      = 10
+export ECO_PORT_REGISTERS       = u_softbit_collector/*
+export ECO_CLOCK_WIRE_PS        = 60
+export ECO_CLOCK_SLEW_PS        = 70
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -149,3 +149,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - 4,789
      - ``10_closure.rst``
+   * - 11
+     - ``urbanax_eq``, ECO on run 10's routed top in shift and function, routed again
+     - GDS, whole sign-off (recorded)
+     - -97.2 (sign-off, SS)
+     - -163.7 (sign-off, SS, 4 endpoints)
+     - -14.9 (sign-off, FF, shift)
+     - 0
+     - passes
+     - 32,430
+     - 4,986
+     - ``11_eco.rst``

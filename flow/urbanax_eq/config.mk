@@ -83,15 +83,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ECO ON THE ROUTED DATABASE
 # Two sessions after routing (flow.mk): hold in shift, then slew, setup, hold
 # and the clock fixes in function, with the design routed again. The
-# margins cover the typical corner, which the flow does not load. On run 10
-# the flow read shift hold at the slow corner 13 ps better than sign-off.
+# margins cover the typical corner, which the flow does not load, and the
+# routing after the repair: on run 11 sign-off read hold up to 23 ps below
+# the ECO's figure once the design was routed again.
 export ECO_SHIFT_HOLD_MARGIN_PS = 30
-export ECO_HOLD_MARGIN_PS       = 15
+export ECO_HOLD_MARGIN_PS       = 20
 export ECO_SETUP_MARGIN_PS      = 5
 export ECO_SLEW_MARGIN_PCT      = 10
+# The strongest hold cell only, since HB1xp67 on a long wire broke the slew
+# limit on run 11.
+export ECO_HOLD_CELLS           = HB4xp67_ASAP7_75t_*
 export ECO_PORT_REGISTERS       = u_softbit_collector/*
 export ECO_CLOCK_WIRE_PS        = 60
-export ECO_CLOCK_SLEW_PS        = 70
+export ECO_CLOCK_SLEW_PS        = 55
+export ECO_CLOCK_WIRE_FF_PER_UM = 0.145
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -21,6 +21,15 @@ proc eco_iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A new clock net has no extracted wire until it is routed. Its wire is
+# taken as 1.2 times its half perimeter at the clock layer's capacitance, so
+# that the repairs after this see its leaves at about their routed arrival.
+proc eco_clock_load {net} {
+  set box [$net getTermBBox]
+  set microns [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set_load [expr {1.2 * $microns * $::env(ECO_CLOCK_WIRE_FF_PER_UM)}] [get_nets [$net getName]]
+}
+
 # PORT REGISTER BRANCH
 # The soft-bit port registers sit at the far end of a branch of the register
 # tree about 180 um long, and reach the pins about 60 ps after the mean of
@@ -83,6 +92,7 @@ dict for {name leaves} $branches {
     -location [list $x $y] -buffer_name eco_clock_repeater_$index -net_name eco_clock_repeater_net_$index
   set input [lindex [dict values $leaves] 0]
   [$input getNet] setSigType CLOCK
+  eco_clock_load [$input getNet]
   utl::report "ECO: repeater $index on $name at [format "%.1f %.1f" $x $y] drives [dict keys $leaves]"
   incr index
 }
@@ -146,5 +156,6 @@ foreach {net driver sinks worst} $splits {
   }
   $copy setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
   $copy setPlacementStatus PLACED
+  eco_clock_load $output
   utl::report "ECO: [$net getName] split at [format %.1f $worst] ps, [llength $far] of [llength $sinks] registers on $name"
 }

@@ -10,6 +10,8 @@ proc eco_load {database spef} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $database
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use $::env(ECO_HOLD_CELLS)
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

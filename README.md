@@ -2,17 +2,16 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 10](runs/10_top_routed.jpg)
+![Top level after routing, run 11](runs/11_top_routed.jpg)
 
 The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
 
-The top is **not signed off**. Its recorded run 10 is SIGNOFF OPEN with 26 checks passed. It passes DRC, the comparison with the RTL, LVS, IR drop, the macro views, the crossings and setup in both modes at every corner, and three checks stay open, each in `signoff/pending`:
+The top is **not signed off**. Run 11 repaired run 10's routed top by a scripted ECO (`make eco-top`). On run 11, `signoff run --only slack,clocks,electrical` shows the clocks check passing (clock slew 57.7 ps against 60 ps, port skew 54.3 ps against 55.6 ps), and two checks open, each in `signoff/pending`:
 
-- hold: -20.4 ps at FF in function (45 endpoints, from the partitions' result data to the soft-bit port registers), and -89.6 ps at SS in shift at the `dfe_data` ports, whose minimum input delay in shift (0 ns) the flow's repair does not see;
-- slew: 0.473 ns against 0.32 ns at 111 pins on `scan_en` and FIFO nets, which met the limit on the global routes;
-- clocks: clock slew 95.8 ps against 60 ps at 19 pins, and the soft-bit skid registers 56.1 to 59.3 ps from the mean clock arrival against 55.6 ps.
+- slack: setup -97.2 ps at SS on 4 paths from the dispatcher's status into the register bank, where the ECO's hold repair put two hold cells, and -89.9 ps at the `soft_data[17]` output; hold -14.1 ps at FF (8 endpoints) and -5.1 ps at SS (1 endpoint) in function, and -14.9 ps at FF in shift (11 endpoints, register bank into the front end);
+- slew: 0.565 ns against 0.32 ns at 16 pins, at the buffers in front of the `soft_data[12]` and `soft_data[17]` output ports and on the hold cells of the register-bank path.
 
-The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below and runs/10_closure.rst).
+The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below and runs/11_eco.rst).
 
 ## RTL freeze
 

@@ -57,7 +57,7 @@ Clocks
 
 The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted (or by test mode) and can differ between the three blocks.
 
-The clock report of run 10 (``make clock-report``, runs/10_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
+The clock report of run 11 (``make clock-report``, runs/11_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -67,35 +67,35 @@ The clock report of run 10 (``make clock-report``, runs/10_clock_report.txt) giv
      - FF (ps)
      - plan (ps)
    * - top registers, latest
-     - 613.4
-     - 435.8
+     - 607.9
+     - 429.9
      - 350
    * - skew across the top and the whole ``core_clk`` domain
-     - 129.6
-     - 124.5
+     - 124.4
+     - 118.9
      - 80 / 100
    * - partition flops, latest (each partition)
-     - 548.1 to 552.0
-     - 350.7 to 354.3
+     - 548.0 to 551.6
+     - 350.6 to 354.0
      - 595
    * - skew within a partition
      - 42.9
      - 33.9
      - 80
    * - regional gates' clock pins
-     - 275.5 to 279.5
-     - 172.4 to 176.1
+     - 275.4 to 279.0
+     - 172.3 to 175.8
      - 150
    * - lite divider (root of ``lite_clk``)
-     - 189.1
-     - 127.0
+     - 189.0
+     - 126.8
      -
    * - ``lite_clk`` registers, latest
-     - 589.9
-     - 386.8
+     - 590.0
+     - 386.9
      - 420
 
-The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk`` and the figures are 10 to 30 ps later at SS.
+The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk``. At SS the top tree and the gates are then about 26 ps later, and the ``lite_clk`` registers 135 ps earlier, since the scan clock does not pass the divider.
 
 Port budgets
 ------------
@@ -200,7 +200,7 @@ Test mode and scan
      - partition ``p`` (four chains a partition)
      - west for partitions 0 and 2, east for 1 and 3
 
-The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. In run 10 the top's chains hold 1,141, 1,142, 1,142, 1,142, 845 (``dfe_clk``) and 518 (``lite_clk``) flops, and each partition's four chains 1,830 or 1,831. The shift simulation (``scripts/scan_shift.sh``) passes on both levels on run 10's netlists. Its cell models carry a clock-to-output delay of 10 ps on every flop and latch, because at zero delay the lite divider, four cells from the trunk on chain 1, updated before its neighbour behind the table clock gate saw the same edge. Static timing gives that link +3.9 ps of hold at FF.
+The scan flops invert, and a chain of odd length returns its bits inverted. The synchronizer stages are plain flops on no chain. In runs 10 and 11 the top's chains hold 1,141, 1,142, 1,142, 1,142, 845 (``dfe_clk``) and 518 (``lite_clk``) flops, and each partition's four chains 1,830 or 1,831. The shift simulation (``scripts/scan_shift.sh``) passes on both levels on the netlists of runs 10 and 11. Its cell models carry a clock-to-output delay of 10 ps on every flop and latch, because at zero delay the lite divider, four cells from the trunk on chain 1, updated before its neighbour behind the table clock gate saw the same edge. Static timing gives that link +3.9 ps of hold at FF.
 
 The test protocol must keep these rules:
 
@@ -215,7 +215,7 @@ The block has one supply, ``VDD`` and ``VSS``. Its grid has rails on M1 and M2, 
 
 The grid assumes that the SoC's bumps are 16 um pads in rows 50 um apart and in columns 25 um apart, centred on the block. Columns alternate between ``VDD`` and ``VSS``, and the centre column is ``VDD``. On this outline that is 19 columns by 5 rows, 45 ``VDD`` pads and 50 ``VSS`` pads. Each pad feeds the M9 straps of its net that run under it. A bump map with a wider pitch or another assignment of nets changes the IR drop, and the analysis must then be run again with the new feed points.
 
-Static IR drop is held to 2.0% of the supply in the top level and 1.0% in each partition, because the two add up and the block is allowed 3% per rail. The drop is measured from the pads inward, and the SoC's package and bumps are outside this budget. The analysis takes 3 mW for each ring SRAM (256x256), 1.5 mW for each burst SRAM (256x128) and 1 mW for each decision SRAM (256x64). In run 10 sign-off measured 1.36% on VDD and 1.29% on VSS at the top, and 0.14% in the partition.
+Static IR drop is held to 2.0% of the supply in the top level and 1.0% in each partition, because the two add up and the block is allowed 3% per rail. The drop is measured from the pads inward, and the SoC's package and bumps are outside this budget. The analysis takes 3 mW for each ring SRAM (256x256), 1.5 mW for each burst SRAM (256x128) and 1 mW for each decision SRAM (256x64). Sign-off measured 1.38% on VDD and 1.30% on VSS at the top in run 11, and 0.14% in the partition in run 10.
 
 Hand-off views
 --------------
@@ -267,7 +267,7 @@ Notes on the views:
 What is not signed off
 ----------------------
 
-The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 10.
+The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 11, run 10's routed top after the ECO of ``make eco-top``.
 
 Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics and checks those views against the layout:
 
@@ -280,43 +280,43 @@ Sign-off times the top on the partition's Liberty views. Flat timing (``make fla
      - hold, Liberty (ps)
      - hold, flat (ps)
    * - func, SS
-     - +2.0
-     - +2.0
-     - +3.0
-     - +3.0
+     - -97.2
+     - -97.2
+     - -5.1
+     - -5.1
    * - func, TT
-     - +148.8
+     - +99.1
      - not run
-     - -3.6
+     - -2.6
      - not run
    * - func, FF
-     - +230.5
-     - +231.5
-     - -20.4
-     - -30.2
+     - +193.8
+     - +191.4
+     - -14.1
+     - -14.1
    * - shift, SS
-     - +7,211.9
-     - +7,193.5
-     - -89.6
-     - -102.9
+     - +7,083.0
+     - +7,094.7
+     - -5.1
+     - -5.1
    * - shift, TT
-     - +7,358.5
+     - +7,309.1
      - not run
-     - -80.6
+     - -2.6
      - not run
    * - shift, FF
-     - +7,444.0
-     - +7,437.8
-     - -76.4
-     - -81.4
+     - +7,406.1
+     - +7,395.2
+     - -14.9
+     - -14.9
 
-Hold inside each partition is the same flat and alone, so the Liberty view holds for the partition's own paths. The flat figure is up to 13 ps worse than the Liberty figure on paths into the soft-bit port registers and the ``dfe_data`` registers.
+Hold inside each partition is the same flat and alone, so the Liberty view holds for the partition's own paths. The worst paths are the same flat and on the Liberty views.
 
 Open at the top:
 
-- Hold at FF in function at the soft-bit port registers, and in shift at the ``dfe_data`` ports, whose minimum input delay in shift is 0 ns.
-- Slew of 0.473 ns against 0.32 ns at 111 pins on ``scan_en`` and FIFO nets.
-- Clock slew of 95.8 ps against 60 ps at 19 pins, and the soft-bit skid registers up to 59.3 ps from the mean clock arrival against 55.6 ps.
-- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk``.
+- Setup at SS on four paths from the dispatcher's status registers into the AXI read data (``core_clk`` to ``lite_clk``), where the ECO's hold repair put two hold cells, and at the ``soft_data[17]`` output.
+- Hold of up to 14.9 ps at FF on a few scan paths in the dispatcher and on paths from the register bank into the front end in shift.
+- Slew of 0.565 ns against 0.32 ns at 16 pins, at the buffers in front of two ``soft_data`` outputs and on the hold cells of the register-bank path.
+- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk`` (runs/11_clock_report.txt). Clock slew and the port skew of every clock pass sign-off.
 
-Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 10 (``scripts/idle_power.sh``), is 5.184 mW against 67.277 mW of standard-cell power, 7.71% against the 15% limit, with every net of both levels traced.
+Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 11 (``scripts/idle_power.sh``), is 5.139 mW against 67.233 mW of standard-cell power, 7.64% against the 15% limit, with every net of both levels traced.

@@ -80,3 +80,24 @@ What this run shows:
 Own checks on run 11
 --------------------
 
+- ``make clock-report`` fails 30 figures (runs/11_clock_report.txt), as in run 10: the top tree 607.9 ps at SS (613.4 in run 10), the gates 275.4 to 279.0 ps once padded and ``lite_clk`` 590.0 ps. The partitions pass at 548.0 to 551.6 ps with 42.9 ps of skew. The ECO touched only two leaves and one branch.
+- ``make flat-timing``: the same worst paths as sign-off on the Liberty views, setup -97.2 ps at SS, hold -5.1 ps at SS and -14.1 ps at FF in function and -14.9 ps at FF in shift. Hold inside each partition equals the partition alone.
+- ``scripts/scan_shift.sh``: all 22 chains of the finished top pass.
+- ``scripts/idle_power.sh``: 5.139 mW idle against 67.233 mW under full load, 7.64%, every net of both levels traced.
+- ``make slvt-share``: 0% of 332,193 cells. ``make handoff`` wrote all views from the final databases.
+
+Top sign-off
+------------
+
+The recorded whole run (``signoff run signoff/urbanax_eq.toml --record``) is SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, IR drop (1.38% on VDD, 1.30% on VSS), rtl, gatesim, mutants (27 of 30), crossings, macros, clocks and levels on the partition's recorded pass, with slack and electrical open under their pending rows:
+
+::
+
+   setup/func/SS: -0.097219 ns, u_dispatcher/overruns[0] to u_axi_regs/axi_rdata[0]; 4 of 14759 endpoints
+   output_setup/func/SS: -0.089917 ns, u_softbit_collector/soft_data[17] to soft_data[17]; 1 of 90
+   hold/func/FF: -0.014126 ns, u_dispatcher/burst_valid[1] to u_dispatcher/burst_start[1]/SI; 8 of 14745
+   hold/func/SS: -0.005087 ns, u_dispatcher/samples_discarded[13] to u_dispatcher/pending_base[44]/SI; 1 of 14745
+   hold/shift/FF: -0.01487 ns, u_axi_regs/carrier_sequence[342] to u_dfe_ingest/captured_sequence[4]; 11 of 14746
+   slew/func/SS: 16 pins over; worst place8280/A 0.565 ns (at most 0.32), place8283/A 0.501 ns
+
+The first ECO pass, not recorded, was judged with ``signoff run --only slack,clocks,electrical``: clock slew and port skew passed already, and it left setup -204.9 ps at SS in ``u_dfe_ingest``, output setup -387.2 ps, slew 0.979 ns at 98 pins and shift hold -33.4 ps at FF, the causes of which are listed above.

@@ -6,12 +6,12 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
 
-The top is **not signed off**. Run 11 repaired run 10's routed top by a scripted ECO (`make eco-top`). On run 11, `signoff run --only slack,clocks,electrical` shows the clocks check passing (clock slew 57.7 ps against 60 ps, port skew 54.3 ps against 55.6 ps), and two checks open, each in `signoff/pending`:
+The top is **not signed off**. Run 11 repaired run 10's routed top by a scripted ECO (`make eco-top`). Its recorded sign-off on run 11 is SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, IR drop, the comparison with the RTL and now the clocks check (clock slew 57.7 ps against 60 ps, port skew 54.3 ps against 55.6 ps), and two checks stay open, each in `signoff/pending`:
 
 - slack: setup -97.2 ps at SS on 4 paths from the dispatcher's status into the register bank, where the ECO's hold repair put two hold cells, and -89.9 ps at the `soft_data[17]` output; hold -14.1 ps at FF (8 endpoints) and -5.1 ps at SS (1 endpoint) in function, and -14.9 ps at FF in shift (11 endpoints, register bank into the front end);
 - slew: 0.565 ns against 0.32 ns at 16 pins, at the buffers in front of the `soft_data[12]` and `soft_data[17]` output ports and on the hold cells of the register-bank path.
 
-The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below and runs/11_eco.rst).
+The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below, runs/10_closure.rst and runs/11_eco.rst).
 
 ## RTL freeze
 
@@ -28,7 +28,7 @@ The plan's size is corrected to the measured one: about 70,000 cells a partition
 
 ## Targets and measured results
 
-Figures are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), unless another run is named. The sign-off runs read the constraints of commit `ce133ce`, which changed only the top's crossing list and the pending rows.
+Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 11, run 10's routed top with the ECO of commit `4760999`, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,19 +38,19 @@ Figures are from run 10, built from commit `ef98b6e` (flow, RTL and constraints)
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 10, `signoff run` goals |
 | utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 10, `make utilization` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
-| top setup, both modes, every corner, extracted | 0 ps or better | met at every corner: +2.0 ps in func at SS, +7.21 ns in shift | run 10, `signoff run --record` |
-| top hold, extracted | 0 ps or better | func -20.4 ps at FF, -3.6 ps at TT; shift -89.6 ps at SS at the dfe_data ports (missed) | run 10, `signoff run --record` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them DRC, LVS, IR, rtl, macros, crossings, mutants and levels; slack, clocks and electrical open | run 10, `signoff run --record` |
-| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.36% (VDD), 1.29% (VSS) | run 10, `signoff run` ir |
+| top setup, both modes, every corner, extracted | 0 ps or better | -97.2 ps in func at SS (4 endpoints into `axi_rdata`, behind two hold cells of the ECO) and -89.9 ps at the `soft_data[17]` output; TT +99.1 ps, FF +193.8 ps, shift +7.08 ns (missed; run 10: +2.0 ps) | run 11, `signoff run --record` |
+| top hold, extracted | 0 ps or better | func -5.1 ps at SS, -2.6 ps at TT, -14.1 ps at FF (8 endpoints); shift -14.9 ps at FF (11 endpoints, register bank into the front end) (missed; run 10: -20.4 ps in func, -89.6 ps in shift) | run 11, `signoff run --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, IR, rtl, clocks (clock slew 57.7 ps, port skew 54.3 ps), macros, crossings, mutants (27 of 30) and levels; slack and electrical (slew 0.565 ns at 16 pins) open | run 11, `signoff run --record` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 11, `signoff run` ir |
 | clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 613.4 ps with 129.6 ps of skew (the domain the same), partitions 548.1 to 552.0 ps with 42.9 ps (pass), gates 275.5 to 279.5 ps once padded, lite 589.9 ps, at SS in func (missed) | run 10, `make clock-report` (runs/10_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func at SS passes (setup +2.0 ps, hold +3.0 ps); hold -30.2 ps at FF in func and -102.9 ps at SS in shift (missed) | run 10, `make flat-timing` |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels | run 10, `scripts/scan_shift.sh` (commit `f97cf1b`) |
-| SLVT share | at most 32% of cells | 0% of 330,253 cells | run 10, `scripts/slvt_share.py` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.9 ps with 124.4 ps of skew (the domain the same), partitions 548.0 to 551.6 ps with 42.9 ps (pass), gates 275.4 to 279.0 ps once padded, lite 590.0 ps, at SS in func (missed) | run 11, `make clock-report` (runs/11_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func setup -97.2 ps at SS, hold -5.1 ps at SS and -14.1 ps at FF; shift hold -14.9 ps at FF; hold inside each partition equals the partition alone (missed) | run 11, `make flat-timing` |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels | runs 10 / 11, `scripts/scan_shift.sh` (commit `f97cf1b`) |
+| SLVT share | at most 32% of cells | 0% of 332,193 cells | run 11, `make slvt-share` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | run 10 partition, `signoff run` mutants |
 | line / branch coverage | 90% / 90% | 98.1% / 95.9% | run 10 partition, `signoff run` coverage |
 | four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` on the RTL of run 10 |
-| idle power against full load | at most 15% | 7.71% (5.184 against 67.277 mW, standard cells, 100% of nets traced at both levels) | run 10, `scripts/idle_power.sh` on the routed netlists |
+| idle power against full load | at most 15% | 7.64% (5.139 against 67.233 mW, standard cells, 100% of nets traced at both levels) | run 11, `scripts/idle_power.sh` on the routed netlists |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -72,14 +72,14 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make ci` | the test command: bench, `signoff run --only lock,design,bench,coverage,mutants`, partition placement, floorplan check, early sign-off of both levels |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views) |
+| `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views, and runs `make eco-top` on its routed database) |
 | `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization |
 | `make handoff` | the hand-off views of both levels into build/handoff (doc/integration.rst) |
 | `make tree-trial-partition` | the clock tree trials on the placed partition |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10, and its whole sign-off run about an hour. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The ECO of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. The top's whole sign-off run takes about 45 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
 ## CI
 

@@ -96,6 +96,7 @@ TOP_ECO_RUN      = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow
 
 eco-top: route-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco.done
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $@ ]; then \
@@ -103,8 +104,42 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(T
 	fi
 	$(call TOP_ECO_RUN,eco_shift.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb)
 	$(call TOP_ECO_RUN,eco_route.tcl,ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco_route.odb)
+	cp $(TOP_RESULTS)/5_4_eco_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb
 	mv $(TOP_RESULTS)/5_4_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $@
+
+# SECOND ECO ROUND
+# One session a corner, because with several corners loaded lite_clk takes
+# the slow corner's latency at each. Setup and slew at the slow corner, with
+# the hold cells that routing made setup-critical taken out, then hold in
+# shift, at the fast and at the typical corner with the slow corner's
+# critical nets held, and setup once more. Each step reads parasitics
+# extracted in a session of its own, so that the wires of the unchanged nets
+# stay as the router wrote them, and only the changed nets are routed again.
+# Both rounds' results take the routing stage's name, so that finish
+# continues from them, and the first round's is kept as 5_2_route_eco1.odb.
+TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl eco_timing.tcl eco_reroute.tcl)
+TOP_ECO2_STEPS   := setup,slow,1 shift,slow+fast,0 hold,fast,0 hold,typ,0 setup,slow,0
+TOP_ECO2_NAMES   := setup shift hold_fast hold_typ check
+TOP_ECO2         := $(TOP_RESULTS)/5_6_eco
+
+$(TOP_RESULTS)/5_5_eco.done: $(TOP_RESULTS)/5_4_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	input=$(TOP_RESULTS)/5_2_route_eco1.odb; \
+	set -- $(TOP_ECO2_NAMES); \
+	for step in $(TOP_ECO2_STEPS); do \
+	  IFS=, read name corners remove <<< "$$step"; \
+	  $(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$$input ECO_SPEF=$(TOP_ECO2)_$${1}_input.spef \
+	    RUN_LOG_NAME_STEM=eco2_extract_$$1) || exit 1; \
+	  $(call TOP_ECO_RUN,eco_timing.tcl,ECO_STEP=$$name CORNERS="$${corners/+/ }" ECO_REMOVE_HOLD_CELLS=$$remove \
+	    ECO_INPUT=$$input ECO_SPEF=$(TOP_ECO2)_$${1}_input.spef ECO_OUTPUT=$(TOP_ECO2)_$$1.odb \
+	    ECO_CRITICAL=$(TOP_ECO2).critical RUN_LOG_NAME_STEM=eco2_$$1) || exit 1; \
+	  input=$(TOP_ECO2)_$$1.odb; \
+	  shift; \
+	done
+	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(TOP_ECO2)_check.odb ECO_OUTPUT=$(TOP_ECO2)_route.odb ECO_KEEP_WIRES=1 \
+	  ECO_NET_LISTS="$(foreach name,$(TOP_ECO2_NAMES),$(TOP_ECO2)_$(name).nets)")
+	mv $(TOP_ECO2)_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $(TOP_RESULTS)/5_4_eco.done $@
 
 final-top: eco-top
 	$(call orfs_finish,$(TOP_CONFIG),$(TOP_RESULTS))

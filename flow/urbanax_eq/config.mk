@@ -98,5 +98,20 @@ export ECO_CLOCK_WIRE_PS        = 60
 export ECO_CLOCK_SLEW_PS        = 55
 export ECO_CLOCK_WIRE_FF_PER_UM = 0.145
 
+# Second round, one session a step (eco_timing.tcl). Its setup margin also
+# binds its hold repair, because routing on run 11 took up to 45 ps of setup
+# from paths that the first round had left with a few picoseconds.
+export ECO2_SETUP_MARGIN_PS      = 20
+export ECO2_HOLD_MARGIN_PS       = 20
+export ECO2_SHIFT_HOLD_MARGIN_PS = 25
+# An HB4xp67 adds up to about 125 ps at the slow corner.
+export ECO2_CRITICAL_PS          = 150
+export ECO2_MEND_CELL            = HB4xp67_ASAP7_75t_R
+# Shift: about 70 ps at the fast corner on the lite mux's scan input, where
+# lite-to-core hold reads -14.9 ps and core-to-lite +165.5 ps.
+export ECO2_LITE_SCAN_PIN         = u_clock_reset/u_lite_mux/mux_cell/B1
+export ECO2_LITE_SCAN_DELAY_CELL  = BUFx4_ASAP7_75t_L
+export ECO2_LITE_SCAN_DELAY_CELLS = 6
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -97,6 +97,7 @@ TOP_ECO_RUN      = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow
 eco-top: route-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_eco.done
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $@ ]; then \
@@ -121,25 +122,41 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(T
 TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl eco_timing.tcl eco_reroute.tcl)
 TOP_ECO2_STEPS   := setup,slow,1 shift,slow+fast,0 hold,fast,0 hold,typ,0 setup,slow,0
 TOP_ECO2_NAMES   := setup shift hold_fast hold_typ check
-TOP_ECO2         := $(TOP_RESULTS)/5_6_eco
 
-$(TOP_RESULTS)/5_5_eco.done: $(TOP_RESULTS)/5_4_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
-	input=$(TOP_RESULTS)/5_2_route_eco1.odb; \
+# A round of TOP_ECO2_STEPS from database $(1), with files named $(2)_STEP
+# and variables $(3) in each step
+define eco_round
+	input=$(1); \
 	set -- $(TOP_ECO2_NAMES); \
 	for step in $(TOP_ECO2_STEPS); do \
 	  IFS=, read name corners remove <<< "$$step"; \
-	  $(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$$input ECO_SPEF=$(TOP_ECO2)_$${1}_input.spef \
-	    RUN_LOG_NAME_STEM=eco2_extract_$$1) || exit 1; \
+	  $(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$$input ECO_SPEF=$(2)_$${1}_input.spef \
+	    RUN_LOG_NAME_STEM=$(notdir $(2))_extract_$$1) || exit 1; \
 	  $(call TOP_ECO_RUN,eco_timing.tcl,ECO_STEP=$$name CORNERS="$${corners/+/ }" ECO_REMOVE_HOLD_CELLS=$$remove \
-	    ECO_INPUT=$$input ECO_SPEF=$(TOP_ECO2)_$${1}_input.spef ECO_OUTPUT=$(TOP_ECO2)_$$1.odb \
-	    ECO_CRITICAL=$(TOP_ECO2).critical RUN_LOG_NAME_STEM=eco2_$$1) || exit 1; \
-	  input=$(TOP_ECO2)_$$1.odb; \
+	    ECO_INPUT=$$input ECO_SPEF=$(2)_$${1}_input.spef ECO_OUTPUT=$(2)_$$1.odb \
+	    ECO_CRITICAL=$(2).critical RUN_LOG_NAME_STEM=$(notdir $(2))_$$1 $(3)) || exit 1; \
+	  input=$(2)_$$1.odb; \
 	  shift; \
 	done
-	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(TOP_ECO2)_check.odb ECO_OUTPUT=$(TOP_ECO2)_route.odb ECO_KEEP_WIRES=1 \
-	  ECO_NET_LISTS="$(foreach name,$(TOP_ECO2_NAMES),$(TOP_ECO2)_$(name).nets)")
-	mv $(TOP_ECO2)_route.odb $(TOP_RESULTS)/5_2_route.odb
+	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(2)_check.odb ECO_OUTPUT=$(2)_route.odb ECO_KEEP_WIRES=1 \
+	  ECO_NET_LISTS="$(foreach name,$(TOP_ECO2_NAMES),$(2)_$(name).nets)")
+endef
+
+$(TOP_RESULTS)/5_5_eco.done: $(TOP_RESULTS)/5_4_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	$(call eco_round,$(TOP_RESULTS)/5_2_route_eco1.odb,$(TOP_RESULTS)/5_6_eco,)
+	cp $(TOP_RESULTS)/5_6_eco_route.odb $(TOP_RESULTS)/5_2_route_eco2.odb
+	mv $(TOP_RESULTS)/5_6_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $@
+
+# THIRD ECO ROUND
+# The same steps on the second round's routed result, where two wires that
+# repair_design had judged from placement were routed 174 and 247 ps long.
+# Its setup steps put repeaters on wires of more than 60 ps on paths short
+# of setup.
+$(TOP_RESULTS)/5_7_eco.done: $(TOP_RESULTS)/5_5_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	$(call eco_round,$(TOP_RESULTS)/5_2_route_eco2.odb,$(TOP_RESULTS)/5_7_eco,ECO_SPLIT_WIRE_PS=60)
+	mv $(TOP_RESULTS)/5_7_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $@
 
 final-top: eco-top
 	$(call orfs_finish,$(TOP_CONFIG),$(TOP_RESULTS))

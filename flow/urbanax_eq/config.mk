@@ -112,6 +112,8 @@ export ECO2_MEND_CELL            = HB4xp67_ASAP7_75t_R
 export ECO2_LITE_SCAN_PIN         = u_clock_reset/u_lite_mux/mux_cell/B1
 export ECO2_LITE_SCAN_DELAY_CELL  = BUFx4_ASAP7_75t_L
 export ECO2_LITE_SCAN_DELAY_CELLS = 6
+# Third round: repeaters on wires of more than 60 ps on paths short of setup
+export ECO3_REPEATER_CELL         = BUFx6f_ASAP7_75t_R
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

@@ -189,6 +189,51 @@ proc eco_mend_hold {margin} {
   report_worst_slack -min
 }
 
+# A wire of a path short of setup whose delay alone exceeds wire_ps gets a
+# repeater halfway between its driver and its load. Buffers that
+# repair_design puts on a new net are judged by its placement estimate, and
+# run 12 routed two of them 174 and 247 ps apart on the soft-bit outputs.
+proc eco_split_slow_wires {margin wire_ps} {
+  set block [ord::get_db_block]
+  set done [dict create]
+  set index 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set driver $previous
+      set previous [list $pin $arrival]
+      if {$driver eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+      lassign $driver source start
+      if {[get_property $source direction] ne "output" || $arrival - $start <= $wire_ps} continue
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $done $name]} continue
+      dict set done $name 1
+      set boxes {}
+      foreach end [list $source $pin] {
+        set cell [get_cells -quiet -of_objects $end]
+        if {$cell eq ""} continue
+        lappend boxes [[$block findInst [get_full_name $cell]] getBBox]
+      }
+      if {[llength $boxes] != 2} continue
+      set x 0
+      set y 0
+      foreach box $boxes {
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ECO3_REPEATER_CELL) -net $net -load_pins [list $pin] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+      utl::report "ECO: repeater on $name, [format %.1f [expr {$arrival - $start}]] ps of wire to [get_full_name $pin]"
+      incr index
+    }
+  }
+}
+
 switch $step {
   shift {
     # SHIFT HOLD BETWEEN TREES
@@ -235,15 +280,23 @@ switch $step {
     # a wide mux of lite registers into u_dfe_ingest misses hold on each of
     # its branches. A delay on the mux's scan input alone moves the whole
     # lite tree in shift and leaves function as it is.
+    # A later round finds the delay in place and adds none.
     set mux_pin [get_pins $::env(ECO2_LITE_SCAN_PIN)]
-    for {set index 0} {$index < $::env(ECO2_LITE_SCAN_DELAY_CELLS)} {incr index} {
+    set placed 0
+    foreach inst [$block getInsts] {
+      if {[string match *eco_lite_scan_delay_* [$inst getName]]} {
+        incr placed
+      }
+    }
+    utl::report "ECO: $placed delay cells already on the lite mux's scan input"
+    for {set index $placed} {$index < $::env(ECO2_LITE_SCAN_DELAY_CELLS)} {incr index} {
       insert_buffer -buffer_cell $::env(ECO2_LITE_SCAN_DELAY_CELL) -load_pins [list $mux_pin] \
         -buffer_name eco_lite_scan_delay_$index -net_name eco_lite_scan_net_$index
     }
     set mux_net [[[$block findInst [file dirname $::env(ECO2_LITE_SCAN_PIN)]] findITerm [file tail $::env(ECO2_LITE_SCAN_PIN)]] getNet]
     $mux_net setSigType CLOCK
     foreach inst [$block getInsts] {
-      if {[string match eco_lite_scan_delay_* [$inst getName]]} {
+      if {[string match *eco_lite_scan_delay_* [$inst getName]]} {
         [[$inst findITerm A] getNet] setSigType CLOCK
       }
     }
@@ -267,6 +320,9 @@ switch $step {
           }
         }
       }
+    }
+    if {[env_var_exists_and_non_empty ECO_SPLIT_WIRE_PS]} {
+      eco_split_slow_wires $::env(ECO2_SETUP_MARGIN_PS) $::env(ECO_SPLIT_WIRE_PS)
     }
     eco_step {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose}
     eco_upsize_slew_drivers

@@ -57,7 +57,7 @@ Clocks
 
 The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted (or by test mode) and can differ between the three blocks.
 
-The clock report of run 11 (``make clock-report``, runs/11_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
+The clock report of run 12 (``make clock-report``, runs/12_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -67,16 +67,16 @@ The clock report of run 11 (``make clock-report``, runs/11_clock_report.txt) giv
      - FF (ps)
      - plan (ps)
    * - top registers, latest
-     - 607.9
-     - 429.9
+     - 607.4
+     - 429.4
      - 350
    * - skew across the top and the whole ``core_clk`` domain
-     - 124.4
-     - 118.9
+     - 124.0
+     - 118.6
      - 80 / 100
    * - partition flops, latest (each partition)
      - 548.0 to 551.6
-     - 350.6 to 354.0
+     - 350.6 to 353.9
      - 595
    * - skew within a partition
      - 42.9
@@ -84,18 +84,18 @@ The clock report of run 11 (``make clock-report``, runs/11_clock_report.txt) giv
      - 80
    * - regional gates' clock pins
      - 275.4 to 279.0
-     - 172.3 to 175.8
+     - 172.4 to 175.8
      - 150
    * - lite divider (root of ``lite_clk``)
-     - 189.0
+     - 188.9
      - 126.8
      -
    * - ``lite_clk`` registers, latest
-     - 590.0
-     - 386.9
+     - 590.8
+     - 387.5
      - 420
 
-The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk``. At SS the top tree and the gates are then about 26 ps later, and the ``lite_clk`` registers 135 ps earlier, since the scan clock does not pass the divider.
+The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk``. The scan clock does not pass the divider, so the ``lite_clk`` registers were clocked about 100 ps before the core registers at FF in shift. Since run 12 six buffers on the lite mux's scan input (``ECO2_LITE_SCAN_PIN``) delay the lite tree in shift alone, and function is unchanged.
 
 Port budgets
 ------------
@@ -267,7 +267,7 @@ Notes on the views:
 What is not signed off
 ----------------------
 
-The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 11, run 10's routed top after the ECO of ``make eco-top``.
+The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 12, run 11's routed top after the second and third ECO rounds of ``make eco-top``.
 
 Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics and checks those views against the layout:
 
@@ -280,43 +280,42 @@ Sign-off times the top on the partition's Liberty views. Flat timing (``make fla
      - hold, Liberty (ps)
      - hold, flat (ps)
    * - func, SS
-     - -97.2
-     - -97.2
-     - -5.1
-     - -5.1
+     - -50.5
+     - -50.6
+     - +24.8
+     - +24.9
    * - func, TT
-     - +99.1
+     - +100.1
      - not run
-     - -2.6
+     - +26.0
      - not run
    * - func, FF
-     - +193.8
-     - +191.4
-     - -14.1
-     - -14.1
+     - +191.1
+     - +193.3
+     - +20.0
+     - +5.3
    * - shift, SS
-     - +7,083.0
-     - +7,094.7
-     - -5.1
-     - -5.1
+     - +7,070.3
+     - +7,076.5
+     - +24.8
+     - +24.9
    * - shift, TT
-     - +7,309.1
+     - +7,307.1
      - not run
-     - -2.6
+     - +26.0
      - not run
    * - shift, FF
-     - +7,406.1
-     - +7,395.2
-     - -14.9
-     - -14.9
+     - +7,414.0
+     - +7,410.2
+     - +20.0
+     - +5.3
 
-Hold inside each partition is the same flat and alone, so the Liberty view holds for the partition's own paths. The worst paths are the same flat and on the Liberty views.
+The setup figures at SS are the ``soft_data[12]`` output, and every register-to-register path has at least +10.3 ps. Flat hold at FF is the partition's own +5.3 ps, the same flat and alone, at a decision SRAM's write data. The Liberty view holds for the partition's own paths.
 
 Open at the top:
 
-- Setup at SS on four paths from the dispatcher's status registers into the AXI read data (``core_clk`` to ``lite_clk``), where the ECO's hold repair put two hold cells, and at the ``soft_data[17]`` output.
-- Hold of up to 14.9 ps at FF on a few scan paths in the dispatcher and on paths from the register bank into the front end in shift.
-- Slew of 0.565 ns against 0.32 ns at 16 pins, at the buffers in front of two ``soft_data`` outputs and on the hold cells of the register-bank path.
-- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk`` (runs/11_clock_report.txt). Clock slew and the port skew of every clock pass sign-off.
+- Output setup at SS at ``soft_data[12]`` (-50.5 ps) and ``soft_data[17]`` (-8.4 ps). The soft-bit port registers sit at the east end of the horizontal channel and the ``soft_data`` ports on the east edge beside the SRAM band, with ``u_partition3`` between them, so the chain runs round the partition.
+- Slew of 0.361 ns against 0.32 ns at one pin of the same chain.
+- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk`` (runs/12_clock_report.txt). Clock slew and the port skew of every clock pass sign-off.
 
-Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 11 (``scripts/idle_power.sh``), is 5.139 mW against 67.233 mW of standard-cell power, 7.64% against the 15% limit, with every net of both levels traced.
+Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 12 (``scripts/idle_power.sh``), is 5.139 mW against 67.234 mW of standard-cell power, 7.64% against the 15% limit, with every net of both levels traced.

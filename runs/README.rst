@@ -160,3 +160,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - 4,986
      - ``11_eco.rst``
+   * - 12
+     - ``urbanax_eq``, second and third ECO rounds on run 11's routed top, one corner a session, only changed nets routed
+     - GDS, whole sign-off (recorded)
+     - -50.5 (sign-off, SS, output ``soft_data[12]``)
+     - -58.9 (2 endpoints)
+     - +20.0 (sign-off, every mode and corner)
+     - 0
+     - passes
+     - 32,430
+     - not recorded
+     - ``12_eco2.rst``

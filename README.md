@@ -2,16 +2,16 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 11](runs/11_top_routed.jpg)
+![Top level after routing, run 12](runs/12_top_routed.jpg)
 
 The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
 
-The top is **not signed off**. Run 11 repaired run 10's routed top by a scripted ECO (`make eco-top`). Its recorded sign-off on run 11 is SIGNOFF OPEN with 27 checks passed, among them DRC, LVS, IR drop, the comparison with the RTL and now the clocks check (clock slew 57.7 ps against 60 ps, port skew 54.3 ps against 55.6 ps), and two checks stay open, each in `signoff/pending`:
+The top is **not signed off**. Run 12 repaired run 11's routed top in two more scripted ECO rounds (`make eco-top`), with one corner loaded in each session and only the changed nets routed again. Its recorded sign-off is SIGNOFF OPEN with 27 checks passed: register-to-register setup (+10.3 ps at SS) and hold (+20.0 ps, worst of every mode and corner) now pass, as do DRC, LVS, IR drop, the comparison with the RTL and the clocks check. Two checks stay open, each in `signoff/pending`, and both come from one place:
 
-- slack: setup -97.2 ps at SS on 4 paths from the dispatcher's status into the register bank, where the ECO's hold repair put two hold cells, and -89.9 ps at the `soft_data[17]` output; hold -14.1 ps at FF (8 endpoints) and -5.1 ps at SS (1 endpoint) in function, and -14.9 ps at FF in shift (11 endpoints, register bank into the front end);
-- slew: 0.565 ns against 0.32 ns at 16 pins, at the buffers in front of the `soft_data[12]` and `soft_data[17]` output ports and on the hold cells of the register-bank path.
+- slack: output setup -50.5 ps at SS at `soft_data[12]` and -8.4 ps at `soft_data[17]` (2 of 90 output endpoints);
+- slew: 0.361 ns against 0.32 ns at one pin of the `soft_data[12]` chain.
 
-The top's clock tree is about 630 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below, runs/10_closure.rst and runs/11_eco.rst).
+The soft-bit port registers sit at the east end of the horizontal channel and the `soft_data` ports on the east edge beside the SRAM band, with a partition between them, so the chain's wire runs round the partition (runs/12_eco2.rst). The top's clock tree is about 610 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below, runs/10_closure.rst).
 
 ## RTL freeze
 
@@ -28,7 +28,7 @@ The plan's size is corrected to the measured one: about 70,000 cells a partition
 
 ## Targets and measured results
 
-Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 11, run 10's routed top with the ECO of commit `4760999`, unless another run is named.
+Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 12, run 11's routed top after the ECO rounds of commit `6c4f5ec`, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,19 +38,19 @@ Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 10, `signoff run` goals |
 | utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 10, `make utilization` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
-| top setup, both modes, every corner, extracted | 0 ps or better | -97.2 ps in func at SS (4 endpoints into `axi_rdata`, behind two hold cells of the ECO) and -89.9 ps at the `soft_data[17]` output; TT +99.1 ps, FF +193.8 ps, shift +7.08 ns (missed; run 10: +2.0 ps) | run 11, `signoff run --record` |
-| top hold, extracted | 0 ps or better | func -5.1 ps at SS, -2.6 ps at TT, -14.1 ps at FF (8 endpoints); shift -14.9 ps at FF (11 endpoints, register bank into the front end) (missed; run 10: -20.4 ps in func, -89.6 ps in shift) | run 11, `signoff run --record` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, among them DRC, LVS, IR, rtl, clocks (clock slew 57.7 ps, port skew 54.3 ps), macros, crossings, mutants (27 of 30) and levels; slack and electrical (slew 0.565 ns at 16 pins) open | run 11, `signoff run --record` |
-| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 11, `signoff run` ir |
+| top setup, both modes, every corner, extracted | 0 ps or better | func register paths +10.3 / +148.7 / +219.8 ps at SS / TT / FF; outputs -50.5 ps at SS at `soft_data[12]` and -8.4 ps at `soft_data[17]` (missed at 2 of 90), +100.1 / +191.1 ps at TT / FF; shift +7.07 ns (run 11: -97.2 ps) | run 12, `signoff run --record` |
+| top hold, extracted | 0 ps or better | +20.0 ps, the worst of both modes and three corners (func +24.8 / +26.0 / +20.0 ps, shift the same at SS / TT / FF) (run 11: -14.9 ps) | run 12, `signoff run --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (the two `soft_data` outputs) and electrical (slew 0.361 ns at one pin of the same chain) open; DRC, LVS, IR, rtl, gatesim, clocks, macros, crossings and levels among the checks that pass | run 12, `signoff run --record` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 12, `signoff run` ir |
 | clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.9 ps with 124.4 ps of skew (the domain the same), partitions 548.0 to 551.6 ps with 42.9 ps (pass), gates 275.4 to 279.0 ps once padded, lite 590.0 ps, at SS in func (missed) | run 11, `make clock-report` (runs/11_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func setup -97.2 ps at SS, hold -5.1 ps at SS and -14.1 ps at FF; shift hold -14.9 ps at FF; hold inside each partition equals the partition alone (missed) | run 11, `make flat-timing` |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels | runs 10 / 11, `scripts/scan_shift.sh` (commit `f97cf1b`) |
-| SLVT share | at most 32% of cells | 0% of 332,193 cells | run 11, `make slvt-share` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.4 ps with 124.0 ps of skew (the domain the same), partitions 548.0 to 551.6 ps with 42.9 ps (pass), gates 275.4 to 279.0 ps once padded, lite 590.8 ps, at SS in func (missed) | run 12, `make clock-report` (runs/12_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func setup -50.6 ps at SS at the `soft_data[12]` output, -8.5 ps at `soft_data[17]`, every other path met; hold +24.9 ps at SS and +5.3 ps at FF (inside the partitions, equal to the partition alone) in both modes (missed at the two outputs) | run 12, `make flat-timing` |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels | runs 10 / 12, `scripts/scan_shift.sh` |
+| SLVT share | at most 32% of cells | 0% of 332,496 cells | run 12, `make slvt-share` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | run 10 partition, `signoff run` mutants |
 | line / branch coverage | 90% / 90% | 98.1% / 95.9% | run 10 partition, `signoff run` coverage |
 | four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` on the RTL of run 10 |
-| idle power against full load | at most 15% | 7.64% (5.139 against 67.233 mW, standard cells, 100% of nets traced at both levels) | run 11, `scripts/idle_power.sh` on the routed netlists |
+| idle power against full load | at most 15% | 7.64% (5.139 against 67.234 mW, standard cells, 100% of nets traced at both levels) | run 12, `scripts/idle_power.sh` on the routed netlists |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -79,7 +79,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The ECO of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. The top's whole sign-off run takes about 45 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die. The top's whole sign-off run takes about 45 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
 ## CI
 

@@ -98,6 +98,7 @@ eco-top: route-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco.done
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_eco.done
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_8_eco.done
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $@ ]; then \
@@ -155,8 +156,24 @@ $(TOP_RESULTS)/5_5_eco.done: $(TOP_RESULTS)/5_4_eco.done $(TOP_ECO2_SCRIPTS) $(T
 # of setup.
 $(TOP_RESULTS)/5_7_eco.done: $(TOP_RESULTS)/5_5_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	$(call eco_round,$(TOP_RESULTS)/5_2_route_eco2.odb,$(TOP_RESULTS)/5_7_eco,ECO_SPLIT_WIRE_PS=60)
+	cp $(TOP_RESULTS)/5_7_eco_route.odb $(TOP_RESULTS)/5_2_route_eco3.odb
 	mv $(TOP_RESULTS)/5_7_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $@
+
+# FOURTH ECO ROUND
+# New repeater chains on the soft-bit outputs that the third round left
+# short of setup (eco_ports.tcl), in one session at the slow corner, and
+# only their nets routed again.
+$(TOP_RESULTS)/5_8_eco.done: $(TOP_RESULTS)/5_7_eco.done flow/urbanax_eq/eco_ports.tcl $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	$(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
+	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_ports_input.spef RUN_LOG_NAME_STEM=5_8_eco_extract_ports)
+	$(call TOP_ECO_RUN,eco_ports.tcl,CORNERS=slow ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
+	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_ports_input.spef ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_ports.odb \
+	  RUN_LOG_NAME_STEM=5_8_eco_ports)
+	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(TOP_RESULTS)/5_8_eco_ports.odb \
+	  ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_route.odb ECO_KEEP_WIRES=1 ECO_NET_LISTS=$(TOP_RESULTS)/5_8_eco_ports.nets)
+	mv $(TOP_RESULTS)/5_8_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $@
 
 final-top: eco-top
 	$(call orfs_finish,$(TOP_CONFIG),$(TOP_RESULTS))

@@ -19,7 +19,7 @@ urbanax_eq,bench_full_load_start_ns,81558
 urbanax_eq,bench_idle_end_ns,34996
 urbanax_eq,bench_idle_start_ns,9996
 urbanax_eq,bench_timeslot_cycles,30494
-urbanax_eq,cell_area_um2,5017.94
+urbanax_eq,cell_area_um2,5018.1
 urbanax_eq,core_area_um2,138993
 urbanax_eq,die_area_um2,140654
 urbanax_eq,excepted_endpoints,252
@@ -27,8 +27,8 @@ urbanax_eq,exceptions,12
 urbanax_eq,hold_slack_ns,0.020006
 urbanax_eq,max_delays_ns,1.111
 urbanax_eq,period_ns,1.1111
-urbanax_eq,power_mw,88.593
-urbanax_eq,setup_slack_ns,-0.050476
+urbanax_eq,power_mw,88.5924
+urbanax_eq,setup_slack_ns,0.010246
 urbanax_eq,synth_cells,32430
 urbanax_eq,timed_endpoints,29699
-urbanax_eq,wire_length_um,574366
+urbanax_eq,wire_length_um,573952

@@ -57,7 +57,7 @@ Clocks
 
 The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted (or by test mode) and can differ between the three blocks.
 
-The clock report of run 12 (``make clock-report``, runs/12_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
+The clock report of run 13 (``make clock-report``, runs/13_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The clock report of run 12 (``make clock-report``, runs/12_clock_report.txt) giv
      - 118.6
      - 80 / 100
    * - partition flops, latest (each partition)
-     - 548.0 to 551.6
+     - 547.9 to 551.6
      - 350.6 to 353.9
      - 595
    * - skew within a partition
@@ -83,16 +83,16 @@ The clock report of run 12 (``make clock-report``, runs/12_clock_report.txt) giv
      - 33.9
      - 80
    * - regional gates' clock pins
-     - 275.4 to 279.0
-     - 172.4 to 175.8
+     - 275.3 to 279.0
+     - 172.3 to 175.8
      - 150
    * - lite divider (root of ``lite_clk``)
      - 188.9
      - 126.8
      -
    * - ``lite_clk`` registers, latest
-     - 590.8
-     - 387.5
+     - 590.0
+     - 386.7
      - 420
 
 The ring SRAMs are clocked about 60 ps ahead of the top registers by design, and that lead is part of the skew figure. In shift every tree is fed from ``scan_clk``. The scan clock does not pass the divider, so the ``lite_clk`` registers were clocked about 100 ps before the core registers at FF in shift. Since run 12 six buffers on the lite mux's scan input (``ECO2_LITE_SCAN_PIN``) delay the lite tree in shift alone, and function is unchanged.
@@ -267,9 +267,9 @@ Notes on the views:
 What is not signed off
 ----------------------
 
-The partition is signed off (run 10, SIGNOFF PASS). The top is not. The figures below are from run 12, run 11's routed top after the second and third ECO rounds of ``make eco-top``.
+Both levels are signed off: the partition on run 10 (SIGNOFF PASS, 28 checks) and the top on run 13 (SIGNOFF PASS, 29 checks, on the same partition files). Run 13 is run 11's routed top after the second, third and fourth ECO rounds of ``make eco-top``.
 
-Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics and checks those views against the layout:
+Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics of run 13 and checks those views against the layout:
 
 .. list-table::
    :header-rows: 1
@@ -280,42 +280,38 @@ Sign-off times the top on the partition's Liberty views. Flat timing (``make fla
      - hold, Liberty (ps)
      - hold, flat (ps)
    * - func, SS
-     - -50.5
-     - -50.6
-     - +24.8
-     - +24.9
+     - +10.2
+     - +9.9
+     - +24.6
+     - +24.6
    * - func, TT
-     - +100.1
+     - +148.8
      - not run
-     - +26.0
+     - +25.8
      - not run
    * - func, FF
-     - +191.1
-     - +193.3
+     - +219.8
+     - +217.6
      - +20.0
      - +5.3
    * - shift, SS
-     - +7,070.3
-     - +7,076.5
-     - +24.8
-     - +24.9
+     - +7,070.1
+     - +7,080.9
+     - +24.6
+     - +24.6
    * - shift, TT
      - +7,307.1
      - not run
-     - +26.0
+     - +25.8
      - not run
    * - shift, FF
-     - +7,414.0
-     - +7,410.2
+     - +7,435.0
+     - +7,439.0
      - +20.0
      - +5.3
 
-The setup figures at SS are the ``soft_data[12]`` output, and every register-to-register path has at least +10.3 ps. Flat hold at FF is the partition's own +5.3 ps, the same flat and alone, at a decision SRAM's write data. The Liberty view holds for the partition's own paths.
+The setup figures in function are the paths from ``soft_ready`` into the soft-bit port registers. Flat hold at FF is the partition's own +5.3 ps, the same flat and alone, at a decision SRAM's write data; the Liberty view holds for the partition's own paths. The flat sessions run at SS and FF only.
 
-Open at the top:
+Open, as the project's own check: the clock report's insertion targets for the top tree, the regional gates and ``lite_clk`` (runs/13_clock_report.txt, 30 figures over). Sign-off's clock checks, which judge clock slew, pulse width and the port skew of every clock, pass.
 
-- Output setup at SS at ``soft_data[12]`` (-50.5 ps) and ``soft_data[17]`` (-8.4 ps). The soft-bit port registers sit at the east end of the horizontal channel and the ``soft_data`` ports on the east edge beside the SRAM band, with ``u_partition3`` between them, so the chain runs round the partition.
-- Slew of 0.361 ns against 0.32 ns at one pin of the same chain.
-- The clock report's insertion targets for the top tree, the regional gates and ``lite_clk`` (runs/12_clock_report.txt). Clock slew and the port skew of every clock pass sign-off.
-
-Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 12 (``scripts/idle_power.sh``), is 5.139 mW against 67.234 mW of standard-cell power, 7.64% against the 15% limit, with every net of both levels traced.
+Idle power, from the testbench's idle window against the window with all four partitions busy on the routed netlists of run 13 (``scripts/idle_power.sh``), is 5.138 mW against 67.233 mW of standard-cell power, 7.64% against the 15% limit, with every net of both levels traced.

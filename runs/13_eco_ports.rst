@@ -81,6 +81,15 @@ The recorded whole run (``signoff run signoff/urbanax_eq.toml -j 8 --record``, 2
 
 Figures from its report: setup +10.2 / +148.8 / +219.8 ps at SS / TT / FF in function (``soft_ready`` to ``soft_data[6]`` at SS), output setup +35.5 ps at SS (``soft_data[20]``), hold +20.0 ps the worst of both modes and three corners (FF, ``burst_data[64]`` to ``burst_data[50]``), clock slew 57.7 ps at TT (limit 60), port skew of ``core_clk`` 50.1 ps at SS (limit 55.6), signal slew 0.3146 ns at SS (limit 0.32, a ring read gate's clock pin), IR drop 1.38% on VDD and 1.30% on VSS (limit 2%), DRC clean on 288 of 1,440 windows, 0 router violations, 573,952 um of wire.
 
+Own checks on the same databases
+--------------------------------
+
+- Flat timing (``make flat-timing``, both netlists with sign-off's parasitics): passes; func setup +9.9 / +217.6 ps at SS / FF, shift +7,080.9 / +7,439.0 ps, hold +24.6 ps at SS and +5.3 ps at FF in both modes (at FF inside the partitions, equal to the partition alone).
+- Scan shift (``scripts/scan_shift.sh urbanax_eq``): passes on all 22 chains, 1,959 shift cycles.
+- Idle power (``scripts/idle_power.sh 6_final``): 5.138 mW against 67.233 mW of standard-cell power, 7.64% (limit 15%), every net of both levels traced.
+- SLVT share (``make slvt-share``): 0% of 332,488 cells.
+- Clock report (``make clock-report``, runs/13_clock_report.txt): fails 30 figures as in run 12, within 0.8 ps of run 12's; the ECO round did not touch the trees. Top insertion 607.4 ps at SS against the planned 350 ps.
+
 What was not done
 -----------------
 

@@ -171,3 +171,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - not recorded
      - ``12_eco2.rst``
+   * - 13
+     - ``urbanax_eq``, fourth ECO round on run 12's routed top: new repeater chains on the two ``soft_data`` outputs short of setup
+     - GDS, whole sign-off (recorded), SIGNOFF PASS
+     - +10.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, every mode and corner)
+     - 0
+     - passes
+     - 32,430
+     - 5,018
+     - ``13_eco_ports.rst``

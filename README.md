@@ -2,16 +2,11 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 12](runs/12_top_routed.jpg)
+![Top level after routing, run 13](runs/13_top_routed.jpg)
 
-The partition is **signed off**: its recorded sign-off run on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw.
+Both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
-The top is **not signed off**. Run 12 repaired run 11's routed top in two more scripted ECO rounds (`make eco-top`), with one corner loaded in each session and only the changed nets routed again. Its recorded sign-off is SIGNOFF OPEN with 27 checks passed: register-to-register setup (+10.3 ps at SS) and hold (+20.0 ps, worst of every mode and corner) now pass, as do DRC, LVS, IR drop, the comparison with the RTL and the clocks check. Two checks stay open, each in `signoff/pending`, and both come from one place:
-
-- slack: output setup -50.5 ps at SS at `soft_data[12]` and -8.4 ps at `soft_data[17]` (2 of 90 output endpoints);
-- slew: 0.361 ns against 0.32 ns at one pin of the `soft_data[12]` chain.
-
-The soft-bit port registers sit at the east end of the horizontal channel and the `soft_data` ports on the east edge beside the SRAM band, with a partition between them, so the chain's wire runs round the partition (runs/12_eco2.rst). The top's clock tree is about 610 ps deep at SS against the planned 350 ps, so the clock report's insertion targets are missed (see below, runs/10_closure.rst).
+Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open is the project's own clock report: the top's clock tree is about 610 ps deep at SS against the planned 350 ps, and the regional gates and `lite_clk` miss their planned insertion too, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures and the attempts behind them (runs/10_closure.rst, runs/13_eco_ports.rst).
 
 ## RTL freeze
 
@@ -28,7 +23,7 @@ The plan's size is corrected to the measured one: about 70,000 cells a partition
 
 ## Targets and measured results
 
-Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 12, run 11's routed top after the ECO rounds of commit `6c4f5ec`, unless another run is named.
+Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 13, run 12's routed top after the fourth ECO round of commit `d08436c`, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,19 +33,19 @@ Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 10, `signoff run` goals |
 | utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 10, `make utilization` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
-| top setup, both modes, every corner, extracted | 0 ps or better | func register paths +10.3 / +148.7 / +219.8 ps at SS / TT / FF; outputs -50.5 ps at SS at `soft_data[12]` and -8.4 ps at `soft_data[17]` (missed at 2 of 90), +100.1 / +191.1 ps at TT / FF; shift +7.07 ns (run 11: -97.2 ps) | run 12, `signoff run --record` |
-| top hold, extracted | 0 ps or better | +20.0 ps, the worst of both modes and three corners (func +24.8 / +26.0 / +20.0 ps, shift the same at SS / TT / FF) (run 11: -14.9 ps) | run 12, `signoff run --record` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack (the two `soft_data` outputs) and electrical (slew 0.361 ns at one pin of the same chain) open; DRC, LVS, IR, rtl, gatesim, clocks, macros, crossings and levels among the checks that pass | run 12, `signoff run --record` |
-| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 12, `signoff run` ir |
+| top setup, both modes, every corner, extracted | 0 ps or better | func +10.2 / +148.8 / +219.8 ps at SS / TT / FF (`soft_ready` to the soft-bit registers); outputs +35.5 / +175.1 / +252.6 ps; shift +7.07 ns (run 12: outputs -50.5 ps at SS at `soft_data[12]`) | run 13, `signoff run --record` |
+| top hold, extracted | 0 ps or better | +20.0 ps, the worst of both modes and three corners (func +24.6 / +25.8 / +20.0 ps at SS / TT / FF, shift the same) | run 13, `signoff run --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, none open; slew 0.3146 ns (0.32), clock slew 57.7 ps at TT (60), `core_clk` port skew 50.1 ps (55.6), DRC clean on 288 windows (run 12: SIGNOFF OPEN, slack and electrical) | run 13, `signoff run --record` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 13, `signoff run` ir |
 | clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.4 ps with 124.0 ps of skew (the domain the same), partitions 548.0 to 551.6 ps with 42.9 ps (pass), gates 275.4 to 279.0 ps once padded, lite 590.8 ps, at SS in func (missed) | run 12, `make clock-report` (runs/12_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func setup -50.6 ps at SS at the `soft_data[12]` output, -8.5 ps at `soft_data[17]`, every other path met; hold +24.9 ps at SS and +5.3 ps at FF (inside the partitions, equal to the partition alone) in both modes (missed at the two outputs) | run 12, `make flat-timing` |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels | runs 10 / 12, `scripts/scan_shift.sh` |
-| SLVT share | at most 32% of cells | 0% of 332,496 cells | run 12, `make slvt-share` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.4 ps with 124.0 ps of skew (the domain the same), partitions 547.9 to 551.6 ps with 42.9 ps (pass), gates 275.3 to 279.0 ps once padded, lite 590.0 ps, at SS in func (missed; 30 figures over) | run 13, `make clock-report` (runs/13_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func setup +9.9 / +217.6 ps at SS / FF, shift +7,080.9 / +7,439.0 ps; hold +24.6 ps at SS and +5.3 ps at FF in both modes (the FF figure inside the partitions, equal to the partition alone) | run 13, `make flat-timing` |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels (22 chains) | runs 10 / 13, `scripts/scan_shift.sh` |
+| SLVT share | at most 32% of cells | 0% of 332,488 cells | run 13, `make slvt-share` |
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | run 10 partition, `signoff run` mutants |
 | line / branch coverage | 90% / 90% | 98.1% / 95.9% | run 10 partition, `signoff run` coverage |
 | four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` on the RTL of run 10 |
-| idle power against full load | at most 15% | 7.64% (5.139 against 67.234 mW, standard cells, 100% of nets traced at both levels) | run 12, `scripts/idle_power.sh` on the routed netlists |
+| idle power against full load | at most 15% | 7.64% (5.138 against 67.233 mW, standard cells, 100% of nets traced at both levels) | run 13, `scripts/idle_power.sh` on the routed netlists |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -79,7 +74,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die. The top's whole sign-off run takes about 45 minutes. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. The top's whole sign-off run took 2,923 s at `-j 8` in run 13, most of it in DRC and the mutant draw. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
 ## CI
 

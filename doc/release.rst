@@ -1,0 +1,28 @@
+Release 1.0
+===========
+
+Release 1.0 of Urbanax-EQ is the commit tagged ``v1.0``, the one that adds this note. Its RTL, constraints and flow are those that built the signed-off databases: the partition of run 10 and the top of run 13 (runs/README.rst). The flow's last change before the release is the fourth ECO round at the top (commit ``d08436c``); the commits after it carry only the runs' records and documents.
+
+What it contains
+----------------
+
+- The RTL of the top level and the equalizer partition (``rtl/``), frozen at commit ``3b36055`` with the later changes that the README lists.
+- The testbench, the reference model and its test bursts (``tb/``, ``model/``, ``tests/``).
+- The constraints of both levels in both modes (``constraints/``), the flow hooks and ECO scripts (``flow/``) and the sign-off configurations (``signoff/``).
+- The project's own checks (``scripts/``): scan shift, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization and the floorplan check.
+- ``make handoff``, which writes the integration views into ``build/handoff`` from the final databases (doc/integration.rst). No generated file is committed.
+
+Verdicts
+--------
+
+``signoff run --release`` on the final databases of this commit's flow:
+
+- ``eq_partition``: SIGNOFF PASS, 29 checks passed, among them ``record``, which compared the figures with run 10's recorded ones (``build/signoff/release_partition``).
+- ``urbanax_eq``: SIGNOFF PASS, 30 checks passed, among them ``record``, which compared the figures with run 13's recorded ones (``build/signoff/release_top``).
+
+The recorded runs behind the README's figures are the partition's of run 10 and the top's of run 13 (``runs/signoff.csv``), the top's on the same partition files.
+
+Known misses
+------------
+
+The clock report, one of the project's own checks, fails 30 figures against the plan's clock targets: the top tree reaches its registers at 607.4 ps at SS against 350 ps, the regional gates at 275.3 to 279.0 ps against 150 ps, ``lite_clk`` at 590.0 ps against 420 ps, and the partition's own tree at 260.4 ps against the planned 220 ps (runs/13_clock_report.txt). Sign-off's clock checks pass at both levels, and every timing check passes with these trees. The row ``clock/urbanax_eq`` of ``signoff/pending`` gives the attempts (runs 8, 9 and 10, and the ECO rounds of runs 11 to 13) and the next step.

@@ -6,20 +6,9 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 Both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
+**Release 1.0** is declared on the commit tagged `v1.0` ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30).
+
 Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open is the project's own clock report: the top's clock tree is about 610 ps deep at SS against the planned 350 ps, and the regional gates and `lite_clk` miss their planned insertion too, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures and the attempts behind them (runs/10_closure.rst, runs/13_eco_ports.rst).
-
-## RTL freeze
-
-The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). Since the freeze the top has changed four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
-
-The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 10 (`make utilization`):
-
-| level | cells | SRAMs | core | utilization | target |
-|---|---|---|---|---|---|
-| partition | 9,448.1 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
-| top | 4,535.0 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.1% | 52% |
-
-The plan's size is corrected to the measured one: about 70,000 cells a partition and 32,000 at the top, against the estimates of 26,000 and 14,000 (doc/plan.rst, Sizes).
 
 ## Targets and measured results
 
@@ -49,12 +38,27 @@ Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. The partition RTL last changed at `62afc48` (its reset is registered at the edge). Since the freeze the top has changed four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
+
+The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 10 (`make utilization`):
+
+| level | cells | SRAMs | core | utilization | target |
+|---|---|---|---|---|---|
+| partition | 9,448.1 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
+| top | 4,535.0 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.1% | 52% |
+
+The plan's size is corrected to the measured one: about 70,000 cells a partition and 32,000 at the top, against the estimates of 26,000 and 14,000 (doc/plan.rst, Sizes).
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the arithmetic, floorplan, clock and power plans.
 - [doc/interface.rst](doc/interface.rst): ports, registers, stream formats, framing, resets and scan chains.
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them.
 - [doc/verification.rst](doc/verification.rst): the testbench runs and the four-state simulation.
+- [doc/integration.rst](doc/integration.rst): the integration notes and the hand-off views.
+- [doc/release.rst](doc/release.rst): the release note of release 1.0.
 
 ## Tools
 
@@ -68,7 +72,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make bench` | the twelve testbench runs in Verilator |
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
 | `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views, and runs `make eco-top` on its routed database) |
-| `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization |
+| `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization; it fails while the clock report fails (see above) |
 | `make handoff` | the hand-off views of both levels into build/handoff (doc/integration.rst) |
 | `make tree-trial-partition` | the clock tree trials on the placed partition |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
@@ -97,4 +101,4 @@ Times of a clean checkout with an empty HOME, at four flow threads and `SIGNOFF_
 | `make early-top` on the synthesized netlist | views, top synthesis | 84 | 1,614 |
 | `make ci` | | | 1,653 |
 
-The same parts one after another take 3,740 s. The partition's synthesis and placement set the length of CI, and `make test` (its mutants) comes next. On the CI machine, at eight threads, the whole of `.ci/run` took 1,067 s for commit `3004cc4`.
+The same parts one after another take 3,740 s. The partition's synthesis and placement set the length of CI, and `make test` (its mutants) comes next. On the CI machine, at eight threads, the whole of `.ci/run` took 1,067 s for commit `3004cc4` and 797 s for commit `7556787`.

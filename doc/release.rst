@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Urbanax-EQ is the commit tagged ``v1.0``, the one that adds this note. Its RTL, constraints and flow are those that built the signed-off databases: the partition of run 10 and the top of run 13 (runs/README.rst). The flow's last change before the release is the fourth ECO round at the top (commit ``d08436c``); the commits after it carry only the runs' records and documents.
+Release 1.0 of Urbanax-EQ is commit ``fd930c7`` (tag ``v1.0``), the commit that added this note. Its RTL, constraints and flow are those that built the signed-off databases: the partition of run 10 and the top of run 13 (runs/README.rst). The flow's last change before the release is the fourth ECO round at the top (commit ``d08436c``); the commits after it carry only the runs' records and documents.
 
 What it contains
 ----------------

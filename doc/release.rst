@@ -20,6 +20,8 @@ Verdicts
 - ``eq_partition``: SIGNOFF PASS, 29 checks passed, among them ``record``, which compared the figures with run 10's recorded ones (``build/signoff/release_partition``).
 - ``urbanax_eq``: SIGNOFF PASS, 30 checks passed, among them ``record``, which compared the figures with run 13's recorded ones (``build/signoff/release_top``).
 
+The parts of ``make signoff`` were run one by one on the same databases: both levels' whole sign-off runs (the partition's recorded on run 10, the top's recorded on run 13, and both again with ``--release``), scan shift at both levels (pass, 22 and 4 chains), the four-state simulation (pass), idle power (7.64%, pass), flat timing (pass), SLVT share (0%, pass), utilization (52.1% and 54.6%, pass) and the clock report (fails 30 figures, below). ``make signoff`` therefore ends with an error, from the clock report alone.
+
 The recorded runs behind the README's figures are the partition's of run 10 and the top's of run 13 (``runs/signoff.csv``), the top's on the same partition files.
 
 Known misses

@@ -64,7 +64,7 @@ Sign-off before and after
 Top sign-off
 ------------
 
-The recorded whole run (``signoff run signoff/urbanax_eq.toml -j 8 --record``, 2,923 s) on run 13's finished top, with run 10's partition files (GDS hash ``3982f7507ca27f49`` unchanged), is **SIGNOFF PASS** with 29 checks passed and none open:
+The recorded whole run (``signoff run signoff/urbanax_eq.toml -j 8 --record``, 2,923 s) on run 13's finished top, with run 10's partition files (GDS hash ``3982f7507ca27f49`` unchanged), is **SIGNOFF PASS** with 29 checks passed and none open (excerpt of its lines):
 
 ::
 
@@ -94,5 +94,5 @@ Own checks on the same databases
 What was not done
 -----------------
 
-- The soft-bit port registers stay at the channel's east end. The floorplan plan puts the collector's port registers at the band's east end, beside the ports; the placer did not, since their other pins lie in the channel. A fence or placement guide for them belongs in the next full run, and the sliver beside each partition should then carry a routing blockage, so that nets cross over the partitions on M7.
+- The soft-bit port registers stay at the channel's east end. The floorplan plan puts the collector's port registers at the band's east end, beside the ports; the placer put them at the channel's east end, and no placement guide held them. A fence or placement guide for them belongs in the next full run, and the sliver beside each partition should then carry a routing blockage, so that nets cross over the partitions on M7.
 - The step runs as its own target after the third round, on that round's database. ``make eco-top`` from a clean build runs all four rounds in order.

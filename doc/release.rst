@@ -27,4 +27,4 @@ The recorded runs behind the README's figures are the partition's of run 10 and 
 Known misses
 ------------
 
-The clock report, one of the project's own checks, fails 30 figures against the plan's clock targets: the top tree reaches its registers at 607.4 ps at SS against 350 ps, the regional gates at 275.3 to 279.0 ps against 150 ps, ``lite_clk`` at 590.0 ps against 420 ps, and the partition's own tree at 260.4 ps against the planned 220 ps (runs/13_clock_report.txt). Sign-off's clock checks pass at both levels, and every timing check passes with these trees. The row ``clock/urbanax_eq`` of ``signoff/pending`` gives the attempts (runs 8, 9 and 10, and the ECO rounds of runs 11 to 13) and the next step.
+The clock report, one of the project's own checks, fails 30 figures against the specification's clock limits (insertion and skew of ``core_clk`` and ``lite_clk``): the top tree reaches its registers at 607.4 ps at SS against 350 ps, the regional gates at 275.3 to 279.0 ps against 150 ps, ``lite_clk`` at 590.0 ps against 420 ps, skew across the ``core_clk`` domain is 124.0 ps against 100 ps, and the partition's own tree takes 260.4 ps against the 220 ps that the plan allots it (runs/13_clock_report.txt). Sign-off's clock checks pass at both levels, and every timing check passes with these trees. The row ``clock/urbanax_eq`` of ``signoff/pending`` gives the attempts (runs 8, 9 and 10, and the ECO rounds of runs 11 to 13) and the next step.

@@ -89,7 +89,7 @@ Own checks on the same databases
 - Idle power (``scripts/idle_power.sh 6_final``): 5.138 mW against 67.233 mW of standard-cell power, 7.64% (limit 15%), every net of both levels traced.
 - SLVT share (``make slvt-share``): 0% of 332,488 cells.
 - Scan shift of the partition alone (``scripts/scan_shift.sh eq_partition``), the four-state simulation (``scripts/xcheck.sh``) and utilization (``make utilization``, 52.1% and 54.6% at the floorplan) were run again and pass; their inputs are those of run 10.
-- Clock report (``make clock-report``, runs/13_clock_report.txt): fails 30 figures as in run 12, within 0.8 ps of run 12's; the ECO round did not touch the trees. Top insertion 607.4 ps at SS against the planned 350 ps.
+- Clock report (``make clock-report``, runs/13_clock_report.txt): fails 30 figures as in run 12, within 0.8 ps of run 12's; the ECO round did not touch the trees. Top insertion 607.4 ps at SS against the specification's 350 ps.
 
 What was not done
 -----------------

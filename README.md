@@ -6,9 +6,9 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 Both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
-**Release 1.0** is declared on commit `fd930c7` (tag `v1.0`) ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30).
+**Release 1.0** is declared on commit `fd930c7` (tag `v1.0`) ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30), with the specification's clock insertion and skew targets missed as listed below.
 
-Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open is the project's own clock report: the top's clock tree is about 610 ps deep at SS against the planned 350 ps, and the regional gates and `lite_clk` miss their planned insertion too, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures and the attempts behind them (runs/10_closure.rst, runs/13_eco_ports.rst).
+Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open are the specification's clock targets, which the project's own clock report measures: the top's registers are reached about 607 ps after the `core_clk` pin at SS against the specification's 350 ps, the regional gates at 275 to 279 ps against 150 ps, `lite_clk` at 590 ps against 420 ps, and skew across the domain is 124 ps against 100 ps, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures, the three attempts behind them and what limits them (runs/10_closure.rst, runs/13_eco_ports.rst).
 
 ## Targets and measured results
 

@@ -28,3 +28,14 @@ Known misses
 ------------
 
 The clock report, one of the project's own checks, fails 30 figures against the specification's clock limits (insertion and skew of ``core_clk`` and ``lite_clk``): the top tree reaches its registers at 607.4 ps at SS against 350 ps, the regional gates at 275.3 to 279.0 ps against 150 ps, ``lite_clk`` at 590.0 ps against 420 ps, skew across the ``core_clk`` domain is 124.0 ps against 100 ps, and the partition's own tree takes 260.4 ps against the 220 ps that the plan allots it (runs/13_clock_report.txt). Sign-off's clock checks pass at both levels, and every timing check passes with these trees. The row ``clock/urbanax_eq`` of ``signoff/pending`` gives the attempts (runs 8, 9 and 10, and the ECO rounds of runs 11 to 13) and the next step.
+
+Rebuilding from the checkout
+----------------------------
+
+A ``make signoff`` from a clean checkout of commit ``584a938`` (this release and its records), with ``build/`` empty, rebuilt the partition exactly and failed at the top:
+
+- The partition's flow took 3,701 s. ``signoff run`` gave SIGNOFF PASS with 29 checks and ``record`` 17 of 17 (setup +70.3 ps, hold +5.3 ps, 71,327 cells, as run 10). Scan shift, the four-state simulation and utilization passed on it.
+- The top's routing stage crashed. Its own repair on the extracted detailed routes (``route_eco.tcl``) read setup -60.9 ps and hold -385.8 ps, against run 10's -17.4 and -357.6 ps, ran ``repair_timing -setup`` with ``global_route -start_incremental`` open, cloned one gate near iteration 22, and OpenROAD ended on signal 11 at iteration 26, 30 minutes into the stage. The top had no GDS, so its sign-off, scan shift, idle power, flat timing, clock report and SLVT share did not run.
+- The top of run 10 read run 9's partition views up to detailed routing, and runs 11 to 13 continued from its database. No committed path of ``make`` leads to run 13.
+
+The partition of release 1.0 therefore rebuilds and signs off from its checkout, and its top does not. The top's verdicts above stand for the recorded databases of run 13 only.

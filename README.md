@@ -10,6 +10,8 @@ Both levels are **signed off**. The partition's recorded sign-off on run 10 is S
 
 Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open are the specification's clock targets, which the project's own clock report measures: the top's registers are reached about 607 ps after the `core_clk` pin at SS against the specification's 350 ps, the regional gates at 275 to 279 ps against 150 ps, `lite_clk` at 590 ps against 420 ps, and skew across the domain is 124 ps against 100 ps, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures, the three attempts behind them and what limits them (runs/10_closure.rst, runs/13_eco_ports.rst).
 
+**Release 1.0 does not rebuild from its checkout at the top level.** A `make signoff` from a clean checkout of commit `584a938`, with `build/` empty, rebuilt the partition exactly: its flow took 3,701 s, and `signoff run` gave SIGNOFF PASS with 29 checks, `record` 17 of 17 (setup +70.3 ps, hold +5.3 ps, 71,327 cells, as run 10), and the partition's scan shift, four-state simulation and utilization passed. The top did not reach a GDS. In the routing stage's own repair (`flow/urbanax_eq/route_eco.tcl`), on the extracted detailed routes, `repair_timing -setup` ran with the incremental global router open, cloned a gate and OpenROAD ended on signal 11, 30 minutes into the stage, so the top's sign-off, its scan shift, idle power, flat timing, clock report and SLVT share did not run. Apart from the crash, no committed path of `make` leads to run 13: run 10's top read run 9's partition views up to detailed routing, and runs 11 to 13 continued from its database. The top of release 1.0 is therefore a recorded result, not one that its checkout reproduces.
+
 ## Targets and measured results
 
 Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 13, run 12's routed top after the fourth ECO round of commit `d08436c`, unless another run is named.

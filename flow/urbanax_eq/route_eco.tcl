@@ -19,10 +19,16 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
   }
+  # On a routed database the repair only sizes and buffers. A clone move
+  # with the incremental router open ended OpenROAD on signal 11 in a
+  # rebuild from a clean checkout, four iterations after the clone, while
+  # the ECO rounds, which never clone, pin-swap or remove buffers, ran four
+  # times on routed databases without a fault.
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  set routed_moves {-skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
   foreach step {setup hold} {
-    if {[catch {repair_timing_helper -$step -max_buffer_percent 40} message]} {
+    if {[catch {repair_timing_helper -$step -max_buffer_percent 40 {*}$routed_moves} message]} {
       utl::warn FLW 950 "ECO: $step repair stopped: $message"
     }
   }

@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 all: place-top
 
 include flow/flow.mk
+include flow/stamps.mk
 include flow/signoff_scripts.mk
 include flow/handoff.mk
 
@@ -28,30 +29,43 @@ test:
 
 # SIGN-OFF
 # Both levels' whole sign-off runs and the project's own checks. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. A
+# part whose inputs are unchanged since its last run gives that run's
+# verdict again without running (flow/stamps.mk).
 SIGNOFF_PARTS = signoff-partition signoff-top scan-shift-partition scan-shift-top \
                 xcheck idle-power flat-timing clock-report slvt-share utilization
 
 signoff:
 	$(MAKE) -k $(SIGNOFF_PARTS)
 
+SIGNOFF_INPUTS = --file signoff/$(1).toml --file signoff/pending --version-of 'signoff --version' \
+                 --result build/signoff/$(1)/report.json
+SCAN_INPUTS    = --file scripts/scan_shift.sh --value 'SCAN_CHAINS=$(SCAN_CHAINS)'
+
 signoff-partition: final-partition
-	signoff run signoff/eq_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/eq_partition
+	$(call check_stage,signoff-partition,$(call SIGNOFF_INPUTS,eq_partition) --after $(STAMP_DIR)/eq_partition/gds.json) \
+	  signoff run signoff/eq_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/eq_partition
 
 signoff-top: final-top
-	signoff run signoff/urbanax_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/urbanax_eq
+	$(call check_stage,signoff-top,$(call SIGNOFF_INPUTS,urbanax_eq) --after $(STAMP_DIR)/urbanax_eq/gds.json) \
+	  signoff run signoff/urbanax_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/urbanax_eq
 
 scan-shift-partition: final-partition
-	SCAN_BUILD=build/scan/eq_partition scripts/scan_shift.sh eq_partition
+	$(call check_stage,scan-shift-partition,$(SCAN_INPUTS) --after $(STAMP_DIR)/eq_partition/finish.json) \
+	  env SCAN_BUILD=build/scan/eq_partition scripts/scan_shift.sh eq_partition
 
 scan-shift-top: final-top
-	SCAN_BUILD=build/scan/urbanax_eq scripts/scan_shift.sh urbanax_eq
+	$(call check_stage,scan-shift-top,$(SCAN_INPUTS) --after $(STAMP_DIR)/urbanax_eq/finish.json \
+	  --after $(STAMP_DIR)/eq_partition/finish.json) env SCAN_BUILD=build/scan/urbanax_eq scripts/scan_shift.sh urbanax_eq
 
 xcheck:
-	scripts/xcheck.sh
+	$(call check_stage,xcheck,--file scripts/xcheck.sh --file design.json --file tb/xcheck_tb.sv --file tb/models \
+	  --value 'RTL_FILES=$(RTL_FILES)') scripts/xcheck.sh
 
 idle-power: final-top
-	POWER_BUILD=build/power/6_final scripts/idle_power.sh 6_final
+	$(call check_stage,idle-power,--file scripts/idle_power.sh --value 'POWER_REUSE_TRACE=$(POWER_REUSE_TRACE)' \
+	  --after $(STAMP_DIR)/urbanax_eq/finish.json --after $(STAMP_DIR)/eq_partition/finish.json \
+	  --after $(STAMP_DIR)/eq_partition/views.json) env POWER_BUILD=build/power/6_final scripts/idle_power.sh 6_final
 
 # CI
 # Four groups run side by side: the bench, the signoff test, the partition's
@@ -71,7 +85,7 @@ ci:
 # ORFS gives yosys's netlist and SDC as two targets of one rule, so every flow
 # call runs with one job, or make would start synthesis twice.
 ci-global-place-partition:
-	$(ORFS) -j1 DESIGN_CONFIG=$(PARTITION_CONFIG) $(PARTITION_RESULTS)/$(CI_GLOBAL_PLACE).odb
+	$(MAKE) -j1 global-place-partition
 
 ci-place-partition: ci-global-place-partition
 	$(MAKE) -j1 place-partition

@@ -23,39 +23,51 @@ PARTITION_CORNERS    := slow fast typ
 PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
-.PHONY: synth-partition place-partition cts-partition final-partition abstract-partition views-partition tree-trial-partition
-.PHONY: synth-top place-top cts-top route-top eco-top final-top power-sources
+.PHONY: synth-partition floorplan-partition global-place-partition place-partition cts-partition grt-partition route-partition
+.PHONY: final-partition abstract-partition views-partition tree-trial-partition
+.PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top eco-top final-top power-sources
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
 # PARTITION
-synth-partition:
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) synth
+# Each stage runs only where its stamp differs (flow/stamps.mk).
+PARTITION_VIEW_FILES := eq_partition.lef eq_partition_*.lib
 
-place-partition: synth-partition
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) place
+synth-partition:
+	$(call flow_stage,eq_partition,synth,first synth,,1_synth.odb 1_synth.sdc,$(STAMP_CLEAR_SYNTH) $(PARTITION_VIEW_FILES),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan-partition: synth-partition
+	$(call flow_stage,eq_partition,floorplan,floorplan,eq_partition/synth,2_floorplan.odb 2_floorplan.sdc,$(STAMP_CLEAR_FLOORPLAN) $(PARTITION_VIEW_FILES),do-floorplan)
+
+# Global placement is a stage of its own, because CI stops there.
+global-place-partition: floorplan-partition
+	$(call flow_stage,eq_partition,global_place,place,eq_partition/floorplan,3_3_place_gp.odb,$(STAMP_CLEAR_GLOBAL_PLACE) $(PARTITION_VIEW_FILES),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-partition: global-place-partition
+	$(call flow_stage,eq_partition,place,place,eq_partition/global_place,3_place.odb 3_place.sdc,$(STAMP_CLEAR_PLACE) $(PARTITION_VIEW_FILES),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-partition: place-partition
-	$(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) cts
+	$(call flow_stage,eq_partition,cts,cts,eq_partition/place,4_cts.odb 4_cts.sdc,$(STAMP_CLEAR_CTS) $(PARTITION_VIEW_FILES),do-cts)
 
-# ORFS merges the GDS again on every call of finish, since its KLayout check
-# is a phony prerequisite, and each merge writes a file with a new hash. The
-# merge is called only where the final DEF is newer than the GDS, so that a
-# level's recorded sign-off keeps its GDS.
-define orfs_finish
-	$(ORFS) DESIGN_CONFIG=$(1) $(2)/6_final.v $(2)/6_final.sdc
-	if [ ! -f $(2)/6_final.gds ] || [ $(2)/6_final.def -nt $(2)/6_final.gds ]; then \
-	  $(ORFS) DESIGN_CONFIG=$(1) finish; \
-	fi
-endef
+grt-partition: cts-partition
+	$(call flow_stage,eq_partition,grt,grt,eq_partition/cts,5_1_grt.odb 5_1_grt.sdc,$(STAMP_CLEAR_GRT) $(PARTITION_VIEW_FILES),do-5_1_grt)
 
-final-partition: cts-partition
-	$(call orfs_finish,$(PARTITION_CONFIG),$(PARTITION_RESULTS))
+route-partition: grt-partition
+	$(call flow_stage,eq_partition,route,route,eq_partition/grt,5_route.odb 5_route.sdc,$(STAMP_CLEAR_ROUTE) $(PARTITION_VIEW_FILES),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The GDS is merged in a stage of its own, so that a level's recorded
+# sign-off keeps its GDS while the stages before it stand.
+final-partition: route-partition
+	$(call flow_stage,eq_partition,finish,final,eq_partition/route,6_final.odb 6_final.v 6_final.sdc 6_final.def,6_* $(PARTITION_VIEW_FILES),do-finish)
+	$(call flow_stage,eq_partition,gds,final,eq_partition/finish,6_final.gds,$(STAMP_CLEAR_GDS),-o $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds)
 
 abstract-partition: $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-partition,place-partition)
-	$(MAKE) --no-print-directory $(PARTITION_VIEWS)
-
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb flow/eq_partition/abstract.tcl constraints/eq_partition.sdc
-	$(MAKE) --no-print-directory views-partition
+	$(STAMP_RUN) $(STAMP_DIR)/eq_partition/views.json --stage eq_partition/views \
+	  --config flow/eq_partition/config.mk --file flow/eq_partition/abstract.tcl \
+	  --value PARTITION_VIEW_STAGE=$(PARTITION_VIEW_STAGE) --value 'PARTITION_CORNERS=$(PARTITION_CORNERS)' \
+	  --after $(STAMP_DIR)/eq_partition/$(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),finish,place).json \
+	  --data $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb \
+	  $(foreach view,$(PARTITION_VIEWS),--result $(view) --clear $(view)) \
+	  -- $(MAKE) --no-print-directory views-partition
 
 # Writes the views from PARTITION_VIEW_STAGE as it stands, so that the top
 # level can start from an earlier stage while the partition is routed.
@@ -72,36 +84,61 @@ tree-trial-partition: place-partition
 	TRIAL_BUILD=$(abspath build/tree_trial) flow/tree_trial/run.sh
 
 # TOP LEVEL
+# Synthesis stops at the netlist, since the database is written with the
+# partition's views, which the floorplan stage waits for.
 synth-top:
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_RESULTS)/1_2_yosys.v
+	$(call flow_stage,urbanax_eq,synth,first synth,,1_2_yosys.v 1_2_yosys.sdc,$(STAMP_CLEAR_SYNTH),do-yosys-canonicalize do-yosys)
 
-place-top: synth-top abstract-partition
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) place
+floorplan-top: synth-top abstract-partition
+	$(call flow_stage,urbanax_eq,floorplan,synth floorplan,urbanax_eq/synth eq_partition/views,2_floorplan.odb 2_floorplan.sdc,1_synth.* $(STAMP_CLEAR_FLOORPLAN),do-1_synth do-floorplan)
+
+global-place-top: floorplan-top
+	$(call flow_stage,urbanax_eq,global_place,place,urbanax_eq/floorplan,3_3_place_gp.odb,$(STAMP_CLEAR_GLOBAL_PLACE),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-top: global-place-top
+	$(call flow_stage,urbanax_eq,place,place,urbanax_eq/global_place,3_place.odb 3_place.sdc,$(STAMP_CLEAR_PLACE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-top: place-top
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) cts
+	$(call flow_stage,urbanax_eq,cts,cts,urbanax_eq/place,4_cts.odb 4_cts.sdc,$(STAMP_CLEAR_CTS),do-cts)
 
-route-top: cts-top
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_RESULTS)/5_2_route.odb
+grt-top: cts-top
+	$(call flow_stage,urbanax_eq,grt,grt,urbanax_eq/cts,5_1_grt.odb 5_1_grt.sdc,$(STAMP_CLEAR_GRT),do-5_1_grt)
+
+# Fill follows the ECO rounds, in the finish stage.
+route-top: grt-top
+	$(call flow_stage,urbanax_eq,route,route,urbanax_eq/grt,5_2_route.odb,$(STAMP_CLEAR_ROUTE),do-5_2_route)
 
 # ECO ON THE ROUTED TOP
 # The routing stage repairs hold in function on its extracted routes
 # (route_eco.tcl). Two sessions follow on its database: hold in shift, then
 # the clock fixes and slew, setup and hold in function, with every changed
-# net routed again. The routed database is kept as 5_2_route_pre_eco.odb and
-# the ECO's result takes the stage's name, so that finish continues from it.
+# net routed again. The routed database is kept as 5_2_route_pre_eco.odb,
+# which only a new run of the routing stage removes, and the ECO's result
+# takes the stage's name, so that finish continues from it.
 TOP_ECO_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_shift.tcl eco_clock.tcl eco_route.tcl)
 TOP_ECO_RUN      = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RUN_SCRIPT=$(abspath flow/urbanax_eq/$(1)) \
                    RUN_LOG_NAME_STEM=$(basename $(1)) $(2) run
 
+# Each round is a stage with a stamp of its own (flow/stamps.mk). The stage
+# removes the round's marker and later results, and makes the marker with
+# the round before taken as old (-o), so that make does not go back to it.
+# The stamps do not see a change to the rules below, so a changed rule needs
+# its round's stamp removed.
+top_eco_stage = $(STAMP_RUN) $(STAMP_DIR)/urbanax_eq/$(1).json --stage urbanax_eq/$(1) \
+                --config flow/urbanax_eq/config.mk $(addprefix --file ,$(3)) \
+                --value FLOW_THREADS=$(FLOW_THREADS) --value 'TOP_ECO2_STEPS=$(TOP_ECO2_STEPS)' \
+                --after $(STAMP_DIR)/urbanax_eq/$(2).json $(foreach result,$(4),--result $(TOP_RESULTS)/$(result)) \
+                $(foreach removed,$(5) $(STAMP_CLEAR_FINISH),--clear '$(TOP_RESULTS)/$(removed)') \
+                -- $(MAKE) --no-print-directory $(addprefix -o $(TOP_RESULTS)/,$(6)) $(TOP_RESULTS)/$(7)
+
 eco-top: route-top
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco.done
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_eco.done
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_8_eco.done
+	$(call top_eco_stage,eco1,route,$(TOP_ECO_SCRIPTS),5_4_eco.done 5_2_route_eco1.odb,5_4_eco.done 5_2_route_eco[1-3].odb 5_4_eco_* 5_[6-8]_eco_* 5_[6-8]_eco.critical,,5_4_eco.done)
+	$(call top_eco_stage,eco2,eco1,$(TOP_ECO2_SCRIPTS),5_5_eco.done 5_2_route_eco2.odb,5_5_eco.done 5_2_route_eco[2-3].odb 5_[6-8]_eco_* 5_[6-8]_eco.critical,5_4_eco.done,5_5_eco.done)
+	$(call top_eco_stage,eco3,eco2,$(TOP_ECO2_SCRIPTS),5_7_eco.done 5_2_route_eco3.odb,5_7_eco.done 5_2_route_eco3.odb 5_[7-8]_eco_* 5_7_eco.critical,5_5_eco.done,5_7_eco.done)
+	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_ports.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done 5_8_eco_ports.odb,5_8_eco.done 5_8_eco_*,5_7_eco.done,5_8_eco.done)
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
-	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $@ ]; then \
+	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 	fi
 	$(call TOP_ECO_RUN,eco_shift.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb)
@@ -176,7 +213,8 @@ $(TOP_RESULTS)/5_8_eco.done: $(TOP_RESULTS)/5_7_eco.done flow/urbanax_eq/eco_por
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $@
 
 final-top: eco-top
-	$(call orfs_finish,$(TOP_CONFIG),$(TOP_RESULTS))
+	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco4,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call flow_stage,urbanax_eq,gds,final,urbanax_eq/finish eq_partition/gds,6_final.gds,$(STAMP_CLEAR_GDS),-o $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds)
 
 # The feed points under the pads follow the outline, so the [power] table of
 # signoff/urbanax_eq.toml is printed again whenever the outline changes.

@@ -59,9 +59,16 @@ $(HANDOFF_PARTITION_VIEWS):
 	cp $< $@
 
 # TOP LEVEL ABSTRACT AND TIMING MODELS
+# A fresh checkout makes the scripts newer than the views, so make calls
+# these recipes again, and the stamps keep them from running while the
+# content of their inputs stays the same (flow/stamps.mk).
+HANDOFF_STAMP = $(STAMP_RUN) $(STAMP_DIR)/handoff/$(notdir $@).json --stage handoff/$(notdir $@) \
+                --config flow/urbanax_eq/config.mk --value HANDOFF_THREADS=$(HANDOFF_THREADS) --result $@
+
 $(HANDOFF)/lef/urbanax_eq.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/handoff_lef.tcl
 	mkdir -p $(@D)
-	$(HANDOFF_ORFS) HANDOFF_LEF=$@ RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) \
+	$(HANDOFF_STAMP) --file flow/handoff_lef.tcl --data $(HANDOFF_TOP_RESULTS)/6_final.odb \
+	  -- $(HANDOFF_ORFS) HANDOFF_LEF=$@ RUN_SCRIPT=$(abspath flow/handoff_lef.tcl) \
 	  RUN_LOG_NAME_STEM=handoff_lef run || { rm -f $@; exit 1; }
 	test -s $@
 
@@ -70,7 +77,9 @@ $(HANDOFF_TOP_LIBS): $(HANDOFF)/lib/urbanax_eq_%.lib: $(HANDOFF_TOP_RESULTS)/6_f
                      $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_PARTITION_RESULTS)/eq_partition_%.lib \
                      constraints/urbanax_eq.sdc flow/handoff_lib.tcl
 	mkdir -p $(@D)
-	$(HANDOFF_ORFS) CORNERS=$* HANDOFF_LIB=$@ RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) \
+	$(HANDOFF_STAMP) --file flow/handoff_lib.tcl --file constraints/urbanax_eq.sdc --value CORNERS=$* \
+	  $(addprefix --data ,$(filter-out %.sdc %.tcl,$^)) \
+	  -- $(HANDOFF_ORFS) CORNERS=$* HANDOFF_LIB=$@ RUN_SCRIPT=$(abspath flow/handoff_lib.tcl) \
 	  RUN_LOG_NAME_STEM=handoff_lib_$* run || { rm -f $@; exit 1; }
 	test -s $@
 

@@ -27,24 +27,36 @@ own-checks:
 	exit $$status
 
 # TIMING SESSIONS
-# A failed run leaves no record behind, so the next make runs it again.
-$(STA_SESSIONS): $(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(FINAL_SPEFS) \
-                 constraints/urbanax_eq.sdc constraints/eq_partition.sdc \
-                 scripts/sta_sessions.py scripts/sta_session.tcl
-	python3 scripts/sta_sessions.py --out $(CHECKS_OUT)/sta \
+# The sessions and each check below run only where the content of what they
+# read has changed (flow/stamps.mk), and a check that does not run gives its
+# last verdict again. A failed session run writes no stamp, so the next make
+# runs it again.
+.PHONY: sta-sessions
+
+sta-sessions:
+	$(STAMP_RUN) $(STAMP_DIR)/checks/sta-sessions.json --stage sta-sessions \
+	  --file scripts/sta_sessions.py --file scripts/sta_session.tcl --file scripts/placed_parasitics.tcl \
+	  --file flow/common.mk --file flow/urbanax_eq/config.mk --file flow/eq_partition/config.mk \
+	  --file constraints/urbanax_eq.sdc --file constraints/eq_partition.sdc \
+	  $(foreach file,$(FINAL_TOP_NETLIST) $(FINAL_PARTITION_NETLIST) $(FINAL_SPEFS),--data $(file)) \
+	  --result $(STA_SESSIONS) --clear $(STA_SESSIONS) \
+	  -- python3 scripts/sta_sessions.py --out $(CHECKS_OUT)/sta \
 	  --top-netlist $(FINAL_TOP_NETLIST) --partition-netlist $(FINAL_PARTITION_NETLIST) \
-	  --top-spef '$(FINAL_TOP_SPEF)' --partition-spef '$(FINAL_PARTITION_SPEF)' \
-	  || { rm -f $@; exit 1; }
+	  --top-spef '$(FINAL_TOP_SPEF)' --partition-spef '$(FINAL_PARTITION_SPEF)'
 
-flat-timing: $(STA_SESSIONS)
-	python3 scripts/flat_timing.py $(CHECKS_OUT)/sta
+flat-timing: sta-sessions
+	$(call check_stage,flat-timing,--file scripts/flat_timing.py --after $(STAMP_DIR)/checks/sta-sessions.json) \
+	  python3 scripts/flat_timing.py $(CHECKS_OUT)/sta
 
-clock-report: $(STA_SESSIONS)
-	python3 scripts/clock_report.py $(CHECKS_OUT)/sta
+clock-report: sta-sessions
+	$(call check_stage,clock-report,--file scripts/clock_report.py --after $(STAMP_DIR)/checks/sta-sessions.json) \
+	  python3 scripts/clock_report.py $(CHECKS_OUT)/sta
 
 # CELLS AND AREA
 slvt-share:
-	python3 scripts/slvt_share.py --top $(FINAL_TOP_ODB) --partition $(FINAL_PARTITION_ODB)
+	$(call check_stage,slvt-share,--file scripts/slvt_share.py --data $(FINAL_TOP_ODB) --data $(FINAL_PARTITION_ODB)) \
+	  python3 scripts/slvt_share.py --top $(FINAL_TOP_ODB) --partition $(FINAL_PARTITION_ODB)
 
 utilization:
-	python3 scripts/utilization.py $(UTILIZATION_ODBS)
+	$(call check_stage,utilization,--file scripts/utilization.py $(addprefix --data ,$(UTILIZATION_ODBS))) \
+	  python3 scripts/utilization.py $(UTILIZATION_ODBS)

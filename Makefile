@@ -14,6 +14,7 @@ include flow/handoff.mk
 # FUNCTION
 cases:
 	cd model && python3 make_cases.py --out ../tests/cases/bursts
+	python3 tests/make_corners.py --out tests/cases/corners
 
 model:
 	cd model && python3 whitening_gain.py --bursts 30 --snr 4

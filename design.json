@@ -81,7 +81,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bursts"
+      "tests/cases/bursts",
+      "tests/cases/corners"
     ],
     "seconds": 12,
     "plusargs": [

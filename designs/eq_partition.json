@@ -54,12 +54,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bursts"
+      "tests/cases/bursts",
+      "tests/cases/corners"
     ],
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",

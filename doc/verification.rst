@@ -31,6 +31,44 @@ The reference model writes three files into ``tests/cases/bursts/``, which the b
 
 Burst (t % 3) * 16 + c is sent on carrier c in the t-th timeslot of a run, unless a run says otherwise. Bursts 32 to 47 use other training sequences than bursts 0 to 31, so the third timeslot of a run changes the ``CARRIER`` registers. A missing or short file fails the run.
 
+Corner bursts
+~~~~~~~~~~~~~
+
+The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal ``d`` of 17 to 22 bits, weight exponents of 22 to 29 and no ``d`` at the floor of 1. Much of the normalization, the weights and the trellis is therefore never reached by it. ``tests/make_corners.py`` builds 14 corner bursts with the reference model and writes them in the same three files to ``tests/cases/corners/``. The bench loads them after the library as bursts 48 to 61, and the ``backpressure`` run sends them. Except for the full-scale bursts, taps and noise are integers in the derotated domain, so a burst without noise leaves every residual at exactly 0. Each burst is drawn again until the model shows the property in the table, and the script fails when none of 400 draws has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - burst
+     - stimulus
+     - property checked in the model
+   * - 48
+     - noise alone at full scale, samples clipped at 32767
+     - noise exponent 8, and the backward soft bits change when state 15 starts at the metric of the start state
+   * - 49
+     - weak burst, signal 0 dB above the noise in every subchannel
+     - the soft bits of both halves change when every state starts at 0
+   * - 50
+     - no noise
+     - covariance 0, every ``d`` at the floor of 1
+   * - 51
+     - one noise source seen equally on all four subchannels
+     - ``d[1]`` to ``d[3]`` at the floor of 1
+   * - 52 to 58
+     - noise of a different level in each subchannel, signal 6 dB above it
+     - together, a ``d`` of every bit length from 1 to 22
+   * - 59
+     - only the training sequence, on subchannel 0, through one tap with an echo at delay 5
+     - exact taps, every data symbol 0, so every compare of both trellises is a tie
+   * - 60
+     - signal near full scale, little noise
+     - some ``y - expected`` saturate at 16 bits
+   * - 61
+     - every sample -32768 and every training bit 1
+     - every tap sum is 2^19, so every tap saturates at 32767, and the noise exponent is 13
+
+The echo of burst 59 lies one symbol beyond the five taps, and the training sequence's correlation property makes it invisible to the channel estimate. It therefore shows up only in the covariance, which gives subchannel 0 a small ``d`` (59) while the other subchannels are silent.
+
 Reference behaviour in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -50,7 +88,7 @@ Resets fall asynchronously and are held for exactly their minimum low time: two 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All runs together simulate about 1.37 ms, which takes about 23 s of processor time on the RTL.
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.49 ms, which takes about 18 s of processor time on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +121,7 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.37 ms
      - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion
      - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events
    * - ``backpressure``
-     - six carriers over two timeslots with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot
+     - the 14 corner bursts on seven carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot
      - words stay unchanged until taken, bursts leave in completion order
    * - ``overrun``
      - six carriers over two timeslots with ``soft_ready`` held low until the end
@@ -156,6 +194,87 @@ The script prints one ``XCHECK FAIL`` line for each output at its first unknown 
 - Icarus leaves out the concurrent assertion of the top level (``-gsupported-assertions``), and ``if`` on an unknown condition takes the ``else`` branch, as in any RTL simulation.
 - Its first run found ``soft_last``, ``axi_bresp`` and ``axi_rresp`` unknown from reset until the first transfer on their channel, because their registers were loaded only by a transfer and had no reset. Their valid was 0 all that time. The three registers are now reset, and the check passes.
 
+Mutants
+-------
+
+Sign-off draws its mutants over the RTL of each level, 30 over all modules and 20 more in control logic, and reruns the bench on each: the partition with ``signoff/eq_partition.toml`` and the runs in ``designs/eq_partition.json``, the top with ``signoff/urbanax_eq.toml`` and the runs in ``design.json``. In the partition's draw every copy of the partition is mutated. In the top's draw a mutant sits in one instance, so the burst that shows it must reach that partition. Burst 48 is the first burst of the ``backpressure`` run and always goes to ``u_partition0``.
+
+The partition's bench ran only the workload, whose ``soft_ready`` is always 1. Only the ``backpressure`` run holds results on the port and sends the corner bursts, so the partition's bench must run it as well.
+
+Clean draws of both levels left the survivors below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw, number
+     - mutant
+     - why no run saw it
+     - caught by
+   * - partition, all, 1
+     - ``branch_metric.sv`` line 33: ``square8`` adds 16 to ``low_square_q`` of unit 0 when bit 6 of the magnitude is set
+     - With the library's weight exponents of 22 or more the extra 16 in ``|delta|^2`` is far below one unit of a term. It needs a small ``d``, a term below 4,095 with ``|delta|`` of 64 or more, and then reaches a soft bit only through a close compare.
+     - ``backpressure``, burst 59 (every compare a tie) and burst 54
+   * - partition, all, 17
+     - ``decision_sram.sv`` line 37: bit 21 of ``mem_rdata`` inverted on the hold path, so it toggles in every cycle without a read
+     - The result sender leaves a soft-bit word in that register while the result port is held, and traceback reads the register only in the cycle after it loads. The workload run never holds the port.
+     - ``backpressure``
+   * - partition, all, 19
+     - ``branch_metric.sv`` line 184: bit 18 of weight row 1 of unit 2 stuck at 1, which adds 2^18 to the product
+     - The library's exponents of 22 or more shift the extra 2^18 away, except for an occasional carry.
+     - ``backpressure``, bursts 49 to 52 and later ones
+   * - partition, all, 29
+     - ``covariance_estimator.sv`` line 153: ``leading_zeros`` gives 2 instead of 10 for a ``d`` of 12 bits
+     - No library burst has a ``d`` shorter than 17 bits.
+     - ``backpressure``, bursts 49 and 55
+   * - partition, control, 90
+     - ``metric_bank.sv`` line 41: ``result_step`` has no reset
+     - equivalent (below)
+     -
+   * - partition, control, 94
+     - ``covariance_estimator.sv`` line 627: the clamp of ``d`` to 1 never writes
+     - No library burst has a ``d`` at or below 0 before the floor.
+     - ``backpressure``, bursts 52 to 54, whose ``d[0]`` is at the floor
+   * - partition, control, 101
+     - ``whitener.sv`` line 62: the ``LEAD`` label of the ``lead`` logic matches ``IDLE``
+     - changes only the latency (below)
+     -
+   * - top, all, 1
+     - ``branch_scheduler.sv`` line 49: ``step`` of ``u_partition0`` has no reset
+     - equivalent (below)
+     -
+   * - top, all, 2
+     - ``clock_reset.sv`` line 186: ``gate_enable[3]`` stuck at 1
+     - The regional gate of ``u_partition3`` stays open. This changes power only (see the limits below).
+     -
+   * - top, all, 20
+     - ``trellis.sv`` line 62: state 15 of the backward trellis of ``u_partition0`` starts at 0
+     - No library burst is weak enough for state 15 to survive the first four steps.
+     - ``backpressure``, burst 48
+   * - top, control, 100
+     - ``branch_scheduler.sv`` line 60: bit 1 of the next ``step`` of ``u_partition1`` inverted in every cycle outside reset
+     - equivalent (below)
+     -
+   * - top, control, 108
+     - ``covariance_estimator.sv`` line 557: ``drained`` of ``u_partition2`` ignores the operand register
+     - equivalent (below)
+     -
+   * - top, control, 110
+     - ``channel_estimator.sv`` line 42: ``read_term`` of ``u_partition1`` resets to 8
+     - equivalent (below)
+     -
+
+With ``backpressure`` in the partition's bench, the partition's draw caught 30 of 30 mutants over all modules and 18 of 20 in control logic, and the top's draw 28 of 30 and 17 of 20. The checker proved one more mutant of each draw equivalent and replaced it. What still survives is partition 90 and 101 and top 1, 2, 100, 108 and 110 above.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+We found no input that lets the following mutants change a port, and the reasons are given here.
+
+- Partition 90, top 1 and top 110 change the reset of ``result_step`` (metric bank), ``step`` (branch scheduler) and ``read_term`` (channel estimator). Each register is loaded by its unit's start (``detect_start`` for the bank and the scheduler, ``channel_start`` for the estimator) before it is first read. It is read only together with a valid flag that has its own reset and rises only after that start: ``metric_valid[0]`` once the first branch has passed the units' pipeline, ``issuing`` three cycles after the start, and ``term_valid`` one cycle after ``reading``. Before the start, ``read_term`` reaches only the estimator's free-running sums, which the first term of every tap reloads, and its SRAM address while ``mem_ce`` is 0. These three resets therefore serve no function.
+- Top 100 inverts bit 1 of the next ``step`` in every cycle outside reset. Counting the start cycle as 0, the register then holds the true count in every even cycle and the count with bit 1 inverted in every odd one. Issuing begins in cycle 3, and ``step`` is read only at ``prefetch`` and ``step_end``, subchannels 1 and 3 of a step's last slot. With ``S = ceil(32 / BM_UNITS)`` slots a step lasts 4S cycles and issuing never pauses, so these reads fall in cycles 3 + 4Sk + 4S - 3 and 3 + 4Sk + 4S - 1, which are even. The increment at ``step_end`` starts from the true count, and the inverted bit that it writes is restored in the next cycle, before the next read.
+- Top 108 lets ``drained`` ignore ``operand_valid``. The two differ only in a cycle where an issue sits in the operand register and the three stages behind it are empty, which is the cycle after an issue that follows at least three cycles without one. In the step program that happens only inside the issuing steps: in cycle 1 of an ``UPDATE``, ``FIRST`` or ``PASS`` that follows a step without issues, and in cycle 9 of an ``UPDATE``, whose issue at cycle 8 follows the gap of cycles 4 to 7. None of these steps looks at ``drained``. The steps that do (``SHIFT``, ``NORMALIZE``, ``CLAMP``, ``DIVIDE``, ``FINISH``) issue nothing themselves, and each starts either after a step without issues or after a run of at least two consecutive issues (``ROWS``, ``UPDATE`` cycles 8 to 9 or 8 to 11, ``FIRST`` and ``PASS`` cycles 0 to 1).
+- Partition 101 gives the ``lead`` register the ``LEAD`` arm's ``lead <= 0`` in ``IDLE``, so ``lead`` is 0 on entering ``LEAD`` and the whitener stays there one cycle instead of two. Everything after it runs one cycle earlier. The first product of row 0 (``M10 v0`` at phase 0) then takes ``mem_rdata`` one cycle before row 0 arrives, so row 0's subchannel 1 is whitened from the previous read. A log of the burst SRAM's writes in the workload run showed exactly this and no other difference. No unit reads row 0 after whitening, because the backward trellis reads rows 64 down to 4 and the forward one rows 87 to 147. The soft bits are unchanged and leave one cycle earlier, which the interface does not fix. The second cycle of ``LEAD`` therefore serves only row 0. The whitening of rows 0 to 3, 65 to 86 and 148 to 155 serves no later unit either.
+
 Limits of the bench
 -------------------
 
@@ -164,5 +283,6 @@ Limits of the bench
 - The ``test_mode`` run sends its burst with the spacing in core cycles that samples have at 900 MHz (16.276 / 1.1111, rounded up to 15), well above the 4 cycles that test mode needs. With ``scan_clk`` on both sides of the front-end FIFO, the block loses samples to a full FIFO at one sample every 1, 2 or 3 cycles and takes a whole burst at one every 4.
 - How many samples a fill loses depends on the FIFO depth, which the interface does not give. The FIFO fills therefore compare the fills with each other and with the counters, not with a fixed figure. The current RTL loses 11 of each 24.
 - A regional gate that stays open while its partition is idle changes nothing at the ports, so the bench cannot see it. The partitions' results show only that every gate opens when it must.
-- A backward trellis that started state 15 at the metric of the start state would differ only in a burst weak enough for state 15 to survive the first four steps. No burst in ``tests/cases/bursts`` is that weak, so the bench cannot see this fault.
+- A trellis that started one other state at the metric of the start state differs only in a burst weak enough for that state to survive the first four steps. Corner burst 48 is chosen to show it for state 15 of the backward trellis. A wrong start of another single state is seen only where a corner burst happens to be weak enough for it.
+- A partition's latency is not specified, so a change that only moves its results by a cycle cannot be seen.
 - The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 63. Carriers that are not in step across symbol 63 would advance it more than once, so every run keeps its carriers in step.

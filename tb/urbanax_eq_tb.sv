@@ -125,9 +125,9 @@ module urbanax_eq_tb;
 
   // TEST DATA
   // Lines that no file fills keep a set flag bit, so a short or missing file fails the run.
-  logic [64:0] sample_memory [BURSTS * LINES_PER_BURST];
-  logic [31:0] training_memory [BURSTS];
-  logic [32:0] expected_memory [BURSTS * WORDS_PER_BURST];
+  logic [64:0] sample_memory [ALL_BURSTS * LINES_PER_BURST];
+  logic [31:0] training_memory [ALL_BURSTS];
+  logic [32:0] expected_memory [ALL_BURSTS * WORDS_PER_BURST];
 
   function automatic logic [63:0] sample_of(int burst, int symbol, int phase);
     return sample_memory[burst * LINES_PER_BURST + 2 * symbol + phase][63:0];
@@ -143,20 +143,25 @@ module urbanax_eq_tb;
 
   task automatic load_test_data();
     string directory = "tests/cases/bursts";
+    string corner_directory = "tests/cases/corners";
     int missing = 0;
 
     void'($value$plusargs("data=%s", directory));
+    void'($value$plusargs("corners=%s", corner_directory));
     foreach (sample_memory[i]) sample_memory[i] = {1'b1, 64'h0};
     foreach (training_memory[i]) training_memory[i] = 32'hFFFF_FFFF;
     foreach (expected_memory[i]) expected_memory[i] = {1'b1, 32'h0};
-    $readmemh({directory, "/samples.hex"}, sample_memory);
-    $readmemh({directory, "/training.hex"}, training_memory);
-    $readmemh({directory, "/expected.hex"}, expected_memory);
+    $readmemh({directory, "/samples.hex"}, sample_memory, 0, BURSTS * LINES_PER_BURST - 1);
+    $readmemh({directory, "/training.hex"}, training_memory, 0, BURSTS - 1);
+    $readmemh({directory, "/expected.hex"}, expected_memory, 0, BURSTS * WORDS_PER_BURST - 1);
+    $readmemh({corner_directory, "/samples.hex"}, sample_memory, BURSTS * LINES_PER_BURST);
+    $readmemh({corner_directory, "/training.hex"}, training_memory, BURSTS);
+    $readmemh({corner_directory, "/expected.hex"}, expected_memory, BURSTS * WORDS_PER_BURST);
 
     foreach (sample_memory[i]) if (sample_memory[i][64] !== 1'b0) missing++;
     foreach (training_memory[i]) if (training_memory[i][31:26] !== 6'd0) missing++;
     foreach (expected_memory[i]) if (expected_memory[i][32] !== 1'b0) missing++;
-    if (missing != 0) fail($sformatf("%0d lines missing or malformed in %s", missing, directory));
+    if (missing != 0) fail($sformatf("%0d lines missing or malformed in %s and %s", missing, directory, corner_directory));
   endtask
 
   // CLOCK GENERATION
@@ -1659,13 +1664,18 @@ module urbanax_eq_tb;
   endtask
 
   // RUN: BACKPRESSURE
+  // The two timeslots carry the corner bursts, seven each
   task automatic run_backpressure();
     int group;
 
     start_run(300000.0);
     check_order = 1'b1;
     ready_mode = READY_RANDOM;
-    update_training(16'h003F);
+    for (int c = 0; c < 7; c++) begin
+      burst_override[c] = BURSTS + c;
+      slot_burst[c] = BURSTS + c;
+    end
+    update_training(16'h007F);
 
     // Port held while the partitions finish
     fork
@@ -1676,8 +1686,9 @@ module urbanax_eq_tb;
         ready_mode = READY_RANDOM;
       end
     join_none
-    send_timeslot(157, 16'h003F, group);
-    send_timeslot(156, 16'h003F, group);
+    send_timeslot(157, 16'h007F, group);
+    for (int c = 0; c < 7; c++) burst_override[c] = BURSTS + 7 + c;
+    send_timeslot(156, 16'h007F, group);
     wait_front_end_drained();
     wait_delivered(80000.0);
     ready_mode = READY_ALWAYS;

@@ -3,6 +3,8 @@ package urbanax_eq_tb_pkg;
   // GEOMETRY
   localparam int CARRIERS = 16;
   localparam int BURSTS = 48;
+  localparam int CORNER_BURSTS = 14;       // after the library, from tests/cases/corners
+  localparam int ALL_BURSTS = BURSTS + CORNER_BURSTS;
   localparam int WINDOW_SYMBOLS = 156;
   localparam int LINES_PER_BURST = 2 * WINDOW_SYMBOLS;
   localparam int WORDS_PER_BURST = 30;

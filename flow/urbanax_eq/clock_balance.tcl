@@ -6,6 +6,7 @@
 # arrival (the slow corner), and the early branches get a chain of delay
 # buffers at their root so that they end with the latest.
 source $::env(PROJECT_DIR)/flow/clock_nets.tcl
+source $::env(PROJECT_DIR)/flow/urbanax_eq/place_near.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_cell $::env(BALANCE_CELL)
@@ -13,12 +14,21 @@ if {![info exists ::balance_stage]} {
   set ::balance_stage tree
 }
 set ::balance_prefix [dict get {tree balance_ route balance_route_} $::balance_stage]
+# The planned levels run on M6 and M7. The estimate from placement takes
+# clock wires on CLOCK_WIRE_LAYER for the repair that follows, and the
+# branches are measured and padded only on global routes.
+if {$::balance_stage ni $::env(BALANCE_STAGES)} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+  utl::report "Balance: not at the $::balance_stage stage"
+  return
+}
 set balance_tolerance 10.0
 set ::balance_count 0
 global_connect
-set head [$block findInst clk_top_head]
+set head [$block findInst clk_trunk_cross_hub]
 if {$head eq "NULL"} {
-  utl::error FLW 930 "Balance: the top tree's head buffer is missing."
+  utl::error FLW 930 "Balance: the top tree's head at the crossing is missing."
 }
 
 # Every cell on the way from the head down to a clock gate.
@@ -112,7 +122,7 @@ proc balance_measure {head} {
       }
       set master [[$iterm getInst] getMaster]
       if {[string match ICG* [$master getName]] || [$master getName] eq "eq_partition" ||
-          [$master isBlock]} {
+          [$master isBlock] || [string match u_clock_reset/lite_divider* [[$iterm getInst] getName]]} {
         continue
       }
       set root [balance_branch $iterm $head $above]
@@ -192,61 +202,33 @@ proc balance_gate_clock {partition} {
   utl::error FLW 933 "Balance: nothing drives the clock pin of [$partition getName]."
 }
 
-# FORWARDED LITE CLOCK
-# The AXI ports are timed against lite_clk_out at its pin, which the RTL
-# takes from the root of the lite tree. The pin gets a buffer of its own on
-# the leaf of the lite tree nearest to it, so that the forwarded clock leaves
-# with the lite registers' latency and the port paths need no hold padding.
-if {[$block findInst lite_clk_out_buffer] eq "NULL"} {
-  set port [$block findBTerm lite_clk_out]
-  set lite_mux [$block findInst u_clock_reset/u_lite_mux/mux_cell]
-  if {$port eq "NULL" || $lite_mux eq "NULL"} {
-    utl::error FLW 934 "Balance: the lite_clk_out pin or the lite mux was not found."
-  }
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest NULL
-  foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if {$nearest eq "NULL" || $distance < $closest} {
-          set nearest $leaf
-          set closest $distance
-          set leaf_x $x
-          set leaf_y $y
-        }
-      }
+# Mean arrival at the regional gates' clock pins. The partitions' flops
+# follow by BALANCE_GATE_TO_FLOPS_PS.
+proc balance_gate_mean {} {
+  report_worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "eq_partition"} {
+      set sum [expr {$sum + [balance_latency [balance_gate_clock $inst]]}]
+      incr count
     }
   }
-  if {$nearest eq "NULL"} {
-    utl::error FLW 935 "Balance: no leaf of the lite tree was found."
-  }
-  set root_net [$port getNet]
-  $port disconnect
-  # The tree's root keeps no name of a port, or the written netlist would join
-  # it to the pin again.
-  $root_net rename lite_clock_root
-  set port_net [odb::dbNet_create $block lite_clk_out_pin]
-  $port_net setSigType CLOCK
-  $port connect $port_net
-  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LITE_PORT_CELL)] lite_clk_out_buffer]
-  [$port_buffer findITerm A] connect $nearest
-  [$port_buffer findITerm Y] connect $port_net
-  $port_buffer setLocation $leaf_x $leaf_y
-  $port_buffer setPlacementStatus PLACED
-  global_connect
-  utl::report "Balance: lite_clk_out driven from [$nearest getName]"
-  balance_update
+  return [expr {$sum / $count}]
 }
 
 # BRANCHES
+# Every branch of the top tree is padded to the latest one. With
+# BALANCE_TO_PARTITIONS set, the partitions' flops count as a branch too,
+# and the top tree waits for them where they end later.
 for {set round 0} {$round < 4} {incr round} {
   set means [balance_measure $head]
   balance_report $means
   set latest 0.0
+  if {$::env(BALANCE_TO_PARTITIONS)} {
+    set latest [expr {[balance_gate_mean] + $::env(BALANCE_GATE_TO_FLOPS_PS)}]
+    utl::report [format "Balance: partition flops' mean %.1f ps" $latest]
+  }
   dict for {key value} $means {
     set latest [expr {max($latest, [lindex $value 0])}]
   }
@@ -269,24 +251,11 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # PARTITIONS AGAINST THE TOP TREE
-# The top tree ends later than the partitions' flops, so the two branches of
-# the trunk that feed the regional gates get delay buffers until the
-# partitions' flops, by the gate's arrival plus BALANCE_GATE_TO_FLOPS_PS,
-# meet the top tree's mean arrival. The lite divider is on the trunk's root
-# and keeps its early clock.
-proc balance_gate_mean {} {
-  report_worst_slack -max
-  set sum 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "eq_partition"} {
-      set sum [expr {$sum + [balance_latency [balance_gate_clock $inst]]}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
+# With BALANCE_TO_PARTITIONS set, where the top tree still ends later than
+# the partitions' flops, the two
+# branches of the trunk that feed the regional gates get delay buffers until
+# the partitions' flops meet the top tree's mean. The lite divider is on a
+# buffer of its own and keeps its early clock.
 set means [balance_measure $head]
 set sum 0.0
 set count 0
@@ -296,7 +265,7 @@ dict for {key value} $means {
   incr count $sinks
 }
 set top_mean [expr {$sum / $count}]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 4 && $::env(BALANCE_TO_PARTITIONS)} {incr round} {
   set partition_mean [expr {[balance_gate_mean] + $::env(BALANCE_GATE_TO_FLOPS_PS)}]
   set deficit [expr {$top_mean - $partition_mean}]
   utl::report [format "Balance: top tree mean %.1f ps, partition flops' mean %.1f ps" $top_mean $partition_mean]
@@ -311,25 +280,28 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # RING SRAMS AHEAD OF THE TOP TREE
-set head_pin clk_sram_head/A
+# Each SRAM's own buffer at its tap is padded until the SRAM leads the top
+# tree's mean by SRAM_LEAD_PS.
 for {set round 0} {$round < 3} {incr round} {
   report_worst_slack -max
-  set sum 0.0
-  set count 0
+  set added 0
   foreach inst [$block getInsts] {
-    if {[string match fakeram7* [[$inst getMaster] getName]]} {
-      set sum [expr {$sum + [balance_latency "[$inst getName]/clk"]}]
-      incr count
+    if {![string match fakeram7* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin "[$inst getName]/clk"
+    set deficit [expr {$top_mean - $::env(SRAM_LEAD_PS) - [balance_latency $pin]}]
+    set steps [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
+    if {$deficit > $balance_tolerance && $steps > 0} {
+      set buffer [driver_of [$inst findITerm clk]]
+      balance_delay "[$buffer getName]/A" $steps $balance_cell
+      incr added $steps
     }
   }
-  set sram_mean [expr {$sum / $count}]
-  set deficit [expr {$top_mean - $::env(SRAM_LEAD_PS) - $sram_mean}]
-  utl::report [format "Balance: ring SRAMs' mean %.1f ps, top tree mean %.1f ps" $sram_mean $top_mean]
-  set steps [expr {int($deficit / $::env(BALANCE_STEP_PS))}]
-  if {$deficit <= $balance_tolerance || $steps == 0} {
+  utl::report [format "Balance: round %d, %d delay buffers ahead of the ring SRAMs, top tree mean %.1f ps" $round $added $top_mean]
+  if {$added == 0} {
     break
   }
-  balance_delay $head_pin $steps $balance_cell
   balance_update
 }
 

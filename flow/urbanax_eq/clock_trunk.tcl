@@ -5,6 +5,7 @@
 # here from fixed buffers in the channels, and only the nets below it go to
 # the tree builder.
 source $::env(PROJECT_DIR)/flow/clock_pre.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 source $::env(PROJECT_DIR)/flow/urbanax_eq/place_near.tcl
 
 set block [ord::get_db_block]
@@ -96,7 +97,15 @@ if {$divider eq "NULL"} {
   utl::error FLW 922 "Trunk: the lite divider register was not found."
 }
 
+# The regional gates and the top tree's gates take the fastest LVT gate.
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $::env(LEVEL_GATE_CELL)]
+}
+
 # ROOT AND BRANCHES
+# An inverter costs about two thirds of a buffer's delay at SS with these
+# loads, so the stages from the root to the hub's first level are
+# inverters, four on every way to a clock gate, the divider or a flop.
 # The root buffer beside the mux drives one buffer at the channel crossing.
 # That drives a branch buffer between each side's two gates, which stand
 # under their partitions' clock pins, and the hub buffer at the top of the
@@ -112,8 +121,8 @@ foreach iterm [$root getITerms] {
   }
 }
 
-set trunk [trunk_buffer clk_trunk_root $::env(TRUNK_ROOT_CELL) $root [centre_x $mux] $mux_y]
-set cross [trunk_buffer clk_trunk_cross $::env(TRUNK_ROOT_CELL) $trunk {*}$crossing]
+set trunk [trunk_buffer clk_trunk_root $::env(TRUNK_INVERTER_CELL) $root [centre_x $mux] $mux_y]
+set cross [trunk_buffer clk_trunk_cross $::env(TRUNK_INVERTER_CELL) $trunk {*}$crossing]
 set branches {}
 foreach side {west east} {
   set pair {}
@@ -133,16 +142,24 @@ foreach side {west east} {
   }
   lappend branches $branch
 }
-set hub_net [trunk_buffer clk_trunk_hub $::env(TRUNK_BRANCH_CELL) $cross {*}$hub]
-trunk_move $divider CLK $hub_net
+# The hub leg has stages of its own beside those of the gates' leg, and the
+# west and east sides of the band one each, so that no stage drives more
+# than about 150 um of wire. The router holds a clock
+# net to M6 and M7 only while it drives no register, gate or SRAM, so the
+# lite divider takes its own buffer at the hub foot.
+set cross_hub [trunk_buffer clk_trunk_cross_hub $::env(TRUNK_INVERTER_CELL) $trunk {*}$crossing]
+set hub_net [trunk_buffer clk_trunk_hub $::env(TRUNK_INVERTER_CELL) $cross_hub {*}$hub]
+set hub_east_net [trunk_buffer clk_trunk_hub_east $::env(TRUNK_INVERTER_CELL) $cross_hub {*}$hub]
+set hub_local [trunk_buffer clk_trunk_hub_local $::env(TRUNK_INVERTER_CELL) $cross_hub {*}$hub]
+set lite_net [trunk_buffer clk_trunk_lite $::env(TRUNK_BRANCH_CELL) $cross_hub {*}$hub]
+trunk_move $divider CLK $lite_net
 
 # SCAN CLOCK FEED
-# scan_clk enters beside core_clk and reaches the lite and dfe test muxes at
-# the hub and in the band. Buffered for slew only, its wire to the dfe mux
-# took 363 ps more than to the core mux, so that in shift the dfe_clk
-# registers lagged the top tree and missed hold at the dfe_data ports. It
-# gets buffers beside the core trunk's instead, and the balancing step then
-# brings the dfe_clk tree to the top tree in shift.
+# scan_clk enters beside core_clk and goes straight to the core test mux, so
+# that shift adds no more than the pins' distance to any core sink. The lite
+# and dfe test muxes at the hub and in the band are fed by buffers beside the
+# core trunk's, and the balancing step brings the dfe_clk tree to the top
+# tree in shift as seen from the scan_clk pin.
 set scan_buffers {}
 set pending [list [[$block findBTerm scan_clk] getNet]]
 while {[llength $pending] > 0} {
@@ -177,7 +194,7 @@ foreach iterm $scan_sinks {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   if {$inst eq $mux} {
-    trunk_move $inst $pin $scan_root
+    continue
   } elseif {$inst eq $lite_mux} {
     trunk_move $inst $pin $scan_hub
   } elseif {$inst eq $dfe_mux} {
@@ -186,126 +203,177 @@ foreach iterm $scan_sinks {
     utl::error FLW 927 "Trunk: scan_clk reaches [$inst getName], which is no test mux."
   }
 }
-utl::report "Trunk: scan_clk fed to the test muxes through 4 buffers, [llength $scan_buffers] repair buffers taken off"
+utl::report "Trunk: scan_clk on the core mux, and through 4 buffers to the lite and dfe muxes; [llength $scan_buffers] repair buffers taken off"
 
-# RING SRAM CLOCKS
-# The ring SRAMs stand far from the leaves of the registers' tree, and on
-# the nearest leaf their clock pins saw up to 388 ps of wire. Each gets a
-# buffer of its own beside its clock pin, fed from a branch of the hub, which
-# the balancing step sets SRAM_LEAD_PS ahead of the top tree's mean: the
-# SRAMs' inputs need about 50 ps of hold, and their read data is registered
-# beside them.
-set sram_net [trunk_buffer clk_sram_head $::env(TRUNK_BRANCH_CELL) $hub_net {*}$hub]
+# TOP TREE BELOW THE HUB
+# The band splits at the hub into a west and an east side, each with two
+# SRAM pairs, and the hub's own registers take their own first level, as do
+# the registers in the channels between the partitions. Each ring read gate
+# and the dispatcher's table gate stand at a tap, and so does a buffer of
+# each ring SRAM, so that the SRAMs lead the registers by the leaf levels.
+source $::env(PROJECT_DIR)/flow/urbanax_eq/clock_levels.tcl
+source $::env(PROJECT_DIR)/flow/clock_nets.tcl
+set srams {}
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend srams [list [[$inst getBBox] xMin] $inst]
+  } elseif {[[$inst getMaster] getName] eq "eq_partition"} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+set hub_west [[[lindex $srams 3 1] getBBox] xMax]
+set hub_east [[[lindex $srams 4 1] getBBox] xMin]
+
+set regions [dict create west {} east {} hub {} channel {}]
+foreach iterm $top_loads {
+  set inst [$iterm getInst]
+  if {$inst in $gates || $inst eq $divider} {
+    continue
+  }
+  set item [level_items [list $iterm]]
+  lassign [lindex $item 0] iterm x y
+  if {$y < $partition_top} {
+    set region channel
+  } elseif {$x < $hub_west} {
+    set region west
+  } elseif {$x > $hub_east} {
+    set region east
+  } else {
+    set region hub
+  }
+  dict lappend regions $region [lindex $item 0]
+}
+set ::level_taps {}
+set ::level_upper_nets {}
+set ::level_leaf_nets {}
+set cells [list $::env(TRUNK_INVERTER_CELL) $::env(LEVEL_TAP_CELL)]
+set tree_nets [level_tree clk_top $hub_net [dict create west [dict get $regions west]] $cells]
+lappend tree_nets {*}[level_tree clk_top $hub_east_net [dict create east [dict get $regions east]] $cells]
+lappend tree_nets {*}[level_tree clk_top $hub_local [dict create hub [dict get $regions hub] channel [dict get $regions channel]] $cells]
+
+# Each ring SRAM hangs on a buffer of its own beside its clock pin, on the
+# tap of its ring's read gate.
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
+  set ring [lindex [split $inst_name /] 0]
+  set tap NULL
+  foreach entry $::level_taps {
+    lassign $entry tap_name items
+    foreach item $items {
+      if {[string match $ring/* [[[lindex $item 0] getInst] getName]]} {
+        set tap [$block findNet ${tap_name}]
+      }
+    }
+  }
+  if {$tap eq "NULL"} {
+    utl::error FLW 928 "Trunk: no tap holds the read gate of $ring."
+  }
   set iterm [[$block findInst $inst_name] findITerm clk]
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [trunk_buffer clk_sram_$index $::env(SRAM_CLOCK_CELL) $sram_net $x $y]
+  $iterm connect [trunk_buffer clk_sram_$index $::env(SRAM_CLOCK_CELL) $tap $x $y]
   incr index
 }
 set ::sram_clock_pins {}
 
-# The enable registers stand beside their gates, far from the other top
-# registers, so they get a branch of their own from the top tree, which the
-# balancing step brings into the top tree's window.
-set enables {}
-foreach gate $gates {
-  set cell [driver_of [$gate findITerm ENA]]
-  while {$cell ne "NULL" && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
-    set cell [driver_of [$cell findITerm A]]
-  }
-  if {$cell eq "NULL" || ![[$cell getMaster] isSequential]} {
-    utl::error FLW 923 "Trunk: no enable register found for [$gate getName]."
-  }
-  lappend enables $cell
-}
-
-# The head of the top tree stands at the centre of the registers that it
-# clocks, so that the tree starts where its sinks are. The top's own clock
-# gates hang on a buffer of their own beside it, so that the tree builder
-# does not reach them late through the register tree.
-set sum_x 0
-set sum_y 0
-set count 0
-set icgs {}
-foreach iterm $top_loads {
-  set inst [$iterm getInst]
-  if {$inst in $gates || $inst eq $divider || $inst in $enables} {
-    continue
-  }
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend icgs $iterm
-    continue
-  }
-  if {![[$inst getMaster] isSequential]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-  incr count
-}
-set head_x [expr {$sum_x / $count}]
-set head_y [expr {$sum_y / $count}]
-set top_net [trunk_buffer clk_top_head $::env(TRUNK_BRANCH_CELL) $hub_net $head_x $head_y]
-set gate_net [trunk_buffer clk_gate_head $::env(TRUNK_BRANCH_CELL) $hub_net $head_x $head_y]
-foreach iterm $top_loads {
-  set inst [$iterm getInst]
-  if {$inst in $gates || $inst eq $divider || $inst in $enables} {
-    continue
-  }
-  if {$iterm in $icgs} {
-    trunk_move $inst [[$iterm getMTerm] getName] $gate_net
-  } else {
-    trunk_move $inst [[$iterm getMTerm] getName] $top_net
-  }
-}
-set enable_net [trunk_buffer clk_enable_head $::env(TRUNK_BRANCH_CELL) $top_net \
-                  [lindex $crossing 0] [expr {[lindex $crossing 1] + round(0.27 * $dbu)}]]
-foreach cell $enables {
-  trunk_move $cell CLK $enable_net
-}
-utl::report "Trunk: [llength $icgs] top clock gates on clk_gate_head, [llength $enables] enable registers on clk_enable_head"
-global_connect
-
-# TREES
-# Every clock net but the trunk's goes to the tree builder. The nets behind
-# the regional gates hold one pin each and are left out too.
-set ::trunk_nets [list [$root getName] [$trunk getName] [$cross getName] [$hub_net getName] \
-                   [$scan_net getName] [$scan_root getName] [$scan_cross getName] [$scan_hub getName] \
-                   [$scan_dfe getName]]
-foreach branch $branches {
-  lappend ::trunk_nets [$branch getName]
-}
-foreach gate $gates {
-  lappend ::trunk_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] in $::trunk_nets} {
-    continue
-  }
-  set driver NULL
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr sinks
+# LITE AND FRONT-END TREES
+foreach {prefix clock_mux} [list clk_lite $lite_mux clk_dfe $dfe_mux] {
+  set source [[$clock_mux findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
     }
   }
-  if {$driver ne "NULL" && $sinks > 0} {
-    lappend tree_nets [$net getName]
-  }
+  lassign [[$clock_mux findITerm Y] getAvgXY] found x y
+  set cells [list $::env(TRUNK_INVERTER_CELL) $::env(TRUNK_INVERTER_CELL)]
+  lappend tree_nets {*}[level_tree $prefix $source [dict create all [level_items $sinks]] $cells [list $x $y] 0]
 }
-# The ring SRAMs' read registers stand in a row along each SRAM, and leaves
-# of 50 sinks within 100 um stretched over 81 um there and reached 241 ps of
-# slew in run 9, so the top's leaves are kept smaller.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 \
-                       -sink_clustering_max_diameter 50 -repair_clock_nets \
-                       -buf_list $::env(TOP_CTS_BUF_LIST) -clk_nets $tree_nets]
-utl::report "Trunk: trees on $tree_nets; trunk nets $::trunk_nets"
+global_connect
+
+# FORWARDED LITE CLOCK
+# The AXI ports are timed against lite_clk_out at its pin, which the RTL
+# takes from the root of the lite tree. The pin gets a buffer of its own on
+# the leaf of the lite tree nearest to it, so that the forwarded clock leaves
+# with the lite registers' latency and the port paths need no hold padding.
+if {[$block findInst lite_clk_out_buffer] eq "NULL"} {
+  set port [$block findBTerm lite_clk_out]
+  set lite_mux [$block findInst u_clock_reset/u_lite_mux/mux_cell]
+  if {$port eq "NULL" || $lite_mux eq "NULL"} {
+    utl::error FLW 934 "Trunk: the lite_clk_out pin or the lite mux was not found."
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest NULL
+  foreach leaf [clock_leaf_nets [[$lite_mux findITerm Y] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$nearest eq "NULL" || $distance < $closest} {
+          set nearest $leaf
+          set closest $distance
+          set leaf_x $x
+          set leaf_y $y
+        }
+      }
+    }
+  }
+  if {$nearest eq "NULL"} {
+    utl::error FLW 935 "Trunk: no leaf of the lite tree was found."
+  }
+  set root_net [$port getNet]
+  $port disconnect
+  # The tree's root keeps no name of a port, or the written netlist would join
+  # it to the pin again.
+  $root_net rename lite_clock_root
+  set port_net [odb::dbNet_create $block lite_clk_out_pin]
+  $port_net setSigType CLOCK
+  $port connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LITE_PORT_CELL)] lite_clk_out_buffer]
+  [$port_buffer findITerm A] connect $nearest
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation $leaf_x $leaf_y
+  $port_buffer setPlacementStatus PLACED
+  global_connect
+  utl::report "Trunk: lite_clk_out driven from [$nearest getName]"
+}
+
+# UPPER NETS
+# The trunk, the first levels and the taps get twice the width and spacing,
+# and the router holds every clock net above the leaves to M6 and M7
+# (MIN_CLK_ROUTING_LAYER).
+create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+set upper [concat [lmap net [list $root $trunk $cross $cross_hub $hub_net $hub_east_net $hub_local] {$net getName}] \
+             [lmap branch $branches {$branch getName}] $::level_upper_nets]
+foreach name $upper {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# NO TREE BUILDER
+# Every level down to the leaf buffers is planned above, so the tree
+# builder, which would put a root buffer and its own levels on each net, is
+# not run. The leaf buffers stand at the centres of their registers.
+rename clock_tree_synthesis flow_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+  utl::report "Trunk: every clock level is planned, the tree builder is not run"
+}
+# The flow clones each clock inverter beside its loads ahead of the tree
+# builder, which would take the planned inverter stages apart.
+rename repair_clock_inverters flow_repair_clock_inverters
+proc repair_clock_inverters {args} {
+  utl::report "Trunk: the planned inverter stages are kept"
+}
+puts "Trunk: [llength $tree_nets] gates and local buffers, [llength $::level_leaf_nets] leaf buffers, [llength $::level_taps] taps"
+foreach entry $::level_taps {
+  lassign $entry tap_name items
+  lassign [level_centre $items] x y
+  puts [format "Trunk: tap %-28s %5d sinks at (%.1f, %.1f) um" $tap_name [llength $items] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # LEGAL SITES FOR THE TREE'S BUFFERS
 # The tree builder moves a buffer that falls on a macro to the macro's edge.

@@ -44,6 +44,8 @@ export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
 export POST_TAPCELL_TCL     = $(LEVEL_DIR)/trunk.tcl
 export TRUNK_GATE_CELL      = ICGx4_ASAP7_75t_L
 export TRUNK_DIVIDER_CELL   = SDFHx4_ASAP7_75t_L
+export SOFT_PORT_REGISTERS  = ^u_softbit_collector/(soft_data|soft_last|output_valid)
+export SOFT_PORT_INSET_UM   = 6
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER    = M7
 
@@ -60,7 +62,29 @@ export CLOCK_BALANCE_TCL    = $(LEVEL_DIR)/clock_balance.tcl
 export TRUNK_ROOT_CELL      = BUFx24_ASAP7_75t_L
 export TRUNK_BRANCH_CELL    = BUFx16f_ASAP7_75t_L
 export TOP_CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Planned levels below the hub, the lite mux and the dfe mux
+# (clock_levels.tcl): a first level per region, taps over sinks within
+# LEVEL_TAP_SPAN_UM, a gate or local buffer at each tap, then the leaves.
+export TRUNK_INVERTER_CELL  = INVx13_ASAP7_75t_L
+# At SS with 23 fF the DC gate takes 29.7 ps against the ICGx4's 49.3 ps.
+export LEVEL_GATE_CELL      = ICGx8DC_ASAP7_75t_L
+export LEVEL_TAP_CELL       = BUFx16f_ASAP7_75t_L
+export LEVEL_LOCAL_CELL     = BUFx12f_ASAP7_75t_L
+export LEVEL_TAP_SPAN_UM    = 70
+export LEVEL_LOCAL_SPAN_UM  = 40
+export LEVEL_LOCAL_SINKS    = 150
+export LEVEL_LEAF_CELL      = BUFx12f_ASAP7_75t_L
+export LEVEL_LEAF_SINKS     = 24
+export LEVEL_LEAF_SPAN_UM   = 35
+export LEVEL_LEAF_FANOUT    = 16
+export LEVEL_GATE_TAP_SINKS = 500
+export MIN_CLK_ROUTING_LAYER = M6
+export CLOCK_WIRE_LAYER      = M6
 export BALANCE_CELL         = BUFx4_ASAP7_75t_L
+export BALANCE_STAGES       = route
+# The partitions' own tree takes 260 ps (run 10), so waiting for their flops
+# would put the top registers about 200 ps past the top's insertion limit.
+export BALANCE_TO_PARTITIONS = 0
 export BALANCE_STEP_PS      = 25
 export LITE_PORT_CELL       = BUFx12f_ASAP7_75t_L
 # From the clock pin of a regional gate to the mean partition flop at SS: the

@@ -24,7 +24,7 @@ PARTITION_VIEWS      := $(PARTITION_RESULTS)/eq_partition.lef \
                         $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_RESULTS)/eq_partition_$(corner).lib)
 
 .PHONY: synth-partition floorplan-partition global-place-partition place-partition cts-partition grt-partition route-partition
-.PHONY: final-partition abstract-partition views-partition tree-trial-partition
+.PHONY: final-partition abstract-partition views-partition tree-trial-partition tree-trial-top
 .PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top eco-top final-top power-sources
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top early early-partition early-top
 
@@ -82,6 +82,12 @@ views-partition:
 # Clock plan).
 tree-trial-partition: place-partition
 	TRIAL_BUILD=$(abspath build/tree_trial) flow/tree_trial/run.sh
+
+# Tree trial of the top on its placed database: the planned levels, the
+# leaves and the balancing on global routes, with the budget table of both
+# modes at SS (doc/plan.rst, Clock plan).
+tree-trial-top: place-top
+	TRIAL_BUILD=$(abspath build/tree_trial_top) flow/tree_trial/run_top.sh
 
 # TOP LEVEL
 # Synthesis stops at the netlist, since the database is written with the

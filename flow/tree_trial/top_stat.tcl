@@ -98,14 +98,23 @@ set gate_values {}
 set pin_values {}
 foreach index {0 1 2 3} {
   lappend gate_values [lindex [arrival u_clock_reset/u_eq_gate$index/gate_cell/CLK] 0]
-  lappend pin_values [lindex [arrival u_partition$index/eq_clk] 0]
+  # In shift the gates' test enable is held at 1, and OpenSTA passes no
+  # clock through them, so the partitions' pins go unclocked there.
+  if {![catch {arrival u_partition$index/eq_clk} found]} {
+    lappend pin_values [lindex $found 0]
+  }
 }
 row "regional gates' clock pins" $gate_values 150
-row "partition clock pins" $pin_values
-lassign $::env(TRIAL_PARTITION_TREE_PS) tree_low tree_high
-set partition_flops [list [expr {[tcl::mathfunc::min {*}$pin_values] + $tree_low}] \
-                          [expr {[tcl::mathfunc::max {*}$pin_values] + $tree_high}]]
-row "partition flops (pin + partition tree $tree_low to $tree_high)" $partition_flops 595
+set partition_flops {}
+if {[llength $pin_values] > 0} {
+  row "partition clock pins" $pin_values
+  lassign $::env(TRIAL_PARTITION_TREE_PS) tree_low tree_high
+  set partition_flops [list [expr {[tcl::mathfunc::min {*}$pin_values] + $tree_low}] \
+                            [expr {[tcl::mathfunc::max {*}$pin_values] + $tree_high}]]
+  row "partition flops (pin + partition tree $tree_low to $tree_high)" $partition_flops 595
+} else {
+  puts [format "TRIAL %-6s %-44s  no clock reaches them in this mode" $mode "partition clock pins"]
+}
 row "hub buffer output" [lindex [arrival clk_trunk_hub/Y] 0]
 set taps {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -166,6 +175,8 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 dict for {class entry} $latest {
   puts "TRACE $mode latest of $class"
-  trace [lindex $entry 1]
+  catch {trace [lindex $entry 1]}
 }
-trace u_partition0/eq_clk
+if {$mode eq "func"} {
+  trace u_partition0/eq_clk
+}

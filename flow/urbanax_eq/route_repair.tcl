@@ -16,6 +16,45 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# LEGAL SITES FOR REPAIR BUFFERS
+# Repair puts a buffer on a long net where the net runs, which can be over a
+# partition or on the core's north edge above the ring SRAMs, beyond every
+# row. Such a cell first goes to the nearest free site.
+source $::env(PROJECT_DIR)/flow/urbanax_eq/place_near.tcl
+rename detailed_placement flow_detailed_placement
+proc detailed_placement {args} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set stranded [expr {[$box yMax] > [$core yMax] || [$box xMax] > [$core xMax] ||
+                        [$box yMin] < [$core yMin] || [$box xMin] < [$core xMin]}]
+    foreach macro $macros {
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] &&
+          [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        set stranded 1
+      }
+    }
+    if {$stranded} {
+      place_near $inst [$box xMin] [expr {min([$box yMin], [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::report "Repair: $moved cells taken off the macros before legalizing"
+  uplevel 1 [list flow_detailed_placement {*}$args]
+}
+
 proc repair_step {command} {
   if {[catch {uplevel #0 $command} message]} {
     utl::warn FLW 940 "Repair: $command stopped: $message"

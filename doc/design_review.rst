@@ -172,3 +172,28 @@ The plan was reviewed before design work by reading it against the requirements 
      - serious
      - The fourth ECO round (``eco_ports.tcl``) rebuilds the chain of every ``soft_*`` output with less than 30 ps of setup along the route that the router takes, with a repeater at each end of the sliver. On the next full run, a placement guide for the port registers at the band's east end and a routing blockage in the slivers beside the partitions are to replace it.
      - ``signoff run`` slack and electrical at the top in run 13 (output setup +35.5 ps, slew 0.3146 ns)
+   * - 33
+     - Clock revision 3. The hub's own tap had no levels to match the spine's two. Fed at the hub at 120 ps, the dispatcher, collector and FIFO read-side registers would land 200 to 260 ps after it, so top skew would be about 150 ps and the domain window about 175 ps, and the hub is too wide for one tap's leaves.
+     - serious
+     - The hub's registers and the channels' registers take a first level and taps of their own from the hub foot, as the band's west and east sides do. The dispatcher's table gate (1,040 registers) stands in place of a hub tap and drives a middle level and the leaves.
+     - ``make tree-trial-top`` on run 14's placed top (runs/14_top_tree_trial.txt): before the balancing every class has 7 or 8 cells from the pin (hub 7 to 8, west 7 to 8, east 7 to 8, channel 8). The routed clock report of run 14 is still to run.
+   * - 34
+     - Clock revision 3. The regional gates' enable registers stood beside the gates, 160 um or more from any tap of the new spine, so they would be clocked about 240 ps ahead of the top registers.
+     - serious
+     - The four enable registers stand in the hub, in the row above the hub foot (``trunk.tcl``), on the hub's tree, and each enable runs to its gate as a wire that placement repair buffers.
+     - run 14's placement and tree trial (the registers are sinks of the hub's taps). The routed timing of the enable paths and the clock report of run 14 are still to run; the bench's ``test=idle`` covers the enables' function, unchanged.
+   * - 35
+     - Clock revision 3. The top rows ended at 350 ps in func with no room for the trial's 20 ps, and in run 13 shift added 26 ps at every core sink.
+     - serious
+     - ``scan_clk`` goes from its pin straight to the core test mux, with no buffer, and the lite and dfe test muxes take it through buffers of their own.
+     - ``make tree-trial-top``: the core mux's output at 59.6 ps in func and 66.3 ps in shift, 6.7 ps apart against the 5 ps planned (missed). Top registers 287 to 428 ps before the balancing and 380 to 466 ps after it, against 290 to 330 ps planned (missed).
+   * - 36
+     - Clock revision 3. The legs from the crossing were costed 35 ps to the gates and 45 ps to the hub though both have the same number of stages, and with the partition's measured 272 ps below its gate the domain window would reach 95 to 112 ps.
+     - minor
+     - Both legs have three stages from the mux (root inverter, crossing inverter, then the branch buffer or the hub inverter). The partition's own tree was to be held to 200 ps with 40 ps of skew.
+     - ``make tree-trial-top``: gates at 189.5 to 189.8 ps and hub outputs at 179.0 ps (missed, 150 and 125 planned). ``make tree-trial-partition``: planned buffer levels 261.1 ps with 60.7 ps of skew, inverter levels 276.0 ps with 75.7 ps (runs/14_partition_tree_trial.txt, missed), so the partition keeps run 10's tree at 260.4 ps.
+   * - 37
+     - Clock revision 3. The ``dfe_clk`` tree was balanced to meet the old top tree in shift, so against the new top tree the FIFO read pointer and clear paths would need up to 300 ps of hold delay at SS.
+     - minor
+     - The ``dfe_clk`` tree has planned levels of its own below its mux, and the balancing pads its root until its registers, seen from the ``scan_clk`` pin with the feed to its mux, meet the top tree's mean in shift.
+     - ``make tree-trial-top`` in shift: dfe registers 367.9 to 452.3 ps against top registers 387.0 to 472.3 ps. Shift hold at SS and FF in sign-off, and the clock report's dfe figures, are still to run on run 14.

@@ -303,15 +303,22 @@ Clock plan
    * - ``lite_clk`` insertion and skew
      - 420 ps and 80 ps
 
-The 100 ps across the domain binds hardest, because it is one window for every register of ``core_clk``, ``eq_clk0`` to ``eq_clk3`` and the enable registers. At SS we plan top flops between 290 and 350 ps and partition flops between 300 and 390 ps, each partition within 80 ps. Clock buffers are LVT.
+The 100 ps across the domain binds hardest, because it is one window for every register of ``core_clk``, ``eq_clk0`` to ``eq_clk3`` and the enable registers. Clock buffers, inverters and gates are LVT.
 
-- The ``core_clk`` test mux and the root buffer stand in the mouth of the vertical channel. The trunk runs up the channel to a buffer at the crossing (about 101 um) and from there about 121 um east and west along the horizontal channel to a branch buffer on each side, which drives the two gates of that side. Each gate stands under its partition's clock pin, with its enable register beside it. The gates are clocked about 110 ps after the pin.
-- A second branch continues from the crossing up the vertical channel to the hub buffer. It clocks the lite divider and two heads at the centre of the top's registers: one for the registers, one for the top's own clock gates. The enable registers hang on a branch of the register head, so that they fall in the top tree's window.
-- Of a partition flop's arrival, about 110 ps is the trunk to the gate, 50 ps the gate, 10 ps the branch to the pin and at most 220 ps the partition's own tree. That tree is measured by a trial at the tree stage in the partition's shape before the outline is frozen (doc/design_review.rst).
-- The lite divider stands at the foot of the hub on the trunk, and its clock pin is the root of ``lite_clk``. It is not a sink of the ``core_clk`` tree. The lite tree is about 100 ps of trunk, 57 ps of divider, about 45 ps of the mux after it and at most 210 ps of tree, inside 420 ps.
-- After the tree is built, a balancing step measures each branch of the top tree, pads the early ones with delay buffers, and pads the trunk's two gate branches until the partitions' flops meet the top tree's mean.
-- In ``shift`` both test muxes pass ``scan_clk`` and hold between the ``dfe_clk`` and ``core_clk`` registers is checked. The balancing step therefore pads the ``dfe_clk`` tree at its root until its registers, seen from the ``scan_clk`` pin, meet the top tree's mean.
-- SRAM clock pins hang on the register tree and are balanced with the registers.
+Revision 3 of the clock plan replaces every level that the tree builder built above the leaves with levels of our own, placed and sized by script (``flow/urbanax_eq/clock_trunk.tcl`` and ``clock_levels.tcl``). Every sink class gets the same number of levels from the hub, and the tree builder is not run.
+
+- The ``core_clk`` test mux stands in the mouth of the vertical channel with a root inverter beside it. ``scan_clk`` enters beside ``core_clk`` and goes straight to the mux, so that shift adds only the pins' difference to every core sink. The lite and dfe test muxes take ``scan_clk`` through buffers of their own along the trunk.
+- At the channel crossing one inverter feeds the gates' leg, a branch buffer on each side and the two regional gates of that side, and a second inverter feeds the hub leg. At the hub foot three inverters feed the band's west side, its east side, and the hub with the channels, and a buffer clocks the lite divider. Every way from the pin to a gate, the divider or a register passes an even number of inverters.
+- Each region has a first-level inverter at the centre of its sinks and taps over clusters of at most 70 um. At a tap stand the ring read gates, each at the centre of its registers, a buffer for each ring SRAM, and local buffers for clusters of at most 150 ungated registers within 40 um. The dispatcher's table gate (1,040 registers) stands in place of a tap and drives a middle level.
+- Leaf buffers of at most 24 registers within 35 um hang under every gate and local buffer, with a middle level where a driver would have more than 16 leaves. The regional gates and the top's gates are ``ICGx8DC``, which takes 29.7 ps at 23 fF at SS against the ``ICGx4``'s 49.3 ps.
+- Every clock net above the leaves is held to M6 and M7 by the router (``MIN_CLK_ROUTING_LAYER``), and the trunk, first levels and taps have twice the width and spacing. The router applies the layer range only to nets that drive no register, gate or SRAM, which is why the divider has its own buffer.
+- The four enable registers of the regional gates stand in the hub on the hub's tree, and each enable runs to its gate as a wire that placement repair buffers. The collector's 34 port registers stand in a column at the band's east end beside the ``soft_`` pins. The slivers of about 1 um between the outer partitions and the core's edge are closed to routing beside each partition.
+- The lite and dfe trees have an inverter at their mux, inverter taps and buffer leaves.
+- Balancing runs only on global routes. Each branch of the top tree, from its gate's clock pin or from the highest pin that no gate shares, is padded with delay buffers to the latest branch's mean, and each ring SRAM's buffer is padded until the SRAM leads the top tree's mean by 60 ps. The partitions' flops are not waited for (``BALANCE_TO_PARTITIONS`` = 0), because the partition's own tree takes 260 ps and the top registers would then end about 480 ps after the pin. The ``dfe_clk`` tree is padded at its root to meet the top tree in shift as seen from the ``scan_clk`` pin.
+
+A tree trial on the placed top (``make tree-trial-top``, flow/tree_trial/run_top.sh) builds all of this, routes globally, balances, and prints the budget table of both modes at SS with the level count of every sink class (runs/14_top_tree_trial.txt).
+
+The partition's tree is the tree builder's, with leaves of 25 sinks within 40 um (``CTS_ARGS`` in its ``config.mk``), at 260.4 ps from the pin in run 10. Two trials of planned partition levels, with buffers (261.1 ps) and with inverters (276.0 ps), did not reach the 200 ps that revision 3 asks (runs/14_partition_tree_trial.txt), because each of the four levels costs 40 to 56 ps at SS with its wire.
 
 Timing plan
 -----------

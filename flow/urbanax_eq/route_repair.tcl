@@ -61,13 +61,45 @@ proc repair_step {command} {
   }
 }
 
+# SLEW AND FANOUT
+# On global-route parasitics repair_design legalizes each buffer as it goes,
+# and in run 14 it stopped near its end at a wire buffer on the
+# core's north edge (DPL-0036), leaving a 47-load net with 234 ps of slew on
+# the worst setup path. It therefore runs on the estimate from placement,
+# stranded cells are taken to a free site, and the design is routed
+# globally before setup is repaired.
+set routing_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+estimate_parasitics -placement
 repair_step repair_design_helper
+detailed_placement
+global_route {*}$routing_args
+estimate_parasitics -global_routing
+report_worst_slack -max
+
+# SETUP
+# Setup repair sizes and buffers, but left wires of up to 283 ps on run 14's
+# worst paths, long nets across the band that placement had buffered. Each
+# wire of a failing path that alone takes more than ROUTE_SPLIT_WIRE_PS gets
+# a repeater halfway, and setup is repaired again on a new global route.
+source $::env(PROJECT_DIR)/flow/urbanax_eq/split_wires.tcl
 repair_step {repair_timing_helper -setup}
+for {set round 0} {$round < 2} {incr round} {
+  set added [eco_split_slow_wires 0 $::env(ROUTE_SPLIT_WIRE_PS) $::env(ECO3_REPEATER_CELL) route_repeater]
+  utl::report "Repair: round $round, $added repeaters on slow wires"
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  global_route {*}$routing_args
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  repair_step {repair_timing_helper -setup}
+}
 detailed_placement
 check_placement
 
 # GLOBAL ROUTING AGAIN
-global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+global_route {*}$routing_args
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -4,7 +4,9 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 13](runs/13_top_routed.jpg)
 
-Both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). On run 14's placed top the tree trial (`make tree-trial-top`, runs/14_top_tree_trial.txt) reads top registers at 287 to 428 ps after the pin at SS before the balancing and 380 to 466 ps after it, regional gates at 190 ps and `lite_clk` registers at 400 to 515 ps, against 350, 150 and 420 ps, so the specification's clock targets are still missed. Run 14 itself has not reached detailed routing yet: its routing stage stopped twice on repair ahead of the router (a buffer stranded beyond the core's north edge, then setup at -130 ps from wires of up to 283 ps), and both causes are now handled in `route_repair.tcl`. Until run 14 is routed and signed off, the figures below are release 1.0's.
+
+Release 1.0: both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
 **Release 1.0** is declared on commit `fd930c7` (tag `v1.0`) ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30), with the specification's clock insertion and skew targets missed as listed below.
 
@@ -77,10 +79,13 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization; it fails while the clock report fails (see above) |
 | `make handoff` | the hand-off views of both levels into build/handoff (doc/integration.rst) |
 | `make tree-trial-partition` | the clock tree trials on the placed partition |
+| `make tree-trial-top` | the top's tree on its placed database, routed globally and balanced, with the budget table of both modes at SS |
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
 The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. The top's whole sign-off run took 2,923 s at `-j 8` in run 13, most of it in DRC and the mutant draw. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+
+Every flow stage, view, ECO round, sign-off run and own check runs through `scripts/stage_stamp.py` (flow/stamps.mk). It hashes what the stage reads (project files, the settings of `config.mk` that the stage uses, the thread count, the tool versions and the stamp of the stage before), runs the stage only where the hash differs from the stage's stamp, and then removes that stage's results and every later one of its level first. A sign-off run or check whose inputs are unchanged prints its kept verdict and returns its exit status, so a failure still fails the make. A cut session therefore resumes at the first stage whose inputs changed, also under a new checkout with the build folder restored. `STAMP_PREVIEW=FILE make ...` lists what would run. On run 14 the top's floorplan, placement and later stages ran again when `trunk.tcl` changed, while every partition stage reported its inputs unchanged; the repeat of `make` with nothing changed, a fresh clone with the build folder restored, and a changed tree hook were shown on a scratch copy of the partition's flow, not yet on a whole `make signoff`. Edits to the recipes of the ECO rounds in `flow/flow.mk` are not seen by the stamps, and need the round's stamp removed.
 
 ## CI
 

@@ -84,6 +84,11 @@ report_worst_slack -max
 source $::env(PROJECT_DIR)/flow/urbanax_eq/split_wires.tcl
 repair_step {repair_timing_helper -setup}
 for {set round 0} {$round < 2} {incr round} {
+  # Right after the repair the search for slow wires had not ended after
+  # eight minutes in run 14, so the wires are judged on a fresh route.
+  detailed_placement
+  global_route {*}$routing_args
+  estimate_parasitics -global_routing
   set added [eco_split_slow_wires 0 $::env(ROUTE_SPLIT_WIRE_PS) $::env(ECO3_REPEATER_CELL) route_repeater]
   utl::report "Repair: round $round, $added repeaters on slow wires"
   if {$added == 0} {

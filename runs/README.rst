@@ -182,3 +182,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - 5,018
      - ``13_eco_ports.rst``
+   * - 14
+     - ``urbanax_eq``, clock revision 3 from synthesis on run 10's partition: planned levels below the hub, enable registers in the hub, soft-bit port registers at the band's east end
+     - global routing; the routing stage's repair ahead of the router was run five times and changed each time
+     - -35.0 (placed); -129.9 (global routes, before detailed routing, fourth run of the stage)
+     - -676.5 (placed)
+     - -243.6 (global routes)
+     - 0
+     - not routed
+     - 32,430
+     - not recorded
+     - ``14_clock_rev3.rst``

@@ -190,8 +190,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 36
      - Clock revision 3. The legs from the crossing were costed 35 ps to the gates and 45 ps to the hub though both have the same number of stages, and with the partition's measured 272 ps below its gate the domain window would reach 95 to 112 ps.
      - minor
-     - Both legs have three stages from the mux (root inverter, crossing inverter, then the branch buffer or the hub inverter). The partition's own tree was to be held to 200 ps with 40 ps of skew.
-     - ``make tree-trial-top``: gates at 189.5 to 189.8 ps and hub outputs at 179.0 ps (missed, 150 and 125 planned). ``make tree-trial-partition``: planned buffer levels 261.1 ps with 60.7 ps of skew, inverter levels 276.0 ps with 75.7 ps (runs/14_partition_tree_trial.txt, missed), so the partition keeps run 10's tree at 260.4 ps.
+     - The gates' leg has two stages from the mux (the root inverter and an inverter a side at the crossing, with no branch buffer), and the hub leg three (root, crossing and hub inverters). The partition's own tree was to be held to 200 ps with 40 ps of skew.
+     - ``make tree-trial-top``: with the gates' leg through a branch buffer, gates at 189.5 to 189.8 ps and hub outputs at 179.0 ps; with LVT test muxes and no branch buffer, gates at 138.9 to 139.1 ps (150, met with under 20 ps spare) and hub outputs at 173.3 ps (125 planned, missed). ``make tree-trial-partition``: planned buffer levels 261.1 ps with 60.7 ps of skew, inverter levels 276.0 ps with 75.7 ps (runs/14_partition_tree_trial.txt, missed), so the partition keeps run 10's tree at 260.4 ps.
    * - 37
      - Clock revision 3. The ``dfe_clk`` tree was balanced to meet the old top tree in shift, so against the new top tree the FIFO read pointer and clear paths would need up to 300 ps of hold delay at SS.
      - minor

@@ -308,7 +308,7 @@ The 100 ps across the domain binds hardest, because it is one window for every r
 Revision 3 of the clock plan replaces every level that the tree builder built above the leaves with levels of our own, placed and sized by script (``flow/urbanax_eq/clock_trunk.tcl`` and ``clock_levels.tcl``). Every sink class gets the same number of levels from the hub, and the tree builder is not run.
 
 - The ``core_clk`` test mux stands in the mouth of the vertical channel with a root inverter beside it. ``scan_clk`` enters beside ``core_clk`` and goes straight to the mux, so that shift adds only the pins' difference to every core sink. The lite and dfe test muxes take ``scan_clk`` through buffers of their own along the trunk.
-- At the channel crossing one inverter feeds the gates' leg, a branch buffer on each side and the two regional gates of that side, and a second inverter feeds the hub leg. At the hub foot three inverters feed the band's west side, its east side, and the hub with the channels, and a buffer clocks the lite divider. Every way from the pin to a gate, the divider or a register passes an even number of inverters.
+- At the channel crossing one inverter for each side drives that side's two regional gates along the horizontal channel, and a third feeds the hub leg. At the hub foot three inverters feed the band's west side, its east side, and the hub with the channels, and a buffer clocks the lite divider. Every way from the pin to a gate, the divider or a register passes an even number of inverters. The test muxes are LVT, which takes about 14 ps off their delay at SS.
 - Each region has a first-level inverter at the centre of its sinks and taps over clusters of at most 70 um. At a tap stand the ring read gates, each at the centre of its registers, a buffer for each ring SRAM, and local buffers for clusters of at most 150 ungated registers within 40 um. The dispatcher's table gate (1,040 registers) stands in place of a tap and drives a middle level.
 - Leaf buffers of at most 24 registers within 35 um hang under every gate and local buffer, with a middle level where a driver would have more than 16 leaves. The regional gates and the top's gates are ``ICGx8DC``, which takes 29.7 ps at 23 fF at SS against the ``ICGx4``'s 49.3 ps.
 - Every clock net above the leaves is held to M6 and M7 by the router (``MIN_CLK_ROUTING_LAYER``), and the trunk, first levels and taps have twice the width and spacing. The router applies the layer range only to nets that drive no register, gate or SRAM, which is why the divider has its own buffer.

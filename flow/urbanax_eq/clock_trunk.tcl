@@ -97,6 +97,13 @@ if {$divider eq "NULL"} {
   utl::error FLW 922 "Trunk: the lite divider register was not found."
 }
 
+# TEST MUXES
+# The clock muxes are the first stage of each tree, and LVT takes a quarter
+# off their delay at SS.
+foreach name {u_core_mux u_lite_mux u_dfe_mux} {
+  [trunk_find u_clock_reset/$name/mux_cell] swapMaster [[ord::get_db] findMaster $::env(TRUNK_MUX_CELL)]
+}
+
 # The regional gates and the top tree's gates take the fastest LVT gate.
 foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster $::env(LEVEL_GATE_CELL)]
@@ -104,13 +111,13 @@ foreach gate $gates {
 
 # ROOT AND BRANCHES
 # An inverter costs about two thirds of a buffer's delay at SS with these
-# loads, so the stages from the root to the hub's first level are
-# inverters, four on every way to a clock gate, the divider or a flop.
-# The root buffer beside the mux drives one buffer at the channel crossing.
-# That drives a branch buffer between each side's two gates, which stand
-# under their partitions' clock pins, and the hub buffer at the top of the
-# vertical channel. The hub buffer clocks the lite divider, whose clock pin
-# is the root of lite_clk, and the heads of the top tree.
+# loads, so the trunk is made of inverters, with an even number on every
+# way to a clock gate, the divider or a flop. The root inverter beside the
+# mux drives three at the channel crossing: one for each side's two gates,
+# which stand under their partitions' clock pins, and one for the hub leg.
+# At the hub foot the hub leg splits into the band's west side, its east
+# side and the hub with the channels, and a buffer clocks the lite divider,
+# whose clock pin is the root of lite_clk.
 set crossing [channel_crossing]
 set hub [hub_foot]
 set mux_y [expr {[[$mux getBBox] yMin] + 2 * round(0.27 * $dbu)}]
@@ -122,7 +129,6 @@ foreach iterm [$root getITerms] {
 }
 
 set trunk [trunk_buffer clk_trunk_root $::env(TRUNK_INVERTER_CELL) $root [centre_x $mux] $mux_y]
-set cross [trunk_buffer clk_trunk_cross $::env(TRUNK_INVERTER_CELL) $trunk {*}$crossing]
 set branches {}
 foreach side {west east} {
   set pair {}
@@ -135,8 +141,7 @@ foreach side {west east} {
   if {[llength $pair] != 2} {
     utl::error FLW 926 "Trunk: expected two gates on the $side side, found [llength $pair]."
   }
-  set x [expr {([centre_x [lindex $pair 0]] + [centre_x [lindex $pair 1]]) / 2}]
-  set branch [trunk_buffer clk_trunk_$side $::env(TRUNK_BRANCH_CELL) $cross $x [lindex $crossing 1]]
+  set branch [trunk_buffer clk_trunk_$side $::env(TRUNK_INVERTER_CELL) $trunk {*}$crossing]
   foreach gate $pair {
     trunk_move $gate CLK $branch
   }
@@ -347,7 +352,7 @@ if {[$block findInst lite_clk_out_buffer] eq "NULL"} {
 # and the router holds every clock net above the leaves to M6 and M7
 # (MIN_CLK_ROUTING_LAYER).
 create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
-set upper [concat [lmap net [list $root $trunk $cross $cross_hub $hub_net $hub_east_net $hub_local] {$net getName}] \
+set upper [concat [lmap net [list $root $trunk $cross_hub $hub_net $hub_east_net $hub_local] {$net getName}] \
              [lmap branch $branches {$branch getName}] $::level_upper_nets]
 foreach name $upper {
   assign_ndr -ndr clock_trunk -net $name

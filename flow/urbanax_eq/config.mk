@@ -66,6 +66,7 @@ export TOP_CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_7
 # (clock_levels.tcl): a first level per region, taps over sinks within
 # LEVEL_TAP_SPAN_UM, a gate or local buffer at each tap, then the leaves.
 export TRUNK_INVERTER_CELL  = INVx13_ASAP7_75t_L
+export TRUNK_MUX_CELL       = AO22x2_ASAP7_75t_L
 # At SS with 23 fF the DC gate takes 29.7 ps against the ICGx4's 49.3 ps.
 export LEVEL_GATE_CELL      = ICGx8DC_ASAP7_75t_L
 export LEVEL_TAP_CELL       = BUFx16f_ASAP7_75t_L

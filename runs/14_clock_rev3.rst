@@ -1,7 +1,7 @@
 Run 14: the top with clock revision 3
 =====================================
 
-Run 14 builds the top from synthesis with the clock plan of revision 3 (doc/plan.rst, Clock plan), on run 10's partition, whose stages and views the stamps adopted unchanged. The floorplan stage now puts the four enable registers in the hub, the 34 soft-bit port registers in a column at the band's east end, and routing obstructions on M1 to M7 in the slivers beside the outer partitions. The tree stage builds every clock level above the leaves by script, and the tree builder is not run. Flow commit ``8ea9fb7``.
+Run 14 builds the top from synthesis with the clock plan of revision 3 (doc/plan.rst, Clock plan), on run 10's partition, whose stages and views the stamps adopted unchanged. The floorplan stage now puts the four enable registers in the hub, the 34 soft-bit port registers in a column at the band's east end, and routing obstructions on M1 to M7 in the slivers beside the outer partitions. The tree stage builds every clock level above the leaves by script, and the tree builder is not run. Flow commits ``5da1b29`` to ``1e90414``.
 
 Placement and tree
 ------------------
@@ -50,7 +50,9 @@ Global routing ended without overflow. After the balancing on global routes, set
 - The first run of the stage stopped in the repair ahead of the router (DPL-0036). ``repair_design`` on global-route parasitics put a wire buffer on the core's north edge above a ring SRAM, beyond every row, its own legalization failed there, and so did the detailed placement after it. The second stopped the same way, because the step that takes cells to a free site looked only for cells over macros.
 - The third took the buffer to a free site and reached detailed routing with setup at -93.4 ps, but ``repair_design`` had stopped near its end at the same buffer and left a 47-load net with 234 ps of slew, so it was stopped.
 - The fourth ran slew repair on the estimate from placement and reached detailed routing with setup at -129.9 ps, and was stopped. Its worst paths (SS, global routes) were long placed wires in the band: on ``u_dfe_ingest/claim_carrier`` to ``captured_sequence`` one wire took 283 ps, the soft-bit port registers missed by 40 to 84 ps and the dispatcher's ``burst_data`` by up to 82 ps.
-- The fifth added a repeater halfway on every wire of a failing path that alone takes more than 60 ps, with setup repaired again on a fresh global route (``route_repair.tcl``, ``split_wires.tcl``). Its search for slow wires right after the setup repair had not ended after eight minutes, and it was stopped. The sixth searches on a fresh global route.
+- Three more runs of the repair alone (on the fourth's global routes) put a repeater halfway on every wire of a failing path that alone took more than 60 ps, the step that the third ECO round takes after routing. With ``insert_buffer`` on global-route parasitics the search and the first repeaters took minutes each, and done by database edits it put in 26 and then 43 repeaters. Most midpoints fell on a ring SRAM or a partition, 20 and 28 repeaters went to free sites away from their wires, and setup read -164.6 and then -131.9 ps, no better than without them. The setup repair after them stopped on the parasitics (EST-0104), with the incremental router open or not. The step was taken out again, and the routing stage's repair is that of the fourth run.
+
+The worst paths before detailed routing are placement's: the front end's core-side registers and the dispatcher's read of the ring SRAMs spread over the band's west half and the hub, and the soft-bit port registers at the band's east end take their data from the horizontal channel, about 320 um away.
 
 Not run yet
 -----------

@@ -104,7 +104,6 @@ export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/route_balance.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL   = $(LEVEL_DIR)/route_eco.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export ROUTE_SPLIT_WIRE_PS     = 60
 
 # ECO ON THE ROUTED DATABASE
 # Two sessions after routing (flow.mk): hold in shift, then slew, setup, hold

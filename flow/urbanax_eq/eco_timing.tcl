@@ -5,7 +5,6 @@
 # routes again at the end.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/urbanax_eq/eco_util.tcl
-source $::env(PROJECT_DIR)/flow/urbanax_eq/split_wires.tcl
 set step $::env(ECO_STEP)
 if {$step eq "shift"} {
   set ::env(SIGNOFF_MODE) shift
@@ -190,6 +189,51 @@ proc eco_mend_hold {margin} {
   report_worst_slack -min
 }
 
+# A wire of a path short of setup whose delay alone exceeds wire_ps gets a
+# repeater halfway between its driver and its load. Buffers that
+# repair_design puts on a new net are judged by its placement estimate, and
+# run 12 routed two of them 174 and 247 ps apart on the soft-bit outputs.
+proc eco_split_slow_wires {margin wire_ps} {
+  set block [ord::get_db_block]
+  set done [dict create]
+  set index 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set driver $previous
+      set previous [list $pin $arrival]
+      if {$driver eq "" || $pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+      lassign $driver source start
+      if {[get_property $source direction] ne "output" || $arrival - $start <= $wire_ps} continue
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $done $name]} continue
+      dict set done $name 1
+      set boxes {}
+      foreach end [list $source $pin] {
+        set cell [get_cells -quiet -of_objects $end]
+        if {$cell eq ""} continue
+        lappend boxes [[$block findInst [get_full_name $cell]] getBBox]
+      }
+      if {[llength $boxes] != 2} continue
+      set x 0
+      set y 0
+      foreach box $boxes {
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ECO3_REPEATER_CELL) -net $net -load_pins [list $pin] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+      utl::report "ECO: repeater on $name, [format %.1f [expr {$arrival - $start}]] ps of wire to [get_full_name $pin]"
+      incr index
+    }
+  }
+}
+
 switch $step {
   shift {
     # SHIFT HOLD BETWEEN TREES
@@ -278,7 +322,7 @@ switch $step {
       }
     }
     if {[env_var_exists_and_non_empty ECO_SPLIT_WIRE_PS]} {
-      eco_split_slow_wires $::env(ECO2_SETUP_MARGIN_PS) $::env(ECO_SPLIT_WIRE_PS) $::env(ECO3_REPEATER_CELL) eco_repeater
+      eco_split_slow_wires $::env(ECO2_SETUP_MARGIN_PS) $::env(ECO_SPLIT_WIRE_PS)
     }
     eco_step {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose}
     eco_upsize_slew_drivers

@@ -77,29 +77,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 
 # SETUP
-# Setup repair sizes and buffers, but left wires of up to 283 ps on run 14's
-# worst paths, long nets across the band that placement had buffered. Each
-# wire of a failing path that alone takes more than ROUTE_SPLIT_WIRE_PS gets
-# a repeater halfway, and setup is repaired again on a new global route.
-source $::env(PROJECT_DIR)/flow/urbanax_eq/split_wires.tcl
 repair_step {repair_timing_helper -setup}
-for {set round 0} {$round < 2} {incr round} {
-  # Right after the repair the search for slow wires had not ended after
-  # eight minutes in run 14, so the wires are judged on a fresh route.
-  detailed_placement
-  global_route {*}$routing_args
-  estimate_parasitics -global_routing
-  set added [eco_split_slow_wires 0 $::env(ROUTE_SPLIT_WIRE_PS) $::env(ECO3_REPEATER_CELL) route_repeater]
-  utl::report "Repair: round $round, $added repeaters on slow wires"
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-  global_route {*}$routing_args
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  repair_step {repair_timing_helper -setup}
-}
 detailed_placement
 check_placement
 

@@ -4,7 +4,7 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 13](runs/13_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). On run 14's placed top the tree trial (`make tree-trial-top`, runs/14_top_tree_trial.txt) reads top registers at 287 to 428 ps after the pin at SS before the balancing and 380 to 466 ps after it, regional gates at 190 ps and `lite_clk` registers at 400 to 515 ps, against 350, 150 and 420 ps, so the specification's clock targets are still missed. Run 14 has not finished detailed routing: its routing stage stopped on a repair buffer stranded beyond the core's north edge, then reached the router with setup at -93 to -130 ps from placed wires of up to 283 ps across the band. `route_repair.tcl` now takes stranded cells to a free site and puts repeaters on slow wires of failing paths ahead of the router; whether that brings setup near zero before detailed routing is still to be seen (runs/14_clock_rev3.rst). Until run 14 is routed and signed off, the figures below are release 1.0's.
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). On run 14's placed top the tree trial (`make tree-trial-top`, runs/14_top_tree_trial.txt) reads top registers at 287 to 428 ps after the pin at SS before the balancing and 380 to 466 ps after it, regional gates at 190 ps and `lite_clk` registers at 400 to 515 ps, against 350, 150 and 420 ps, so the specification's clock targets are still missed. Run 14 has not finished detailed routing: its routing stage stopped on a repair buffer stranded beyond the core's north edge, then reached the router with setup at -93 to -130 ps from placed wires of up to 283 ps across the band. `route_repair.tcl` now takes stranded cells to a free site and repairs slew on the estimate from placement; repeaters on the slow wires ahead of the router did not help, because most midpoints fell on macros. Setup before detailed routing is still about -130 ps at SS, set by long placed paths across the band (runs/14_clock_rev3.rst). Until run 14 is routed and signed off, the figures below are release 1.0's.
 
 Release 1.0: both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 

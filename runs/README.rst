@@ -184,7 +184,7 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``13_eco_ports.rst``
    * - 14
      - ``urbanax_eq``, clock revision 3 from synthesis on run 10's partition: planned levels below the hub, enable registers in the hub, soft-bit port registers at the band's east end
-     - global routing; the routing stage's repair ahead of the router was run five times and changed each time
+     - global routing; the routing stage stopped, or was stopped, ahead of detailed routing in each of its runs
      - -35.0 (placed); -129.9 (global routes, before detailed routing, fourth run of the stage)
      - -676.5 (placed)
      - -243.6 (global routes)

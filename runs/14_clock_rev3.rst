@@ -52,6 +52,8 @@ Global routing ended without overflow. After the balancing on global routes, set
 - The fourth ran slew repair on the estimate from placement and reached detailed routing with setup at -129.9 ps, and was stopped. Its worst paths (SS, global routes) were long placed wires in the band: on ``u_dfe_ingest/claim_carrier`` to ``captured_sequence`` one wire took 283 ps, the soft-bit port registers missed by 40 to 84 ps and the dispatcher's ``burst_data`` by up to 82 ps.
 - Three more runs of the repair alone (on the fourth's global routes) put a repeater halfway on every wire of a failing path that alone took more than 60 ps, the step that the third ECO round takes after routing. With ``insert_buffer`` on global-route parasitics the search and the first repeaters took minutes each, and done by database edits it put in 26 and then 43 repeaters. Most midpoints fell on a ring SRAM or a partition, 20 and 28 repeaters went to free sites away from their wires, and setup read -164.6 and then -131.9 ps, no better than without them. The setup repair after them stopped on the parasitics (EST-0104), with the incremental router open or not. The step was taken out again, and the routing stage's repair is that of the fourth run.
 
+With the final trunk of commit ``1e90414`` (LVT test muxes, no branch buffer on the gates' leg) the tree stage read setup -76.0 ps and hold -206.8 ps on the estimate from placement, the balancing on global routes left -127.9 ps, and the repair ahead of the router reached -136.5 ps of setup and -244.0 ps of hold. Detailed routing was started and stopped, since setup was not near zero.
+
 The worst paths before detailed routing are placement's: the front end's core-side registers and the dispatcher's read of the ring SRAMs spread over the band's west half and the hub, and the soft-bit port registers at the band's east end take their data from the horizontal channel, about 320 um away.
 
 Not run yet

@@ -25,6 +25,12 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   # the ECO rounds, which never clone, pin-swap or remove buffers, ran four
   # times on routed databases without a fault.
   source $::env(FASTROUTE_TCL)
+  # As in the ECO rounds: the cells barred from use, and the strongest hold
+  # cell only.
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use $::env(ECO_HOLD_CELLS)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   global_route -start_incremental
   set routed_moves {-skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
   foreach step {setup hold} {

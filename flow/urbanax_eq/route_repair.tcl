@@ -9,6 +9,12 @@ source $::env(LEVEL_SDC)
 source $::env(PROJECT_DIR)/flow/urbanax_eq/flow_exceptions.tcl
 source $::env(FASTROUTE_TCL)
 
+# The routing stage's own script sets neither the cells barred from use nor
+# the placer's padding, which the global routing stage sets.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
 # Hold waits for the detailed routes (route_eco.tcl). With the global routes
 # as the live source of parasitics, every hold buffer took an incremental
 # route and a legalization, and 80 of about 2,000 endpoints took 15 minutes.
@@ -66,23 +72,29 @@ proc repair_step {command} {
 # and in run 14 it stopped near its end at a wire buffer on the
 # core's north edge (DPL-0036), leaving a 47-load net with 234 ps of slew on
 # the worst setup path. It therefore runs on the estimate from placement,
-# stranded cells are taken to a free site, and the design is routed
-# globally before setup is repaired.
-set routing_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+# and stranded cells are taken to a free site.
+#
+# The global routes stay: only the nets that a step changes are routed
+# again (incremental routing). In run 14 a full global route after the setup
+# repair took setup from -35.4 ps, as the repair left it on its own routes,
+# back to -136.5 ps, since every long net took a new path round the
+# partitions and SRAMs.
 estimate_parasitics -placement
+global_route -start_incremental
 repair_step repair_design_helper
 detailed_placement
-global_route {*}$routing_args
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 
 # SETUP
+# On global-route parasitics the resizer routes each changed net again
+# itself.
 repair_step {repair_timing_helper -setup}
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement
-
-# GLOBAL ROUTING AGAIN
-global_route {*}$routing_args
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -12,6 +12,9 @@ write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_worst_slack -max
 report_worst_slack -min
+# The detailed routes before the repair, kept for a repair run by hand if
+# this script stops: the stage writes no database when a hook fails.
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   set block [ord::get_db_block]
@@ -29,8 +32,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   # cell only.
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use $::env(ECO_HOLD_CELLS)
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $::route_detail_pad -right $::route_detail_pad
   global_route -start_incremental
   set routed_moves {-skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
   foreach step {setup hold} {

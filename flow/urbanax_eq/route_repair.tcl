@@ -12,8 +12,10 @@ source $::env(FASTROUTE_TCL)
 # The routing stage's own script sets neither the cells barred from use nor
 # the placer's padding, which the global routing stage sets.
 set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The stage erases the padding's variable after this hook, so route_eco.tcl
+# reads it from here.
+set ::route_detail_pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $::route_detail_pad -right $::route_detail_pad
 
 # Hold waits for the detailed routes (route_eco.tcl). With the global routes
 # as the live source of parasitics, every hold buffer took an incremental

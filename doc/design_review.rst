@@ -170,7 +170,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 32
      - Found by sign-off on runs 11 and 12. The soft-bit port registers were placed at the east end of the horizontal channel and not at the band's east end beside the ``soft_data`` ports (row 21), so each output climbs through the sliver of about 1 um between ``u_partition3`` and the core edge on M2 and M3. Successive repair rounds strung up to nine buffers back and forth along the channel, and run 12 missed output setup by 50.5 ps with a slew of 0.361 ns.
      - serious
-     - The fourth ECO round (``eco_ports.tcl``) rebuilds the chain of every ``soft_*`` output with less than 30 ps of setup along the route that the router takes, with a repeater at each end of the sliver. On the next full run, a placement guide for the port registers at the band's east end and a routing blockage in the slivers beside the partitions are to replace it.
+     - The fourth ECO round (``eco_ports.tcl``) rebuilds the chain of every ``soft_*`` output with less than 30 ps of setup along the route that the router takes, with a repeater at each end of the sliver. In run 14 (clock revision 3) the port registers stand beside their ports at the band's east end and the slivers carry routing obstructions, and the round left the flow: every ``soft_`` output had at least 299.8 ps of setup at SS after the first ECO round.
      - ``signoff run`` slack and electrical at the top in run 13 (output setup +35.5 ps, slew 0.3146 ns)
    * - 33
      - Clock revision 3. The hub's own tap had no levels to match the spine's two. Fed at the hub at 120 ps, the dispatcher, collector and FIFO read-side registers would land 200 to 260 ps after it, so top skew would be about 150 ps and the domain window about 175 ps, and the hub is too wide for one tap's leaves.

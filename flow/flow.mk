@@ -141,7 +141,6 @@ eco-top: route-top
 	$(call top_eco_stage,eco1,route,$(TOP_ECO_SCRIPTS),5_4_eco.done 5_2_route_eco1.odb,5_4_eco.done 5_2_route_eco[1-3].odb 5_4_eco_* 5_[6-8]_eco_* 5_[6-8]_eco.critical,,5_4_eco.done)
 	$(call top_eco_stage,eco2,eco1,$(TOP_ECO2_SCRIPTS),5_5_eco.done 5_2_route_eco2.odb,5_5_eco.done 5_2_route_eco[2-3].odb 5_[6-8]_eco_* 5_[6-8]_eco.critical,5_4_eco.done,5_5_eco.done)
 	$(call top_eco_stage,eco3,eco2,$(TOP_ECO2_SCRIPTS),5_7_eco.done 5_2_route_eco3.odb,5_7_eco.done 5_2_route_eco3.odb 5_[7-8]_eco_* 5_7_eco.critical,5_5_eco.done,5_7_eco.done)
-	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_ports.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done 5_8_eco_ports.odb,5_8_eco.done 5_8_eco_*,5_7_eco.done,5_8_eco.done)
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
@@ -203,23 +202,8 @@ $(TOP_RESULTS)/5_7_eco.done: $(TOP_RESULTS)/5_5_eco.done $(TOP_ECO2_SCRIPTS) $(T
 	mv $(TOP_RESULTS)/5_7_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $@
 
-# FOURTH ECO ROUND
-# New repeater chains on the soft-bit outputs that the third round left
-# short of setup (eco_ports.tcl), in one session at the slow corner, and
-# only their nets routed again.
-$(TOP_RESULTS)/5_8_eco.done: $(TOP_RESULTS)/5_7_eco.done flow/urbanax_eq/eco_ports.tcl $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
-	$(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
-	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_ports_input.spef RUN_LOG_NAME_STEM=5_8_eco_extract_ports)
-	$(call TOP_ECO_RUN,eco_ports.tcl,CORNERS=slow ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
-	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_ports_input.spef ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_ports.odb \
-	  RUN_LOG_NAME_STEM=5_8_eco_ports)
-	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(TOP_RESULTS)/5_8_eco_ports.odb \
-	  ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_route.odb ECO_KEEP_WIRES=1 ECO_NET_LISTS=$(TOP_RESULTS)/5_8_eco_ports.nets)
-	mv $(TOP_RESULTS)/5_8_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
-	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $@
-
 final-top: eco-top
-	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco4,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco3,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call flow_stage,urbanax_eq,gds,final,urbanax_eq/finish eq_partition/gds,6_final.gds,$(STAMP_CLEAR_GDS),-o $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds)
 
 # The feed points under the pads follow the outline, so the [power] table of

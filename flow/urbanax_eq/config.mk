@@ -139,16 +139,6 @@ export ECO2_LITE_SCAN_DELAY_CELL  = BUFx4_ASAP7_75t_L
 export ECO2_LITE_SCAN_DELAY_CELLS = 6
 # Third round: repeaters on wires of more than 60 ps on paths short of setup
 export ECO3_REPEATER_CELL         = BUFx6f_ASAP7_75t_R
-# Fourth round (eco_ports.tcl): a new repeater chain on each soft-bit output
-# with less than 30 ps of setup at SS, along the horizontal channel to its
-# east end (y = 102.5 um, the channel's middle), through the sliver east of
-# u_partition3, and into the strip under the SRAM band (y = 207.5 um), both
-# corners 4.4 um inside the partition's east edge.
-export ECO4_PORT_PATTERN          = soft_*
-export ECO4_PORT_MARGIN_PS        = 30
-export ECO4_ROUTE_UM              = 468 102.5 468 207.5
-export ECO4_REPEATER_CELL         = BUFx12f_ASAP7_75t_R
-export ECO4_REPEATER_SPACING_UM   = 75
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl

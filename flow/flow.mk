@@ -141,6 +141,7 @@ eco-top: route-top
 	$(call top_eco_stage,eco1,route,$(TOP_ECO_SCRIPTS),5_4_eco.done 5_2_route_eco1.odb,5_4_eco.done 5_2_route_eco[1-3].odb 5_4_eco_* 5_[6-8]_eco_* 5_[6-8]_eco.critical,,5_4_eco.done)
 	$(call top_eco_stage,eco2,eco1,$(TOP_ECO2_SCRIPTS),5_5_eco.done 5_2_route_eco2.odb,5_5_eco.done 5_2_route_eco[2-3].odb 5_[6-8]_eco_* 5_[6-8]_eco.critical,5_4_eco.done,5_5_eco.done)
 	$(call top_eco_stage,eco3,eco2,$(TOP_ECO2_SCRIPTS),5_7_eco.done 5_2_route_eco3.odb,5_7_eco.done 5_2_route_eco3.odb 5_[7-8]_eco_* 5_7_eco.critical,5_5_eco.done,5_7_eco.done)
+	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_port_skew.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done,5_8_eco.done 5_8_eco_* 5_8_eco.critical*,5_7_eco.done,5_8_eco.done)
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
@@ -166,8 +167,9 @@ TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl ec
 TOP_ECO2_STEPS   := setup,slow,1 shift,slow+fast,0 hold,fast,0 hold,typ,0 setup,slow,0
 TOP_ECO2_NAMES   := setup shift hold_fast hold_typ check
 
-# A round of TOP_ECO2_STEPS from database $(1), with files named $(2)_STEP
-# and variables $(3) in each step
+# A round of TOP_ECO2_STEPS from database $(1), with files named $(2)_STEP,
+# variables $(3) in each step, and the changed nets of earlier sessions
+# listed in files $(4)
 define eco_round
 	input=$(1); \
 	set -- $(TOP_ECO2_NAMES); \
@@ -182,7 +184,7 @@ define eco_round
 	  shift; \
 	done
 	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(2)_check.odb ECO_OUTPUT=$(2)_route.odb ECO_KEEP_WIRES=1 \
-	  ECO_NET_LISTS="$(foreach name,$(TOP_ECO2_NAMES),$(2)_$(name).nets)")
+	  ECO_NET_LISTS="$(4) $(foreach name,$(TOP_ECO2_NAMES),$(2)_$(name).nets)")
 endef
 
 $(TOP_RESULTS)/5_5_eco.done: $(TOP_RESULTS)/5_4_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
@@ -202,8 +204,25 @@ $(TOP_RESULTS)/5_7_eco.done: $(TOP_RESULTS)/5_5_eco.done $(TOP_ECO2_SCRIPTS) $(T
 	mv $(TOP_RESULTS)/5_7_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $@
 
+# FOURTH ECO ROUND
+# The third round's routed result missed sign-off in run 14 on two setup
+# endpoints (-140.2 ps at SS, a routed wire of 287.7 ps behind a repeater
+# that the round put halfway), 53 pins of slew in the soft-bit collector,
+# and the port skew of the lite reset synchronizer (118.4 ps against
+# 111.1). Port skew first (eco_port_skew.tcl), then the second round's steps
+# on its result, and its nets are routed with theirs.
+$(TOP_RESULTS)/5_8_eco.done: $(TOP_RESULTS)/5_7_eco.done flow/urbanax_eq/eco_port_skew.tcl $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	$(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
+	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_skew_input.spef RUN_LOG_NAME_STEM=5_8_eco_extract_skew)
+	$(call TOP_ECO_RUN,eco_port_skew.tcl,CORNERS=slow ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco3.odb \
+	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_skew_input.spef ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_skew.odb \
+	  RUN_LOG_NAME_STEM=5_8_eco_skew)
+	$(call eco_round,$(TOP_RESULTS)/5_8_eco_skew.odb,$(TOP_RESULTS)/5_8_eco,ECO_SPLIT_WIRE_PS=60,$(TOP_RESULTS)/5_8_eco_skew.nets)
+	mv $(TOP_RESULTS)/5_8_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $@
+
 final-top: eco-top
-	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco3,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco4,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call flow_stage,urbanax_eq,gds,final,urbanax_eq/finish eq_partition/gds,6_final.gds,$(STAMP_CLEAR_GDS),-o $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds)
 
 # The feed points under the pads follow the outline, so the [power] table of

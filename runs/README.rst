@@ -184,12 +184,12 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``13_eco_ports.rst``
    * - 14
      - ``urbanax_eq``, clock revision 3 from synthesis on run 10's partition: planned levels below the hub, enable registers in the hub, soft-bit port registers at the band's east end
-     - global routing; the routing stage stopped, or was stopped, ahead of detailed routing in each of its runs
-     - -35.0 (placed); -129.9 (global routes, before detailed routing, fourth run of the stage)
-     - -676.5 (placed)
-     - -243.6 (global routes)
-     - 0
-     - not routed
+     - GDS after four ECO rounds; sign-off without DRC, mutants and bench, SIGNOFF FAIL (slack, electrical, routing)
+     - -35.5 (global routes, before detailed routing); -24.4 (sign-off, SS)
+     - -49.8 (sign-off, 6 endpoints)
+     - +7.7 (sign-off, every mode and corner)
+     - 1 (M6 spacing, sign-off)
+     - not run
      - 32,430
      - not recorded
      - ``14_clock_rev3.rst``

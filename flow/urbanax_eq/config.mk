@@ -142,3 +142,10 @@ export ECO3_REPEATER_CELL         = BUFx6f_ASAP7_75t_R
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/upper_metal_rc.tcl
+# Fourth round (eco_port_skew.tcl): delay cells on the clock pins of port
+# registers clocked earlier than their clock's mean by more than 4.5% of the
+# period, against sign-off's 5% for ASAP7. Only lite_clk missed it on run 14.
+export ECO_SKEW_CLOCKS     = lite_clk
+export ECO_SKEW_LIMIT_PCT  = 4.5
+export ECO_SKEW_CELL       = BUFx4_ASAP7_75t_L
+export ECO_SKEW_MAX_CELLS  = 3

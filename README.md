@@ -2,15 +2,25 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 13](runs/13_top_routed.jpg)
+![Top level after routing, run 13 (release 1.0)](runs/13_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). On run 14's placed top the tree trial (`make tree-trial-top`, runs/14_top_tree_trial.txt) reads top registers at 287 to 428 ps after the pin at SS before the balancing and 380 to 466 ps after it, regional gates at 190 ps and `lite_clk` registers at 400 to 515 ps, against 350, 150 and 420 ps, so the specification's clock targets are still missed. Run 14 has not finished detailed routing: its routing stage stopped on a repair buffer stranded beyond the core's north edge, then reached the router with setup at -93 to -130 ps from placed wires of up to 283 ps across the band. `route_repair.tcl` now takes stranded cells to a free site and repairs slew on the estimate from placement; repeaters on the slow wires ahead of the router did not help, because most midpoints fell on macros. Setup before detailed routing is still about -130 ps at SS, set by long placed paths across the band (runs/14_clock_rev3.rst). Until run 14 is routed and signed off, the figures below are release 1.0's.
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 14 builds the top with it from synthesis on run 10's partition and is routed to GDS (flow commit `00b475e` and the fourth ECO round's commit after it; runs/14_clock_rev3.rst):
+
+- The routing stage's repair now keeps the global routes and routes only the nets that it changes again, which took setup ahead of the router from -136.5 ps to -35.5 ps at SS. Detailed routing then ended with no violations, and four scripted ECO rounds followed (`make eco-top`). The old fourth round (soft-bit output chains) left the flow, since the port registers now stand beside their ports (299.8 ps of output setup or more); the new fourth round mends port skew on `lite_clk` and repeats the timing steps.
+- Its sign-off, run without DRC, mutants and bench and so no sign-off, is SIGNOFF FAIL with 18 checks passed: setup -24.4 ps at SS on 6 endpoints (the soft-bit collector), slew up to 0.739 ns at 53 to 57 pins on nets between the horizontal channel and the band that were judged from placement at about 120 um and routed round a partition, and one M6 spacing violation beside a clock net with the double-width rule. Hold passes in both modes at every corner (+7.7 ps), and so do clocks, LVS and IR drop.
+- Its clock report (runs/14_clock_report.txt, after the third round) fails 21 figures against run 13's 30: at SS top registers 496.4 ps (350), regional gates 168 ps (150), skew across the domain 102.9 ps (100), `lite_clk` 549.3 ps with 142.0 ps of skew (420, 80); top skew 70.2 ps and the partitions pass. The specification's clock targets are still missed, with three attempts of this revision listed in `signoff/pending`.
+
+![Top level of run 14 after routing, signal layers](runs/14_top_routed.jpg)
+
+Until run 14's top signs off, the figures below are release 1.0's.
 
 Release 1.0: both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
 **Release 1.0** is declared on commit `fd930c7` (tag `v1.0`) ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30), with the specification's clock insertion and skew targets missed as listed below.
 
 Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open are the specification's clock targets, which the project's own clock report measures: the top's registers are reached about 607 ps after the `core_clk` pin at SS against the specification's 350 ps, the regional gates at 275 to 279 ps against 150 ps, `lite_clk` at 590 ps against 420 ps, and skew across the domain is 124 ps against 100 ps, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures, the three attempts behind them and what limits them (runs/10_closure.rst, runs/13_eco_ports.rst).
+
+**Rebuild from a clean checkout, partition part.** A clean clone of commit `7523d1a`, with an empty build folder at eight flow threads, ran `make signoff-partition scan-shift-partition synth-top` while run 14's routing ran beside it: the partition's flow to GDS took 7,779 s and its `signoff run` 1,582 s (9,361 s together), SIGNOFF PASS with 28 checks and `record` 17 of 17, as run 10; its scan shift took 196 s and the top's synthesis 62 s. That clone was outside the project's usual folder, so `signoff run` found no lock to compare (lock not applicable); a second clone of the same commit at another path, with that build folder, reported every partition stage, the partition's sign-off and its scan shift unchanged, so the stamps do not depend on the checkout's path. The top's part of the release run has not started, because run 14's top does not sign off yet.
 
 **Release 1.0 does not rebuild from its checkout at the top level.** A `make signoff` from a clean checkout of commit `584a938`, with `build/` empty, rebuilt the partition exactly: its flow took 3,701 s, and `signoff run` gave SIGNOFF PASS with 29 checks, `record` 17 of 17 (setup +70.3 ps, hold +5.3 ps, 71,327 cells, as run 10), and the partition's scan shift, four-state simulation and utilization passed. The top did not reach a GDS. In the routing stage's own repair (`flow/urbanax_eq/route_eco.tcl`), on the extracted detailed routes, `repair_timing -setup` ran with the incremental global router open, cloned a gate and OpenROAD ended on signal 11, 30 minutes into the stage, so the top's sign-off, its scan shift, idle power, flat timing, clock report and SLVT share did not run. Apart from the crash, no committed path of `make` leads to run 13: run 10's top read run 9's partition views up to detailed routing, and runs 11 to 13 continued from its database. The top of release 1.0 is therefore a recorded result, not one that its checkout reproduces.
 
@@ -83,7 +93,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. The top's whole sign-off run took 2,923 s at `-j 8` in run 13, most of it in DRC and the mutant draw. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. In run 14 the routing stage took 4,280 s (11.0 GB), the four ECO rounds 48, 31, 29 and 28 minutes, and finish and GDS about 7 minutes. The top's whole sign-off run took 2,923 s at `-j 8` in run 13, most of it in DRC and the mutant draw. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
 Every flow stage, view, ECO round, sign-off run and own check runs through `scripts/stage_stamp.py` (flow/stamps.mk). It hashes what the stage reads (project files, the settings of `config.mk` that the stage uses, the thread count, the tool versions and the stamp of the stage before), runs the stage only where the hash differs from the stage's stamp, and then removes that stage's results and every later one of its level first. A sign-off run or check whose inputs are unchanged prints its kept verdict and returns its exit status, so a failure still fails the make. A cut session therefore resumes at the first stage whose inputs changed, also under a new checkout with the build folder restored. `STAMP_PREVIEW=FILE make ...` lists what would run. On run 14 the top's floorplan, placement and later stages ran again when `trunk.tcl` changed, while every partition stage reported its inputs unchanged; the repeat of `make` with nothing changed, a fresh clone with the build folder restored, and a changed tree hook were shown on a scratch copy of the partition's flow, not yet on a whole `make signoff`. Edits to the recipes of the ECO rounds in `flow/flow.mk` are not seen by the stamps, and need the round's stamp removed.
 

@@ -1,7 +1,7 @@
 Run 14: the top with clock revision 3
 =====================================
 
-Run 14 builds the top from synthesis with the clock plan of revision 3 (doc/plan.rst, Clock plan), on run 10's partition, whose stages and views the stamps adopted unchanged. The floorplan stage now puts the four enable registers in the hub, the 34 soft-bit port registers in a column at the band's east end, and routing obstructions on M1 to M7 in the slivers beside the outer partitions. The tree stage builds every clock level above the leaves by script, and the tree builder is not run. Flow commits ``5da1b29`` to ``1e90414``.
+Run 14 builds the top from synthesis with the clock plan of revision 3 (doc/plan.rst, Clock plan), on run 10's partition, whose stages and views the stamps adopted unchanged. The floorplan stage now puts the four enable registers in the hub, the 34 soft-bit port registers in a column at the band's east end, and routing obstructions on M1 to M7 in the slivers beside the outer partitions. The tree stage builds every clock level above the leaves by script, and the tree builder is not run. Flow commits ``5da1b29`` to ``1e90414`` for the placement and tree, ``1246fce`` to ``df5caab`` for the routing stage and the ECO rounds.
 
 Placement and tree
 ------------------

@@ -4,7 +4,7 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 13 (release 1.0)](runs/13_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 14 builds the top with it from synthesis on run 10's partition and is routed to GDS (flow commit `00b475e` and the fourth ECO round's commit after it; runs/14_clock_rev3.rst):
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 14 builds the top with it from synthesis on run 10's partition and is routed to GDS (flow commits `1246fce` to `df5caab`; runs/14_clock_rev3.rst):
 
 - The routing stage's repair now keeps the global routes and routes only the nets that it changes again, which took setup ahead of the router from -136.5 ps to -35.5 ps at SS. Detailed routing then ended with no violations, and four scripted ECO rounds followed (`make eco-top`). The old fourth round (soft-bit output chains) left the flow, since the port registers now stand beside their ports (299.8 ps of output setup or more); the new fourth round mends port skew on `lite_clk` and repeats the timing steps.
 - Its sign-off, run without DRC, mutants and bench and so no sign-off, is SIGNOFF FAIL with 18 checks passed: setup -24.4 ps at SS on 6 endpoints (the soft-bit collector), slew up to 0.739 ns at 53 to 57 pins on nets between the horizontal channel and the band that were judged from placement at about 120 um and routed round a partition, and one M6 spacing violation beside a clock net with the double-width rule. Hold passes in both modes at every corner (+7.7 ps), and so do clocks, LVS and IR drop.

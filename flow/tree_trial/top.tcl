@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # Global routing, then the balancing that the routing stage's hook runs on
 # the global routes.
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file dirname $::env(TRIAL_ODB)]/congestion.rpt
 estimate_parasitics -global_routing
 if {$::env(TRIAL_BALANCE)} {

@@ -100,6 +100,9 @@ export SRAM_LEAD_PS    = 60
 # repaired after that at the start of detailed routing, so the flow's own
 # repair at global routing is skipped and the tree stage repairs setup only.
 export CTS_REPAIR_HOLD         = 0
+# The global router sees only the partitions' abstract, so that nets cross
+# them on M7 (grt_partitions.tcl, sourced by every later top session).
+export PRE_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/grt_partitions.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/route_balance.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL   = $(LEVEL_DIR)/route_eco.tcl

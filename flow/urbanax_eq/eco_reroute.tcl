@@ -39,6 +39,7 @@ proc eco_nets_without_guides {block} {
 }
 
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
 if {$::env(ECO_KEEP_WIRES)} {
   # Reconnecting their pins marks the changed nets for the incremental
   # global router. It takes only nets that it knows, and a net made by an

@@ -10,6 +10,7 @@ eco_report "function before repair"
 
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
 global_route -start_incremental
 
 # SHIFT SESSION'S NETS

@@ -9,6 +9,7 @@
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 source $::env(PROJECT_DIR)/flow/urbanax_eq/flow_exceptions.tcl
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
 
 set ::balance_stage route
 global_route -start_incremental

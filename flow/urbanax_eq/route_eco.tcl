@@ -28,6 +28,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   # the ECO rounds, which never clone, pin-swap or remove buffers, ran four
   # times on routed databases without a fault.
   source $::env(FASTROUTE_TCL)
+  source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
   # As in the ECO rounds: the cells barred from use, and the strongest hold
   # cell only.
   set_dont_use $::env(DONT_USE_CELLS)

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 source $::env(PROJECT_DIR)/flow/urbanax_eq/flow_exceptions.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
 
 # The routing stage's own script sets neither the cells barred from use nor
 # the placer's padding, which the global routing stage sets.

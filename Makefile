@@ -33,11 +33,19 @@ test:
 # runs even when an earlier one fails, and the target fails if any did. A
 # part whose inputs are unchanged since its last run gives that run's
 # verdict again without running (flow/stamps.mk).
-SIGNOFF_PARTS = signoff-partition signoff-top scan-shift-partition scan-shift-top \
-                xcheck idle-power flat-timing clock-report slvt-share utilization
+# The checks of the second group read what the first group writes (the
+# sign-off runs' parasitics and both levels' final databases), so they start
+# once the first group has ended, whatever it gave; `make -j2 signoff` runs
+# the parts of each group side by side.
+SIGNOFF_RUNS    = signoff-partition signoff-top scan-shift-partition scan-shift-top \
+                  xcheck idle-power
+SIGNOFF_READERS = flat-timing clock-report slvt-share utilization
 
 signoff:
-	$(MAKE) -k $(SIGNOFF_PARTS)
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_READERS) || status=1; \
+	exit $$status
 
 SIGNOFF_INPUTS = --file signoff/$(1).toml --file signoff/pending --version-of 'signoff --version' \
                  --result build/signoff/$(1)/report.json

@@ -141,7 +141,8 @@ eco-top: route-top
 	$(call top_eco_stage,eco1,route,$(TOP_ECO_SCRIPTS),5_4_eco.done 5_2_route_eco1.odb,5_4_eco.done 5_2_route_eco[1-3].odb 5_4_eco_* 5_[6-8]_eco_* 5_[6-8]_eco.critical,,5_4_eco.done)
 	$(call top_eco_stage,eco2,eco1,$(TOP_ECO2_SCRIPTS),5_5_eco.done 5_2_route_eco2.odb,5_5_eco.done 5_2_route_eco[2-3].odb 5_[6-8]_eco_* 5_[6-8]_eco.critical,5_4_eco.done,5_5_eco.done)
 	$(call top_eco_stage,eco3,eco2,$(TOP_ECO2_SCRIPTS),5_7_eco.done 5_2_route_eco3.odb,5_7_eco.done 5_2_route_eco3.odb 5_[7-8]_eco_* 5_7_eco.critical,5_5_eco.done,5_7_eco.done)
-	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_port_skew.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done,5_8_eco.done 5_8_eco_* 5_8_eco.critical*,5_7_eco.done,5_8_eco.done)
+	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_port_skew.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done,5_8_eco.done 5_2_route_eco4.odb 5_8_eco_* 5_8_eco.critical*,5_7_eco.done,5_8_eco.done)
+	$(call top_eco_stage,eco5,eco4,$(TOP_ECO2_SCRIPTS),5_9_eco.done,5_9_eco.done 5_9_eco_* 5_9_eco.critical*,5_8_eco.done,5_9_eco.done)
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
@@ -218,11 +219,30 @@ $(TOP_RESULTS)/5_8_eco.done: $(TOP_RESULTS)/5_7_eco.done flow/urbanax_eq/eco_por
 	  ECO_SPEF=$(TOP_RESULTS)/5_8_eco_skew_input.spef ECO_OUTPUT=$(TOP_RESULTS)/5_8_eco_skew.odb \
 	  RUN_LOG_NAME_STEM=5_8_eco_skew)
 	$(call eco_round,$(TOP_RESULTS)/5_8_eco_skew.odb,$(TOP_RESULTS)/5_8_eco,ECO_SPLIT_WIRE_PS=60,$(TOP_RESULTS)/5_8_eco_skew.nets)
+	cp $(TOP_RESULTS)/5_8_eco_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb
 	mv $(TOP_RESULTS)/5_8_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $@
 
+# FIFTH ECO ROUND
+# In run 15 the fourth round's own last step read +16.4 ps of setup at SS,
+# and once its nets were routed again sign-off read -3.5 ps (soft_ready to
+# soft_data[6]) and three slew misses up to 0.381 ns (a ring read net behind
+# a BUFx24 and two ring_half_data nets driven over about 80 um by OA21x2
+# cells), which the fourth round had not seen. The second round's steps
+# once more on its routed result, with 40 ps of setup margin where routing
+# took about 20 ps from the round's own figure. A build whose fourth round
+# ran before that round kept its result takes the routing stage's database,
+# which is then the fourth round's.
+$(TOP_RESULTS)/5_9_eco.done: $(TOP_RESULTS)/5_8_eco.done $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	if [ ! -f $(TOP_RESULTS)/5_2_route_eco4.odb ]; then \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco4.odb; \
+	fi
+	$(call eco_round,$(TOP_RESULTS)/5_2_route_eco4.odb,$(TOP_RESULTS)/5_9_eco,ECO_SPLIT_WIRE_PS=60 ECO2_SETUP_MARGIN_PS=40)
+	mv $(TOP_RESULTS)/5_9_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
+	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $(TOP_RESULTS)/5_8_eco.done $@
+
 final-top: eco-top
-	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco4,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco5,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call flow_stage,urbanax_eq,gds,final,urbanax_eq/finish eq_partition/gds,6_final.gds,$(STAMP_CLEAR_GDS),-o $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds)
 
 # The feed points under the pads follow the outline, so the [power] table of

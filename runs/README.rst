@@ -193,3 +193,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - not recorded
      - ``14_clock_rev3.rst``
+   * - 15
+     - ``urbanax_eq`` and ``eq_partition``, first ``make -j2 signoff`` from a clean checkout (commit ``58da124``); global routing over the partitions on M7
+     - GDS after four ECO rounds; partition SIGNOFF PASS (29 checks); top SIGNOFF FAIL (slack, electrical, routing, drc), 26 checks passed
+     - -22.1 (global routes, before detailed routing); -3.5 (sign-off, SS); passes after a fifth ECO round on a copy
+     - -3.5 (sign-off, 1 endpoint)
+     - +10.2 (sign-off, every mode and corner)
+     - 0 (global routing); 2 (M6 spacing, sign-off)
+     - 223 (``M6.W.3``, ``M7.W.3``, the clock rule's width)
+     - 32,430
+     - 114,766 (cells 5,051, macros 109,715)
+     - ``15_release.rst``

@@ -4,15 +4,19 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 13 (release 1.0)](runs/13_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 14 builds the top with it from synthesis on run 10's partition and is routed to GDS (flow commits `1246fce` to `df5caab`; runs/14_clock_rev3.rst):
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 15 is the first `make -j2 signoff` of the whole design from a clean checkout (commit `58da124`, runs/15_release.rst); release 1.1 is not declared, because its top does not sign off yet:
 
-- The routing stage's repair now keeps the global routes and routes only the nets that it changes again, which took setup ahead of the router from -136.5 ps to -35.5 ps at SS. Detailed routing then ended with no violations, and four scripted ECO rounds followed (`make eco-top`). The old fourth round (soft-bit output chains) left the flow, since the port registers now stand beside their ports (299.8 ps of output setup or more); the new fourth round mends port skew on `lite_clk` and repeats the timing steps.
-- Its sign-off, run without DRC, mutants and bench and so no sign-off, is SIGNOFF FAIL with 18 checks passed: setup -24.4 ps at SS on 6 endpoints (the soft-bit collector), slew up to 0.739 ns at 53 to 57 pins on nets between the horizontal channel and the band that were judged from placement at about 120 um and routed round a partition, and one M6 spacing violation beside a clock net with the double-width rule. Hold passes in both modes at every corner (+7.7 ps), and so do clocks, LVS and IR drop.
-- Its clock report (runs/14_clock_report.txt, after the third round) fails 21 figures against run 13's 30: at SS top registers 496.4 ps (350), regional gates 168 ps (150), skew across the domain 102.9 ps (100), `lite_clk` 549.3 ps with 142.0 ps of skew (420, 80); top skew 70.2 ps and the partitions pass. The specification's clock targets are still missed, with three attempts of this revision listed in `signoff/pending`.
+- Run 14's slew and setup misses came from the global router: it takes a macro of class `BLOCK` out of every routing layer, so the nets between the horizontal channel and the strip under the band went round the partitions on M2 and M3 (313 um for a net whose ends are 100 um apart), although the partition's abstract leaves M7 free. Every top session now routes globally with the partition seen as its abstract only (`flow/urbanax_eq/grt_partitions.tcl`, commit `1ae812b`), and those nets cross the partitions on M7.
+- The partition signs off again in that run (SIGNOFF PASS, 29 checks, 1,420 s). The top ran from its floorplan to GDS in about 3 h 37 min: the routing stage 61 min (before the router setup -22.1 ps, against run 14's -35.5 ps; detailed routing with no violations), four ECO rounds of 40, 29, 28 and 30 minutes, finish and GDS 6 minutes.
+- The top's `signoff run` (4,108 s) is SIGNOFF FAIL with 26 checks passed (LVS, IR drop, the comparison with the RTL, gate-level simulation, the mutant draw, clocks and `record` 20 of 20 among them): setup -3.5 ps at one endpoint (`soft_ready` to `soft_data[6]`, run 14: -24.4 ps on 6), slew at 3 pins up to 0.381 ns (run 14: 57 pins up to 0.739 ns), two M6 spacing violations and 223 DRC hits, every one of them on the clock nets' non-default rule, whose 64 nm width the kit's deck and width table do not allow and whose 64 nm spacing is below the LEF's 72 nm beside wide wires. Scan shift at the top, idle power (7.10%), SLVT share (0%), utilization and the four-state simulation pass.
+- A fifth ECO round (commit `a645446`), run on a copy of that routed database, brings setup to passing at every mode and corner; the three slew pins stay, since their drivers are a `BUFx24` and two `OA21x2` cells that no round sizes or buffers yet.
+- The flat timing and the clock report of run 15 were still running when this was written (their timing sessions take about 40 minutes after the top's sign-off); the clock figures in `signoff/pending` are run 14's.
 
-![Top level of run 14 after routing, signal layers](runs/14_top_routed.jpg)
+What is left for release 1.1: a clock rule of a legal width (160 nm, the width table's first above the minimum) with the LEF's spacing and a keep-out at its wire ends, which reruns the top from its tree stage; a buffer step for slew misses with a non-buffer or largest-buffer driver; then `make signoff` again from the clean checkout, the release note and the tag.
 
-Until run 14's top signs off, the figures below are release 1.0's.
+![Top level of run 15 after routing, signal layers: the M7 wires between the horizontal channel and the band cross the upper partitions](runs/15_top_routed.jpg)
+
+Until the top of release 1.1 signs off, the figures below are release 1.0's.
 
 Release 1.0: both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
 
@@ -93,9 +97,9 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. In run 14 the routing stage took 4,280 s (11.0 GB), the four ECO rounds 48, 31, 29 and 28 minutes, and finish and GDS about 7 minutes. The top's whole sign-off run took 2,923 s at `-j 8` in run 13, most of it in DRC and the mutant draw. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. In run 14 the routing stage took 4,280 s (11.0 GB), the four ECO rounds 48, 31, 29 and 28 minutes, and finish and GDS about 7 minutes. In run 15, the first `make -j2 signoff` from a clean checkout (runs/15_release.rst), the top took 98 s for its floorplan stage, 487 s to place, 300 s for the tree stage, 509 s to route globally, 3,688 s for the routing stage (10.0 GB), 40, 29, 28 and 30 minutes for the four ECO rounds and 334 s to finish; the partition's views took 214 s, its `signoff run` 1,420 s and the top's 4,108 s at `-j 8` (most of it in DRC and the mutant draw), scan shift at the top 857 s and idle power 2,833 s beside it. The top's whole sign-off run took 2,923 s at `-j 8` in run 13. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
 
-Every flow stage, view, ECO round, sign-off run and own check runs through `scripts/stage_stamp.py` (flow/stamps.mk). It hashes what the stage reads (project files, the settings of `config.mk` that the stage uses, the thread count, the tool versions and the stamp of the stage before), runs the stage only where the hash differs from the stage's stamp, and then removes that stage's results and every later one of its level first. A sign-off run or check whose inputs are unchanged prints its kept verdict and returns its exit status, so a failure still fails the make. A cut session therefore resumes at the first stage whose inputs changed, also under a new checkout with the build folder restored. `STAMP_PREVIEW=FILE make ...` lists what would run. On run 14 the top's floorplan, placement and later stages ran again when `trunk.tcl` changed, while every partition stage reported its inputs unchanged; the repeat of `make` with nothing changed, a fresh clone with the build folder restored, and a changed tree hook were shown on a scratch copy of the partition's flow, not yet on a whole `make signoff`. Edits to the recipes of the ECO rounds in `flow/flow.mk` are not seen by the stamps, and need the round's stamp removed.
+Every flow stage, view, ECO round, sign-off run and own check runs through `scripts/stage_stamp.py` (flow/stamps.mk). It hashes what the stage reads (project files, the settings of `config.mk` that the stage uses, the thread count, the tool versions and the stamp of the stage before), runs the stage only where the hash differs from the stage's stamp, and then removes that stage's results and every later one of its level first. A sign-off run or check whose inputs are unchanged prints its kept verdict and returns its exit status, so a failure still fails the make. A cut session therefore resumes at the first stage whose inputs changed, also under a new checkout with the build folder restored. `STAMP_PREVIEW=FILE make ...` lists what would run. On run 14 the top's floorplan, placement and later stages ran again when `trunk.tcl` changed, while every partition stage reported its inputs unchanged. For run 15, commit `1ae812b` changed the global routing hooks, and `make final-top` reported synthesis to the tree stage unchanged and ran global routing and every later stage; the clean clone of commit `58da124`, given the build folder of the clean clone of `7523d1a`, kept every partition flow stage and the partition's scan shift, and ran the partition's views (no stamp), its sign-off (`signoff/pending` had changed) and the top from its floorplan. Edits to the recipes of the ECO rounds in `flow/flow.mk` are not seen by the stamps, and need the round's stamp removed.
 
 ## CI
 

@@ -311,7 +311,7 @@ Revision 3 of the clock plan replaces every level that the tree builder built ab
 - At the channel crossing one inverter for each side drives that side's two regional gates along the horizontal channel, and a third feeds the hub leg. At the hub foot three inverters feed the band's west side, its east side, and the hub with the channels, and a buffer clocks the lite divider. Every way from the pin to a gate, the divider or a register passes an even number of inverters. The test muxes are LVT, which takes about 14 ps off their delay at SS.
 - Each region has a first-level inverter at the centre of its sinks and taps over clusters of at most 70 um. At a tap stand the ring read gates, each at the centre of its registers, a buffer for each ring SRAM, and local buffers for clusters of at most 150 ungated registers within 40 um. The dispatcher's table gate (1,040 registers) stands in place of a tap and drives a middle level.
 - Leaf buffers of at most 24 registers within 35 um hang under every gate and local buffer, with a middle level where a driver would have more than 16 leaves. The regional gates and the top's gates are ``ICGx8DC``, which takes 29.7 ps at 23 fF at SS against the ``ICGx4``'s 49.3 ps.
-- Every clock net above the leaves is held to M6 and M7 by the router (``MIN_CLK_ROUTING_LAYER``), and the trunk, first levels and taps have twice the width and spacing. The router applies the layer range only to nets that drive no register, gate or SRAM, which is why the divider has its own buffer.
+- Every clock net above the leaves is held to M6 and M7 by the router (``MIN_CLK_ROUTING_LAYER``), and the trunk, first levels and taps have twice the spacing of a signal wire (0.064 um) at the minimum width: the kit's width table for M6 and M7 has no width between 0.032 and 0.160 um, so the plan's double width (0.064 um) is not a legal wire (run 15 failed 223 width checks with it). The router applies the layer range only to nets that drive no register, gate or SRAM, which is why the divider has its own buffer.
 - The four enable registers of the regional gates stand in the hub on the hub's tree, and each enable runs to its gate as a wire that placement repair buffers. The collector's 34 port registers stand in a column at the band's east end beside the ``soft_`` pins. The slivers of about 1 um between the outer partitions and the core's edge are closed to routing beside each partition.
 - The lite and dfe trees have an inverter at their mux, inverter taps and buffer leaves.
 - Balancing runs only on global routes. Each branch of the top tree, from its gate's clock pin or from the highest pin that no gate shares, is padded with delay buffers to the latest branch's mean, and each ring SRAM's buffer is padded until the SRAM leads the top tree's mean by 60 ps. The partitions' flops are not waited for (``BALANCE_TO_PARTITIONS`` = 0), because the partition's own tree takes 260 ps and the top registers would then end about 480 ps after the pin. The ``dfe_clk`` tree is padded at its root to meet the top tree in shift as seen from the ``scan_clk`` pin.

@@ -348,10 +348,18 @@ if {[$block findInst lite_clk_out_buffer] eq "NULL"} {
 }
 
 # UPPER NETS
-# The trunk, the first levels and the taps get twice the width and spacing,
-# and the router holds every clock net above the leaves to M6 and M7
-# (MIN_CLK_ROUTING_LAYER).
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# The trunk, the first levels and the taps get twice the spacing of a signal
+# wire, so that a free track lies on each side of them, and the router holds
+# every clock net above the leaves to M6 and M7 (MIN_CLK_ROUTING_LAYER).
+# They keep the minimum width: the kit's width table for M6 and M7 allows
+# 0.032, 0.160, 0.288, 0.416 and 0.544 um only (LEF58_WIDTHTABLE, and the
+# deck's M6.W.3 and M7.W.3 forbid even multiples of 32 nm), so the plan's
+# double width of 0.064 um is not a legal wire. Run 15 drew it so and
+# failed 223 width checks; the router also held a wide wire to the rule's
+# 0.064 um of spacing where the kit asks 0.072 um beside a wire wider than
+# 0.032 um (two M6 spacing violations). The next legal width, 0.160 um,
+# takes five tracks, over the SRAM band where M6 alone crosses the SRAMs.
+create_ndr -name clock_trunk -width {M6:M7 0.032} -spacing {M6:M7 0.064}
 set upper [concat [lmap net [list $root $trunk $cross_hub $hub_net $hub_east_net $hub_local] {$net getName}] \
              [lmap branch $branches {$branch getName}] $::level_upper_nets]
 foreach name $upper {

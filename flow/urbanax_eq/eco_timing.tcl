@@ -154,6 +154,116 @@ proc eco_upsize_slew_round {} {
   return [dict size $drivers]
 }
 
+# Slew misses left after repair_design and the upsizing, at a load far from
+# its driver: the router takes some ring read nets from the channels beside
+# the ring SRAMs round the SRAMs on M2 and M3, where only M6 crosses them
+# (run 15: 250 um of M2 and M3 behind a BUFx24 to a load 82 um away, 0.381
+# ns; two nets driven by OA21x2 cells over about 80 um, 0.369 and 0.358 ns).
+# repair_design judges such a net by a straight Steiner tree and sees no
+# need of a buffer. A repeater drives the missing loads of a net alone, at
+# the point of the net's routed wire that lies farthest from both the driver
+# and the first of those loads, which on a detour is its far side, and
+# otherwise halfway along it.
+proc eco_point {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc eco_wire_points {net step} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op <= 3} {
+      set previous ""
+    } elseif {$op == 4 || $op == 5} {
+      lassign [$decoder getPoint] x y
+      if {$previous ne ""} {
+        lassign $previous px py
+        set length [expr {abs($x - $px) + abs($y - $py)}]
+        set count [expr {max(1, $length / $step)}]
+        for {set i 1} {$i <= $count} {incr i} {
+          lappend points [list [expr {$px + ($x - $px) * $i / $count}] [expr {$py + ($y - $py) * $i / $count}]]
+        }
+      } else {
+        lappend points [list $x $y]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc eco_split_slew_wires {} {
+  with_output_to_variable listing {
+    report_check_types -max_slew -violators
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads [dict create]
+  foreach line [split $listing "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {[llength $line] != 5} {
+      utl::error FLW 996 "ECO: unparsed slew line: $line"
+    }
+    set pin [get_pins [lindex $line 0]]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set index 0
+  dict for {name pins} $loads {
+    set net [get_nets $name]
+    set first [lindex $pins 0]
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $first]]]
+    set db_net [[$load_inst findITerm [get_property $first lib_pin_name]] getNet]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 997 "ECO: slew net $name has no driving cell"
+      continue
+    }
+    if {[$db_net getSigType] eq "CLOCK"} {
+      utl::warn FLW 998 "ECO: slew net $name is a clock net, left to the clock fixes"
+      continue
+    }
+    lassign [eco_point $driver] dx dy
+    lassign [eco_point $load_inst] lx ly
+    set best [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+    set score -1
+    foreach point [eco_wire_points $db_net $dbu] {
+      lassign $point x y
+      set distance [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+      if {$distance > $score} {
+        set score $distance
+        set best $point
+      }
+    }
+    while {[$block findInst eco_slew_$index] ne "NULL"} {
+      incr index
+    }
+    lassign $best x y
+    insert_buffer -buffer_cell $::env(ECO3_REPEATER_CELL) -net $net -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    utl::report [format "ECO: slew repeater eco_slew_%d on %s at (%.1f, %.1f) um, %d loads, driver %s at (%.1f, %.1f)" \
+      $index $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $pins] [$driver getName] \
+      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+    incr index
+  }
+}
+
 # Hold misses that repair_timing leaves, where the shared part of the path
 # is setup-critical, get a hold cell at the input pin nearest the endpoint
 # whose net is not.
@@ -326,6 +436,7 @@ switch $step {
     }
     eco_step {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose}
     eco_upsize_slew_drivers
+    eco_split_slew_wires
     eco_step {repair_timing -setup -setup_margin $::env(ECO2_SETUP_MARGIN_PS) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -max_buffer_percent 10 -verbose}
     eco_step {repair_timing -hold -hold_margin $::env(ECO2_HOLD_MARGIN_PS) -setup_margin $::env(ECO2_SETUP_MARGIN_PS) -skip_buffer_removal -max_buffer_percent 10 -verbose}
   }

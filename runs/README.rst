@@ -204,3 +204,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - 114,766 (cells 5,051, macros 109,715)
      - ``15_release.rst``
+   * - 16
+     - ``urbanax_eq``, ``make -j2 signoff`` from the clean checkout of run 15, on commits ``618623f`` (clock rule 32 nm wide, 64 nm apart) and ``127a58b`` (repeaters on routed slew misses)
+     - fifth ECO round running when this was written; the run goes on from its stamps
+     - -2.1 (global routes, before detailed routing); -17.3 (``signoff run --only`` on round 2's database, SS)
+     - not yet signed off
+     - -19.4 (same, shift at FF, before rounds 3 to 5)
+     - 0 (global routing); 0 (routing, same probe)
+     - 0 (``signoff run --only drc`` on round 2's database; run 15: 223)
+     - 32,430
+     - not recorded
+     - ``16_release.rst``

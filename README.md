@@ -4,15 +4,17 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 13 (release 1.0)](runs/13_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Run 15 is the first `make -j2 signoff` of the whole design from a clean checkout (commit `58da124`, runs/15_release.rst); release 1.1 is not declared, because its top does not sign off yet:
+**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Runs 15 and 16 are `make -j2 signoff` of the whole design from a clean checkout; release 1.1 is not declared, because its top has not signed off yet.
 
-- Run 14's slew and setup misses came from the global router: it takes a macro of class `BLOCK` out of every routing layer, so the nets between the horizontal channel and the strip under the band went round the partitions on M2 and M3 (313 um for a net whose ends are 100 um apart), although the partition's abstract leaves M7 free. Every top session now routes globally with the partition seen as its abstract only (`flow/urbanax_eq/grt_partitions.tcl`, commit `1ae812b`), and those nets cross the partitions on M7.
-- The partition signs off again in that run (SIGNOFF PASS, 29 checks, 1,420 s). The top ran from its floorplan to GDS in about 3 h 37 min: the routing stage 61 min (before the router setup -22.1 ps, against run 14's -35.5 ps; detailed routing with no violations), four ECO rounds of 40, 29, 28 and 30 minutes, finish and GDS 6 minutes.
-- The top's `signoff run` (4,108 s) is SIGNOFF FAIL with 26 checks passed (LVS, IR drop, the comparison with the RTL, gate-level simulation, the mutant draw, clocks and `record` 20 of 20 among them): setup -3.5 ps at one endpoint (`soft_ready` to `soft_data[6]`, run 14: -24.4 ps on 6), slew at 3 pins up to 0.381 ns (run 14: 57 pins up to 0.739 ns), two M6 spacing violations and 223 DRC hits, every one of them on the clock nets' non-default rule, whose 64 nm width the kit's deck and width table do not allow and whose 64 nm spacing is below the LEF's 72 nm beside wide wires. Scan shift at the top, idle power (7.10%), SLVT share (0%), utilization and the four-state simulation pass.
-- A fifth ECO round (commit `a645446`), run on a copy of that routed database, brings setup to passing at every mode and corner; the three slew pins stay, since their drivers are a `BUFx24` and two `OA21x2` cells that no round sizes or buffers yet.
-- The flat timing and the clock report of run 15 were still running when this was written (their timing sessions take about 40 minutes after the top's sign-off); the clock figures in `signoff/pending` are run 14's.
+Run 16 (runs/16_release.rst) fixes what failed run 15 and is under way in the release clone, resumed across sessions by its stamps:
 
-What is left for release 1.1: a clock rule of a legal width (160 nm, the width table's first above the minimum) with the LEF's spacing and a keep-out at its wire ends, which reruns the top from its tree stage; a buffer step for slew misses with a non-buffer or largest-buffer driver; then `make signoff` again from the clean checkout, the release note and the tag.
+- The clock rule of the trunk and the upper clock nets is now 32 nm wide with 64 nm of spacing on M6 and M7 (commit `618623f`): the kit's width table has no wire between 32 and 160 nm, so run 15's 64 nm rule broke the deck at 223 places, and the router held it to 64 nm of spacing where the LEF asks 72 nm beside a wider wire (two M6 violations).
+- The ECO's setup step puts a repeater on each net that still misses slew after `repair_design` and the upsizing, at the point of its routed wire farthest from driver and load (commit `127a58b`). Run 15's three misses were ring read nets routed round a ring SRAM on M2 and M3, where only M6 crosses the SRAMs. On run 15's fifth-round database the step cleared all three in the ECO's own slew report (setup +8.95 ps at SS).
+- In run 16 the top's tree, global route and routing took 6.7, 12.6 and 85.3 minutes (before detailed routing setup -2.1 ps on global routes, against run 15's -22.1 ps; detailed routing with no violations), the first four ECO rounds about 50 minutes each. A sign-off run of DRC, routing, slew and slack alone on the second round's database, taken to a GDS in the project's own build folder, passes DRC (run 15: 223 hits), routing (run 15: two M6 spacing violations) and slew (run 15: 3 pins), with setup -17.3 ps and shift hold -19.4 ps there, before the later rounds. The fifth round, finish, the top's sign-off, flat timing and the clock report are still to run, so run 16 has no sign-off verdict yet.
+
+Run 15 (commit `58da124`, runs/15_release.rst): the partition signed off (SIGNOFF PASS, 29 checks, 1,420 s); the top ran from its floorplan to GDS in about 3 h 37 min, and its `signoff run` (4,108 s) was SIGNOFF FAIL with 26 checks passed: setup -3.5 ps at one endpoint, slew at 3 pins up to 0.381 ns, two M6 spacing violations and 223 DRC hits, all of the last two on the clock rule. The global router had taken each partition out of every routing layer, which sent the nets between the horizontal channel and the band round the partitions on M2 and M3 (run 14); since commit `1ae812b` they cross the partitions on M7. A fifth ECO round (commit `a645446`), tried on a copy of run 15's routed database, passed setup at every mode and corner.
+
+What is left for release 1.1: the end of run 16 and its sign-off; then a second `make signoff` on the unchanged checkout, to show that it redoes nothing; the release note and the tag.
 
 ![Top level of run 15 after routing, signal layers: the M7 wires between the horizontal channel and the band cross the upper partitions](runs/15_top_routed.jpg)
 

@@ -205,13 +205,13 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 114,766 (cells 5,051, macros 109,715)
      - ``15_release.rst``
    * - 16
-     - ``urbanax_eq``, ``make -j2 signoff`` from the clean checkout of run 15, on commits ``618623f`` (clock rule 32 nm wide, 64 nm apart) and ``127a58b`` (repeaters on routed slew misses)
-     - fifth ECO round running when this was written; the run goes on from its stamps
-     - -2.1 (global routes, before detailed routing); -17.3 (``signoff run --only`` on round 2's database, SS)
-     - not yet signed off
-     - -19.4 (same, shift at FF, before rounds 3 to 5)
-     - 0 (global routing); 0 (routing, same probe)
-     - 0 (``signoff run --only drc`` on round 2's database; run 15: 223)
+     - ``urbanax_eq`` and ``eq_partition``, ``make -j2 signoff`` from the clean checkout of run 15, on commits ``618623f`` (clock rule 32 nm wide, 64 nm apart), ``127a58b`` (repeaters on routed slew misses) and ``c4cd5fc`` (sixth ECO round: a delay on the soft-bit output registers' clock); release 1.1
+     - GDS after six ECO rounds; partition SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks)
+     - -2.1 (global routes, before detailed routing); +16.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +18.6 (sign-off, every mode and corner)
+     - 0 (global routing); 0 (routing, sign-off)
+     - 0 (sign-off)
      - 32,430
-     - not recorded
+     - 114,754 (cells 5,039, macros 109,715)
      - ``16_release.rst``

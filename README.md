@@ -2,59 +2,68 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 13 (release 1.0)](runs/13_top_routed.jpg)
+![Top level after routing, run 16 (release 1.1)](runs/16_top_routed.jpg)
 
-**Release 1.1 is in progress** (clock revision 3, doc/plan.rst, Clock plan). The top's clock tree is now levels of our own below the hub, with the tree builder not run, and the flow's stages redo themselves when the content of their inputs changes (see Use). Runs 15 and 16 are `make -j2 signoff` of the whole design from a clean checkout; release 1.1 is not declared, because its top has not signed off yet.
+**Release 1.1** is the commit tagged `v1.1` ([doc/release.rst](doc/release.rst)). Both levels are **signed off** by one `make -j2 signoff` from a clean checkout (run 16, [runs/16_release.rst](runs/16_release.rst)), resumed across sessions by the stages' stamps: the partition's `signoff run` gives SIGNOFF PASS with 29 checks and the top's SIGNOFF PASS with 30, `lock` and `record` among them. Every own check passes but the clock report, which measures the specification's clock insertion and skew targets; its misses stay in `signoff/pending` with their figures, cause and attempts (What is open).
 
-Run 16 (runs/16_release.rst) fixes what failed run 15 and is under way in the release clone, resumed across sessions by its stamps:
+The top: setup +16.5 ps at SS in function (+178.3 / +250.0 ps at TT / FF, shift +7.04 ns), hold +18.6 ps (the worst of both modes and three corners), slew 0.3162 ns against 0.32, clock slew 29.4 ps at TT, `core_clk` port skew 26.1 ps (55.6), DRC and router clean, LVS, IR drop 1.02% on VDD and 0.90% on VSS, the comparison with the RTL and gate-level simulation. The partition: setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT, IR drop 0.14%, mutants 30 of 30 (control 18 of 20).
 
-- The clock rule of the trunk and the upper clock nets is now 32 nm wide with 64 nm of spacing on M6 and M7 (commit `618623f`): the kit's width table has no wire between 32 and 160 nm, so run 15's 64 nm rule broke the deck at 223 places, and the router held it to 64 nm of spacing where the LEF asks 72 nm beside a wider wire (two M6 violations).
-- The ECO's setup step puts a repeater on each net that still misses slew after `repair_design` and the upsizing, at the point of its routed wire farthest from driver and load (commit `127a58b`). Run 15's three misses were ring read nets routed round a ring SRAM on M2 and M3, where only M6 crosses the SRAMs. On run 15's fifth-round database the step cleared all three in the ECO's own slew report (setup +8.95 ps at SS).
-- In run 16 the top's tree, global route and routing took 6.7, 12.6 and 85.3 minutes (before detailed routing setup -2.1 ps on global routes, against run 15's -22.1 ps; detailed routing with no violations), the first four ECO rounds about 50 minutes each. A sign-off run of DRC, routing, slew and slack alone on the second round's database, taken to a GDS in the project's own build folder, passes DRC (run 15: 223 hits), routing (run 15: two M6 spacing violations) and slew (run 15: 3 pins), with setup -17.3 ps and shift hold -19.4 ps there, before the later rounds. The fifth round, finish, the top's sign-off, flat timing and the clock report are still to run, so run 16 has no sign-off verdict yet.
+![Equalizer partition after routing, run 16 (release 1.1)](runs/16_partition_routed.jpg)
 
-Run 15 (commit `58da124`, runs/15_release.rst): the partition signed off (SIGNOFF PASS, 29 checks, 1,420 s); the top ran from its floorplan to GDS in about 3 h 37 min, and its `signoff run` (4,108 s) was SIGNOFF FAIL with 26 checks passed: setup -3.5 ps at one endpoint, slew at 3 pins up to 0.381 ns, two M6 spacing violations and 223 DRC hits, all of the last two on the clock rule. The global router had taken each partition out of every routing layer, which sent the nets between the horizontal channel and the band round the partitions on M2 and M3 (run 14); since commit `1ae812b` they cross the partitions on M7. A fifth ECO round (commit `a645446`), tried on a copy of run 15's routed database, passed setup at every mode and corner.
+**One build from a clean checkout.** Run 16's build folder began empty under a clean clone of commit `7523d1a`, which built the partition; the release clone took it over at commit `58da124` (run 15) and went on through commits `618623f`, `127a58b` and `c4cd5fc`. Each part in the table below ran to its end once (the fifth ECO round, cut by the end of a session, ran again from its start); where a session ended or a commit changed the flow, the next `make -j2 signoff` went on from the first stage whose inputs' content had changed, and kept the rest (README, Use). Every kept stage's inputs are equal in content to those of the release commit. A second `make -j2 signoff` on commit `c4cd5fc`, in the same clone and build folder right after the first ended, reported every stage, view and check of both levels unchanged, ran none and gave the kept verdicts again in 40 s, ending on the clock report as the first did; the later commits change only records and documents, and `STAMP_PREVIEW` on the release commit lists no stage to run. The parts and their times, at eight flow threads:
 
-What is left for release 1.1: the end of run 16 and its sign-off; then a second `make signoff` on the unchanged checkout, to show that it redoes nothing; the release note and the tag.
+| part | commit it ran on | time |
+|---|---|---|
+| partition: synthesis, floorplan, placement, tree, global route | `7523d1a` | 4.2, 1.3, 9.4, 4.6, 10.3 min |
+| partition: detailed routing, finish, GDS | `7523d1a` | 94.4 min, 5.4 min, 19 s |
+| partition: scan shift; top synthesis | `7523d1a` | 192 s; 63 s |
+| partition: timing views (three corners, a session each); `signoff run` | `58da124` | 214 s; 1,421 s |
+| top: floorplan, placement | `58da124` | 1.6, 8.2 min |
+| top: tree, global route and balancing, routing stage | `618623f` | 6.8, 12.6, 85.4 min |
+| top: ECO rounds 1 to 4 | `127a58b` | 49.2, 49.1, 43.9, 54.7 min |
+| top: ECO round 5 | `127a58b` | 43.1 min |
+| top: ECO round 6, finish, GDS | `c4cd5fc` | 53.1 min, 7.3 min, 45 s |
+| top: `signoff run`; scan shift (both levels' 22 chains); idle power | `c4cd5fc` | 4,866 s; 1,486 s; 2,954 s, side by side |
+| timing sessions for flat timing and the clock report; flat timing; clock report | `c4cd5fc` | 3,480 s; 1 s; 1 s |
+| four-state simulation, SLVT share, utilization | `c4cd5fc` | 8 s, 8 s, 3 s |
 
-![Top level of run 15 after routing, signal layers: the M7 wires between the horizontal channel and the band cross the upper partitions](runs/15_top_routed.jpg)
+Run 15 (commit `58da124`, runs/15_release.rst), the first `make -j2 signoff` in that clone, failed the top's sign-off on setup (-3.5 ps), three slew pins and the clock rule's 64 nm wire, which the kit's width table does not have (223 DRC hits, two M6 spacing violations). Run 16 took the rule to 32 nm with 64 nm of spacing (commit `618623f`), put repeaters on slew misses along their routed wires (commit `127a58b`), and added a sixth ECO round (commit `c4cd5fc`): on the fifth round's routes setup was -14.2 ps at SS from `soft_ready` to the 32 soft-bit output registers, because the collector's handshake logic sits about 170 um west of the port and of the registers and the path crosses the band twice; one delay cell below each of the two local buffers that clock those registers moves them later, within 28.7 ps of the port registers' mean. Placing the handshake logic beside its registers is the better fix and needs the top rebuilt from placement; it is left open (What is open).
 
-Until the top of release 1.1 signs off, the figures below are release 1.0's.
+Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded databases: the partition of run 10 and the top of run 13, which runs 11 to 13 had continued from run 10's routed database. From a clean checkout its partition rebuilt and signed off exactly, and its top did not: the routing stage's repair cloned a gate on the routed database with the incremental router open, and OpenROAD ended on signal 11 (doc/release.rst, Rebuilding from the checkout). Since commit `782005f` that repair makes no clones, pin swaps or buffer removals on a routed database, and runs 15 and 16 reached a GDS from synthesis.
 
-Release 1.0: both levels are **signed off**. The partition's recorded sign-off on run 10 is SIGNOFF PASS with 28 checks, among them timing in both modes at every corner (setup +70.3 ps, hold +5.3 ps), clock slew (49.6 ps at TT), DRC, LVS, IR drop, the comparison with the RTL and the mutant draw. The top's recorded sign-off on run 13 is SIGNOFF PASS with 29 checks, on the same partition files: setup +10.2 ps at SS, output setup +35.5 ps, hold +20.0 ps (the worst of both modes and three corners), slew 0.3146 ns against 0.32, IR drop 1.38% on VDD and 1.30% on VSS, DRC, LVS, the comparison with the RTL, gate-level simulation, clocks and levels (runs/13_eco_ports.rst).
+### What is open
 
-**Release 1.0** is declared on commit `fd930c7` (tag `v1.0`) ([doc/release.rst](doc/release.rst)): `signoff run --release` passes at both levels on its final databases (partition 29 checks, top 30), with the specification's clock insertion and skew targets missed as listed below.
-
-Run 13 is run 12's routed top after a fourth scripted ECO round (`make eco-top`), which rebuilt the repeater chains of the two `soft_data` outputs that run 12 had left short of setup. What stays open are the specification's clock targets, which the project's own clock report measures: the top's registers are reached about 607 ps after the `core_clk` pin at SS against the specification's 350 ps, the regional gates at 275 to 279 ps against 150 ps, `lite_clk` at 590 ps against 420 ps, and skew across the domain is 124 ps against 100 ps, although sign-off's clock checks (port skew, slew, pulse width) pass. These misses are in `signoff/pending` with their figures, the three attempts behind them and what limits them (runs/10_closure.rst, runs/13_eco_ports.rst).
-
-**Rebuild from a clean checkout, partition part.** A clean clone of commit `7523d1a`, with an empty build folder at eight flow threads, ran `make signoff-partition scan-shift-partition synth-top` while run 14's routing ran beside it: the partition's flow to GDS took 7,779 s and its `signoff run` 1,582 s (9,361 s together), SIGNOFF PASS with 28 checks and `record` 17 of 17, as run 10; its scan shift took 196 s and the top's synthesis 62 s. That clone was outside the project's usual folder, so `signoff run` found no lock to compare (lock not applicable); a second clone of the same commit at another path, with that build folder, reported every partition stage, the partition's sign-off and its scan shift unchanged, so the stamps do not depend on the checkout's path. The top's part of the release run has not started, because run 14's top does not sign off yet.
-
-**Release 1.0 does not rebuild from its checkout at the top level.** A `make signoff` from a clean checkout of commit `584a938`, with `build/` empty, rebuilt the partition exactly: its flow took 3,701 s, and `signoff run` gave SIGNOFF PASS with 29 checks, `record` 17 of 17 (setup +70.3 ps, hold +5.3 ps, 71,327 cells, as run 10), and the partition's scan shift, four-state simulation and utilization passed. The top did not reach a GDS. In the routing stage's own repair (`flow/urbanax_eq/route_eco.tcl`), on the extracted detailed routes, `repair_timing -setup` ran with the incremental global router open, cloned a gate and OpenROAD ended on signal 11, 30 minutes into the stage, so the top's sign-off, its scan shift, idle power, flat timing, clock report and SLVT share did not run. Apart from the crash, no committed path of `make` leads to run 13: run 10's top read run 9's partition views up to detailed routing, and runs 11 to 13 continued from its database. The top of release 1.0 is therefore a recorded result, not one that its checkout reproduces.
+- **Clock targets.** The routed clock report of run 16 fails 12 figures (runs/16_clock_report.txt): at SS the top registers are reached at 461.5 ps against 350 (run 13: 607.4) with 113.5 ps of skew against 80 and 100 across the domain, and `lite_clk` at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the regional gates now pass (130.8 to 131.8 ps against 150), and so do the partitions. On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Three attempts of revision 3 are in `signoff/pending`.
+- **The soft-bit handshake logic** sits with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Placing it by the same region as the registers needs the top rebuilt from placement.
+- **Six ECO rounds.** Each round routes its changed nets again over the whole die (about 37 of its 45 to 55 minutes), and the flow still needs all six: the repairs of rounds 2 to 5 (hold cells that routing made setup-critical, slow routed wires, slew along detours round the ring SRAMs) are not yet done ahead of detailed routing.
+- **The pending row's figures.** `signoff/pending` gives the clock figures of run 14; run 16's are in runs/16_clock_report.txt. Changing the row's text changes an input of both sign-off runs, so it is left for the next build.
+- In the project's own build folder, a sign-off of the fifth round's database read 48.9 mW of power against 88.2 mW in the release build, with the same partition views; the cause was not traced.
 
 ## Targets and measured results
 
-Figures of the partition are from run 10, built from commit `ef98b6e` (flow, RTL and constraints), and its sign-off read the constraints of commit `ce133ce`. Figures of the top are from run 13, run 12's routed top after the fourth ECO round of commit `d08436c`, unless another run is named.
+Figures are from run 16 (release 1.1): the partition built in that run's build folder (its flow on commit `7523d1a`, its views and sign-off on `58da124`), the top on commits `618623f` to `c4cd5fc` (runs/16_release.rst), unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 30,494 | testbench `test=workload`, `BM_UNITS` = 3 |
-| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 10, `signoff run` size |
-| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 10, `signoff run` size |
-| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 10, `signoff run` goals |
-| utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 10, `make utilization` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 10, `signoff run --record` |
-| top setup, both modes, every corner, extracted | 0 ps or better | func +10.2 / +148.8 / +219.8 ps at SS / TT / FF (`soft_ready` to the soft-bit registers); outputs +35.5 / +175.1 / +252.6 ps; shift +7.07 ns (run 12: outputs -50.5 ps at SS at `soft_data[12]`) | run 13, `signoff run --record` |
-| top hold, extracted | 0 ps or better | +20.0 ps, the worst of both modes and three corners (func +24.6 / +25.8 / +20.0 ps at SS / TT / FF, shift the same) | run 13, `signoff run --record` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, none open; slew 0.3146 ns (0.32), clock slew 57.7 ps at TT (60), `core_clk` port skew 50.1 ps (55.6), DRC clean on 288 windows (run 12: SIGNOFF OPEN, slack and electrical) | run 13, `signoff run --record` |
-| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.38% (VDD), 1.30% (VSS) | runs 10 / 13, `signoff run` ir |
-| clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin, 42.9 ps of skew (missed) | run 10, `make clock-report` |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | top 607.4 ps with 124.0 ps of skew (the domain the same), partitions 547.9 to 551.6 ps with 42.9 ps (pass), gates 275.3 to 279.0 ps once padded, lite 590.0 ps, at SS in func (missed; 30 figures over) | run 13, `make clock-report` (runs/13_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func setup +9.9 / +217.6 ps at SS / FF, shift +7,080.9 / +7,439.0 ps; hold +24.6 ps at SS and +5.3 ps at FF in both modes (the FF figure inside the partitions, equal to the partition alone) | run 13, `make flat-timing` |
-| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels (22 chains) | runs 10 / 13, `scripts/scan_shift.sh` |
-| SLVT share | at most 32% of cells | 0% of 332,488 cells | run 13, `make slvt-share` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | run 10 partition, `signoff run` mutants |
-| line / branch coverage | 90% / 90% | 98.1% / 95.9% | run 10 partition, `signoff run` coverage |
-| four-state simulation | no control output unknown after reset | passes | `scripts/xcheck.sh` on the RTL of run 10 |
-| idle power against full load | at most 15% | 7.64% (5.138 against 67.233 mW, standard cells, 100% of nets traced at both levels) | run 13, `scripts/idle_power.sh` on the routed netlists |
+| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
+| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
+| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 16, `signoff run` goals |
+| utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 16, `make utilization` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 16, `signoff run` |
+| top setup, both modes, every corner, extracted | 0 ps or better | func +16.5 / +178.3 / +250.0 ps at SS / TT / FF (`soft_ready` to the soft-bit output registers); outputs +106.0 / +299.8 / +395.0 ps; shift +7.04 ns | run 16, `signoff run` |
+| top hold, extracted | 0 ps or better | +18.6 ps, the worst of both modes and three corners (func +49.9 / +35.1 / +20.1 ps at SS / TT / FF, shift +18.6 ps at FF); output hold +21.8 ps at FF | run 16, `signoff run` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; slew 0.3162 ns (0.32), capacitance 21.64 fF (23.04), clock slew 29.4 ps at TT (60), port skew `core_clk` 26.1 ps (55.6) and `lite_clk` 77.3 ps (111.1), DRC and router clean | run 16, `signoff run` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.02% (VDD), 0.90% (VSS) | run 16, `signoff run` ir |
+| clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin alone, 42.9 ps of skew (missed; 168.8 ps at FF) | run 16, `make clock-report` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | 12 figures over, against run 14's 21 and run 13's 30: top registers 461.5 ps at SS in func (466.1 in shift) with 113.5 ps of skew, the domain 113.5 ps, `lite_clk` 495.8 ps (511.7 in shift) with 95.6 ps of skew, and 97.0 ps of `lite_clk` skew at FF; the regional gates 130.8 to 131.8 ps (pass; run 13: 275.3 to 279.0), partitions 398.6 to 400.0 ps with 42.9 ps (pass), and at FF every figure but the lite skew passes | run 16, `make clock-report` (runs/16_clock_report.txt) |
+| flat timing across the hierarchy | 0 ps or better | func setup +19.6 / +252.8 ps at SS / FF, shift +7,040.1 / +7,425.3 ps; hold +49.9 ps at SS and +5.3 ps at FF in both modes (the FF figure inside the partitions, equal to the partition alone) | run 16, `make flat-timing` |
+| scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels (22 chains) | run 16, `scripts/scan_shift.sh` |
+| SLVT share | at most 32% of cells | 0% of 333,062 cells | run 16, `make slvt-share` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20; top 28 of 30 / 17 of 20 | run 16, `signoff run` mutants |
+| line / branch coverage | 90% / 90% | partition 99.5% / 99.0%; top 99.7% / 99.4% | run 16, `signoff run` coverage |
+| four-state simulation | no control output unknown after reset | passes | run 16, `scripts/xcheck.sh` on the RTL |
+| idle power against full load | at most 15% | 7.07% (4.724 against 66.826 mW, standard cells, 100% of nets traced at both levels) | run 16, `scripts/idle_power.sh` on the routed netlists |
 
 Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/README.rst).
 
@@ -78,7 +87,7 @@ The plan's size is corrected to the measured one: about 70,000 cells a partition
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them.
 - [doc/verification.rst](doc/verification.rst): the testbench runs and the four-state simulation.
 - [doc/integration.rst](doc/integration.rst): the integration notes and the hand-off views.
-- [doc/release.rst](doc/release.rst): the release note of release 1.0.
+- [doc/release.rst](doc/release.rst): the release notes of releases 1.1 and 1.0.
 
 ## Tools
 
@@ -99,7 +108,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make cases` | regenerates the test bursts in `tests/cases/bursts` from the reference model |
 | `make model` | the whitening gain study of the reference model |
 
-The partition takes about three hours from synthesis to GDS at eight threads, of which detailed routing took 111 minutes (24.6 GB) in run 10. The top's detailed routing, with the repair ahead of it and the hold ECO after it, took 127 minutes (16.9 GB) in run 10. The first ECO round of `make eco-top` took 6 minutes in shift and 10 in function, and routing the design again 53 minutes (16.3 GB) in run 11. Each later round takes about 2 minutes a step for its extraction and repair and 38 to 43 minutes to route its changed nets (18.5 GB) in run 12, most of it in the router's passes over the whole die; the fourth round's 11 nets took 29 minutes (15.9 GB) in run 13. In run 14 the routing stage took 4,280 s (11.0 GB), the four ECO rounds 48, 31, 29 and 28 minutes, and finish and GDS about 7 minutes. In run 15, the first `make -j2 signoff` from a clean checkout (runs/15_release.rst), the top took 98 s for its floorplan stage, 487 s to place, 300 s for the tree stage, 509 s to route globally, 3,688 s for the routing stage (10.0 GB), 40, 29, 28 and 30 minutes for the four ECO rounds and 334 s to finish; the partition's views took 214 s, its `signoff run` 1,420 s and the top's 4,108 s at `-j 8` (most of it in DRC and the mutant draw), scan shift at the top 857 s and idle power 2,833 s beside it. The top's whole sign-off run took 2,923 s at `-j 8` in run 13. `build/` may be a link to a cache folder. Everything in it is rebuilt from committed files.
+In run 16, at eight flow threads, the partition took 2 hours 10 minutes from synthesis to GDS, of which detailed routing 94 minutes; the top's routing stage took 85 minutes (9.6 GB) and each of the six ECO rounds 43 to 55 minutes, about 2 minutes a step for its extraction and repair and about 37 minutes to route its changed nets again, most of it in the router's passes over the whole die. The table under Release 1.1 gives every part.
 
 Every flow stage, view, ECO round, sign-off run and own check runs through `scripts/stage_stamp.py` (flow/stamps.mk). It hashes what the stage reads (project files, the settings of `config.mk` that the stage uses, the thread count, the tool versions and the stamp of the stage before), runs the stage only where the hash differs from the stage's stamp, and then removes that stage's results and every later one of its level first. A sign-off run or check whose inputs are unchanged prints its kept verdict and returns its exit status, so a failure still fails the make. A cut session therefore resumes at the first stage whose inputs changed, also under a new checkout with the build folder restored. `STAMP_PREVIEW=FILE make ...` lists what would run. On run 14 the top's floorplan, placement and later stages ran again when `trunk.tcl` changed, while every partition stage reported its inputs unchanged. For run 15, commit `1ae812b` changed the global routing hooks, and `make final-top` reported synthesis to the tree stage unchanged and ran global routing and every later stage; the clean clone of commit `58da124`, given the build folder of the clean clone of `7523d1a`, kept every partition flow stage and the partition's scan shift, and ran the partition's views (no stamp), its sign-off (`signoff/pending` had changed) and the top from its floorplan. Edits to the recipes of the ECO rounds in `flow/flow.mk` are not seen by the stamps, and need the round's stamp removed.
 

@@ -215,3 +215,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 32,430
      - 114,754 (cells 5,039, macros 109,715)
      - ``16_release.rst``
+   * - 17
+     - ``urbanax_eq``, run 16's top from its floorplan with the skid registers in the output registers' column at the band's east end (``SOFT_PORT_REGISTERS``)
+     - global routing (trial)
+     - -79.5 (global routes, before the routing stage's repair; run 16 -266.3); ``soft_ready`` paths +141.2 (run 16 -32.5)
+     - -2,468 (run 16 -171,658)
+     - not repaired
+     - 0
+     - not routed
+     - 32,430
+     - not recorded
+     - ``17_skid_region.rst``

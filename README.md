@@ -34,7 +34,7 @@ Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded da
 ### What is open
 
 - **Clock targets.** The routed clock report of run 16 fails 12 figures (runs/16_clock_report.txt): at SS the top registers are reached at 461.5 ps against 350 (run 13: 607.4) with 113.5 ps of skew against 80 and 100 across the domain, and `lite_clk` at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the regional gates now pass (130.8 to 131.8 ps against 150), and so do the partitions. On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Three attempts of revision 3 are in `signoff/pending`.
-- **The soft-bit handshake logic** sits with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Placing it by the same region as the registers needs the top rebuilt from placement.
+- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. That top has not been routed yet.
 - **Six ECO rounds.** Each round routes its changed nets again over the whole die (about 37 of its 45 to 55 minutes), and the flow still needs all six: the repairs of rounds 2 to 5 (hold cells that routing made setup-critical, slow routed wires, slew along detours round the ring SRAMs) are not yet done ahead of detailed routing.
 - **The pending row's figures.** `signoff/pending` gives the clock figures of run 14; run 16's are in runs/16_clock_report.txt. Changing the row's text changes an input of both sign-off runs, so it is left for the next build.
 - In the project's own build folder, a sign-off of the fifth round's database read 48.9 mW of power against 88.2 mW in the release build, with the same partition views; the cause was not traced.

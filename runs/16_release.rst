@@ -47,19 +47,19 @@ Flow
      - 85 min 20 s, 9.4 GB
      - before the router: setup -2.13 ps on global routes (run 15: -22.1 ps); detailed routing 2,737 s, no violations; on the extracted routes setup -32.7 ps and hold -264.3 ps; the stage's own repair and routing 2,122 s
    * - ECO round 1
-     - 49 min
+     - 49.2 min
      - shift hold -79.0 to +30.2 ps (785 cells); function setup -115.4 to +9.5 ps, hold -55.5 to +7.8 ps; 9,348 nets routed again
    * - ECO round 2
-     - 50 min
+     - 49.1 min
      - setup -132.0 to -0.7 ps, with slew repeaters on ``ring_half_data[497]``, ``net9602`` and ``net9712`` (129 cells); shift hold -18.7 to +25.1 ps (455 cells); hold at FF -8.2 to +20.3 ps (54 cells); hold at TT +5.2 to +29.0 ps (none); check +23.8 to -2.7 ps (14 cells)
    * - ECO round 3
-     - about 50 min
+     - 43.9 min
      - setup -17.3 to -10.6 ps, one repeater on a wire of 60.6 ps; shift hold -8.5 to +27.3 ps; hold at FF +15.9 to +20.0 ps; at TT none; check -4.1 to -1.3 ps
    * - ECO round 4
-     - about 50 min
+     - 54.7 min
      - port skew: 6 cells; setup -13.9 to -8.4 ps (4 cells); shift hold -8.6 to +27.3 ps; hold at FF +18.0 to +20.1 ps; at TT none; check -13.8 to -8.4 ps (no change)
    * - ECO round 5
-     - 42 min (run again from its start in the next session)
+     - 43.1 min (run again from its start in the next session)
      - setup -10.7 to -5.3 ps (7 hold cells taken out, repeaters on three dispatcher wires of 60.9 to 82.6 ps; 28 cells); shift hold -8.3 to +27.3 ps (12 cells); hold at FF +19.3 to +20.1 ps (2 cells); at TT none; check -15.1 to -9.6 ps (3 cells)
    * - ECO round 6 (commit ``c4cd5fc``)
      - 53 min

@@ -110,9 +110,35 @@ cts-top: place-top
 grt-top: cts-top
 	$(call flow_stage,urbanax_eq,grt,grt,urbanax_eq/cts,5_1_grt.odb 5_1_grt.sdc,$(STAMP_CLEAR_GRT),do-5_1_grt)
 
+# REPAIR ON THE GLOBAL ROUTES
+# Slew, setup and hold are repaired before detailed routing, so that the
+# rounds after routing have less to do: first the routing stage's former
+# repair of slew and setup (grt_setup.tcl), then the steps of an ECO round
+# (TOP_ECO2_STEPS: setup with long wires split, hold in shift between the
+# trees and at the ports, hold at the fast and at the typical corner, setup
+# once more), each on the estimate of the global routes of the step before
+# (eco_extract.tcl), with the nets that a step changes routed again
+# globally in its own session. The balanced global routes are kept as
+# 5_1_grt_balanced.odb, which only a new run of global routing removes, and
+# the result takes the global routing's name, so that the routing stage
+# reads it.
+TOP_GRT_REPAIR_SCRIPTS := $(addprefix flow/urbanax_eq/,route_env.tcl grt_setup.tcl eco_util.tcl eco_extract.tcl eco_timing.tcl)
+
+grt-repair-top: grt-top
+	$(call top_eco_stage,grt_repair,grt,$(TOP_GRT_REPAIR_SCRIPTS),5_1_grt_repair.done,5_1_grt_repair.done 5_1_grt_eco_*,,5_1_grt_repair.done)
+
+$(TOP_RESULTS)/5_1_grt_repair.done: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_REPAIR_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
+	if [ ! -f $(TOP_RESULTS)/5_1_grt_balanced.odb ]; then \
+	  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_balanced.odb; \
+	fi
+	$(call TOP_ECO_RUN,grt_setup.tcl,ECO_INPUT=$(TOP_RESULTS)/5_1_grt_balanced.odb ECO_OUTPUT=$(TOP_RESULTS)/5_1_grt_eco_design.odb)
+	$(call eco_steps,$(TOP_RESULTS)/5_1_grt_eco_design.odb,$(TOP_RESULTS)/5_1_grt_eco,ECO_PARASITICS=global_routing ECO_SPLIT_WIRE_PS=60,ECO_PARASITICS=global_routing CORNERS=slow)
+	cp $(TOP_RESULTS)/5_1_grt_eco_check.odb $(TOP_RESULTS)/5_1_grt.odb
+	touch $@
+
 # Fill follows the ECO rounds, in the finish stage.
-route-top: grt-top
-	$(call flow_stage,urbanax_eq,route,route,urbanax_eq/grt,5_2_route.odb,$(STAMP_CLEAR_ROUTE),do-5_2_route)
+route-top: grt-repair-top
+	$(call flow_stage,urbanax_eq,route,route,urbanax_eq/grt_repair,5_2_route.odb,$(STAMP_CLEAR_ROUTE),do-5_2_route)
 
 # ECO ON THE ROUTED TOP
 # The routing stage repairs hold in function on its extracted routes
@@ -169,22 +195,29 @@ TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl ec
 TOP_ECO2_STEPS   := setup,slow,1 shift,slow+fast,0 hold,fast,0 hold,typ,0 setup,slow,0
 TOP_ECO2_NAMES   := setup shift hold_fast hold_typ check
 
-# A round of TOP_ECO2_STEPS from database $(1), with files named $(2)_STEP,
-# variables $(3) in each step, and the changed nets of earlier sessions
-# listed in files $(4)
-define eco_round
+# The steps of TOP_ECO2_STEPS from database $(1), with files named
+# $(2)_STEP, variables $(3) in each step and $(4) in each step's parasitics
+# session
+define eco_steps
 	input=$(1); \
 	set -- $(TOP_ECO2_NAMES); \
 	for step in $(TOP_ECO2_STEPS); do \
 	  IFS=, read name corners remove <<< "$$step"; \
 	  $(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$$input ECO_SPEF=$(2)_$${1}_input.spef \
-	    RUN_LOG_NAME_STEM=$(notdir $(2))_extract_$$1) || exit 1; \
+	    RUN_LOG_NAME_STEM=$(notdir $(2))_extract_$$1 $(4)) || exit 1; \
 	  $(call TOP_ECO_RUN,eco_timing.tcl,ECO_STEP=$$name CORNERS="$${corners/+/ }" ECO_REMOVE_HOLD_CELLS=$$remove \
 	    ECO_INPUT=$$input ECO_SPEF=$(2)_$${1}_input.spef ECO_OUTPUT=$(2)_$$1.odb \
 	    ECO_CRITICAL=$(2).critical RUN_LOG_NAME_STEM=$(notdir $(2))_$$1 $(3)) || exit 1; \
 	  input=$(2)_$$1.odb; \
 	  shift; \
 	done
+endef
+
+# A round of TOP_ECO2_STEPS from database $(1), with files named $(2)_STEP,
+# variables $(3) in each step, and the changed nets of earlier sessions
+# listed in files $(4)
+define eco_round
+	$(call eco_steps,$(1),$(2),$(3))
 	$(call TOP_ECO_RUN,eco_reroute.tcl,ECO_INPUT=$(2)_check.odb ECO_OUTPUT=$(2)_route.odb ECO_KEEP_WIRES=1 \
 	  ECO_NET_LISTS="$(4) $(foreach name,$(TOP_ECO2_NAMES),$(2)_$(name).nets)")
 endef

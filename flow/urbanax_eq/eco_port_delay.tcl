@@ -14,9 +14,10 @@
 # output setup +351 ps, hold into them +58 ps and from them to the
 # outputs +68 ps at FF.
 #
-# For the registers of ECO_PORT_DELAY_REGS, the local buffers two levels
-# above their clock pins get ECO_PORT_DELAY_CELLS delay cells
-# (ECO_PORT_DELAY_CELL) between them and their leaf buffers, so that every
+# Where setup at them is short, the local buffers two levels above the
+# clock pins of the registers of ECO_PORT_DELAY_REGS get
+# ECO_PORT_DELAY_CELLS delay cells (ECO_PORT_DELAY_CELL) between them and
+# their leaf buffers, so that every
 # register below such a local buffer moves later by the same amount. A
 # local buffer that already has the cells gets none. Sign-off holds the
 # port registers of each clock within 5% of the period of their mean
@@ -106,8 +107,29 @@ foreach pattern $::env(ECO_PORT_DELAY_REGS) {
   }
   lappend registers {*}$found
 }
-set locals [dict create]
+# The cells go in only where setup at the registers is short. On a run
+# whose routes leave it met, the round adds none.
+set data_pins {}
 foreach register $registers {
+  lappend data_pins {*}[get_pins -quiet [get_full_name $register]/D]
+}
+if {[llength $data_pins] == 0} {
+  utl::error FLW 974 "ECO: no data pin found on $::env(ECO_PORT_DELAY_REGS)"
+}
+set paths [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+  utl::error FLW 975 "ECO: no timed path to $::env(ECO_PORT_DELAY_REGS)"
+}
+set worst [get_property [lindex $paths 0] slack]
+utl::report [format "ECO: worst setup at %s: %.2f ps" $::env(ECO_PORT_DELAY_REGS) $worst]
+set locals [dict create]
+if {$worst < 0} {
+  set short $registers
+} else {
+  set short {}
+  utl::report "ECO: setup is met there, and no delay cell goes in"
+}
+foreach register $short {
   set inst [sta::sta_to_db_inst $register]
   if {$inst eq "NULL"} {
     utl::error FLW 989 "ECO: [get_full_name $register] is not in the database"

@@ -38,70 +38,76 @@ proc eco_nets_without_guides {block} {
   return $found
 }
 
-source $::env(FASTROUTE_TCL)
-source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
-if {$::env(ECO_KEEP_WIRES)} {
-  # Reconnecting their pins marks the changed nets for the incremental
-  # global router. It takes only nets that it knows, and a net made by an
-  # earlier session has no guides, so such a net is made again in the
-  # incremental window (run 12: 308 nets kept no guides otherwise).
-  global_route -start_incremental
-  dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
+# A round whose sessions changed nothing keeps its input's routes, and
+# the detailed router, which passes over the whole die, is not run.
+if {[dict size $nets]} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
+  if {$::env(ECO_KEEP_WIRES)} {
+    # Reconnecting their pins marks the changed nets for the incremental
+    # global router. It takes only nets that it knows, and a net made by an
+    # earlier session has no guides, so such a net is made again in the
+    # incremental window (run 12: 308 nets kept no guides otherwise).
+    global_route -start_incremental
+    dict for {name net} $nets {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set remade 0
+    foreach net [eco_nets_without_guides $block] {
+      set name [$net getName]
+      set type [$net getSigType]
+      set iterms [$net getITerms]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+      foreach iterm $iterms {
+        $iterm connect $net
+      }
+      incr remade
     }
+    utl::report "ECO: $remade nets made again for the global router"
+    global_route -end_incremental
+  } else {
+    # The extraction in the ECO sessions put every wire in its own order, and
+    # the detailed router then routes every net over them (run 12: 584,374
+    # violations at 30% of the first pass), so every signal net is routed
+    # again, globally and in detail.
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route
   }
-  set remade 0
-  foreach net [eco_nets_without_guides $block] {
-    set name [$net getName]
-    set type [$net getSigType]
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    incr remade
+  set missing [llength [eco_nets_without_guides $block]]
+  if {$missing} {
+    utl::error FLW 977 "ECO: $missing nets have no guides"
   }
-  utl::report "ECO: $remade nets made again for the global router"
-  global_route -end_incremental
-} else {
-  # The extraction in the ECO sessions put every wire in its own order, and
-  # the detailed router then routes every net over them (run 12: 584,374
-  # violations at 30% of the first pass), so every signal net is routed
-  # again, globally and in detail.
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route
-}
-set missing [llength [eco_nets_without_guides $block]]
-if {$missing} {
-  utl::error FLW 977 "ECO: $missing nets have no guides"
-}
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$arguments
-if {[check_antennas]} {
-  repair_antennas
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$arguments
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$arguments
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+} else {
+  utl::report "ECO: no net changed, the routes stay as they are"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 global_connect
 write_db $::env(ECO_OUTPUT)
 if {![design_is_routed]} {

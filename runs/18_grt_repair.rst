@@ -56,6 +56,8 @@ Results on the global routes
      - setup +21.45 ps
      - one repeater on an 83.4 ps wire; 41 cells
 
+The stage took 13.5 minutes (13:06:41 to 13:20:12 by its files): 3.9 minutes for ``grt_setup.tcl`` and 1.5 to 2 minutes a step, each with its estimate session.
+
 The hold step at FF took setup at SS from +25.1 to -146.8 ps, although the nets of paths within 150 ps of setup at SS were held: an ``HB4xp67`` adds about 105 ps at SS and some paths got two. The setup check restored +21.45 ps with 41 cells, without taking hold cells out. With both corners loaded, as the routing stage loads them, the same database reads setup -17.38 ps (``u_partition1/result_valid`` to the skid registers, through two hold cells) and hold -67.2 ps; the routing stage's session mixes the corners' latencies on the generated clocks (the partitions' ``eq_clk`` gates and ``lite_clk``), which the single-corner sessions do not.
 
 The clock report counts flops

@@ -31,13 +31,20 @@ Run 15 (commit `58da124`, runs/15_release.rst), the first `make -j2 signoff` in 
 
 Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded databases: the partition of run 10 and the top of run 13, which runs 11 to 13 had continued from run 10's routed database. From a clean checkout its partition rebuilt and signed off exactly, and its top did not: the routing stage's repair cloned a gate on the routed database with the incremental router open, and OpenROAD ended on signal 11 (doc/release.rst, Rebuilding from the checkout). Since commit `782005f` that repair makes no clones, pin swaps or buffer removals on a routed database, and runs 15 and 16 reached a GDS from synthesis.
 
+### Since release 1.1
+
+The commits after the tag change the flow and the project's own clock report; the released design is the tag's.
+
+- **Repair before detailed routing** (commit `c2f4a42`, runs/18_grt_repair.rst). A stage after global routing (`make grt-repair-top`, run by `make final-top`) repairs slew and setup on the global routes, then runs the steps of an ECO round on the global routes' estimate: setup with long wires split, hold in shift, hold at FF and at TT, setup again. On run 18 it took setup at SS on the global routes from -79.5 to +21.5 ps, shift hold from -110.5 to -10.2 ps and hold at FF from -37.9 to -6.7 ps, in 13.5 minutes. An ECO round whose sessions change nothing now keeps its routes and skips the detailed router, and the sixth round adds its delay cells only where setup at the soft-bit registers is short.
+- **The clock report counts flops** (commit `25a5bdc`). The specification's insertion targets name flops, and the plan clocks the ring SRAMs about 60 ps ahead of them, so insertion and skew are now the flops', and each SRAM's lead is a row of its own. Run 16's sessions, read again, give 10 figures over in place of 12 (runs/16_clock_report_flops.txt): top skew over the flops is 54.7 ps; two ring SRAMs lead by 84 ps and six by 1 to 7 ps, against the plan's 60.
+- **Power in the project's build folder.** The 48.9 mW of a sign-off there against the release build's 88.2 mW came from a build folder in which no sign-off had judged the partition's GDS: the top's power then counts the four partitions as nothing (4 x 9.808 mW, runs/18_grt_repair.rst).
+
 ### What is open
 
-- **Clock targets.** The routed clock report of run 16 fails 12 figures (runs/16_clock_report.txt): at SS the top registers are reached at 461.5 ps against 350 (run 13: 607.4) with 113.5 ps of skew against 80 and 100 across the domain, and `lite_clk` at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the regional gates now pass (130.8 to 131.8 ps against 150), and so do the partitions. On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Three attempts of revision 3 are in `signoff/pending`.
-- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. That top has not been routed yet.
-- **Six ECO rounds.** Each round routes its changed nets again over the whole die (about 37 of its 45 to 55 minutes), and the flow still needs all six: the repairs of rounds 2 to 5 (hold cells that routing made setup-critical, slow routed wires, slew along detours round the ring SRAMs) are not yet done ahead of detailed routing.
-- **The pending row's figures.** `signoff/pending` gives the clock figures of run 14; run 16's are in runs/16_clock_report.txt. Changing the row's text changes an input of both sign-off runs, so it is left for the next build.
-- In the project's own build folder, a sign-off of the fifth round's database read 48.9 mW of power against 88.2 mW in the release build, with the same partition views; the cause was not traced.
+- **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
+- **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
+- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routes that top.
+- **ECO rounds.** Each round routes its changed nets again over the whole die (about 37 of its 45 to 55 minutes). Run 18 is the first with the repair stage before detailed routing; which of the six rounds it still needs is read from its rounds, and a round that changes nothing now costs only its timing sessions. The routing stage's own repair after detailed routing loads both corners, and with them the generated clocks' latencies mix (run 18's database read setup -17.4 ps and hold -67.2 ps there, against +21.5 and -6.7 ps one corner at a time); it is left as it is until run 18 shows what it does.
 
 ## Targets and measured results
 
@@ -100,7 +107,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 | `make ci` | the test command: bench, `signoff run --only lock,design,bench,coverage,mutants`, partition placement, floorplan check, early sign-off of both levels |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make test` | lock, design, bench, coverage and mutants through `signoff` |
-| `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views, and runs `make eco-top` on its routed database) |
+| `make final-partition`, `make final-top` | the flow to GDS at each level (the top first builds the partition and its views, repairs slew, setup and hold on its global routes before detailed routing with `make grt-repair-top`, and runs `make eco-top` on its routed database) |
 | `make signoff` | both levels' whole sign-off runs and the project's own checks: scan shift at both levels, four-state simulation, idle power, flat timing, clock report, SLVT share, utilization; it fails while the clock report fails (see above) |
 | `make handoff` | the hand-off views of both levels into build/handoff (doc/integration.rst) |
 | `make tree-trial-partition` | the clock tree trials on the placed partition |

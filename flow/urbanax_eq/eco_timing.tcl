@@ -40,16 +40,19 @@ set_propagated_clock [all_clocks]
 eco_report "$step on [join $::env(CORNERS) {, }] before repair"
 
 set block [ord::get_db_block]
-# Before detailed routing (ECO_PARASITICS set to global_routing) the
-# changed nets are routed again globally in this session, so that the next
-# session estimates them from their global routes. The incremental window
-# opens ahead of any change.
-set eco_global [env_var_equals ECO_PARASITICS global_routing]
-if {$eco_global} {
-  source $::env(FASTROUTE_TCL)
-  source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
-  global_route -start_incremental
-}
+# GLOBAL ROUTES OF THE CHANGED NETS
+# The incremental global router's window opens ahead of any change, and the
+# changed nets are routed again globally at the end of the session. Before
+# detailed routing (ECO_PARASITICS set to global_routing) the next session
+# then estimates them from their global routes. On a routed database the
+# window is open too: in run 18 a session without it ended on signal 11 in
+# repair_timing, when the resizer's first cell swap called the global
+# router about a net (grt::GlobalRouter::addDirtyNet from swapMaster), and
+# the same session with the window open, as the first round's function
+# session (eco_route.tcl) has it, repaired that endpoint.
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
+global_route -start_incremental
 eco_snapshot
 
 # Registers below a clock mux, through buffers and clock gates
@@ -487,7 +490,7 @@ report_check_types -max_slew -max_capacitance -violators
 # CHANGED NETS
 # Their wires are removed, so that later sessions estimate them from
 # placement, and their names are listed beside the database for routing.
-# Before detailed routing they are routed again globally instead.
+# The window's end routes them again globally.
 set nets [eco_changed_nets]
 set listing [open [file rootname $::env(ECO_OUTPUT)].nets w]
 foreach net $nets {
@@ -498,8 +501,6 @@ foreach net $nets {
   }
 }
 close $listing
-if {$eco_global} {
-  global_route -end_incremental
-}
+global_route -end_incremental
 utl::report "ECO: [llength [eco_changed]] cells and [llength $nets] nets changed in $step"
 write_db $::env(ECO_OUTPUT)

@@ -60,6 +60,46 @@ The stage took 13.5 minutes (13:06:41 to 13:20:12 by its files): 3.9 minutes for
 
 The hold step at FF took setup at SS from +25.1 to -146.8 ps, although the nets of paths within 150 ps of setup at SS were held: an ``HB4xp67`` adds about 105 ps at SS and some paths got two. The setup check restored +21.45 ps with 41 cells, without taking hold cells out. With both corners loaded, as the routing stage loads them, the same database reads setup -17.38 ps (``u_partition1/result_valid`` to the skid registers, through two hold cells) and hold -67.2 ps; the routing stage's session mixes the corners' latencies on the generated clocks (the partitions' ``eq_clk`` gates and ``lite_clk``), which the single-corner sessions do not.
 
+Routing and the rounds after it
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - routing stage (``5_2_route``)
+     - 87.8 min (13:20 to 14:48), 10.5 GB
+     - detailed routing 3,465 s (run 16: 2,737 s, with about 2,000 fewer cells), no violations; on its extracted routes with both corners loaded setup +8.15 ps and hold -72.27 ps (run 16: -32.7 and -264.3 ps); its repair found no setup miss, put one hold cell in and left -51.0 ps at ``u_axi_regs/axi_rdata[1]``, where the corners mix ``lite_clk``'s latency, and routed 135 changed cells again
+   * - the routing stage's result, one corner a session (analysis, extracted in a session of its own)
+     -
+     - setup +5.25 ps at SS; hold +3.21 ps at FF, +14.51 ps at TT; shift hold -6.52 ps at FF (``u_dfe_ingest/discard_increment[13]``); 28 slew misses at SS, the worst 407 ps against 320
+   * - ECO round 1
+     - 38 min
+     - shift hold +3.29 to +30.43 ps (2 hold cells, 70 cells changed); function with both corners loaded setup -85.18 to +5.04 ps, hold -51.44 to +20.00 ps, 24 buffers on 65 slew misses; 2,556 nets, the die routed again from its guides
+   * - ECO round 2
+     - 28 min, of which 21 routing
+     - setup at SS -54.17 to +20.14 ps (2 hold cells taken out, 81 cells changed); shift hold -8.86 to +28.30 ps (5 hold cells, 16 cells changed with their neighbours' legalization); hold at FF +1.58 to +20.14 ps (5 hold cells, 68 cells changed); at TT +22.52 ps, none; setup check +22.04 ps, none
+   * - ECO round 3
+     - stopped after 2 min
+     - signal 11 in the setup step (below)
+
+In run 16 the same stages read setup -115.4 ps and shift hold -79.0 ps at the start of round 1, and round 2 put 455 cells on shift hold and 129 on setup and slew (runs/16_release.rst, Flow); here round 1 put 2 hold cells on shift hold, and round 2 changed 165 cells in all.
+
+The third round's crash
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The third round's setup step (``eco_timing.tcl`` on round 2's routed result, setup +19.00 ps at SS against a margin of 20 ps) ended on signal 11 in ``repair_timing -setup``: ``grt::GlobalRouter::addDirtyNet`` called from ``odb::dbInst::swapMaster`` by the resizer's first move, a VT swap of ``u_dfe_ingest/wire12982`` (``BUFx2``), a wire buffer of round 1 whose nets have their guides and routed wires. Read in an analysis folder:
+
+- the step, run again on the same database and parasitics, stopped at the same move;
+- with VT swaps skipped it stopped at the next move of the same kind, a size-up of the same cell;
+- with the parasitics' source set to placement just before the repairs it stopped the same way;
+- a cell swapped by hand through the database, after the parasitics and constraints were read, passed;
+- with the incremental global router's window opened before the repairs, as the first round's function session (``eco_route.tcl``) has always opened it and as the sessions on the global routes open it, the step repaired its endpoint (+19.00 to +21.55 ps, one VT swap) and wrote its database.
+
+The resizer therefore meets the global router through a callback that the session had not set up; the OpenROAD source is not on this machine, so the callback's origin was not read further. Commit ``c070aa3`` opens the window in every step of a round (``eco_timing.tcl``). On the global routes the steps had it already, so that stage's sessions run the same commands as before; the stamps of the repair stage, of the routing stage and of round 1, none of which runs a routed step of ``eco_timing.tcl``, were adopted for the new inputs (``STAMP_ADOPT=1``, after their stamps were removed), and round 2, whose routed steps the change reaches, ran again with the rounds after it. A build from a clean checkout runs all of them.
+
 The clock report counts flops
 -----------------------------
 

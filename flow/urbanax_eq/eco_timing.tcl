@@ -41,18 +41,31 @@ eco_report "$step on [join $::env(CORNERS) {, }] before repair"
 
 set block [ord::get_db_block]
 # GLOBAL ROUTES OF THE CHANGED NETS
-# The incremental global router's window opens ahead of any change, and the
-# changed nets are routed again globally at the end of the session. Before
-# detailed routing (ECO_PARASITICS set to global_routing) the next session
-# then estimates them from their global routes. On a routed database the
-# window is open too: in run 18 a session without it ended on signal 11 in
+# The incremental global router's window is open while the step changes
+# cells, and the changed nets are routed again globally at the end of the
+# session. Before detailed routing (ECO_PARASITICS set to global_routing)
+# the next session then estimates them from their global routes, and the
+# window opens ahead of any change. On a routed database the window is open
+# for the repairs too: in run 18 a session without it ended on signal 11 in
 # repair_timing, when the resizer's first cell swap called the global
 # router about a net (grt::GlobalRouter::addDirtyNet from swapMaster), and
 # the same session with the window open, as the first round's function
-# session (eco_route.tcl) has it, repaired that endpoint.
-source $::env(FASTROUTE_TCL)
-source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
-global_route -start_incremental
+# session (eco_route.tcl) has it, repaired that endpoint. There it opens
+# after the setup step has taken hold cells out, since remove_buffers on
+# routed wires inside the window stops on GRT-0703; eco_reroute.tcl routes
+# those nets with the rest.
+set eco_global [env_var_equals ECO_PARASITICS global_routing]
+set ::eco_window 0
+proc eco_open_window {} {
+  if {$::eco_window} return
+  uplevel #0 {source $::env(FASTROUTE_TCL)}
+  uplevel #0 {source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl}
+  global_route -start_incremental
+  set ::eco_window 1
+}
+if {$eco_global || $step ne "setup"} {
+  eco_open_window
+}
 eco_snapshot
 
 # Registers below a clock mux, through buffers and clock gates
@@ -444,6 +457,7 @@ switch $step {
         }
       }
     }
+    eco_open_window
     if {[env_var_exists_and_non_empty ECO_SPLIT_WIRE_PS]} {
       eco_split_slow_wires $::env(ECO2_SETUP_MARGIN_PS) $::env(ECO_SPLIT_WIRE_PS)
     }
@@ -501,6 +515,8 @@ foreach net $nets {
   }
 }
 close $listing
-global_route -end_incremental
+if {$::eco_window} {
+  global_route -end_incremental
+}
 utl::report "ECO: [llength [eco_changed]] cells and [llength $nets] nets changed in $step"
 write_db $::env(ECO_OUTPUT)

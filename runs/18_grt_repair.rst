@@ -98,7 +98,9 @@ The third round's setup step (``eco_timing.tcl`` on round 2's routed result, set
 - a cell swapped by hand through the database, after the parasitics and constraints were read, passed;
 - with the incremental global router's window opened before the repairs, as the first round's function session (``eco_route.tcl``) has always opened it and as the sessions on the global routes open it, the step repaired its endpoint (+19.00 to +21.55 ps, one VT swap) and wrote its database.
 
-The resizer therefore meets the global router through a callback that the session had not set up; the OpenROAD source is not on this machine, so the callback's origin was not read further. Commit ``c070aa3`` opens the window in every step of a round (``eco_timing.tcl``). On the global routes the steps had it already, so that stage's sessions run the same commands as before; the stamps of the repair stage, of the routing stage and of round 1, none of which runs a routed step of ``eco_timing.tcl``, were adopted for the new inputs (``STAMP_ADOPT=1``, after their stamps were removed), and round 2, whose routed steps the change reaches, ran again with the rounds after it. A build from a clean checkout runs all of them.
+The resizer therefore meets the global router through a callback that the session had not set up; the OpenROAD source is not on this machine, so the callback's origin was not read further. Commit ``c070aa3`` opened the window in every step of a round (``eco_timing.tcl``). Round 2, run again with it, stopped at once on ``GRT-0703`` (no routing segment at the pin) in ``remove_buffers``, which takes out the hold cells that routing made setup-critical: on routed wires that removal cannot run inside the window. Commit ``933109f`` opens the window on a routed database after that removal, ahead of the setup step's repairs and at the start of the other steps. Trials on round 2's inputs with it: the setup step ended with setup -54.17 to +20.14 ps and the same 81 cells as without the window, and the shift and FF hold steps on its result ended normally (9 and 5 hold cells). Round 2's first result, on which the third round had stopped, was removed when round 2 began again, so the crash itself was not run again with the last change.
+
+On the global routes the steps open the window ahead of any change, as in commit ``c2f4a42``, so that stage's sessions run the same commands as before. The stamps of the repair stage, of the routing stage and of round 1, none of which runs a step of ``eco_timing.tcl`` on a routed database, were therefore adopted for the new inputs after each change (``STAMP_ADOPT=1``, after their stamps were removed), and round 2, whose routed steps the change reaches, ran again with the rounds after it. A build from a clean checkout runs all of them.
 
 The clock report counts flops
 -----------------------------

@@ -102,6 +102,30 @@ The resizer therefore meets the global router through a callback that the sessio
 
 On the global routes the steps open the window ahead of any change, as in commit ``c2f4a42``, so that stage's sessions run the same commands as before. The stamps of the repair stage, of the routing stage and of round 1, none of which runs a step of ``eco_timing.tcl`` on a routed database, were therefore adopted for the new inputs after each change (``STAMP_ADOPT=1``, after their stamps were removed), and round 2, whose routed steps the change reaches, ran again with the rounds after it. A build from a clean checkout runs all of them.
 
+The rounds after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - ECO round 2, again
+     - 16:47 to 17:15
+     - the same figures and cells as its first run (setup -54.17 to +20.14 ps, shift -8.86 to +28.30 ps, FF +1.58 to +20.14 ps, TT +22.52 ps, check +22.04 ps); 312 nets routed again
+   * - ECO round 3
+     - 17:15 to 17:37
+     - setup at SS +19.33 to +21.69 ps (2 cells); shift hold +17.70 ps, nothing changed; hold at FF +19.02 to +20.14 ps (1 hold cell); TT +34.80 ps, none; check +21.68 ps, none
+   * - round 3's routed result, one corner a session (analysis, extracted in a session of its own)
+     -
+     - setup +21.88 ps at SS; hold +20.14 ps at FF and +34.80 ps at TT; shift hold +19.28 ps at FF; one slew miss at SS, ``place9161/Y`` at 336.7 ps against 320
+   * - ECO round 4
+     - from 17:37
+     - running at the end of the session (below)
+
+From round 2 on, each round starts within a picosecond or two of its margins (20 ps of setup and hold, 25 of shift hold) and changes one to three cells, and each such change costs a detailed routing over the whole die (about 21 minutes here). After round 3 the only miss that sign-off's limits would see is one slew pin. The soft-bit output registers, whose setup from ``soft_ready`` the sixth round of run 16 had to make up by delaying their clock, read +22.50 ps at SS there (``soft_data[31]``), with the handshake logic beside the port (runs/17_skid_region.rst).
+
 The clock report counts flops
 -----------------------------
 

@@ -36,6 +36,7 @@ Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded da
 The commits after the tag change the flow and the project's own clock report; the released design is the tag's.
 
 - **Repair before detailed routing** (commit `c2f4a42`, runs/18_grt_repair.rst). A stage after global routing (`make grt-repair-top`, run by `make final-top`) repairs slew and setup on the global routes, then runs the steps of an ECO round on the global routes' estimate: setup with long wires split, hold in shift, hold at FF and at TT, setup again. On run 18 it took setup at SS on the global routes from -79.5 to +21.5 ps, shift hold from -110.5 to -10.2 ps and hold at FF from -37.9 to -6.7 ps, in 13.5 minutes. An ECO round whose sessions change nothing now keeps its routes and skips the detailed router, and the sixth round adds its delay cells only where setup at the soft-bit registers is short.
+- **Run 18** (runs/18_grt_repair.rst) takes run 17's top on from its global routes with the repair stage, in the project's own build folder. The routing stage's result read, one corner a session, setup +5.25 ps at SS, hold +3.21 ps at FF and -6.52 ps in shift (run 16 at the same point: setup -32.7 ps and hold -264.3 ps with both corners loaded); round 1 put 2 hold cells on shift hold where run 16's put 785; after round 3 the ECO's own extraction reads setup +21.88 ps at SS, hold +20.14 / +34.80 ps at FF / TT, shift hold +19.28 ps and one slew pin over its limit (336.7 ps against 320). The third round first stopped on signal 11 inside `repair_timing` (the global router's callback on a cell swap); the ECO's timing sessions now open the global router's incremental window on routed databases too (commits `c070aa3` and `933109f`). The run was cut by the end of the session in round 4; finish, GDS and sign-off have not run.
 - **The clock report counts flops** (commit `25a5bdc`). The specification's insertion targets name flops, and the plan clocks the ring SRAMs about 60 ps ahead of them, so insertion and skew are now the flops', and each SRAM's lead is a row of its own. Run 16's sessions, read again, give 10 figures over in place of 12 (runs/16_clock_report_flops.txt): top skew over the flops is 54.7 ps; two ring SRAMs lead by 84 ps and six by 1 to 7 ps, against the plan's 60.
 - **Power in the project's build folder.** The 48.9 mW of a sign-off there against the release build's 88.2 mW came from a build folder in which no sign-off had judged the partition's GDS: the top's power then counts the four partitions as nothing (4 x 9.808 mW, runs/18_grt_repair.rst).
 
@@ -43,8 +44,8 @@ The commits after the tag change the flow and the project's own clock report; th
 
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
-- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routes that top.
-- **ECO rounds.** Each round routes its changed nets again over the whole die (about 37 of its 45 to 55 minutes). Run 18 is the first with the repair stage before detailed routing; which of the six rounds it still needs is read from its rounds, and a round that changes nothing now costs only its timing sessions. The routing stage's own repair after detailed routing loads both corners, and with them the generated clocks' latencies mix (run 18's database read setup -17.4 ps and hold -67.2 ps there, against +21.5 and -6.7 ps one corner at a time); it is left as it is until run 18 shows what it does.
+- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), so the sixth round's delay cells, which now go in only where setup there is short, would add none; that round has not run yet.
+- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds from 2 on start within a picosecond or two of their margins and change one to three cells each, and round 3 left one slew pin; which rounds remain needed is not settled until run 18 ends. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
 
 ## Targets and measured results
 

@@ -124,8 +124,11 @@ The rounds after the fix
      - 17:37 to 17:57
      - port skew: no ``lite_clk`` port register out of its window, nothing changed; setup step +21.88 ps, one cell (the slew pin); shift +18.98 ps, FF +20.14 ps, TT +34.80 ps, check +21.58 ps, nothing changed; 2 nets routed again
    * - ECO round 5 (setup margin 40 ps, as set for run 16)
-     - from 17:57; its routing was running at the end of the session
-     - setup step: 18 hold cells within 40 ps of setup taken out, setup +21.88 to +42.09 ps; shift hold then -12.71 to +25.38 ps (5 hold cells); hold at FF +16.05 to +20.15 ps (1 hold cell); TT +29.74 ps, none; check +42.10 ps, none; 96 nets to route again
+     - 17:57 to about 18:20
+     - setup step: 18 hold cells within 40 ps of setup taken out, setup +21.88 to +42.09 ps; shift hold then -12.71 to +25.38 ps (5 hold cells); hold at FF +16.05 to +20.15 ps (1 hold cell); TT +29.74 ps, none; check +42.10 ps, none; 96 nets routed again
+   * - ECO round 6
+     - about 18:20 to 18:31
+     - port delay: setup at the soft-bit output registers +67.70 ps, so no delay cell went in; setup +42.09 ps, shift hold +18.98 ps before the lite tree's scan delay was counted and +27.20 ps after, hold +20.14 ps at FF and +34.80 ps at TT, check +42.09 ps: no cell changed in any step, so the round kept its input's routes and did not run the detailed router
 
 From round 2 on, each round starts within a picosecond or two of its margins (20 ps of setup and hold, 25 of shift hold) and changes one to three cells, and each such change costs a detailed routing over the whole die (about 21 minutes here); round 4 changed one cell. Round 5 raises the setup margin to 40 ps, as run 16 needed after routing took about 20 ps from its rounds' figures, and so takes 18 hold cells out and puts 6 back; where routing moved setup by less than 3 ps from one round's check to the next round's start (rounds 2 to 4), that margin buys churn, not slack. After round 3 the only miss that sign-off's limits would see is one slew pin. The soft-bit output registers, whose setup from ``soft_ready`` the sixth round of run 16 had to make up by delaying their clock, read +22.50 ps at SS there (``soft_data[31]``), with the handshake logic beside the port (runs/17_skid_region.rst).
 

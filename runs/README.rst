@@ -228,7 +228,7 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``17_skid_region.rst``
    * - 18
      - ``urbanax_eq``, run 17's top from its global routes with the repair stage before detailed routing (commit ``c2f4a42``) and the ECO sessions' global-router window (``933109f``)
-     - ECO round 5 (cut by the end of the session)
+     - ECO round 6; finish cut by the end of the session
      - +21.88 after round 3 (ECO's own extraction at SS, one corner a session); +21.5 on the repaired global routes
      - 0
      - +20.14 at FF, +34.80 at TT, shift +19.28 (after round 3)

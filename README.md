@@ -36,7 +36,7 @@ Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded da
 The commits after the tag change the flow and the project's own clock report; the released design is the tag's.
 
 - **Repair before detailed routing** (commit `c2f4a42`, runs/18_grt_repair.rst). A stage after global routing (`make grt-repair-top`, run by `make final-top`) repairs slew and setup on the global routes, then runs the steps of an ECO round on the global routes' estimate: setup with long wires split, hold in shift, hold at FF and at TT, setup again. On run 18 it took setup at SS on the global routes from -79.5 to +21.5 ps, shift hold from -110.5 to -10.2 ps and hold at FF from -37.9 to -6.7 ps, in 13.5 minutes. An ECO round whose sessions change nothing now keeps its routes and skips the detailed router, and the sixth round adds its delay cells only where setup at the soft-bit registers is short.
-- **Run 18** (runs/18_grt_repair.rst) takes run 17's top on from its global routes with the repair stage, in the project's own build folder. The routing stage's result read, one corner a session, setup +5.25 ps at SS, hold +3.21 ps at FF and -6.52 ps in shift (run 16 at the same point: setup -32.7 ps and hold -264.3 ps with both corners loaded); round 1 put 2 hold cells on shift hold where run 16's put 785; after round 3 the ECO's own extraction reads setup +21.88 ps at SS, hold +20.14 / +34.80 ps at FF / TT, shift hold +19.28 ps and one slew pin over its limit (336.7 ps against 320). The third round first stopped on signal 11 inside `repair_timing` (the global router's callback on a cell swap); the ECO's timing sessions now open the global router's incremental window on routed databases too (commits `c070aa3` and `933109f`). Round 4 changed one cell; round 5, whose setup margin of 40 ps was set for run 16, took 18 hold cells out and put 6 back, and was routing its 96 changed nets when the session ended; round 6, finish, GDS and sign-off have not run.
+- **Run 18** (runs/18_grt_repair.rst) takes run 17's top on from its global routes with the repair stage, in the project's own build folder. The routing stage's result read, one corner a session, setup +5.25 ps at SS, hold +3.21 ps at FF and -6.52 ps in shift (run 16 at the same point: setup -32.7 ps and hold -264.3 ps with both corners loaded); round 1 put 2 hold cells on shift hold where run 16's put 785; after round 3 the ECO's own extraction reads setup +21.88 ps at SS, hold +20.14 / +34.80 ps at FF / TT, shift hold +19.28 ps and one slew pin over its limit (336.7 ps against 320). The third round first stopped on signal 11 inside `repair_timing` (the global router's callback on a cell swap); the ECO's timing sessions now open the global router's incremental window on routed databases too (commits `c070aa3` and `933109f`). Round 4 changed one cell; round 5, whose setup margin of 40 ps was set for run 16, took 18 hold cells out and put 6 back; round 6 changed nothing (the soft-bit output registers at +67.70 ps, so no delay cell) and kept its routes without running the router. Finish, GDS and sign-off had not ended when the session did.
 - **The clock report counts flops** (commit `25a5bdc`). The specification's insertion targets name flops, and the plan clocks the ring SRAMs about 60 ps ahead of them, so insertion and skew are now the flops', and each SRAM's lead is a row of its own. Run 16's sessions, read again, give 10 figures over in place of 12 (runs/16_clock_report_flops.txt): top skew over the flops is 54.7 ps; two ring SRAMs lead by 84 ps and six by 1 to 7 ps, against the plan's 60.
 - **Power in the project's build folder.** The 48.9 mW of a sign-off there against the release build's 88.2 mW came from a build folder in which no sign-off had judged the partition's GDS: the top's power then counts the four partitions as nothing (4 x 9.808 mW, runs/18_grt_repair.rst).
 

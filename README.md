@@ -45,7 +45,7 @@ The commits after the tag change the flow and the project's own clock report; th
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
 - **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), so the sixth round's delay cells, which now go in only where setup there is short, would add none; that round has not run yet.
-- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds from 2 on start within a picosecond or two of their margins and change one to three cells each, and round 3 left one slew pin; which rounds remain needed is not settled until run 18 ends. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
+- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds 3 and 4 started within a picosecond or two of their margins and changed one to three cells each (round 3 left one slew pin, which round 4 took), round 5's 40 ps setup margin only moved hold cells, and round 6 changed nothing. No round has yet left the flow: that needs a run that ends in sign-off with fewer rounds. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
 
 ## Targets and measured results
 

@@ -7,7 +7,7 @@ BM_UNITS  ?= 3
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Results repeat exactly only at one thread count, so it is pinned.
-FLOW_THREADS := 8
+FLOW_THREADS := 12
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_THREADS) BM_UNITS=$(BM_UNITS) DONT_USE_CELLS="$(FLOW_DONT_USE)"

@@ -15,6 +15,7 @@ include flow/handoff.mk
 cases:
 	cd model && python3 make_cases.py --out ../tests/cases/bursts
 	python3 tests/make_corners.py --out tests/cases/corners
+	python3 tests/make_interferer.py --out tests/cases/interferer
 
 model:
 	cd model && python3 whitening_gain.py --bursts 30 --snr 4

@@ -82,7 +82,8 @@
     "inc": [],
     "data": [
       "tests/cases/bursts",
-      "tests/cases/corners"
+      "tests/cases/corners",
+      "tests/cases/interferer"
     ],
     "seconds": 12,
     "plusargs": [
@@ -97,7 +98,9 @@
       "+test=backpressure",
       "+test=overrun",
       "+test=framing",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_window",
+      "+test=interferer"
     ]
   },
   "spec": "doc/interface.rst",

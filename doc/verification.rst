@@ -69,10 +69,24 @@ The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal
 
 The echo of burst 59 lies one symbol beyond the five taps, and the training sequence's correlation property makes it invisible to the channel estimate. It therefore shows up only in the covariance, which gives subchannel 0 a small ``d`` (59) while the other subchannels are silent.
 
+Interferer bursts
+~~~~~~~~~~~~~~~~~
+
+``tests/make_interferer.py`` (fixed seed, run by ``make cases``) writes eight bursts under one strong interferer to ``tests/cases/interferer/``. They check the interference-rejection combining of *Urbanax-EQ specification* (Whitening gain) against the bits that were sent, not against the reference model.
+
+- Training sequences 0 to 7, random data bits, tail bits 0.
+- Each subchannel has its own 5-tap channel in the derotated domain. Tap l is complex Gaussian with a deviation of 3,000 exp(-l/2) LSB.
+- One interferer of random +1/-1 symbols through a single tap, with its own complex Gaussian gain on each subchannel at the power of tap 0 (SIR 0 dB).
+- White noise at 45 dB SNR, about 15 LSB in each part. No sample reaches half scale.
+
+``samples.hex`` and ``training.hex`` have the library's layout. ``sent.hex`` holds the 116 data bits of each burst as 29 words, each bit in the sign bit (bit 7) of its soft-bit byte, so that a word can be compared with the hard decisions of a soft-bit word. The bench loads the eight bursts in place of library bursts 0 to 7 in the ``interferer`` run only. A missing or short file fails that run.
+
 Reference behaviour in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench keeps its own copy of the ingest rules and applies them to every sample that the port takes. It follows the tag of each carrier, opens, breaks and completes windows, and advances the timeslot number as *Urbanax-EQ interface* describes them (Burst framing, Timeslot number). On a completion of an enabled carrier it records the burst that it expects, with the timeslot number latched when the window opened. The same bookkeeping gives the values that ``BURSTS_QUEUED`` and ``WINDOWS_DROPPED`` must read. ``SAMPLES_DISCARDED`` must not exceed the number of samples that met a reset.
+
+A front-end reset leaves every window open. A sample offered while the reset is low is never taken, so the carrier's next tag breaks its window in the usual way. A sample taken at the last ``dfe_clk`` edge before the reset falls may still be in the FIFO, and the bench takes it as lost, so that carrier breaks its window with its next sample whatever tag it carries.
 
 The bench also keeps the value of every ``CARRIER`` register as it wrote it. We keep register writes at least 200 ns away from a completion on the same carrier, so that the enable and training sequence captured with a burst are never in doubt, and the bench fails itself if a run breaks that rule.
 
@@ -118,17 +132,23 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.49 ms
      - 15 core resets and 15 front-end resets, each falling in a different ``core_clk`` cycle of the ``dfe_clk`` period after a sample is written, each followed by a complete window. Before a core reset the sample in flight is a (0, 0) of a second carrier, whose later tags would complete a counted window if that sample came back.
      - no stale sample reaches a burst or reopens a window, counters after every core reset
    * - ``axi``
-     - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion
-     - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events
+     - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion. At the end, three times, a burst, seven broken windows and three samples sent into a front-end reset, then a write of 1 to ``CONTROL`` presented in the same cycle as a read of ``BURSTS_QUEUED``, ``WINDOWS_DROPPED`` or ``SAMPLES_DISCARDED``.
+     - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events. A read presented with a write has its ``axi_rvalid`` rise after ``axi_bvalid``, and a counter read presented with a clear returns 0.
    * - ``backpressure``
      - the 14 corner bursts on seven carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot
      - words stay unchanged until taken, bursts leave in completion order
    * - ``overrun``
      - six carriers over two timeslots with ``soft_ready`` held low until the end
-     - ``OVERRUNS`` is 2, ``STATUS`` shows four busy partitions and six queued bursts, delivered plus overruns equals queued
+     - ``OVERRUNS`` is 2, ``STATUS`` shows four busy partitions and six queued bursts, delivered plus overruns equals queued. A read of ``OVERRUNS`` presented together with a clear returns 0, as in the ``axi`` run.
    * - ``framing``
      - four carriers over eight timeslots (157, 156, 156, 156, 157, 156, 156, 156): a missing sample, a repeated tag, symbol 200, symbol 0 missing on every carrier, every window restarted at symbol 2, a core reset at symbol 130 and another at symbol 20
      - ``WINDOWS_DROPPED``, timeslot numbers that advance once per timeslot, the first complete windows report timeslot 1 after the first reset and 2 after the second
+   * - ``reset_window``
+     - carriers 0 to 3 stop at symbols 19, 55, 87 and 119 and disabled carrier 6 at symbol 40, then three quiet ``dfe_clk`` cycles and a front-end reset of 32.55 ns. Carriers 4 and 5 each offer one sample while it is low. Every carrier goes on with its next tag from the third edge after the reset rises.
+     - the four open windows survive the reset and their bursts arrive and match the model, ``BURSTS_QUEUED`` is 4, ``WINDOWS_DROPPED`` is 2 (carriers 4 and 5 only), the disabled window is neither queued nor counted
+   * - ``interferer``
+     - the eight interferer bursts on carriers 0 to 7 in one 156-symbol timeslot
+     - every hard decision equals the bit sent, all 232 soft-bit words arrive, counters
    * - ``test_mode``
      - ``test_mode`` 1 and ``scan_en`` 0 throughout, ``core_clk`` and ``dfe_clk`` running beside ``scan_clk``, resets driven straight onto the registers for 4 ``scan_clk`` cycles, writes of four ``CARRIER`` registers, then burst 0 on carrier 0 after the tail (symbols 120 to 156) of a timeslot, one sample every 15 ``scan_clk`` cycles (``+sample_cycles=N`` changes this). Then eight FIFO fills (below).
      - ``lite_clk_out`` equals ``scan_clk`` in level and period, register reset values and read-back, the burst reports carrier 0 and timeslot 1 and matches the model, counters, ``STATUS`` idle at the end, and the losses of the FIFO fills
@@ -162,6 +182,9 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - ``idle``
      - a 25 us window with all carriers arriving and no burst pending
+   * - ``interferer_bit_errors``
+     - ``interferer``
+     - decided bits that differ from the bits sent, of 928 (limit 0)
 
 Running the bench
 -----------------

@@ -9,6 +9,7 @@ module urbanax_eq_tb;
   localparam int PRINTED_FAILURES = 40;
   localparam int AXI_TIMEOUT = 1000;        // lite_clk cycles
   localparam int IN_FLIGHT = 4;             // samples a reset may catch between the port and the ingest unit
+  localparam int FLIGHT_EDGES = 1;          // dfe_clk edges before a front-end reset whose samples count as lost
 
   typedef enum int {
     NO_FAULT,
@@ -129,6 +130,8 @@ module urbanax_eq_tb;
   logic [31:0] training_memory [ALL_BURSTS];
   logic [32:0] expected_memory [ALL_BURSTS * WORDS_PER_BURST];
 
+  logic [32:0] sent_memory [INTERFERER_BURSTS * (WORDS_PER_BURST - 1)];
+
   function automatic logic [63:0] sample_of(int burst, int symbol, int phase);
     return sample_memory[burst * LINES_PER_BURST + 2 * symbol + phase][63:0];
   endfunction
@@ -162,6 +165,27 @@ module urbanax_eq_tb;
     foreach (training_memory[i]) if (training_memory[i][31:26] !== 6'd0) missing++;
     foreach (expected_memory[i]) if (expected_memory[i][32] !== 1'b0) missing++;
     if (missing != 0) fail($sformatf("%0d lines missing or malformed in %s and %s", missing, directory, corner_directory));
+  endtask
+
+  // The interferer bursts take the place of library bursts 0 to 7, and their sent bits stand in
+  // for the model's soft bits.
+  task automatic load_interferer_data();
+    string directory = "tests/cases/interferer";
+    int lines = INTERFERER_BURSTS * LINES_PER_BURST;
+    int missing = 0;
+
+    void'($value$plusargs("interferer=%s", directory));
+    for (int i = 0; i < lines; i++) sample_memory[i] = {1'b1, 64'h0};
+    for (int i = 0; i < INTERFERER_BURSTS; i++) training_memory[i] = 32'hFFFF_FFFF;
+    foreach (sent_memory[i]) sent_memory[i] = {1'b1, 32'h0};
+    $readmemh({directory, "/samples.hex"}, sample_memory, 0, lines - 1);
+    $readmemh({directory, "/training.hex"}, training_memory, 0, INTERFERER_BURSTS - 1);
+    $readmemh({directory, "/sent.hex"}, sent_memory);
+
+    for (int i = 0; i < lines; i++) if (sample_memory[i][64] !== 1'b0) missing++;
+    for (int i = 0; i < INTERFERER_BURSTS; i++) if (training_memory[i][31:26] !== 6'd0) missing++;
+    foreach (sent_memory[i]) if (sent_memory[i][32] !== 1'b0) missing++;
+    if (missing != 0) fail($sformatf("%0d lines missing or malformed in %s", missing, directory));
   endtask
 
   // CLOCK GENERATION
@@ -372,6 +396,8 @@ module urbanax_eq_tb;
   int next_symbol [CARRIERS];
   int next_phase [CARRIERS];
   realtime last_completion [CARRIERS];
+  longint taken_edge [CARRIERS];   // front-end edge of the carrier's last sample taken
+  longint dfe_edges = 0;
   int model_queued = 0;
   int model_dropped = 0;
   int discard_bound = 0;
@@ -401,6 +427,7 @@ module urbanax_eq_tb;
       next_symbol[c] = 0;
       next_phase[c] = 0;
       last_completion[c] = -1.0e6;
+      taken_edge[c] = -100;
       shadow_value[c] = '0;
       shadow_time[c] = -1.0e6;
       shadow_pending[c] = 1'b0;
@@ -450,6 +477,7 @@ module urbanax_eq_tb;
   endfunction
 
   function automatic void model_take(int carrier, int symbol, int phase, int source, int group);
+    taken_edge[carrier] = dfe_edges;
     if (symbol >= 64 && symbol <= 127) begin
       model_armed = 1'b1;
     end else if (symbol <= 31 && model_armed) begin
@@ -495,6 +523,7 @@ module urbanax_eq_tb;
 
   // A sample is taken unless a reset is low at the edge or released within the last two edges
   always @(posedge dfe_clk or posedge scan_clk) begin
+    dfe_edges++;
     if (dfe_valid === 1'b1 && dfe_last && dfe_group >= 0) group_last_sample[dfe_group] = core_cycle;
     if (dfe_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
       front_settle = 2;
@@ -520,6 +549,10 @@ module urbanax_eq_tb;
   int last_order = -1;
   int delivered = 0;
   int soft_words_seen = 0;
+  bit judge_by_sent = 1'b0;    // soft bits judged by their hard decisions against sent_memory
+  int sent_words_seen = 0;
+  int sent_bit_errors = 0;
+  int burst_bit_errors [INTERFERER_BURSTS];
 
   function automatic int find_expected(logic [3:0] carrier, logic [15:0] timeslot);
     foreach (expected_bursts[i])
@@ -560,7 +593,7 @@ module urbanax_eq_tb;
         fail($sformatf("unexpected burst, header %08h (carrier %0d, timeslot %0d)", word, word[3:0], word[23:8]));
       end else begin
         entry = expected_bursts[soft_current];
-        expected_word = expected_of(entry.burst, 0);
+        expected_word = judge_by_sent ? {word[31:24], 24'h0} : expected_of(entry.burst, 0);
         if (word[31:24] !== expected_word[31:24] || word[7:4] !== expected_word[7:4])
           fail($sformatf("carrier %0d timeslot %0d (burst %0d): header %08h, model %08h in bits 31:24 and 7:4",
                          entry.carrier, entry.timeslot, entry.burst, word, expected_word));
@@ -577,7 +610,16 @@ module urbanax_eq_tb;
     for (int i = 0; i < 4; i++)
       if (!soft_bit_legal(word[8*i +: 8]))
         fail($sformatf("word %0d holds %02h, not a legal soft bit", soft_word, word[8*i +: 8]));
-    if (soft_current >= 0) begin
+    if (soft_current >= 0 && judge_by_sent) begin
+      entry = expected_bursts[soft_current];
+      expected_word = sent_memory[entry.burst * (WORDS_PER_BURST - 1) + soft_word - 1][31:0];
+      sent_words_seen++;
+      for (int i = 0; i < 4; i++)
+        if (word[8*i + 7] !== expected_word[8*i + 7]) begin
+          sent_bit_errors++;
+          burst_bit_errors[entry.burst]++;
+        end
+    end else if (soft_current >= 0) begin
       entry = expected_bursts[soft_current];
       expected_word = expected_of(entry.burst, soft_word);
       if (word !== expected_word)
@@ -636,9 +678,12 @@ module urbanax_eq_tb;
     if (soft_valid !== 1'b0) fail("soft_valid did not fall with core_rst_n");
   end
 
+  // A front-end reset leaves windows open. Only a carrier whose sample may still be in the FIFO
+  // breaks its window at its next sample, and the bench takes such a sample as lost.
   always @(negedge dfe_rst_n) begin
     discard_bound += IN_FLIGHT;
-    foreach (window_open[c]) break_pending[c] = window_open[c];
+    foreach (window_open[c])
+      if (window_open[c] && dfe_edges - taken_edge[c] < FLIGHT_EDGES) break_pending[c] = 1'b1;
   end
 
   // SOFT_READY DRIVER
@@ -1509,7 +1554,10 @@ module urbanax_eq_tb;
   endtask
 
   // RUN: REGISTERS
-  task automatic check_same_cycle_write_read(logic [11:0] address, logic [31:0] value);
+  // The read must be answered after the write and see its effect: the written value on the same
+  // address, or the cleared counts after a write of 1 to CONTROL.
+  task automatic check_same_cycle_write_read(logic [11:0] address, logic [31:0] value,
+                                             logic [11:0] read_address, logic [31:0] expected);
     int cycle = 0;
     int write_cycle = -1;
     int read_cycle = -1;
@@ -1524,7 +1572,7 @@ module urbanax_eq_tb;
     axi_wstrb = 4'hF;
     axi_bready = 1'b1;
     axi_arvalid = 1'b1;
-    axi_araddr = address;
+    axi_araddr = read_address;
     axi_rready = 1'b1;
     while ((write_cycle < 0 || read_cycle < 0) && cycle < AXI_TIMEOUT) begin
       bit address_done = axi_awvalid && axi_awready === 1'b1;
@@ -1542,9 +1590,9 @@ module urbanax_eq_tb;
       end
       if (read_cycle < 0 && axi_rvalid === 1'b1) begin
         read_cycle = cycle;
-        if (axi_rdata !== (value & CARRIER_BITS))
-          fail($sformatf("read presented with a write to %03h returned %08h, not the written %08h",
-                         address, axi_rdata, value & CARRIER_BITS));
+        if (axi_rdata !== expected || axi_rresp !== OKAY)
+          fail($sformatf("read of %03h presented with a write of %08h to %03h returned %08h/%0d, expected %08h",
+                         read_address, value, address, axi_rdata, axi_rresp, expected));
       end
       @(negedge core_clk);
       if (address_done) axi_awvalid = 1'b0;
@@ -1554,13 +1602,45 @@ module urbanax_eq_tb;
       if (read_cycle >= 0) axi_rready = 1'b0;
     end
     if (write_cycle < 0 || read_cycle < 0) fail("write and read presented together did not both complete");
-    else if (read_cycle < write_cycle) fail("read presented with a write was answered before the write");
+    else if (read_cycle <= write_cycle)
+      fail($sformatf("read of %03h presented with a write to %03h: rvalid in lite cycle %0d, bvalid in cycle %0d",
+                     read_address, address, read_cycle, write_cycle));
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
     axi_arvalid = 1'b0;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     axi_release();
+  endtask
+
+  // One burst on carrier 0, seven broken windows on carrier 9 and three samples sent into a
+  // front-end reset. Everything has settled on return, so that no event falls into a clear.
+  task automatic raise_counters();
+    int group = open_group(16'h0001);
+
+    update_training(16'h0001);
+    send_symbols(group, 16'h0001, 0, WINDOW_SYMBOLS - 1, 1'b1);
+    for (int i = 0; i < 8; i++) queue_record(make_sample(9, 0, 0, -1, -1));
+    queue_idle(4);
+    queue_reset_sample(9, 0, 0, -1, DFE_RESET, 5.0);
+    queue_record(make_sample(9, 0, 0, -1, -1));
+    queue_record(make_sample(9, 0, 0, -1, -1));
+    queue_idle(6);
+    queue_record(make_sample(9, 0, 0, -1, -1));
+    wait_front_end_drained();
+    wait_delivered(40000.0);
+    check_counters();
+  endtask
+
+  task automatic check_clear_with_read(logic [11:0] address, string name);
+    logic [31:0] count;
+    logic [1:0] response;
+
+    axi_read(address, count, response);
+    note($sformatf("%s is %0d before the clear", name, count));
+    if (count == 0) fail($sformatf("bench: %s is 0 before the clear", name));
+    check_same_cycle_write_read(CONTROL_ADDRESS, 32'h1, address, 32'h0);
+    check_counters();
   endtask
 
   function automatic logic [31:0] register_pattern(int carrier);
@@ -1578,6 +1658,8 @@ module urbanax_eq_tb;
     int group;
     int polls = 0;
     bit sending = 1'b0;
+    logic [11:0] clear_counters [3] = '{BURSTS_QUEUED_ADDRESS, WINDOWS_DROPPED_ADDRESS, SAMPLES_DISCARDED_ADDRESS};
+    string clear_names [3] = '{"BURSTS_QUEUED", "WINDOWS_DROPPED", "SAMPLES_DISCARDED"};
 
     start_run(300000.0);
     check_reset_values();
@@ -1608,7 +1690,9 @@ module urbanax_eq_tb;
     for (int c = 0; c < CARRIERS; c++)
       if (c != 7) check_register(carrier_address(c), register_pattern(c) & CARRIER_BITS, $sformatf("CARRIER[%0d] after other writes", c));
 
-    foreach (same_cycle_values[i]) check_same_cycle_write_read(carrier_address(5), same_cycle_values[i]);
+    foreach (same_cycle_values[i])
+      check_same_cycle_write_read(carrier_address(5), same_cycle_values[i], carrier_address(5),
+                                  same_cycle_values[i] & CARRIER_BITS);
 
     // Bursts held in the partitions and the queue
     auto_training = 1'b0;
@@ -1661,6 +1745,12 @@ module urbanax_eq_tb;
     wait_delivered(40000.0);
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS at the end");
+
+    // Counter clears with a counter read presented together
+    foreach (clear_counters[i]) begin
+      raise_counters();
+      check_clear_with_read(clear_counters[i], clear_names[i]);
+    end
   endtask
 
   // RUN: BACKPRESSURE
@@ -1724,6 +1814,9 @@ module urbanax_eq_tb;
     if (delivered + int'(overruns) != model_queued)
       fail($sformatf("%0d delivered and %0d overruns against %0d queued", delivered, overruns, model_queued));
     check_counters(int'(overruns));
+
+    // Counter clear with the OVERRUNS read presented together
+    check_clear_with_read(OVERRUNS_ADDRESS, "OVERRUNS");
   endtask
 
   // RUN: FRAMING
@@ -2035,9 +2128,89 @@ module urbanax_eq_tb;
     check_functional_restart(carriers[0]);
   endtask
 
+  // RUN: FRONT-END RESET WITH OPEN WINDOWS
+  // Carriers 0 to 3 and the disabled carrier 6 stop at symbol depth[c] and go quiet for three
+  // front-end cycles before dfe_rst_n falls, so their windows must survive it. Carriers 4 and 5
+  // each send one sample while dfe_rst_n is low and must break their windows.
+  task automatic run_reset_window();
+    int group;
+    int depth [7] = '{19, 55, 87, 119, 64, 29, 40};
+    int resume [7];
+
+    start_run(200000.0);
+    auto_training = 1'b0;
+    enabled_carriers = 16'h003F;
+    group = open_group(16'h007F);
+    update_training(16'h007F);
+    foreach (depth[c]) resume[c] = depth[c] + 1;
+    resume[4] = 66;
+    resume[5] = 31;
+
+    // The whole run is queued at once, so that the driver adds no gaps around the reset.
+    // Windows opened before the reset
+    for (int n = 0; n <= 119; n++)
+      foreach (depth[c])
+        if (depth[c] >= n) begin
+          queue_sample(c, n, 0, slot_burst[c], group);
+          queue_sample(c, n, 1, slot_burst[c], group);
+        end
+    queue_sample(4, 65, 0, slot_burst[4], group);
+    queue_sample(5, 30, 0, slot_burst[5], group);
+    queue_idle(3);
+
+    // Samples lost to the reset, then quiet until the third edge after its release
+    queue_reset_sample(4, 65, 1, slot_burst[4], DFE_RESET, 5.0);
+    queue_sample(5, 30, 1, slot_burst[5], group);
+    queue_idle(2);
+
+    // Rest of every window. Carriers 4 and 5 go on with the tag after the lost one.
+    for (int n = 20; n < WINDOW_SYMBOLS; n++)
+      foreach (resume[c])
+        if (resume[c] <= n) begin
+          queue_sample(c, n, 0, slot_burst[c], group);
+          queue_sample(c, n, 1, slot_burst[c], group);
+        end
+    wait_front_end_drained();
+    wait_delivered(40000.0);
+
+    if (expected_bursts.size() != 4 || model_dropped != 2)
+      fail($sformatf("bench: the ingest model expects %0d bursts and %0d broken windows, not 4 and 2",
+                     expected_bursts.size(), model_dropped));
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the front-end reset with open windows");
+  endtask
+
+  // RUN: COMBINING UNDER A STRONG INTERFERER
+  // Eight bursts at 0 dB SIR and 45 dB SNR, one a carrier, judged against the bits sent
+  task automatic run_interferer();
+    int group;
+    bit [15:0] carriers = 16'(1 << INTERFERER_BURSTS) - 16'd1;
+
+    start_run(200000.0);
+    load_interferer_data();
+    judge_by_sent = 1'b1;
+    auto_training = 1'b0;
+    for (int c = 0; c < INTERFERER_BURSTS; c++) burst_override[c] = c;
+    group = open_group(carriers);
+    update_training(carriers);
+    send_symbols(group, carriers, 0, WINDOW_SYMBOLS - 1, 1'b1);
+    wait_front_end_drained();
+    wait_delivered(60000.0);
+    check_counters();
+
+    for (int b = 0; b < INTERFERER_BURSTS; b++)
+      note($sformatf("burst %0d on carrier %0d: %0d of 116 decided bits wrong", b, b, burst_bit_errors[b]));
+    $display("FIGURE interferer_bit_errors %0d", sent_bit_errors);
+    if (sent_words_seen != INTERFERER_BURSTS * (WORDS_PER_BURST - 1))
+      fail($sformatf("%0d soft-bit words judged, expected %0d", sent_words_seen, INTERFERER_BURSTS * (WORDS_PER_BURST - 1)));
+    if (sent_bit_errors != 0)
+      fail($sformatf("%0d of %0d decided bits differ from the bits sent", sent_bit_errors, INTERFERER_BURSTS * 116));
+  endtask
+
   // MAIN
-  string run_names [12] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
-                            "reset_sweep", "axi", "backpressure", "overrun", "framing", "test_mode"};
+  string run_names [14] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
+                            "reset_sweep", "axi", "backpressure", "overrun", "framing", "test_mode",
+                            "reset_window", "interferer"};
   bit setup_done = 1'b0;
 
   initial begin : main
@@ -2155,6 +2328,22 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("test_mode")) begin
       run_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (selected("reset_window")) begin
+      run_reset_window();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (selected("interferer")) begin
+      run_interferer();
       finish_run();
     end
   end

@@ -5,6 +5,7 @@ package urbanax_eq_tb_pkg;
   localparam int BURSTS = 48;
   localparam int CORNER_BURSTS = 14;       // after the library, from tests/cases/corners
   localparam int ALL_BURSTS = BURSTS + CORNER_BURSTS;
+  localparam int INTERFERER_BURSTS = 8;    // from tests/cases/interferer, in place of bursts 0 to 7
   localparam int WINDOW_SYMBOLS = 156;
   localparam int LINES_PER_BURST = 2 * WINDOW_SYMBOLS;
   localparam int WORDS_PER_BURST = 30;

@@ -102,7 +102,7 @@ Resets fall asynchronously and are held for exactly their minimum low time: two 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All runs together simulate about 1.49 ms, which takes about 18 s of processor time on the RTL.
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms, which took 31 s of processor time on the RTL in our last full run.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +163,26 @@ The ``test_mode`` run ends with eight fills of the front-end FIFO, because only 
 - Every fill loses as many samples as the first.
 
 Before fill r, single samples 8 cycles apart move the FIFO pointers on, so that fill r starts r entries (modulo 8) past fill 0. A drained FIFO differs from another only in its pointers, so a loss count that changes from fill to fill shows a pointer or full flag that depends on the pointer value. The bench leaves its ingest model out of these samples and adds the measured counts to it afterwards.
+
+Open misses
+~~~~~~~~~~~
+
+Two runs fail on the current RTL, and they stay in the list until the design is mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cause
+   * - ``reset_window``
+     - ``BURSTS_QUEUED`` 0 instead of 4, ``WINDOWS_DROPPED`` 7 instead of 2, no burst
+     - the ingest unit breaks every open window at a front-end reset, not only those that lost a sample
+   * - ``interferer``
+     - 133 of 928 decided bits wrong (bursts 3, 4, 5 and 7)
+     - the reference model decides the same 133 bits wrong. The count is the same with ``BM_UNITS`` at 3, 4, 5 and 6.
+
+The clears presented with a counter read in the ``axi`` and ``overrun`` runs pass in zero-delay simulation, because the lite registers are evaluated after the core registers of the same edge. They are meant to hold once the read is guaranteed the cleared counts in silicon as well.
 
 Figures
 ~~~~~~~

@@ -2,7 +2,7 @@
 export PLATFORM    = asap7
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-# Flops and clock buffers must be RVT and LVT, and SLVT is held to a third of the
+# Flops and clock buffers must be RVT and LVT, and SLVT is held to 32% of the
 # cells, so the mapper gets RVT and LVT only and the flops come from the RVT library.
 export ASAP7_USE_VT = RVT LVT
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib

@@ -1,6 +1,6 @@
 # PORT SKEW, FOURTH ECO ROUND
 # One session at the slow corner. Sign-off holds the registers on the port
-# paths of each clock within a tenth of the period of their mean clock
+# paths of each clock within 5% of the period of their mean clock
 # arrival. On run 14's third round, u_clock_reset/u_lite_reset_sync/stage2_reg
 # was clocked at 407.2 ps against the lite_clk port registers' mean of
 # 525.6 ps (118.4 ps, limit 5% of the period, 111.1 ps), because the lite

@@ -1,9 +1,10 @@
 # TRUNK CELLS
 # The cells at the root of the clock trunk are placed by hand and fixed: the
 # test mux beside the core_clk pin, each regional gate under the clock pin of
-# its partition, and each gate's enable register beside its gate, so that the
-# enable path stays one short wire. Taps are in by now, so every cell goes to
-# the nearest free run of sites in its row.
+# its partition, and the four enable registers in the hub on the hub's tree,
+# each with its inverter beside it. Placement repair buffers the enable wires
+# to the gates. Taps are in by now, so every cell goes to the nearest free
+# run of sites in its row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

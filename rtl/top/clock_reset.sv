@@ -181,8 +181,8 @@ module clock_reset
   assign fifo_read_clear_n = core_reset_n & write_clear_core_n;
 
   // REGIONAL GATES
-  // Each enable register sits beside its gate and drives it with no logic in
-  // between, because the gate is clocked earlier than the register.
+  // The enable registers stand in the hub, clocked later than the gates, and
+  // reach them through an inverter and repair buffers with no other logic.
   always_ff @(posedge core_clock) begin
     gate_enable <= gate_request | {PARTITIONS{~core_reset_n}};
   end

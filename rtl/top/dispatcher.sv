@@ -118,10 +118,10 @@ module dispatcher
   logic                  commit;
   logic [CARRIERS-1:0]   commit_carrier;
 
-  // The partitions' idle outputs and the gate requests are registered here,
-  // because both cross the die: idle from the partition pins and the request
-  // to the enable registers beside the gates in the trunk strip. Dispatch to
-  // the first partition edge is then 3 cycles, within the limit of 4.
+  // The partitions' idle outputs are registered here, because they come
+  // across the die from the partition pins, and so are the gate requests to
+  // the enable registers in the hub, whose outputs cross to the gates.
+  // Dispatch to the first partition edge is then 3 cycles, within the limit of 4.
   logic [PARTITIONS-1:0] idle_registered;
   logic [PARTITIONS-1:0] gate_request_registered;
 

@@ -55,7 +55,7 @@ Clocks
      - 450 MHz
      - ``core_clk`` divided by 2 inside the block and forwarded
 
-The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted (or by test mode) and can differ between the three blocks.
+The block gates ``core_clk`` for each partition and divides it for the register file internally. In operation the SoC supplies only ``core_clk`` and ``dfe_clk``. The AXI4-Lite side of the SoC is clocked from ``lite_clk_out``, and the AXI budgets count from that pin. Each block clears its own divider, so the phase of ``lite_clk_out`` is set by the last time ``core_rst_n`` and ``lite_rst_n`` were both asserted as the block's ``core_clk`` synchronizers see them (or by test mode) and can differ between the three blocks. One reset falling within two ``core_clk`` edges after the other rose is such a clear, and it can hold ``lite_clk_out`` low for one or two more ``core_clk`` cycles.
 
 The clock report of run 13 (``make clock-report``, runs/13_clock_report.txt) gives these figures in function, from the ``core_clk`` pin:
 
@@ -171,9 +171,9 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 We expect the SoC to reset a block as follows:
 
-- At power-up, start ``core_clk`` and ``dfe_clk`` with ``test_mode`` at 0, and hold all three resets low together for at least 32.55 ns. The ``lite_clk`` divider and its core-side phase register are cleared only while ``core_rst_n`` and ``lite_rst_n`` are both low, so the two must overlap at least once after power-up.
+- At power-up, start ``core_clk`` and ``dfe_clk`` with ``test_mode`` at 0, and hold all three resets low together for at least 32.55 ns. The ``lite_clk`` divider and its core-side phase register are cleared only while ``core_rst_n`` and ``lite_rst_n`` are both asserted (as their ``core_clk`` synchronizers see them), so the two must overlap at least once after power-up.
 - Release the resets in any order. Each domain leaves reset two of its own clock edges after its port rises.
-- Program the ``CARRIER`` registers after ``lite_rst_n`` has been released, because a register-file reset disables all carriers. Samples are taken once both ``core_rst_n`` and ``dfe_rst_n`` are released. Before that they are discarded and counted.
+- Program the ``CARRIER`` registers after ``lite_rst_n`` has been released, because a register-file reset disables all carriers. Samples are taken once both ``core_rst_n`` and ``dfe_rst_n`` are released. Before that they are discarded, and counted except while both are asserted.
 - Any reset can later be applied alone. What each one does alone is given in *Urbanax-EQ interface*, section "Clocks and resets". A core reset alone keeps ``lite_clk_out`` running. If ``dfe_clk`` stops during a reset, the FIFO's core side stays cleared until ``dfe_clk`` runs again.
 
 Test mode and scan

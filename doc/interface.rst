@@ -209,7 +209,7 @@ On completion the carrier's enable, its training sequence and the timeslot numbe
 Timeslot number
 ~~~~~~~~~~~~~~~
 
-The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 31 while the advance is armed adds one to the number and disarms it. The two ranges are 32 symbols apart at both ends, and carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot as long as no two carriers are 32 or more symbols apart, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst.
+The block keeps one 16-bit timeslot number, which wraps from 65,535 to 0. Any accepted sample with a symbol between 64 and 127 arms the advance. The first accepted sample with a symbol between 0 and 31 while the advance is armed adds one to the number and disarms it. The two ranges are 32 symbols apart at the low end (symbols 32 to 63) but only 28 at the high end (symbols 128 to 155 of a 156-symbol timeslot), so symbol 0 follows symbol 127 by 29 symbols. Carriers of one sector stay within a few symbols of each other, so the number advances once in every timeslot as long as no two carriers are 29 or more symbols apart, including timeslots whose windows are dropped, and even when symbol 0 of every carrier is missing. Each carrier latches the number when its window opens, and that value is reported with the burst.
 
 After a core reset the number is 0 and the advance is armed, so the first accepted sample with a symbol below 32 sets it to 1. A window needs its (0, 0) after the reset, so the first complete window reports timeslot 1 when the reset ended while symbols 32 to 156 were arriving, and timeslot 2 when it ended during symbols 0 to 31.
 
@@ -285,7 +285,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bi
      - ``SAMPLES_DISCARDED``
      - R
      - 0
-     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes
+     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes. Samples lost while ``core_rst_n`` and ``dfe_rst_n`` are both asserted, at power-up too, and losses not yet carried when that begins, are not counted. Samples in flight when a reset falls are lost and may or may not be counted
    * - 0x100 + 4c
      - ``CARRIER[c]``
      - RW
@@ -324,12 +324,12 @@ Clocks and resets
      - the register file and the AXI channels
      - 2 ``lite_clk`` periods (4.4 ns)
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it clears. The minimum low time lets the slowest clock that the reset clears see at least one edge while the reset is held. Every domain stays in reset for two of its own clock edges after the port rises.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it clears. The minimum low time lets the slowest clock that the reset clears see at least one edge while the reset is held. Every domain stays in reset for two of its own clock edges after the port rises. At the front-end port, a sample at the second ``dfe_clk`` edge after the later of ``dfe_rst_n`` and ``core_rst_n`` rises may be taken or discarded. From the third edge samples are taken.
 
 - ``core_rst_n`` alone. The queue, the partitions, the collector and the counters are cleared, and every regional gate is held open while the reset is asserted. Open windows close without being counted, and samples are discarded and counted until both sides of the FIFO are out of reset. ``lite_clk`` keeps running, so an AXI transfer in flight completes. The ``CARRIER`` registers keep their values.
 - ``dfe_rst_n`` alone. The front-end FIFO is cleared on both sides. The core side stays cleared until the front-end side has been cleared and has left reset, so no stale sample can be read. Bursts already pending are not affected.
 - ``lite_rst_n`` alone. The register file returns to its reset values (all ``CARRIER`` registers 0, so every carrier is disabled) and any AXI transfer in flight is abandoned. The core domain is not affected, and bursts already pending keep their captured sequences.
-- The divider of ``lite_clk`` is cleared only while both ``core_rst_n`` and ``lite_rst_n`` are asserted, or while ``test_mode`` is 1.
+- The divider of ``lite_clk`` and the core-side phase register are cleared while both ``core_rst_n`` and ``lite_rst_n`` are asserted as their ``core_clk`` synchronizers see them, so also when one falls within two ``core_clk`` edges after the other rose, and while ``test_mode`` is 1. The clear holds ``lite_clk_out`` low, so a clear of one or two ``core_clk`` edges can hold its level for one or two more ``core_clk`` cycles and move its phase by one core cycle.
 
 No port accepts or offers a transfer while the logic behind it is in reset: ``soft_valid`` is 0 from the moment ``core_rst_n`` falls, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 from the moment ``lite_rst_n`` falls, and samples are not taken while ``dfe_rst_n`` or ``core_rst_n`` is low. The first transfer after a reset ends can be offered in the first cycle after the domain's synchronizer releases, and is served normally.
 

@@ -248,7 +248,7 @@ The minimum low time of a reset lets the slowest clock that it clears see one ed
 - ``dfe_rst_n`` is held for 2 ``dfe_clk`` periods (32.55 ns).
 - ``lite_rst_n`` is held for 2 ``lite_clk`` periods (4.4 ns).
 
-What each reset alone does is listed in the interface note. The ``lite_clk`` divider and the phase register are cleared while both ``core_rst_n`` and ``lite_rst_n`` are asserted, so a core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets. Both are also cleared while ``test_mode`` is 1, because they are scan flops and a scan pattern can load them apart.
+What each reset alone does is listed in the interface note. The ``lite_clk`` divider and the phase register are cleared while both ``core_rst_n`` and ``lite_rst_n`` are asserted as their ``core_clk`` synchronizers see them, which includes one reset falling within two ``core_clk`` edges after the other rose. A core reset alone never stops ``lite_clk`` or an AXI transfer, and the divider is never unknown after both resets. Both are also cleared while ``test_mode`` is 1, because they are scan flops and a scan pattern can load them apart.
 
 Floorplan
 ---------

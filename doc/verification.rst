@@ -285,4 +285,4 @@ Limits of the bench
 - A regional gate that stays open while its partition is idle changes nothing at the ports, so the bench cannot see it. The partitions' results show only that every gate opens when it must.
 - A trellis that started one other state at the metric of the start state differs only in a burst weak enough for that state to survive the first four steps. Corner burst 48 is chosen to show it for state 15 of the backward trellis. A wrong start of another single state is seen only where a corner burst happens to be weak enough for it.
 - A partition's latency is not specified, so a change that only moves its results by a cycle cannot be seen.
-- The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 63. Carriers that are not in step across symbol 63 would advance it more than once, so every run keeps its carriers in step.
+- The timeslot number arms on symbols 64 to 127 and advances on symbols 0 to 31, so carriers 29 or more symbols apart would advance it more than once, and every run keeps its carriers in step.

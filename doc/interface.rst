@@ -154,7 +154,7 @@ Top-level ports
      - west, east
      - scan chains (see below): the top's chains and those of partitions 0 and 2 on the west edge, those of partitions 1 and 3 on the east edge
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement, and each chain stays on one clock tree. The stages of the synchronizers keep plain flops and are on no chain. Every scan flop inverts, so a bit shifted in comes out inverted when the chain has an odd length. In the RTL, ``scan_out`` is driven low and ``scan_in`` is not read. While the chains shift, every reset port must be held at 1, and the shift mode is timed that way. The lite divider and the core-side phase register that qualifies the ``CONTROL`` clear are scan flops, cleared together while ``test_mode`` is 1. A pattern can load them apart, so leaving test mode needs at least one ``scan_clk`` edge with ``scan_en`` at 0 after the last shift, or both ``core_rst_n`` and ``lite_rst_n`` asserted afterwards.
+In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1, ``scan_clk`` clocks every register: the core tree, the partitions, the register file and the front-end side alike, and ``lite_clk_out`` then follows ``scan_clk`` undivided. Every clock gate is open, and every reset synchronizer is bypassed, so each reset port acts directly on its domain. The block then works as in functional operation, only at the rate of ``scan_clk``. Because the front end and the core share that clock, samples must then be at least 4 cycles apart, the time that the ingest unit takes for the read-modify-write of a ring row. The scan chains are stitched after placement, and each chain stays on one clock tree. The stages of the synchronizers keep plain flops and are on no chain. Every scan flop inverts, so a bit shifted in comes out inverted when the chain has an odd length. In the RTL of both levels, ``scan_out`` is driven low and ``scan_in`` is not read. While the chains shift, every reset port must be held at 1, and the shift mode is timed that way. The lite divider and the core-side phase register that qualifies the ``CONTROL`` clear are scan flops, cleared together while ``test_mode`` is 1. A pattern can load them apart, so leaving test mode needs at least one ``scan_clk`` edge with ``scan_en`` at 0 after the last shift, or both ``core_rst_n`` and ``lite_rst_n`` asserted afterwards.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -205,6 +205,8 @@ For every carrier the ingest unit keeps the tag of the last sample that it accep
 Samples of symbol 156 are written to the ring like any other, and are not part of a burst.
 
 On completion the carrier's enable, its training sequence and the timeslot number are captured into a pending entry. A carrier whose enable is 0 at that moment produces no entry, and nothing is counted. Completions are taken in the order in which their last samples arrive, one at a time, so two carriers never complete in the same cycle.
+
+A sample takes effect in ``core_clk`` one ``dfe_clk`` period and 5 to 7 ``core_clk`` cycles after the ``dfe_clk`` edge that takes it. A completion captures the ``CARRIER`` registers at that ``core_clk`` edge, and its events reach the counters two ``core_clk`` cycles later.
 
 Timeslot number
 ~~~~~~~~~~~~~~~
@@ -265,7 +267,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bi
      - ``STATUS``
      - R
      - 0x0F0
-     - bits 3:0 partition busy, bits 7:4 partition idle, bits 12:8 pending bursts in the queue (0 to 16)
+     - bits 3:0 partition busy (from the assignment of a burst until one ``core_clk`` cycle after its last result word is taken from the partition), bits 7:4 partition idle, bits 12:8 pending bursts in the queue (0 to 16)
    * - 0x010
      - ``BURSTS_QUEUED``
      - R
@@ -328,7 +330,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 - ``core_rst_n`` alone. The queue, the partitions, the collector and the counters are cleared, and every regional gate is held open while the reset is asserted. Open windows close without being counted, and samples are discarded and counted until both sides of the FIFO are out of reset. ``lite_clk`` keeps running, so an AXI transfer in flight completes. The ``CARRIER`` registers keep their values.
 - ``dfe_rst_n`` alone. The front-end FIFO is cleared on both sides. The core side stays cleared until the front-end side has been cleared and has left reset, so no stale sample can be read. Bursts already pending are not affected.
-- ``lite_rst_n`` alone. The register file returns to its reset values (all ``CARRIER`` registers 0, so every carrier is disabled) and any AXI transfer in flight is abandoned. The core domain is not affected, and bursts already pending keep their captured sequences.
+- ``lite_rst_n`` alone. The register file returns to its reset values (all ``CARRIER`` registers 0, so every carrier is disabled). Any AXI transfer in flight is abandoned, and a ``CONTROL`` clear whose write is abandoned acts once or not at all. The core domain is not affected, and bursts already pending keep their captured sequences.
 - The divider of ``lite_clk`` and the core-side phase register are cleared while both ``core_rst_n`` and ``lite_rst_n`` are asserted as their ``core_clk`` synchronizers see them, so also when one falls within two ``core_clk`` edges after the other rose, and while ``test_mode`` is 1. The clear holds ``lite_clk_out`` low, so a clear of one or two ``core_clk`` edges can hold its level for one or two more ``core_clk`` cycles and move its phase by one core cycle.
 
 No port accepts or offers a transfer while the logic behind it is in reset: ``soft_valid`` is 0 from the moment ``core_rst_n`` falls, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 from the moment ``lite_rst_n`` falls, and samples are not taken while ``dfe_rst_n`` or ``core_rst_n`` is low. The first transfer after a reset ends can be offered in the first cycle after the domain's synchronizer releases, and is served normally.
@@ -352,7 +354,7 @@ Partition ports
    * - ``eq_rst_n``
      - in
      - 1
-     - synchronous reset, active low (the top's synchronized core reset)
+     - synchronous reset, active low (the top's synchronized core reset), registered at the pins, so the outputs take their reset values after the second ``eq_clk`` edge at which ``eq_rst_n`` is 0, and the partition leaves reset one edge after it rises
    * - ``burst_start``
      - in
      - 1

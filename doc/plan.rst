@@ -231,7 +231,7 @@ Clocks and modes
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock mux selects ``scan_clk`` and every gate is forced open through its test enable.
 
-A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. The idle outputs of the partitions and the gate requests are registered in the dispatcher, because both cross the die, so from the dispatch decision to the first partition edge is 3 core cycles, against the limit of 4.
+A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register in the hub (Clock plan), and the gate itself is clocked earlier than that register, so the enable is launched late and captured early. The idle outputs of the partitions, which cross the die, and the gate requests are registered in the dispatcher, so from the dispatch decision to the first partition edge is 3 core cycles, against the limit of 4.
 
 Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-domain phase register, so it acts once. The phase register toggles in step with the divider on the top tree, from the same clear, and never samples the divider. The testbench asserts in every cycle that the two agree.
 
@@ -312,7 +312,7 @@ Revision 3 of the clock plan replaces every level that the tree builder built ab
 - Each region has a first-level inverter at the centre of its sinks and taps over clusters of at most 70 um. At a tap stand the ring read gates, each at the centre of its registers, a buffer for each ring SRAM, and local buffers for clusters of at most 150 ungated registers within 40 um. The dispatcher's table gate (1,040 registers) stands in place of a tap and drives a middle level.
 - Leaf buffers of at most 24 registers within 35 um hang under every gate and local buffer, with a middle level where a driver would have more than 16 leaves. The regional gates and the top's gates are ``ICGx8DC``, which takes 29.7 ps at 23 fF at SS against the ``ICGx4``'s 49.3 ps.
 - Every clock net above the leaves is held to M6 and M7 by the router (``MIN_CLK_ROUTING_LAYER``), and the trunk, first levels and taps have twice the spacing of a signal wire (0.064 um) at the minimum width: the kit's width table for M6 and M7 has no width between 0.032 and 0.160 um, so the plan's double width (0.064 um) is not a legal wire (run 15 failed 223 width checks with it). The router applies the layer range only to nets that drive no register, gate or SRAM, which is why the divider has its own buffer.
-- The four enable registers of the regional gates stand in the hub on the hub's tree, and each enable runs to its gate as a wire that placement repair buffers. The collector's 34 port registers stand in a column at the band's east end beside the ``soft_`` pins. The slivers of about 1 um between the outer partitions and the core's edge are closed to routing beside each partition.
+- The four enable registers of the regional gates stand in the hub on the hub's tree. Each drives its gate through an inverter beside the register and a wire that placement repair buffers, with no other logic. The collector's 34 port registers stand in a column at the band's east end beside the ``soft_`` pins. The slivers of about 1 um between the outer partitions and the core's edge are closed to routing beside each partition.
 - The lite and dfe trees have an inverter at their mux, inverter taps and buffer leaves.
 - Balancing runs only on global routes. Each branch of the top tree, from its gate's clock pin or from the highest pin that no gate shares, is padded with delay buffers to the latest branch's mean, and each ring SRAM's buffer is padded until the SRAM leads the top tree's mean by 60 ps. The partitions' flops are not waited for (``BALANCE_TO_PARTITIONS`` = 0), because the partition's own tree takes 260 ps and the top registers would then end about 480 ps after the pin. The ``dfe_clk`` tree is padded at its root to meet the top tree in shift as seen from the ``scan_clk`` pin.
 

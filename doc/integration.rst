@@ -267,7 +267,7 @@ Notes on the views:
 What is not signed off
 ----------------------
 
-Release 1.1 signs off both levels on run 16, one ``make -j2 signoff`` from a clean checkout: the partition with SIGNOFF PASS and 29 checks, the top with SIGNOFF PASS and 30 on the same build's partition files (runs/16_release.rst, where its flat timing is given too). The figures below are release 1.0's: the partition on run 10 (SIGNOFF PASS, 28 checks) and the top on run 13 (SIGNOFF PASS, 29 checks, on the same partition files). Run 13 is run 11's routed top after the second, third and fourth ECO rounds of ``make eco-top``.
+Release 1.1 is not signed off, because the project's clock report fails the specification's clock targets, which stay listed in ``signoff/pending``. In run 16, one ``make -j2 signoff`` from a clean checkout, ``signoff run`` gives the partition SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 30 on the same build's partition files (runs/16_release.rst, where its flat timing is given too). The figures below are release 1.0's: the partition on run 10 (SIGNOFF PASS, 28 checks) and the top on run 13 (SIGNOFF PASS, 29 checks, on the same partition files). Run 13 is run 11's routed top after the second, third and fourth ECO rounds of ``make eco-top``.
 
 Sign-off times the top on the partition's Liberty views. Flat timing (``make flat-timing``) reads both netlists with sign-off's parasitics of run 13 and checks those views against the layout:
 

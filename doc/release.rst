@@ -12,6 +12,8 @@ From run 16, one ``make -j2 signoff`` from a clean checkout, resumed across sess
 - ``urbanax_eq``: SIGNOFF PASS, 30 checks, ``lock`` and ``record`` (20 of 20) among them (setup +16.5 ps at SS, hold +18.6 ps, slew 0.3162 ns against 0.32, DRC and router clean, LVS, IR drop 1.02%).
 - Own checks: scan shift at both levels (22 chains), the four-state simulation, idle power (7.07%), SLVT share (0%), utilization (52.1% and 54.6%) and flat timing (setup +19.6 ps, hold +5.3 ps) pass. The clock report fails 12 figures against the specification's clock targets (Known misses), so ``make signoff`` ends with an error from the clock report alone, as in release 1.0.
 
+Release 1.1 is therefore not signed off. That takes SIGNOFF PASS at both levels and every own check passing in one ``make signoff``, and the clock targets stay listed in ``signoff/pending``.
+
 A second ``make -j2 signoff`` on commit ``c4cd5fc`` in the same clone and build folder, right after the first ended, reported every stage, view and check of both levels with its inputs unchanged, ran none, and gave the kept verdicts again, ending on the clock report as the first did, in 40 s. The commits after ``c4cd5fc`` change only records and documents, which no stage reads; ``STAMP_PREVIEW`` on the release commit lists no stage to run.
 
 What changed from release 1.0
@@ -36,7 +38,7 @@ Known misses
 Release 1.0
 ===========
 
-Release 1.0 of Urbanax-EQ is commit ``fd930c7`` (tag ``v1.0``), the commit that added this note. Its RTL, constraints and flow are those that built the signed-off databases: the partition of run 10 and the top of run 13 (runs/README.rst). The flow's last change before the release is the fourth ECO round at the top (commit ``d08436c``); the commits after it carry only the runs' records and documents.
+Release 1.0 of Urbanax-EQ is commit ``fd930c7`` (tag ``v1.0``), the commit that added this note. Its RTL, constraints and flow are those that built the databases with SIGNOFF PASS at both levels: the partition of run 10 and the top of run 13 (runs/README.rst). The flow's last change before the release is the fourth ECO round at the top (commit ``d08436c``); the commits after it carry only the runs' records and documents.
 
 What it contains
 ----------------
@@ -55,7 +57,7 @@ Verdicts
 - ``eq_partition``: SIGNOFF PASS, 29 checks passed, among them ``record``, which compared the figures with run 10's recorded ones (``build/signoff/release_partition``).
 - ``urbanax_eq``: SIGNOFF PASS, 30 checks passed, among them ``record``, which compared the figures with run 13's recorded ones (``build/signoff/release_top``).
 
-The parts of ``make signoff`` were run one by one on the same databases: both levels' whole sign-off runs (the partition's recorded on run 10, the top's recorded on run 13, and both again with ``--release``), scan shift at both levels (pass, 22 and 4 chains), the four-state simulation (pass), idle power (7.64%, pass), flat timing (pass), SLVT share (0%, pass), utilization (52.1% and 54.6%, pass) and the clock report (fails 30 figures, below). ``make signoff`` therefore ends with an error, from the clock report alone.
+The parts of ``make signoff`` were run one by one on the same databases: both levels' whole sign-off runs (the partition's recorded on run 10, the top's recorded on run 13, and both again with ``--release``), scan shift at both levels (pass, 22 and 4 chains), the four-state simulation (pass), idle power (7.64%, pass), flat timing (pass), SLVT share (0%, pass), utilization (52.1% and 54.6%, pass) and the clock report (fails 30 figures, below). ``make signoff`` therefore ends with an error, from the clock report alone, and release 1.0 is not signed off.
 
 The recorded runs behind the README's figures are the partition's of run 10 and the top's of run 13 (``runs/signoff.csv``), the top's on the same partition files.
 
@@ -73,4 +75,4 @@ A ``make signoff`` from a clean checkout of commit ``584a938`` (this release and
 - The top's routing stage crashed. Its own repair on the extracted detailed routes (``route_eco.tcl``) read setup -60.9 ps and hold -385.8 ps, against run 10's -17.4 and -357.6 ps, ran ``repair_timing -setup`` with ``global_route -start_incremental`` open, cloned one gate near iteration 22, and OpenROAD ended on signal 11 at iteration 26, 30 minutes into the stage. The top had no GDS, so its sign-off, scan shift, idle power, flat timing, clock report and SLVT share did not run.
 - The top of run 10 read run 9's partition views up to detailed routing, and runs 11 to 13 continued from its database. No committed path of ``make`` leads to run 13.
 
-The partition of release 1.0 therefore rebuilds and signs off from its checkout, and its top does not. The top's verdicts above stand for the recorded databases of run 13 only.
+The partition of release 1.0 therefore rebuilds from its checkout with SIGNOFF PASS, and its top does not. The top's verdicts above stand for the recorded databases of run 13 only.

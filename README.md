@@ -4,7 +4,7 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 16 (release 1.1)](runs/16_top_routed.jpg)
 
-**Release 1.1** is the commit tagged `v1.1` ([doc/release.rst](doc/release.rst)). Both levels are **signed off** by one `make -j2 signoff` from a clean checkout (run 16, [runs/16_release.rst](runs/16_release.rst)), resumed across sessions by the stages' stamps: the partition's `signoff run` gives SIGNOFF PASS with 29 checks and the top's SIGNOFF PASS with 30, `lock` and `record` among them. Every own check passes but the clock report, which measures the specification's clock insertion and skew targets; its misses stay in `signoff/pending` with their figures, cause and attempts (What is open).
+**Release 1.1** is the commit tagged `v1.1` ([doc/release.rst](doc/release.rst)). The design is **not signed off**: the clock report, the project's own check of the specification's clock insertion and skew targets, fails, and its misses stay in `signoff/pending` with their figures, cause and attempts (What is open). In run 16, one `make -j2 signoff` from a clean checkout ([runs/16_release.rst](runs/16_release.rst)), resumed across sessions by the stages' stamps, the partition's `signoff run` gives SIGNOFF PASS with 29 checks and the top's SIGNOFF PASS with 30, `lock` and `record` among them, and every other own check passes.
 
 The top: setup +16.5 ps at SS in function (+178.3 / +250.0 ps at TT / FF, shift +7.04 ns), hold +18.6 ps (the worst of both modes and three corners), slew 0.3162 ns against 0.32, clock slew 29.4 ps at TT, `core_clk` port skew 26.1 ps (55.6), DRC and router clean, LVS, IR drop 1.02% on VDD and 0.90% on VSS, the comparison with the RTL and gate-level simulation. The partition: setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT, IR drop 0.14%, mutants 30 of 30 (control 18 of 20).
 
@@ -29,7 +29,7 @@ The top: setup +16.5 ps at SS in function (+178.3 / +250.0 ps at TT / FF, shift 
 
 Run 15 (commit `58da124`, runs/15_release.rst), the first `make -j2 signoff` in that clone, failed the top's sign-off on setup (-3.5 ps), three slew pins and the clock rule's 64 nm wire, which the kit's width table does not have (223 DRC hits, two M6 spacing violations). Run 16 took the rule to 32 nm with 64 nm of spacing (commit `618623f`), put repeaters on slew misses along their routed wires (commit `127a58b`), and added a sixth ECO round (commit `c4cd5fc`): on the fifth round's routes setup was -14.2 ps at SS from `soft_ready` to the 32 soft-bit output registers, because the collector's handshake logic sits about 170 um west of the port and of the registers and the path crosses the band twice; one delay cell below each of the two local buffers that clock those registers moves them later, within 28.7 ps of the port registers' mean. Placing the handshake logic beside its registers is the better fix and needs the top rebuilt from placement; it is left open (What is open).
 
-Release 1.0 (commit `fd930c7`, tag `v1.0`) signed off both levels on recorded databases: the partition of run 10 and the top of run 13, which runs 11 to 13 had continued from run 10's routed database. From a clean checkout its partition rebuilt and signed off exactly, and its top did not: the routing stage's repair cloned a gate on the routed database with the incremental router open, and OpenROAD ended on signal 11 (doc/release.rst, Rebuilding from the checkout). Since commit `782005f` that repair makes no clones, pin swaps or buffer removals on a routed database, and runs 15 and 16 reached a GDS from synthesis.
+Release 1.0 (commit `fd930c7`, tag `v1.0`) had SIGNOFF PASS at both levels on recorded databases, and its clock report failed too. They were the partition of run 10 and the top of run 13, which runs 11 to 13 had continued from run 10's routed database. From a clean checkout its partition rebuilt and passed `signoff run` exactly, and its top did not: the routing stage's repair cloned a gate on the routed database with the incremental router open, and OpenROAD ended on signal 11 (doc/release.rst, Rebuilding from the checkout). Since commit `782005f` that repair makes no clones, pin swaps or buffer removals on a routed database, and runs 15 and 16 reached a GDS from synthesis.
 
 ### Since release 1.1
 

@@ -285,7 +285,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bi
      - ``SAMPLES_DISCARDED``
      - R
      - 0
-     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes
+     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses at the front-end side are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes. Samples that a front-end reset removes from the FIFO are counted during the reset
    * - 0x100 + 4c
      - ``CARRIER[c]``
      - RW

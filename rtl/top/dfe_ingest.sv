@@ -46,7 +46,7 @@ module dfe_ingest
 );
 
   localparam int FIFO_ADDRESS_BITS = 3;        // eight entries
-  localparam int ENTRY_WIDTH = COUNTER_WIDTH + CARRIER_BITS + TAG_WIDTH + SAMPLE_WIDTH;
+  localparam int ENTRY_WIDTH = CARRIERS + COUNTER_WIDTH + CARRIER_BITS + TAG_WIDTH + SAMPLE_WIDTH;
 
   // INPUT REGISTER
   logic                     sample_clear;
@@ -56,6 +56,7 @@ module dfe_ingest
   logic [TAG_WIDTH-1:0]     input_tag;
   logic                     fifo_write_ready;
   logic [COUNTER_WIDTH-1:0] discard_count;
+  logic [CARRIERS-1:0]      lost_carriers;     // carriers of samples discarded in reset
 
   // The valid bit and the discard count are cleared only while both resets
   // are asserted, so that samples lost during either reset alone are counted.
@@ -79,7 +80,8 @@ module dfe_ingest
 
   // DISCARD COUNT
   // Lost samples are counted here and handed to the core domain with the
-  // next sample that enters the FIFO.
+  // next sample that enters the FIFO, together with the carriers that lost
+  // a sample while the write side was in reset.
   always_ff @(posedge dfe_clock) begin
     if (sample_clear) begin
       discard_count <= '0;
@@ -92,8 +94,21 @@ module dfe_ingest
     end
   end
 
+  always_ff @(posedge dfe_clock) begin
+    if (sample_clear) begin
+      lost_carriers <= '0;
+    end else if (input_valid) begin
+      if (fifo_write_ready) begin
+        lost_carriers <= '0;
+      end else if (!fifo_write_clear_n) begin
+        lost_carriers[input_carrier] <= 1'b1;
+      end
+    end
+  end
+
   // CLOCK CROSSING
   logic                     fifo_valid;
+  logic                     fifo_discard;
   logic                     pop;
   logic [ENTRY_WIDTH-1:0]   fifo_entry;
 
@@ -102,14 +117,17 @@ module dfe_ingest
     .ADDRESS_BITS (FIFO_ADDRESS_BITS)
   ) u_fifo (
     .write_clock   (dfe_clock),
+    .write_reset_n (core_reset_dfe_n),
     .write_clear_n (fifo_write_clear_n),
     .write_valid   (input_valid),
-    .write_data    ({discard_count, input_carrier, input_tag, input_data}),
+    .write_data    ({lost_carriers, discard_count, input_carrier, input_tag, input_data}),
     .write_ready   (fifo_write_ready),
     .read_clock    (core_clock),
+    .read_reset_n  (core_reset_n),
     .read_clear_n  (fifo_read_clear_n),
     .read_pop      (pop),
     .read_valid    (fifo_valid),
+    .read_discard  (fifo_discard),
     .read_data     (fifo_entry)
   );
 
@@ -137,11 +155,23 @@ module dfe_ingest
     end
   end
 
+  // FIFO ENTRY FIELDS
+  logic [CARRIER_BITS-1:0]  entry_carrier;
+  logic [COUNTER_WIDTH-1:0] entry_discards;
+  logic [CARRIERS-1:0]      entry_lost;
+  logic [CARRIERS-1:0]      removed_carriers;   // lost with a discarded entry
+
+  assign entry_carrier = fifo_entry[SAMPLE_WIDTH+TAG_WIDTH +: CARRIER_BITS];
+  assign entry_discards = fifo_entry[SAMPLE_WIDTH+TAG_WIDTH+CARRIER_BITS +: COUNTER_WIDTH];
+  assign entry_lost = fifo_entry[ENTRY_WIDTH-1 -: CARRIERS];
+  assign removed_carriers = fifo_discard ? entry_lost | (CARRIERS'(1) << entry_carrier) : '0;
+
   // POPPED SAMPLE
   logic [SAMPLE_WIDTH-1:0]  sample_data;
   logic [CARRIER_BITS-1:0]  sample_carrier;
   logic [SYMBOL_BITS-1:0]   sample_symbol;
   logic                     sample_phase;
+  logic [CARRIERS-1:0]      sample_lost;
   logic [RINGS-1:0]         sample_ring;
 
   always_ff @(posedge core_clock) begin
@@ -149,15 +179,19 @@ module dfe_ingest
       sample_data <= fifo_entry[SAMPLE_WIDTH-1:0];
       sample_phase <= fifo_entry[SAMPLE_WIDTH];
       sample_symbol <= fifo_entry[SAMPLE_WIDTH+1 +: SYMBOL_BITS];
-      sample_carrier <= fifo_entry[SAMPLE_WIDTH+TAG_WIDTH +: CARRIER_BITS];
+      sample_carrier <= entry_carrier;
+      sample_lost <= entry_lost;
     end
   end
 
+  // A discarded entry counts as one more lost sample.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       discard_increment <= '0;
     end else if (pop) begin
-      discard_increment <= fifo_entry[ENTRY_WIDTH-1 -: COUNTER_WIDTH];
+      discard_increment <= entry_discards;
+    end else if (fifo_discard) begin
+      discard_increment <= entry_discards + 1'b1;
     end else begin
       discard_increment <= '0;
     end
@@ -175,7 +209,7 @@ module dfe_ingest
   logic [ROW_BITS-1:0]       window_base [CARRIERS];
   logic [TIMESLOT_WIDTH-1:0] window_timeslot [CARRIERS];
   logic [CARRIERS-1:0]       window_open;
-  logic [CARRIERS-1:0]       interrupted;      // FIFO cleared since the carrier's last sample
+  logic [CARRIERS-1:0]       interrupted;      // a sample lost since the carrier's last one
 
   // LOOKUP
   logic [SYMBOL_BITS-1:0]    work_last_symbol;
@@ -192,22 +226,34 @@ module dfe_ingest
       work_next_symbol <= last_symbol[sample_carrier] + 1'b1;
       work_last_phase <= last_phase[sample_carrier];
       work_open <= window_open[sample_carrier];
-      work_interrupted <= interrupted[sample_carrier];
+      work_interrupted <= interrupted[sample_carrier] | sample_lost[sample_carrier];
       work_base <= window_base[sample_carrier];
       work_timeslot <= window_timeslot[sample_carrier];
       ring_row <= row_pointer[sample_carrier];
     end
   end
 
-  // A cleared FIFO may have lost samples of any carrier, so the next sample of
-  // every carrier is taken as out of order.
+  // LOST SAMPLES
+  // A carrier is marked when the write side discards one of its samples in
+  // reset (reported with the next entry) or when the FIFO clear discards its
+  // entry. Its next sample then breaks an open window. Entries discarded here
+  // are younger than the sample in lookup, so their marks are set after that
+  // sample has taken its own.
+  logic [CARRIERS-1:0] lookup_marks;
+
+  always_comb begin
+    lookup_marks = interrupted;
+    if (stage_lookup) begin
+      lookup_marks = interrupted | sample_lost;
+      lookup_marks[sample_carrier] = 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       interrupted <= '0;
-    end else if (!fifo_read_clear_n) begin
-      interrupted <= '1;
-    end else if (stage_lookup) begin
-      interrupted[sample_carrier] <= 1'b0;
+    end else begin
+      interrupted <= lookup_marks | removed_carriers;
     end
   end
 

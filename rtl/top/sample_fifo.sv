@@ -5,16 +5,19 @@ module sample_fifo #(
 ) (
   // WRITE SIDE
   input  logic             write_clock,
-  input  logic             write_clear_n,   // asynchronously asserted
+  input  logic             write_reset_n,   // pointer reset
+  input  logic             write_clear_n,   // asynchronously asserted, stops writes
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
 
   // READ SIDE
   input  logic             read_clock,
-  input  logic             read_clear_n,    // asynchronously asserted
+  input  logic             read_reset_n,    // pointer reset
+  input  logic             read_clear_n,    // asynchronously asserted, discards entries
   input  logic             read_pop,
   output logic             read_valid,
+  output logic             read_discard,    // read_data is being discarded
   output logic [WIDTH-1:0] read_data
 );
 
@@ -35,6 +38,7 @@ module sample_fifo #(
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_read_side;
+  logic                    read_pending;
   logic                    read_enable;
 
   // WRITE POINTER
@@ -44,7 +48,7 @@ module sample_fifo #(
   assign write_binary_next = write_binary + 1'b1;
 
   always_ff @(posedge write_clock) begin
-    if (!write_clear_n) begin
+    if (!write_reset_n) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
@@ -78,12 +82,18 @@ module sample_fifo #(
   );
 
   // READ POINTER
-  assign read_valid = read_clear_n & (read_gray != write_gray_read_side);
-  assign read_enable = read_pop & read_valid;
+  // A clear alone keeps both pointers. Writes stop, and the read side steps
+  // through every entry still held, offering each with read_discard, so that
+  // the pointers never jump and the reader learns what was lost. Only the
+  // pointer resets set them back to 0.
+  assign read_pending = read_gray != write_gray_read_side;
+  assign read_valid = read_clear_n & read_pending;
+  assign read_discard = read_reset_n & ~read_clear_n & read_pending;
+  assign read_enable = (read_pop & read_valid) | read_discard;
   assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clock) begin
-    if (!read_clear_n) begin
+    if (!read_reset_n) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_enable) begin

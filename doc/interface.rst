@@ -301,7 +301,7 @@ Ordering on one address
 
 - Read and write channels are served one at a time. A write is served before a read that is presented in the same cycle. Each channel has one transfer outstanding: a new address is accepted only after the previous response has been taken.
 - A write to ``CARRIER[c]`` takes effect at the ``lite_clk`` edge at which ``axi_bvalid`` rises. A burst that completes after that edge uses the new value. A burst that completed before it, whether queued or in a partition, keeps the sequence and enable captured at its completion, and is neither changed nor removed by the write.
-- A write of 1 to ``CONTROL`` bit 0 clears each counter exactly once, at one ``core_clk`` edge during the write. An event in that same ``core_clk`` cycle is lost, and events after it are counted.
+- A write of 1 to ``CONTROL`` bit 0 clears each counter exactly once, at one ``core_clk`` edge during the write. That edge is one ``core_clk`` period before the ``lite_clk`` edge at which ``axi_bvalid`` rises, and in test mode it is that edge itself. An event in that same ``core_clk`` cycle is lost, and events after it are counted. A read whose ``axi_rvalid`` rises after ``axi_bvalid`` returns the cleared counts.
 
 Clocks and resets
 -----------------

@@ -233,7 +233,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`
 
 A partition's gate enable is its busy flag, or core reset, or test mode. The busy flag is set when the dispatcher assigns a burst and cleared when the collector accepts the last result word of that burst, so the partition's own ``idle`` never closes its gate. The enable comes from a register beside the gate, clocked from the top tree. The gate itself is clocked earlier than that register, so the enable is launched late and captured early. Its path must stay one short wire with no logic, with about 650 ps of slack at SS. The idle outputs of the partitions and the gate requests are registered in the dispatcher, because both cross the die, so from the dispatch decision to the first partition edge is 3 core cycles, against the limit of 4.
 
-Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-domain phase register, so it acts once. The phase register toggles in step with the divider on the top tree, from the same clear, and never samples the divider. The testbench asserts in every cycle that the two agree.
+Counted events are all detected on ``core_clk``, so the counters live in the dispatcher and ``axi_regs`` only reads them. The ``CONTROL`` clear strobe crosses from ``lite_clk`` into ``core_clk`` qualified by a core-domain phase register, so it acts once. It is raised in the lite cycle in which the write is served and clears the counters at the core edge in the middle of that cycle. ``axi_regs`` reads the counters and the status through core-domain copies that are loaded only at that middle edge, from the values that their sources take there. A lite register then never samples a core register at the edge where it changes. In silicon that edge is a hold check that the lite register wins, while RTL simulation clocks the lite registers after the core registers, so reading the counters directly would differ by one core cycle between the two. The phase register toggles in step with the divider on the top tree, from the same clear, and never samples the divider. The testbench asserts in every cycle that the two agree.
 
 Resets
 ------

@@ -28,9 +28,9 @@ module axi_regs
   // CARRIER SETTINGS
   output logic [CARRIERS-1:0]                     carrier_enable,
   output logic [CARRIERS-1:0][SEQUENCE_WIDTH-1:0] carrier_sequence,
-  output logic                                    counter_clear_request,
+  output logic                                    counter_clear_request,   // lite cycle of the write
 
-  // CORE STATUS, read as timed core_clk paths
+  // CORE STATUS, lite copies that hold at every lite_clk edge
   input  logic [PARTITIONS-1:0]                   partition_busy,
   input  logic [PARTITIONS-1:0]                   partition_idle,
   input  logic [PENDING_WIDTH-1:0]                pending_count,
@@ -139,13 +139,11 @@ module axi_regs
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      counter_clear_request <= 1'b0;
-    end else begin
-      counter_clear_request <= write_serve & write_control & write_data[CLEAR_BIT];
-    end
-  end
+  // The clear request is raised in the lite cycle in which the write is
+  // served, ahead of axi_bvalid, so that the core side can clear the counters
+  // and refresh its lite copies before a read can be served. It is not gated
+  // by the asynchronous reset, which would reach the core flops unsynchronized.
+  assign counter_clear_request = write_serve & write_control & write_data[CLEAR_BIT];
 
   // READ CHANNELS
   // A read waits while a write is served in the same cycle, so a write and a

@@ -42,8 +42,9 @@ module dispatcher
   output logic [TIMESLOT_WIDTH-1:0]             burst_timeslot,
   output logic [SEQUENCE_WIDTH-1:0]             burst_sequence,
 
-  // STATUS AND COUNTERS
+  // STATUS AND COUNTERS, lite copies
   output logic [PARTITIONS-1:0]                 partition_busy,
+  output logic [PARTITIONS-1:0]                 status_idle,
   output logic [PENDING_WIDTH-1:0]              pending_count,
   output logic [COUNTER_WIDTH-1:0]              bursts_queued,
   output logic [COUNTER_WIDTH-1:0]              windows_dropped,
@@ -131,7 +132,6 @@ module dispatcher
   assign commit_carrier = commit ? oldest : '0;
   assign busy_next = (busy & ~partition_release) | (commit ? chosen_partition : '0);
   assign gate_request = gate_request_registered;
-  assign partition_busy = busy;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -331,44 +331,61 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      pending_count <= '0;
-    end else begin
-      pending_count <= pending_total;
-    end
-  end
-
   // EVENT COUNTERS
   // The clear request is one lite_clk cycle long, so it is taken only in the
-  // first core cycle of that lite cycle and acts once.
-  logic counter_clear;
+  // first core cycle of that lite cycle and acts once, at the core edge in
+  // the middle of the lite cycle.
+  logic                     counter_clear;
+  logic [COUNTER_WIDTH-1:0] queued_count;
+  logic [COUNTER_WIDTH-1:0] dropped_count;
+  logic [COUNTER_WIDTH-1:0] overrun_count;
+  logic [COUNTER_WIDTH-1:0] discarded_count;
+  logic [COUNTER_WIDTH-1:0] queued_next;
+  logic [COUNTER_WIDTH-1:0] dropped_next;
+  logic [COUNTER_WIDTH-1:0] overrun_next;
+  logic [COUNTER_WIDTH-1:0] discarded_next;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      counter_clear <= 1'b0;
+  assign counter_clear = counter_clear_request & lite_rise_cycle;
+
+  always_comb begin
+    if (!reset_n | counter_clear) begin
+      queued_next = '0;
+      dropped_next = '0;
+      overrun_next = '0;
+      discarded_next = '0;
     end else begin
-      counter_clear <= counter_clear_request & lite_rise_cycle;
+      queued_next = queued_count + COUNTER_WIDTH'(completion_valid);
+      dropped_next = dropped_count + COUNTER_WIDTH'(window_broken);
+      overrun_next = overrun_count + COUNTER_WIDTH'(overrun);
+      discarded_next = discarded_count + discard_increment;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_n | counter_clear) begin
-      bursts_queued <= '0;
-      windows_dropped <= '0;
-      overruns <= '0;
-      samples_discarded <= '0;
-    end else begin
-      if (completion_valid) begin
-        bursts_queued <= bursts_queued + 1'b1;
-      end
-      if (window_broken) begin
-        windows_dropped <= windows_dropped + 1'b1;
-      end
-      if (overrun) begin
-        overruns <= overruns + 1'b1;
-      end
-      samples_discarded <= samples_discarded + discard_increment;
+    queued_count <= queued_next;
+    dropped_count <= dropped_next;
+    overrun_count <= overrun_next;
+    discarded_count <= discarded_next;
+  end
+
+  // LITE COPIES
+  // axi_regs reads only these registers. In silicon a lite register takes
+  // the value launched at the core edge before its own, because the core
+  // edge at the lite edge is a hold check, while RTL simulation clocks the
+  // lite registers after the core registers of that edge. The copies are
+  // therefore loaded only at the core edge in the middle of a lite cycle,
+  // from the values that their sources take at that edge, and both agree.
+  // The idle outputs come from the partitions with no next value, so they
+  // are copied as they stand, one core cycle older.
+  always_ff @(posedge clock) begin
+    if (lite_rise_cycle) begin
+      partition_busy <= reset_n ? busy_next : '0;
+      status_idle <= partition_idle;
+      pending_count <= reset_n ? pending_total : '0;
+      bursts_queued <= queued_next;
+      windows_dropped <= dropped_next;
+      overruns <= overrun_next;
+      samples_discarded <= discarded_next;
     end
   end
 

@@ -95,6 +95,7 @@ module urbanax_eq
   logic                                    counter_clear_request;
   logic [PARTITIONS-1:0]                   partition_busy;
   logic [PARTITIONS-1:0]                   partition_idle;
+  logic [PARTITIONS-1:0]                   status_idle;
   logic [PENDING_WIDTH-1:0]                pending_count;
   logic [COUNTER_WIDTH-1:0]                bursts_queued;
   logic [COUNTER_WIDTH-1:0]                windows_dropped;
@@ -124,7 +125,7 @@ module urbanax_eq
     .carrier_sequence      (carrier_sequence),
     .counter_clear_request (counter_clear_request),
     .partition_busy        (partition_busy),
-    .partition_idle        (partition_idle),
+    .partition_idle        (status_idle),
     .pending_count         (pending_count),
     .bursts_queued         (bursts_queued),
     .windows_dropped       (windows_dropped),
@@ -339,6 +340,7 @@ module urbanax_eq
     .burst_timeslot        (burst_timeslot),
     .burst_sequence        (burst_sequence),
     .partition_busy        (partition_busy),
+    .status_idle           (status_idle),
     .pending_count         (pending_count),
     .bursts_queued         (bursts_queued),
     .windows_dropped       (windows_dropped),

@@ -287,7 +287,7 @@ The register file sits on ``lite_clk``. Addresses are byte addresses. Only 32-bi
      - ``SAMPLES_DISCARDED``
      - R
      - 0
-     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes. Samples lost while ``core_rst_n`` and ``dfe_rst_n`` are both asserted, at power-up too, and losses not yet carried when that begins, are not counted. Samples in flight when a reset falls are lost and may or may not be counted
+     - bits 15:0, samples lost while either side of the front-end FIFO was in reset, or because the FIFO was full. Losses at the front-end side are carried to the core side with the next sample that enters the FIFO, so they are counted when sampling resumes. Samples that a front-end reset removes from the FIFO are counted during the reset. Samples lost while ``core_rst_n`` and ``dfe_rst_n`` are both asserted, at power-up too, and losses not yet carried when that begins, are not counted. Samples in flight when a reset falls are lost and may or may not be counted
    * - 0x100 + 4c
      - ``CARRIER[c]``
      - RW
@@ -303,7 +303,7 @@ Ordering on one address
 
 - Read and write channels are served one at a time. A write is served before a read that is presented in the same cycle. Each channel has one transfer outstanding: a new address is accepted only after the previous response has been taken.
 - A write to ``CARRIER[c]`` takes effect at the ``lite_clk`` edge at which ``axi_bvalid`` rises. A burst that completes after that edge uses the new value. A burst that completed before it, whether queued or in a partition, keeps the sequence and enable captured at its completion, and is neither changed nor removed by the write.
-- A write of 1 to ``CONTROL`` bit 0 clears each counter exactly once, at one ``core_clk`` edge during the write. An event in that same ``core_clk`` cycle is lost, and events after it are counted.
+- A write of 1 to ``CONTROL`` bit 0 clears each counter exactly once, at one ``core_clk`` edge during the write. That edge is one ``core_clk`` period before the ``lite_clk`` edge at which ``axi_bvalid`` rises, and in test mode it is that edge itself. An event in that same ``core_clk`` cycle is lost, and events after it are counted. A read whose ``axi_rvalid`` rises after ``axi_bvalid`` returns the cleared counts.
 
 Clocks and resets
 -----------------

@@ -206,7 +206,7 @@ Samples of symbol 156 are written to the ring like any other, and are not part o
 
 On completion the carrier's enable, its training sequence and the timeslot number are captured into a pending entry. A carrier whose enable is 0 at that moment produces no entry, and nothing is counted. Completions are taken in the order in which their last samples arrive, one at a time, so two carriers never complete in the same cycle.
 
-A sample takes effect in ``core_clk`` one ``dfe_clk`` period and 5 to 7 ``core_clk`` cycles after the ``dfe_clk`` edge that takes it. A completion captures the ``CARRIER`` registers at that ``core_clk`` edge, and its events reach the counters two ``core_clk`` cycles later.
+A sample takes effect in ``core_clk`` one ``dfe_clk`` period and 5 to 7 ``core_clk`` cycles after the ``dfe_clk`` edge that takes it. A completion captures the ``CARRIER`` registers at that ``core_clk`` edge, and its events reach the counters two ``core_clk`` cycles later. The registers that a read returns take them at the same edge or one cycle later, at the ``core_clk`` edge in the middle of a ``lite_clk`` cycle.
 
 Timeslot number
 ~~~~~~~~~~~~~~~

@@ -1594,7 +1594,7 @@ module urbanax_eq_tb;
           fail($sformatf("read of %03h presented with a write of %08h to %03h returned %08h/%0d, expected %08h",
                          read_address, value, address, axi_rdata, axi_rresp, expected));
       end
-      @(negedge core_clk);
+      @(negedge core_clk or negedge scan_clk);
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
       if (read_accepted) axi_arvalid = 1'b0;
@@ -2118,7 +2118,8 @@ module urbanax_eq_tb;
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the FIFO fills");
 
-    // Counter clear on scan_clk
+    // Counter clear on scan_clk, with a read presented in the same cycle
+    check_clear_with_read(BURSTS_QUEUED_ADDRESS, "BURSTS_QUEUED in test mode");
     write_register(CONTROL_ADDRESS, 32'h1);
     check_register(CONTROL_ADDRESS, 32'h0, "CONTROL in test mode");
     check_counters();

@@ -14,7 +14,8 @@ BACKWARD_FIRST = 60
 FORWARD_ROW = 128
 
 # FIXED-POINT CONSTANTS
-L_FRACTION = 12
+L_FRACTION = 10
+TERM_MAX = (1 << 22) - 1
 COVARIANCE_BITS = 22
 WEIGHT_BITS = 8
 METRIC_UNIT_SHIFT = 3
@@ -154,26 +155,30 @@ def divide(numerator, divisor):
     return quotient if numerator >= 0 else -quotient
 
 
+def reduce(product, divisor):
+    quotient = min(TERM_MAX, abs(product) // divisor)
+    return quotient if product >= 0 else -quotient
+
+
 def ldl(r):
+    """Column j holds u[i][j] = L[i][j] * d[j] exactly; each update term is one truncated division."""
     d = [0] * SUBCHANNELS
+    u = [[(0, 0)] * SUBCHANNELS for _ in range(SUBCHANNELS)]
     lower = [[(0, 0)] * SUBCHANNELS for _ in range(SUBCHANNELS)]
     for j in range(SUBCHANNELS):
         acc = r[j][j][0]
         for k in range(j):
-            l_jk = lower[j][k]
-            v_re = (l_jk[0] * d[k]) >> L_FRACTION
-            v_im = (l_jk[1] * d[k]) >> L_FRACTION
-            acc -= (v_re * l_jk[0] + v_im * l_jk[1]) >> L_FRACTION
+            u_jk = u[j][k]
+            acc -= reduce(u_jk[0] * u_jk[0] + u_jk[1] * u_jk[1], d[k])
         d[j] = max(acc, 1)
         for i in range(j + 1, SUBCHANNELS):
             x_re, x_im = r[i][j]
             for k in range(j):
-                l_ik = lower[i][k]
-                l_jk = lower[j][k]
-                v_re = (l_ik[0] * d[k]) >> L_FRACTION
-                v_im = (l_ik[1] * d[k]) >> L_FRACTION
-                x_re -= (v_re * l_jk[0] + v_im * l_jk[1]) >> L_FRACTION
-                x_im -= (v_im * l_jk[0] - v_re * l_jk[1]) >> L_FRACTION
+                u_ik = u[i][k]
+                u_jk = u[j][k]
+                x_re -= reduce(u_ik[0] * u_jk[0] + u_ik[1] * u_jk[1], d[k])
+                x_im -= reduce(u_ik[1] * u_jk[0] - u_ik[0] * u_jk[1], d[k])
+            u[i][j] = (x_re, x_im)
             lower[i][j] = (divide(x_re, d[j]), divide(x_im, d[j]))
     return lower, d
 

@@ -30,9 +30,9 @@ module covariance_estimator (
 
   typedef enum logic [2:0] {
     OP_ACCUMULATE,                          // x += p
-    OP_SCALED,                              // x += ceil(p / 4096)
-    OP_V_LOAD,                              // v = p
-    OP_V_ADD                                // v += floor(p / 2048)
+    OP_HIGH,                                // u = p * 2^30
+    OP_MIDDLE,                              // u += p * 2^15
+    OP_LOW                                  // u += p
   } operation_t;
 
   typedef struct packed {
@@ -63,9 +63,10 @@ module covariance_estimator (
   } step_t;
 
   // STEP PROGRAM
-  // UPDATE subtracts (l_a * d_k / 4096) * conj(l_b) / 4096 from its target.
-  // The inverse is built negated, -4096 * m from FIRST (-4096 * l) and PASS
-  // (-l * m), so that FINISH needs no negation.
+  // UPDATE subtracts u_a * conj(u_b) / d_k from its target, where u_a and
+  // u_b are the entries of the pairs a and b, that is L * d before the
+  // division. The inverse is built negated, -1024 * m from FIRST (-1024 * l)
+  // and PASS (-l * m), so that FINISH needs no negation.
   function automatic step_t program_step(input logic [5:0] index);
     case (index)
       6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
@@ -183,7 +184,8 @@ module covariance_estimator (
 
   logic signed [15:0]                 residual [8];     // component 2s+c of subchannel s
   logic signed [ACCUMULATOR_BITS-1:0] accumulator [16];
-  logic signed [27:0]                 v [2];            // 2v, imaginary in 0 and real in 1 when complete
+  logic signed [24:0]                 update_operand [4]; // u_a re, u_a im, u_b re, u_b im
+  logic signed [50:0]                 update_product;
   logic signed [15:0]                 factor_re [6];
   logic signed [15:0]                 factor_im [6];
 
@@ -400,8 +402,9 @@ module covariance_estimator (
   logic [21:0] d_value;
   logic [31:0] factor_a;
   logic [31:0] factor_b;
-  logic [31:0] v_high;                      // doubled
-  logic [31:0] v_low;
+  logic [1:0]  update_phase;                // a high or low, b high or low
+  logic [31:0] update_a;
+  logic [31:0] update_b;
   logic [3:0]  target_re;
   logic [3:0]  target_im;
 
@@ -409,8 +412,7 @@ module covariance_estimator (
   assign d_value        = accumulator[{2'd0, d_index}][21:0];
   assign factor_a       = {factor_im[step.a_index], factor_re[step.a_index]};
   assign factor_b       = {factor_im[step.b_index], factor_re[step.b_index]};
-  assign v_high         = {15'(v[0] >>> 14), 1'b0, 15'(v[1] >>> 14), 1'b0};
-  assign v_low          = {3'd0, v[0][13:1], 3'd0, v[1][13:1]};
+  assign update_phase   = 2'(step_cycle >= 5'd15 ? step_cycle - 5'd15 : step_cycle - 5'd5);
   assign target_re      = step.diagonal ? {1'b0, step.target} : REAL_BASE + 4'(step.target);
   assign target_im      = IMAGINARY_BASE + 4'(step.target);
 
@@ -440,33 +442,25 @@ module covariance_estimator (
     end else if (state == PROGRAM) begin
       case (step.kind)
         STEP_UPDATE: begin
-          // Cycles 0 to 3 form 2v = l_a * d_high * 2048 + l_a * d_low in two
-          // parts each. From cycle 8, when v is complete, -v * conj(l_b) is
-          // added in its high and low halves.
-          issue_valid = step_cycle <= 5'd3 || step_cycle >= 5'd8;
-          issue_negate = 1'b0;
-          if (step_cycle <= 5'd3) begin
-            if (step_cycle[1]) begin
-              issue_tag = '{OP_V_ADD, 1'b0, 4'd0};
-            end else begin
-              issue_tag = '{OP_V_LOAD, 1'b0, 4'd0};
-            end
-            issue_b   = {16'd0, step_cycle[1] ? {5'd0, d_value[10:0]} : {5'd0, d_value[21:11]}};
-          end else begin
-            issue_conjugate = 1'b1;
-            issue_negate    = 1'b1;
-            issue_imaginary = step_cycle >= 5'd10;
-            issue_a         = step_cycle[0] ? v_low : v_high;
-            issue_tag       = '{OP_ACCUMULATE, 1'b0, step_cycle >= 5'd10 ? target_im : target_re};
-            if (step_cycle[0]) begin
-              issue_tag.operation = OP_SCALED;
-            end
-          end
+          // Cycles 5 to 8 issue the real part of u_a * conj(u_b) and cycles
+          // 15 to 18 the imaginary part, as four products of 15-bit pieces.
+          issue_valid     = (step_cycle >= 5'd5 && step_cycle <= 5'd8) ||
+                            (!step.diagonal && step_cycle >= 5'd15 && step_cycle <= 5'd18);
+          issue_conjugate = 1'b1;
+          issue_negate    = 1'b0;
+          issue_imaginary = step_cycle >= 5'd15;
+          issue_a         = update_a;
+          issue_b         = update_b;
+          case (update_phase)
+            2'd0:    issue_tag = '{OP_HIGH, 1'b0, target_re};
+            2'd3:    issue_tag = '{OP_LOW, 1'b0, target_re};
+            default: issue_tag = '{OP_MIDDLE, 1'b0, target_re};
+          endcase
         end
         STEP_FIRST: begin
           issue_valid = 1'b1;
           issue_tag   = '{OP_ACCUMULATE, 1'b1, step_cycle[0] ? target_im : target_re};
-          issue_b     = {16'd0, 16'sd4096};
+          issue_b     = {16'd0, 16'sd1024};
         end
         STEP_PASS: begin
           issue_valid = 1'b1;
@@ -559,14 +553,12 @@ module covariance_estimator (
   // ACCUMULATORS
   logic [15:0]                        read_select;      // one-hot accumulator index
   logic signed [ACCUMULATOR_BITS-1:0] read_value;
-  logic signed [ACCUMULATOR_BITS-1:0] term;
-  logic                               carry;
   logic signed [ACCUMULATOR_BITS-1:0] base;
   logic                               accumulate;
   logic                               write_enable;
   logic signed [ACCUMULATOR_BITS-1:0] write_value;
 
-  assign accumulate = product_valid && product_tag.operation != OP_V_LOAD && product_tag.operation != OP_V_ADD;
+  assign accumulate = product_valid && product_tag.operation == OP_ACCUMULATE;
 
   // The entry is read a cycle ahead into read_value, to keep the decoder
   // and the wide read mux off the accumulate path. A step uses in cycle c
@@ -581,6 +573,15 @@ module covariance_estimator (
       case (step.kind)
         STEP_NORMALIZE: select_next = 16'(1) << step_cycle[3:0];
         STEP_CLAMP:     select_next = 16'(1) << step.target;
+        STEP_UPDATE: begin
+          case (step_cycle)
+            5'd0:    select_next = 16'(1) << (REAL_BASE + 4'(step.a_index));
+            5'd1:    select_next = 16'(1) << (IMAGINARY_BASE + 4'(step.a_index));
+            5'd2:    select_next = 16'(1) << (REAL_BASE + 4'(step.b_index));
+            5'd3:    select_next = 16'(1) << (IMAGINARY_BASE + 4'(step.b_index));
+            default: select_next = 16'(1) << (step_cycle < 5'd15 ? target_re : target_im);
+          endcase
+        end
         default:        select_next = 16'(1) << (step_cycle == '0 ? target_re : target_im);
       endcase
     end
@@ -604,21 +605,11 @@ module covariance_estimator (
   end
 
   // Accumulate
-  always_comb begin
-    if (product_tag.operation == OP_SCALED) begin
-      term  = ACCUMULATOR_BITS'(product >>> 12);
-      carry = product[11:0] != '0;
-    end else begin
-      term  = ACCUMULATOR_BITS'(product);
-      carry = 1'b0;
-    end
-  end
-
   assign base = product_tag.first ? '0 : read_value;
 
   always_comb begin
     write_enable = 1'b0;
-    write_value  = base + term + ACCUMULATOR_BITS'(carry);
+    write_value  = base + ACCUMULATOR_BITS'(product);
     if (accumulate) begin
       write_enable = 1'b1;
     end else if (state == PROGRAM && step_ready && step.kind == STEP_NORMALIZE && step_cycle != '0) begin
@@ -627,6 +618,9 @@ module covariance_estimator (
     end else if (state == PROGRAM && step_ready && step.kind == STEP_CLAMP && step_cycle == 5'd1) begin
       write_enable = 1'b1;
       write_value  = read_value > ACCUMULATOR_BITS'(0) ? read_value : ACCUMULATOR_BITS'(1);
+    end else if (update_write) begin
+      write_enable = 1'b1;
+      write_value  = read_value - ACCUMULATOR_BITS'(quotient);
     end
   end
 
@@ -648,25 +642,49 @@ module covariance_estimator (
     assign accumulator[entry] = stored;
   end
 
-  // 2v = l * d_high + l * d_low / 2048 keeps a single floor for
-  // v = floor(2v / 2). Parts arrive real, imaginary, real, imaginary, so v
-  // shifts and the adder always takes the older place.
-  logic v_clock;
+  // UPDATE OPERANDS
+  // Each entry is split into a signed high piece (bits 24:15) and an
+  // unsigned low piece (bits 14:0), so that every piece fits the multiplier.
+  logic operand_clock;
+  logic update_clock;
 
-  clock_gate u_v_gate (
+  clock_gate u_operand_gate (
     .clock       (clk),
-    .enable      (product_valid && (product_tag.operation == OP_V_LOAD || product_tag.operation == OP_V_ADD)),
+    .enable      (state == PROGRAM && step.kind == STEP_UPDATE && step_cycle >= 5'd1 && step_cycle <= 5'd4),
     .test_enable (scan_en),
-    .gated_clock (v_clock)
+    .gated_clock (operand_clock)
   );
 
-  always_ff @(posedge v_clock) begin
-    if (product_tag.operation == OP_V_LOAD) begin
-      v[0] <= 28'(product);
+  always_ff @(posedge operand_clock) begin
+    update_operand[step_cycle[1:0] - 2'd1] <= read_value[24:0];
+  end
+
+  always_comb begin
+    if (update_phase[1]) begin
+      update_a = {1'b0, update_operand[1][14:0], 1'b0, update_operand[0][14:0]};
     end else begin
-      v[0] <= v[1] + 28'(product >>> 11);
+      update_a = {16'(update_operand[1] >>> 15), 16'(update_operand[0] >>> 15)};
     end
-    v[1] <= v[0];
+    if (update_phase[0]) begin
+      update_b = {1'b0, update_operand[3][14:0], 1'b0, update_operand[2][14:0]};
+    end else begin
+      update_b = {16'(update_operand[3] >>> 15), 16'(update_operand[2] >>> 15)};
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clock       (clk),
+    .enable      (product_valid && product_tag.operation != OP_ACCUMULATE),
+    .test_enable (scan_en),
+    .gated_clock (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
+    case (product_tag.operation)
+      OP_HIGH:   update_product <= 51'(product) <<< 30;
+      OP_MIDDLE: update_product <= update_product + (51'(product) <<< 15);
+      default:   update_product <= update_product + 51'(product);
+    endcase
   end
 
   // DIVIDER
@@ -682,30 +700,41 @@ module covariance_estimator (
   logic [1:0]         weight_index;
   logic [4:0]         zeros;
   logic               divide_start;
-  logic signed [32:0] numerator;
+  logic               divide_fraction;
+  logic signed [50:0] numerator;
   logic [21:0]        divisor;
   logic               divide_done;
-  logic signed [15:0] quotient;
+  logic signed [22:0] quotient;
+  logic               update_write;
 
   assign d_index = weight_state == WEIGHT_IDLE ? step.k : weight_index;
 
   always_comb begin
-    divide_start = 1'b0;
-    numerator    = 33'(read_value);
-    divisor      = d_value;
+    divide_start    = 1'b0;
+    divide_fraction = 1'b1;
+    numerator       = 51'(read_value);
+    divisor         = d_value;
     if (weight_state == WEIGHT_START) begin
       divide_start = 1'b1;
-      numerator    = 33'sd131072;
+      numerator    = 51'sd524288;
       divisor      = d_value << zeros;
     end else if (state == PROGRAM && step.kind == STEP_DIVIDE && step_ready) begin
       divide_start = step_cycle == 5'd1 || (step_cycle == 5'd2 && divide_done);
+    end else if (state == PROGRAM && step.kind == STEP_UPDATE) begin
+      divide_start    = step_cycle == 5'd13 || step_cycle == 5'd23;
+      divide_fraction = 1'b0;
+      numerator       = update_product;
     end
   end
+
+  assign update_write = state == PROGRAM && step.kind == STEP_UPDATE && divide_done &&
+                        (step_cycle == 5'd14 || step_cycle == 5'd24);
 
   divider u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (divide_start),
+    .fraction  (divide_fraction),
     .numerator (numerator),
     .divisor   (divisor),
     .done      (divide_done),
@@ -724,8 +753,16 @@ module covariance_estimator (
         step_advance = drained && step_cycle == 5'd1;
       end
       STEP_UPDATE: begin
-        step_ready   = 1'b1;
-        step_advance = step.diagonal ? step_cycle == 5'd9 : step_cycle == 5'd11;
+        // Waits for the pipe to drain before its reads, and at cycles 14
+        // and 24 for the divider
+        if (step_cycle == 5'd0) begin
+          step_ready = drained;
+        end else if (step_cycle == 5'd14 || step_cycle == 5'd24) begin
+          step_ready = divide_done;
+        end else begin
+          step_ready = 1'b1;
+        end
+        step_advance = update_write && (step.diagonal || step_cycle == 5'd24);
       end
       STEP_FIRST, STEP_PASS: begin
         step_ready   = 1'b1;
@@ -785,7 +822,7 @@ module covariance_estimator (
   assign finish_write    = state == PROGRAM && step.kind == STEP_FINISH && drained;
   assign factor_write_re = (divide_write && step_cycle == 5'd2) || (finish_write && step_cycle == 5'd1);
   assign factor_write_im = (divide_write && step_cycle == 5'd3) || (finish_write && step_cycle == 5'd2);
-  assign factor_data     = step.kind == STEP_DIVIDE ? quotient : saturate16(25'(read_value >>> 12));
+  assign factor_data     = step.kind == STEP_DIVIDE ? quotient[15:0] : saturate16(25'(read_value >>> 10));
 
   for (genvar q = 0; q < 6; q++) begin : g_factor
     logic               re_clock;
@@ -821,7 +858,7 @@ module covariance_estimator (
 
   // WEIGHTS
   // The mantissa 2^(e+7) / d, with e the bit length of d, is formed as
-  // 2^29 / (d << (22-e)) from the numerator 2^17.
+  // 2^29 / (d << (22-e)) from the numerator 2^19.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_state <= WEIGHT_IDLE;

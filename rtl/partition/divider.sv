@@ -1,34 +1,39 @@
-// Restoring divider for min(32767, |n| * 4096 / d) with the sign of n.
+// Restoring divider for min(limit, |n| * 2^shift / d) with the sign of n.
 module divider (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
-  input  logic signed [32:0] numerator,
+  input  logic               fraction,     // Q10 quotient saturated at 32767, else integer at 2^22 - 1
+  input  logic signed [50:0] numerator,
   input  logic [21:0]        divisor,      // at least 1
   output logic               done,
-  output logic signed [15:0] quotient      // valid from done until the next start
+  output logic signed [22:0] quotient      // valid from done until the next start
 );
 
-  localparam int QUOTIENT_BITS = 15;
+  localparam int QUOTIENT_BITS = 22;
+  localparam int SHIFT         = 10;
 
   typedef enum logic [1:0] {
     IDLE,
     ABSOLUTE,
+    CHECK,
     ITERATE
   } state_t;
 
   state_t state;
-  logic [3:0] count;
+  logic [4:0] count;
 
-  logic [32:0]  magnitude;                 // numerator, then |n|, then the remainder
-  logic [23:0]  scaled_divisor;            // 4d
+  logic [60:0]  magnitude;                 // numerator, then |n| * 2^shift, then remainder and quotient bits
+  logic [21:0]  stored_divisor;
   logic         negative;
+  logic         limited;
   logic         saturate;
-  logic [14:0]  quotient_bits;
-  logic [32:0]  bound;                     // 8d
-  logic [32:0]  negative_margin;
+  logic [60:0]  bound;                     // d * 2^22
+  logic [22:0]  partial;
   logic         fits;
-  logic [23:0]  reduced;
+  logic [21:0]  quotient_bits;
+  logic [21:0]  limit;
+  logic [21:0]  result;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -45,12 +50,15 @@ module divider (
           end
         end
         ABSOLUTE: begin
+          state <= CHECK;
+        end
+        CHECK: begin
           state <= ITERATE;
-          count <= 4'(QUOTIENT_BITS - 1);
+          count <= 5'(QUOTIENT_BITS - 1);
         end
         ITERATE: begin
-          count <= count - 4'd1;
-          if (count == 4'd0) begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
             state <= IDLE;
             done  <= 1'b1;
           end
@@ -63,37 +71,39 @@ module divider (
   end
 
   // DATAPATH
-  // A magnitude of 8d or more saturates. Below that bound every iteration
-  // retires exactly one quotient bit, so 15 iterations give
-  // floor(|n| * 4096 / d).
-  assign bound           = {8'd0, scaled_divisor, 1'b0};
-  assign negative_margin = magnitude + bound;
-  assign fits            = magnitude[24:0] >= 25'(scaled_divisor);
-  assign reduced         = 24'(magnitude[24:0] - 25'(scaled_divisor));
+  // A magnitude of d * 2^22 or more saturates. Below that bound the top
+  // 23 bits of the shifted magnitude stay below 2d, so each iteration
+  // retires exactly one quotient bit into the low end.
+  assign bound   = {17'd0, stored_divisor, 22'd0};
+  assign partial = magnitude[60:38];
+  assign fits    = partial >= {1'b0, stored_divisor};
 
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         if (start) begin
-          magnitude      <= numerator;
-          scaled_divisor <= {divisor, 2'b00};
+          magnitude      <= 61'(signed'(numerator));
+          stored_divisor <= divisor;
+          limited        <= fraction;
         end
       end
       ABSOLUTE: begin
-        negative  <= magnitude[32];
-        magnitude <= magnitude[32] ? -magnitude : magnitude;
-        if (magnitude[32]) begin
-          saturate <= negative_margin[32] || negative_margin == '0;
+        negative  <= magnitude[60];
+        if (limited) begin
+          magnitude <= (magnitude[60] ? -magnitude : magnitude) << SHIFT;
         end else begin
-          saturate <= magnitude >= bound;
+          magnitude <= magnitude[60] ? -magnitude : magnitude;
         end
       end
+      CHECK: begin
+        saturate  <= magnitude >= bound;
+        magnitude <= magnitude << (61 - 22 - QUOTIENT_BITS);
+      end
       ITERATE: begin
-        quotient_bits <= {quotient_bits[13:0], fits};
         if (fits) begin
-          magnitude[24:0] <= {reduced, 1'b0};
+          magnitude <= {22'(partial - {1'b0, stored_divisor}), magnitude[37:0], 1'b1};
         end else begin
-          magnitude[24:0] <= {magnitude[23:0], 1'b0};
+          magnitude <= {magnitude[59:0], 1'b0};
         end
       end
       default: begin
@@ -101,14 +111,9 @@ module divider (
     endcase
   end
 
-  always_comb begin
-    if (saturate) begin
-      quotient = negative ? -16'sd32767 : 16'sd32767;
-    end else if (negative) begin
-      quotient = -$signed({1'b0, quotient_bits});
-    end else begin
-      quotient = $signed({1'b0, quotient_bits});
-    end
-  end
+  assign quotient_bits = magnitude[21:0];
+  assign limit         = limited ? 22'd32767 : 22'h3FFFFF;
+  assign result        = saturate || quotient_bits > limit ? limit : quotient_bits;
+  assign quotient      = negative ? -$signed({1'b0, result}) : $signed({1'b0, result});
 
 endmodule

@@ -19,10 +19,10 @@ module whitener (
   localparam logic [7:0] LAST_ROW  = 8'd155;
   localparam logic [7:0] LAST_ITEM = 8'd160;
 
-  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
-    if (value > 22'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
       saturate16 = 16'sd32767;
-    end else if (value < -22'sd32768) begin
+    end else if (value < -24'sd32768) begin
       saturate16 = -16'sd32768;
     end else begin
       saturate16 = value[15:0];
@@ -203,8 +203,8 @@ module whitener (
 
   assign load = product_phase == 3'd0 || product_phase == 3'd1 || product_phase == 3'd3;
 
-  assign base_re = load ? 34'(signed'(load_v[15:0])) <<< 12 : sum_re;
-  assign base_im = load ? 34'(signed'(load_v[31:16])) <<< 12 : sum_im;
+  assign base_re = load ? 34'(signed'(load_v[15:0])) <<< 10 : sum_re;
+  assign base_im = load ? 34'(signed'(load_v[31:16])) <<< 10 : sum_im;
 
   clock_gate u_sum_gate (
     .clock       (clk),
@@ -230,7 +230,7 @@ module whitener (
     end
   end
 
-  assign sum_saturated = {saturate16(22'(sum_im >>> 12)), saturate16(22'(sum_re >>> 12))};
+  assign sum_saturated = {saturate16(24'(sum_im >>> 10)), saturate16(24'(sum_re >>> 10))};
   assign finished      = {sum_saturated, out2, out1, hold_v0};
 
   logic out1_clock;

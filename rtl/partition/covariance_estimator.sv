@@ -397,6 +397,13 @@ module covariance_estimator (
   logic signed [15:0] y1;
   logic               subtract;
 
+  logic               divide_fraction;
+  logic signed [50:0] numerator;
+  logic [21:0]        divisor;
+  logic               divide_done;
+  logic signed [22:0] quotient;
+  logic               update_write;
+
   logic [4:0]  product_choice;
   logic [1:0]  d_index;
   logic [21:0] d_value;
@@ -700,12 +707,6 @@ module covariance_estimator (
   logic [1:0]         weight_index;
   logic [4:0]         zeros;
   logic               divide_start;
-  logic               divide_fraction;
-  logic signed [50:0] numerator;
-  logic [21:0]        divisor;
-  logic               divide_done;
-  logic signed [22:0] quotient;
-  logic               update_write;
 
   assign d_index = weight_state == WEIGHT_IDLE ? step.k : weight_index;
 

@@ -7,17 +7,18 @@ module divider (
   input  logic signed [50:0] numerator,
   input  logic [21:0]        divisor,      // at least 1
   output logic               done,
-  output logic signed [22:0] quotient      // valid from done until the next start
+  output logic signed [22:0] quotient      // valid from done until the next result
 );
 
   localparam int QUOTIENT_BITS = 22;
   localparam int SHIFT         = 10;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ABSOLUTE,
     CHECK,
-    ITERATE
+    ITERATE,
+    RESULT
   } state_t;
 
   state_t state;
@@ -59,9 +60,12 @@ module divider (
         ITERATE: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            state <= IDLE;
-            done  <= 1'b1;
+            state <= RESULT;
           end
+        end
+        RESULT: begin
+          state <= IDLE;
+          done  <= 1'b1;
         end
         default: begin
           state <= IDLE;
@@ -111,9 +115,16 @@ module divider (
     endcase
   end
 
+  // The signed result is registered, to keep the limit and negation off the
+  // accumulator's write path.
   assign quotient_bits = magnitude[21:0];
   assign limit         = limited ? 22'd32767 : 22'h3FFFFF;
   assign result        = saturate || quotient_bits > limit ? limit : quotient_bits;
-  assign quotient      = negative ? -$signed({1'b0, result}) : $signed({1'b0, result});
+
+  always_ff @(posedge clk) begin
+    if (state == RESULT) begin
+      quotient <= negative ? -$signed({1'b0, result}) : $signed({1'b0, result});
+    end
+  end
 
 endmodule

@@ -17,7 +17,7 @@ cases:
 	python3 tests/make_corners.py --out tests/cases/corners
 
 model:
-	cd model && python3 whitening_gain.py --bursts 30 --snr 4
+	cd model && python3 whitening_gain.py --bursts 30 --snr 4 12 20 30 40 45
 
 bench:
 	tb/run_bench.sh

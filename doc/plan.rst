@@ -118,11 +118,26 @@ For the 16 symbols ``k`` = 66 to 81 the residual is ``e[s][k] = sat16((r[s][k] -
 LDL factor, inverse and weights
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We factor ``R = L D L^H`` with a unit lower-triangular ``L`` in Q12 and a real diagonal ``D``, which needs no square root. For column ``j`` the diagonal is ``d[j] = R[j][j] - sum over k<j of ((V[j][k] * conj(L[j][k])).re >> 12)``, with ``V[i][k] = (L[i][k] * d[k]) >> 12`` per part, and it is floored at 1. Below the diagonal ``L[i][j] = divide(R[i][j] - sum over k<j of ((V[i][k] * conj(L[j][k])) >> 12), d[j])``, where ``divide(x, d) = sign(x) * min(32767, floor(|x| * 4096 / d))`` per part. A sequential divider does the 12 real divisions.
+We factor ``R = L D L^H`` with a unit lower-triangular ``L`` and a real diagonal ``D``, which needs no square root. The factor works on ``u[i][j] = L[i][j] * d[j]``, the entries of the Schur complement below the diagonal, which stay in the units of ``R`` and are kept exactly in the accumulators. Each update term is formed from these unrounded entries and rounded once:
 
-The inverse ``M = L^-1`` is again unit lower-triangular in Q12: ``M[i][j] = sat16(-(L[i][j] * 4096 + sum over j<k<i of L[i][k] * M[k][j]) >> 12)``. Applying it to a vector ``v`` gives ``z[0] = v[0]`` and ``z[i] = sat16((v[i] * 4096 + sum over j<i of M[i][j] * v[j]) >> 12)``. The whitener applies it to all 156 rows and to the five taps of every subchannel (the whitened taps ``g``).
+- ``d[j] = R[j][j] - sum over k<j of reduce(|u[j][k]|^2, d[k])``, floored at 1.
+- ``u[i][j] = R[i][j] - sum over k<j of reduce(u[i][k] * conj(u[j][k]), d[k])`` per part.
+- ``reduce(p, d) = sign(p) * min(2^22 - 1, floor(|p| / d))``.
+
+Only the inverse uses ``L``, which is ``L[i][j] = divide(u[i][j], d[j])`` per part in Q10, with ``divide(x, d) = sign(x) * min(32767, floor(|x| * 1024 / d))``. A sequential divider with a 22-bit quotient does the 12 divisions of ``L``, the 14 of the update terms and the four of the weights. The products of the update terms (at most 51 bits) are built on the covariance multiplier from a signed 10-bit and an unsigned 15-bit piece of each part of ``u``.
+
+The inverse ``M = L^-1`` is again unit lower-triangular in Q10: ``M[i][j] = sat16(-(L[i][j] * 1024 + sum over j<k<i of L[i][k] * M[k][j]) >> 10)``. Applying it to a vector ``v`` gives ``z[0] = v[0]`` and ``z[i] = sat16((v[i] * 1024 + sum over j<i of M[i][j] * v[j]) >> 10)``. The whitener applies it to all 156 rows and to the five taps of every subchannel (the whitened taps ``g``).
 
 After whitening the subchannels are uncorrelated with variances ``d[i] * 2^n``. Their weights ``1/d`` are kept as a pseudo-float: with ``e = bitlength(d[i])``, the mantissa is ``min(255, floor(2^(e+7) / d[i]))`` and the exponent is ``e + 7 + n - 3``. A branch metric term is then ``|delta|^2 / (d * 2^n)`` in units of 1/8 of the noise variance.
+
+Interferer-to-noise range
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strong interferer of rank one across the subchannels is removed by column 0, and ``d[1]`` to ``d[3]`` must keep the noise that is left. With the largest diagonal entry normalized into [2^21, 2^22), the noise in ``R`` is about ``2^21 / INR`` LSB. The limits are:
+
+- Each update term is truncated once, so ``d[3]`` carries less than 3 LSB of rounding of its own and each part of ``u`` less than 2 LSB, which the later terms of ``d`` scale by about ``2 * |L|``. The floor of the normalization leaves errors of the same kind (1 LSB in each part of ``R``, scaled the same way), so the factor adds no more than the format of ``R`` already has. The noise is 66 LSB at 45 dB and 8 LSB at 54 dB, and it reaches these few LSB at about 60 dB. We therefore give the range as 55 dB INR.
+- ``L`` and ``M`` reach +-32. ``|L[i][j]|`` is at most ``sqrt(R[i][i] / d[j])``, and for a rank-one interferer ``L[i][0]`` is the ratio of the interferer's gains on subchannels ``i`` and 0. It exceeds 32 only when subchannel 0 sees the interferer over 30 dB weaker than another subchannel, for complex Gaussian gains about one burst in 340.
+- The floor of ``M`` to 2^-10 leaves the interferer at ``|delta|^2 * INR`` of the noise in each term, with ``E|delta|^2 = 2^-20 * 2/3``. That is 2% at 45 dB and reaches the noise at about 62 dB.
 
 Branch metrics and trellises
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,31 +160,57 @@ This is a simplified soft output. The reliability of a bit is the margin of the 
 Whitening gain
 ~~~~~~~~~~~~~~
 
-``model/whitening_gain.py`` compares the full equalizer with one that keeps only the diagonal of the covariance (per-subchannel noise weighting without interference rejection), on 30 bursts per point with one colored interferer seen by both antennas:
+``model/whitening_gain.py`` compares the full equalizer with one that keeps only the diagonal of the covariance (per-subchannel noise weighting without interference rejection), on 30 bursts per point with one colored interferer seen by both antennas. Each entry gives the bit error rate with combining and then with the diagonal only.
 
-.. list-table:: Bit error rate, SNR 4 dB (``whitening_gain.py --bursts 30 --snr 4``)
+.. list-table:: Bit error rate, combining / diagonal only (``make model``, that is ``whitening_gain.py --bursts 30 --snr 4 12 20 30 40 45``)
    :header-rows: 1
 
    * - SIR
-     - combining
-     - diagonal only
+     - SNR 4 dB
+     - 12 dB
+     - 20 dB
+     - 30 dB
+     - 40 dB
+     - 45 dB
    * - -6 dB
-     - 0.0052
-     - 0.1420
+     - 0.0049 / 0.1420
+     - 0 / 0.1299
+     - 0 / 0.1259
+     - 0 / 0.1253
+     - 0.0397 / 0.1264
+     - 0.1618 / 0.1264
    * - -3 dB
-     - 0.0020
-     - 0.0486
+     - 0.0020 / 0.0486
+     - 0 / 0.0388
+     - 0 / 0.0385
+     - 0.0003 / 0.0376
+     - 0.0178 / 0.0379
+     - 0.1112 / 0.0379
    * - 0 dB
-     - 0.0009
-     - 0.0055
+     - 0.0009 / 0.0055
+     - 0 / 0.0026
+     - 0 / 0.0026
+     - 0 / 0.0029
+     - 0.0086 / 0.0029
+     - 0.0385 / 0.0029
    * - +3 dB
-     - 0.0011
-     - 0.0052
+     - 0.0011 / 0.0052
+     - 0 / 0.0011
+     - 0 / 0.0011
+     - 0 / 0.0011
+     - 0.0086 / 0.0011
+     - 0.0193 / 0.0011
    * - no interferer
-     - 0.0000
-     - 0.0000
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
 
-At 12 dB SNR the full equalizer made no error at any of these SIRs, against 0.1299 at -6 dB with the diagonal only. The test library in ``tests/cases/bursts`` is made by ``model/make_cases.py`` at 2 to 10 dB SNR, and its 48 bursts decode with 5 bit errors in 5,568.
+Up to 30 dB combining gains at every SIR. At 40 and 45 dB it loses to the diagonal only at SIR 0 and +3 dB, and at 45 dB also at -6 and -3 dB. The arithmetic of the factor is not the limit here. This interferer is a colored process sampled at both phases, so its spatial covariance has rank 2 with a weak second eigenvalue. From only 16 residuals the noise left in ``d[1]`` correlates by chance with that weak component, so ``L[2][1]`` and ``M[2][1]`` grow as the square root of the INR. Beyond 32 the inverse saturates, and a larger inverse would drive the whitened rows and taps to their 16-bit limit instead.
+
+The test library in ``tests/cases/bursts`` is made by ``model/make_cases.py`` at 2 to 10 dB SNR, and its 48 bursts decode with 5 bit errors in 5,568.
 
 Cycle budget
 ------------
@@ -182,13 +223,13 @@ Cycle budget
    * - receive 156 beats
      - 160
    * - channel estimate, covariance, factor, whitening
-     - at most 1,800
+     - at most 2,400
    * - 122 trellis steps of ``4 * ceil(32 / BM_UNITS)`` terms plus pipeline and compare
      - about 4,900
    * - traceback and result
      - about 300
 
-A burst therefore takes about 15,616/``BM_UNITS`` + 2,500 cycles, 6,400 at 4 units. All 16 bursts of a timeslot complete within a few symbols of each other, so each partition takes four in turn, about 25,600 cycles (28.4 us) against the 48 us (43,200 cycles) that the channel decoder reserves. The testbench's workload run measures this as ``timeslot_cycles``.
+A burst therefore takes about 15,616/``BM_UNITS`` + 3,050 cycles, 6,950 at 4 units. All 16 bursts of a timeslot complete within a few symbols of each other, so each partition takes four in turn, about 27,800 cycles (30.9 us) against the 48 us (43,200 cycles) that the channel decoder reserves. The testbench's workload run measures this as ``timeslot_cycles`` (32,702 at 3 units). The factor's 14 update terms and the wider divider add about 550 cycles a burst, mostly the 26 cycles of each division.
 
 Clocks and modes
 ----------------

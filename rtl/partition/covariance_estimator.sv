@@ -450,7 +450,7 @@ module covariance_estimator (
       case (step.kind)
         STEP_UPDATE: begin
           // Cycles 5 to 8 issue the real part of u_a * conj(u_b) and cycles
-          // 15 to 18 the imaginary part, as four products of 15-bit pieces.
+          // 15 to 18 the imaginary part, each as four products of pieces.
           issue_valid     = (step_cycle >= 5'd5 && step_cycle <= 5'd8) ||
                             (!step.diagonal && step_cycle >= 5'd15 && step_cycle <= 5'd18);
           issue_conjugate = 1'b1;

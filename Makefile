@@ -18,7 +18,7 @@ cases:
 	python3 tests/make_interferer.py --out tests/cases/interferer
 
 model:
-	cd model && python3 whitening_gain.py --bursts 30 --snr 4
+	cd model && python3 whitening_gain.py --bursts 30 --snr 4 12 20 30 40 45
 
 bench:
 	tb/run_bench.sh

@@ -20,7 +20,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 2
      - The two FIFO pointers were reset by independent resets. A front-end reset alone moved the write pointer by several Gray bits at once, and a core reset alone held the read pointer while writes wrapped, so samples were replayed or reordered.
      - serious
-     - The FIFO is cleared on both sides when either reset is asserted, and samples are discarded and counted until both sides are out of reset.
+     - Only the core reset sets both pointers to 0, and its minimum length holds the read side in reset until the write pointer has settled there. A front-end reset stops the writes and keeps the pointers, and the read side steps through the entries still held and discards them, so no pointer jumps (row 38). Samples are discarded and counted until both sides are out of reset.
      - ``test=reset_dfe``, ``test=reset_core``, every later burst checked against the model
    * - 3
      - A burst was complete on the single tag (155, 1). A core reset in symbol 40 left stale rows in the ring and the burst came back with good status, and a replayed tag queued a burst twice.
@@ -197,3 +197,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - minor
      - The ``dfe_clk`` tree has planned levels of its own below its mux, and the balancing pads its root until its registers, seen from the ``scan_clk`` pin with the feed to its mux, meet the top tree's mean in shift.
      - ``make tree-trial-top`` in shift: dfe registers 367.9 to 452.3 ps against top registers 387.0 to 472.3 ps. Shift hold at SS and FF in sign-off, and the clock report's dfe figures, are still to run on run 14.
+   * - 38
+     - Found against the interface after release 1.1. A front-end reset broke every open window. Whenever the FIFO's read side was cleared, the ingest unit marked every carrier as interrupted, whether or not one of its samples was lost, so each carrier's next sample failed the tag check. In traffic nearly every carrier has a window open, so each front-end reset lost every open burst.
+     - serious
+     - The mark is exact. The write side collects the carriers whose samples it discards while cleared in a 16-bit field that travels with the next FIFO entry. A front-end reset no longer resets the pointers (row 2): the read side discards the entries still held one by one, and the ingest unit marks their carriers and counts them in ``SAMPLES_DISCARDED``.
+     - ``test=reset_window`` (four carriers with windows open across a 32.55 ns front-end reset complete their bursts, two carriers that lost a sample break theirs), ``test=reset_dfe``, ``test=reset_sweep``
+   * - 39
+     - Found against the interface after release 1.1. A counter read presented with a ``CONTROL`` clear returned the old count in silicon. The lite registers take the value launched at the ``core_clk`` edge before their own, because the core edge at a lite edge is a hold check, while RTL simulation clocks them after the core registers of that edge, and the counters were cleared at the very edge at which the read took its data. Every counter and ``STATUS`` value was one core cycle later in RTL simulation than in silicon.
+     - serious
+     - The register file reads core copies of the counters and ``STATUS`` that load only at the core edge in the middle of a lite cycle, from their sources' next values, so no lite edge samples a register that changes at it. The clear request is raised in the lite cycle in which the write is served and clears the counters one core period before the lite edge at which ``axi_bvalid`` rises.
+     - ``test=axi`` and ``test=overrun`` (a clear and a read of each counter presented together, ``axi_rvalid`` after ``axi_bvalid``, cleared count), ``test=test_mode`` (the same in test mode, where every core edge is a lite edge and RTL simulation takes the silicon order; it fails on the RTL before the fix)

@@ -115,29 +115,39 @@ Noise covariance
 
 For the 16 symbols ``k`` = 66 to 81 the residual is ``e[s][k] = sat16((r[s][k] - sum over l of h[s][l] * b[k-l]) >> 2)``. The covariance ``C[a][b] = sum over k of e[a][k] * conj(e[b][k])`` is kept for ``a >= b``. Because of the shift by 2 and the 16 terms, ``C`` estimates the noise covariance in squared input units. Its diagonal reaches 2^35, so we normalize: with ``m`` the largest diagonal entry, ``n = max(0, bitlength(m) - 22)`` and ``R = C >> n`` (floor, each part). Every entry of ``R`` then fits 23 bits. The shift ``n`` (0 to 14) is reported in the result header as the noise exponent.
 
+Before the factor we load the diagonal. With ``b`` the bit length of the largest diagonal entry of ``R``, every diagonal entry gets ``2^(b-13)`` added, and nothing when ``b`` is 12 or less. The loading is thus the power of two just below ``R_max / 4096``, between ``R_max / 8192`` and ``R_max / 4096``, and 512 whenever ``n`` is above 0. It is added through the covariance multiplier as ``loading * 1``, so it needs no adder of its own.
+
 LDL factor, inverse and weights
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We factor ``R = L D L^H`` with a unit lower-triangular ``L`` and a real diagonal ``D``, which needs no square root. The factor works on ``u[i][j] = L[i][j] * d[j]``, the entries of the Schur complement below the diagonal, which stay in the units of ``R`` and are kept exactly in the accumulators. Each update term is formed from these unrounded entries and rounded once:
 
-- ``d[j] = R[j][j] - sum over k<j of reduce(|u[j][k]|^2, d[k])``, floored at 1.
+- ``d[j] = R[j][j] - sum over k<j of reduce(|u[j][k]|^2, d[k])``, floored at 1 and limited to 2^22 - 1. The limit acts only where the loading carries a diagonal entry past 22 bits, by at most 512 LSB.
 - ``u[i][j] = R[i][j] - sum over k<j of reduce(u[i][k] * conj(u[j][k]), d[k])`` per part.
 - ``reduce(p, d) = sign(p) * min(2^22 - 1, floor(|p| / d))``.
 
 Only the inverse uses ``L``, which is ``L[i][j] = divide(u[i][j], d[j])`` per part in Q10, with ``divide(x, d) = sign(x) * min(32767, floor(|x| * 1024 / d))``. A sequential divider with a 22-bit quotient does the 12 divisions of ``L``, the 14 of the update terms and the four of the weights. The products of the update terms (at most 51 bits) are built on the covariance multiplier from a signed 10-bit and an unsigned 15-bit piece of each part of ``u``.
 
-The inverse ``M = L^-1`` is again unit lower-triangular in Q10: ``M[i][j] = sat16(-(L[i][j] * 1024 + sum over j<k<i of L[i][k] * M[k][j]) >> 10)``. Applying it to a vector ``v`` gives ``z[0] = v[0]`` and ``z[i] = sat16((v[i] * 1024 + sum over j<i of M[i][j] * v[j]) >> 10)``. The whitener applies it to all 156 rows and to the five taps of every subchannel (the whitened taps ``g``).
+The inverse ``M = L^-1`` is again unit lower-triangular in Q10: ``M[i][j] = sat16(-(L[i][j] * 1024 + sum over j<k<i of L[i][k] * M[k][j]) >> 10)``.
 
-After whitening the subchannels are uncorrelated with variances ``d[i] * 2^n``. Their weights ``1/d`` are kept as a pseudo-float: with ``e = bitlength(d[i])``, the mantissa is ``min(255, floor(2^(e+7) / d[i]))`` and the exponent is ``e + 7 + n - 3``. A branch metric term is then ``|delta|^2 / (d * 2^n)`` in units of 1/8 of the noise variance.
+Row ``i`` of ``M`` can amplify the wanted signal by up to ``G[i] = 1 + sum over j<i of (|Re M[i][j]| + |Im M[i][j]|) / 1024``, so each whitened row has a right shift of its own. The row shift ``s[i]`` is the least ``s`` with ``G[i] <= 2^s``, that is ``s[i] = max(0, bitlength(1023 + sum over j<i of |Re M[i][j]| + |Im M[i][j]|) - 10)``, and ``s[0] = 0``. With ``M`` at most 32 a part, ``G`` is at most 193 and ``s`` runs from 0 to 8. Applying ``M`` to a vector ``v`` gives ``z[0] = v[0]`` and ``z[i] = sat16((v[i] * 1024 + sum over j<i of M[i][j] * v[j]) >> (10 + s[i]))``. The whitener applies it to all 156 rows and to the five taps of every subchannel (the whitened taps ``g``), so a row and its taps share one shift. The covariance estimator forms the shifts once ``M`` is complete, from the 16-bit parts of ``M``.
+
+Each part of ``z[i]`` is then at most the largest part of ``v`` in magnitude, so the saturation can act only on ``+32768``, when every part of ``v`` sits at -32768. The shift drops ``s[i]`` bits, but the white noise of the inputs passes row ``i`` with the power gain ``1 + sum of |M[i][j]|^2``, which is at least ``G[i]^2 / 7``. After the shift a row therefore keeps at least 1/28 of the input noise power, which is above the 1/6 LSB^2 of its own rounding for any input noise above 5 LSB^2.
+
+After whitening the subchannels are uncorrelated with variances ``d[i] * 2^n / 4^s[i]``. Their weights ``1/d`` are kept as a pseudo-float: with ``e = bitlength(d[i])``, the mantissa is ``min(255, floor(2^(e+7) / d[i]))`` and the exponent is ``max(0, e + 7 + n - 3 - 2 * s[i])``. A branch metric term is then ``|delta|^2 / (d * 2^n / 4^s)`` in units of 1/8 of the noise variance.
+
+The exponent stops at 0 only when ``e + 4 + n < 2 * s[i]``, that is, when the shifted row's noise variance is below 1/16 LSB^2 and smaller than its own rounding. The terms of that subchannel are then smaller than the exact weighting by ``2^(2s - e - 4 - n)``. The clamped weight stands for a noise of 1/32 to 1/16 LSB^2, still below the row's rounding noise, so the subchannel is weighted somewhat too strongly and is never dropped. With the loading in force and ``n`` above 0, ``d`` stays within a few LSB of 512 or above, so the clamp needs ``s = 8``. No burst of the testbench's three case sets reaches it (the least exponent before the clamp is 3, in the corner bursts).
 
 Interferer-to-noise range
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A strong interferer of rank one across the subchannels is removed by column 0, and ``d[1]`` to ``d[3]`` must keep the noise that is left. With the largest diagonal entry normalized into [2^21, 2^22), the noise in ``R`` is about ``2^21 / INR`` LSB. The limits are:
+A strong interferer of rank one across the subchannels is removed by column 0, and ``d[1]`` to ``d[3]`` must keep the noise that is left. With the largest diagonal entry normalized into [2^21, 2^22), the noise in ``R`` is about ``2^21 / INR`` LSB, and the loading adds 512 LSB. The loading sets the range:
 
-- Each update term is truncated once, so ``d[3]`` carries less than 3 LSB of rounding of its own and each part of ``u`` less than 2 LSB, which the later terms of ``d`` scale by about ``2 * |L|``. The floor of the normalization leaves errors of the same kind (1 LSB in each part of ``R``, scaled the same way), so the factor adds no more than the format of ``R`` already has. The noise is 66 LSB at 45 dB and 8 LSB at 54 dB, and it reaches these few LSB at about 60 dB. We therefore give the range as 55 dB INR.
-- ``L`` and ``M`` reach +-32. ``|L[i][j]|`` is at most ``sqrt(R[i][i] / d[j])``, and for a rank-one interferer ``L[i][0]`` is the ratio of the interferer's gains on subchannels ``i`` and 0. It exceeds 32 only when subchannel 0 sees the interferer over 30 dB weaker than another subchannel, for complex Gaussian gains about one burst in 340.
-- The floor of ``M`` to 2^-10 leaves the interferer at ``|delta|^2 * INR`` of the noise in each term, with ``E|delta|^2 = 2^-20 * 2/3``. That is 2% at 45 dB and reaches the noise at about 62 dB.
+- Up to about 36 dB INR the noise is above the loading, and ``d`` and the weights follow the noise. Above it ``d`` never falls below the loading, so the weights see the loading and not the noise, and the interferer is suppressed only to about the loading's level. For a wanted signal at the interferer's power (SIR 0 dB) that caps the signal-to-interference-plus-noise ratio after whitening near 36 dB, and near 30 dB at SIR -6 dB, far above the 10 dB or so that the trellis needs.
+- The estimate comes from 16 residuals of a 4x4 matrix, so a weak direction of the true covariance is estimated from a handful of samples, and the noise left in ``d`` correlates with it by chance. Without loading ``L`` and ``M`` then grow as the square root of the INR and saturate at +-32. The loading keeps every Schur complement at least the loading above its noiseless part, and this bounds ``|L[i][j]|`` by ``sqrt(R_max / loading) / 2``.
+- The level is the least that keeps ``L`` within the +-32 of its format. The bound is 32 at ``R_max / 4096``, and our power of two lies between that and half of it, so the bound is 32 to 45. A lower level lets ``M`` saturate as it did without loading. A higher one only lowers the INR at which the weights stop following the noise, by 3 dB for each doubling.
+- Each update term is truncated once, so ``d[3]`` carries less than 3 LSB of rounding of its own. With ``d`` at least 512 that is below 1%, so the arithmetic of the factor is no longer the limit.
+- The floor of ``M`` to 2^-10 leaves the interferer at ``|delta|^2 * INR`` of the noise in each term, with ``E|delta|^2 = 2^-20 * 2/3``. That is 2% at 45 dB and reaches the noise at about 62 dB, beyond the loading's range.
 
 Branch metrics and trellises
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,33 +183,33 @@ Whitening gain
      - 40 dB
      - 45 dB
    * - -6 dB
-     - 0.0049 / 0.1420
+     - 0.0052 / 0.1420
      - 0 / 0.1299
      - 0 / 0.1259
      - 0 / 0.1253
-     - 0.0397 / 0.1264
-     - 0.1618 / 0.1264
+     - 0 / 0.1261
+     - 0 / 0.1273
    * - -3 dB
      - 0.0020 / 0.0486
      - 0 / 0.0388
      - 0 / 0.0385
-     - 0.0003 / 0.0376
-     - 0.0178 / 0.0379
-     - 0.1112 / 0.0379
+     - 0 / 0.0376
+     - 0 / 0.0379
+     - 0 / 0.0379
    * - 0 dB
      - 0.0009 / 0.0055
      - 0 / 0.0026
      - 0 / 0.0026
      - 0 / 0.0029
-     - 0.0086 / 0.0029
-     - 0.0385 / 0.0029
+     - 0 / 0.0029
+     - 0 / 0.0029
    * - +3 dB
      - 0.0011 / 0.0052
      - 0 / 0.0011
      - 0 / 0.0011
      - 0 / 0.0011
-     - 0.0086 / 0.0011
-     - 0.0193 / 0.0011
+     - 0 / 0.0011
+     - 0 / 0.0011
    * - no interferer
      - 0 / 0
      - 0 / 0
@@ -208,7 +218,7 @@ Whitening gain
      - 0 / 0
      - 0 / 0
 
-Up to 30 dB combining gains at every SIR. At 40 and 45 dB it loses to the diagonal only at SIR 0 and +3 dB, and at 45 dB also at -6 and -3 dB. The arithmetic of the factor is not the limit here. This interferer is a colored process sampled at both phases, so its spatial covariance has rank 2 with a weak second eigenvalue. From only 16 residuals the noise left in ``d[1]`` correlates by chance with that weak component, so ``L[2][1]`` and ``M[2][1]`` grow as the square root of the INR. Beyond 32 the inverse saturates, and a larger inverse would drive the whitened rows and taps to their 16-bit limit instead.
+Combining gains at every SIR and SNR, and from 12 dB on it makes no error in these bursts. This interferer is a colored process sampled at both phases, so its spatial covariance has rank 2 with a weak second eigenvalue. Without loading, the noise left in ``d[1]`` correlates by chance with that weak component, so ``M[2][1]`` grows as the square root of the INR, saturates at 32 and drives the whitened rows to their limit. With the loading and the row shifts both in the model, that loss is gone. Traced over the same bursts at 40 and 45 dB, no part of ``M`` passes 10.1 (10,292 in Q10), no row shift passes 5, and no whitened value reaches its 16-bit limit. A model trial with the row shifts and no loading still made errors at SIR -6 dB (0.0175 at 40 dB and 0.0960 at 45 dB) and -3 dB (0.0009 at 45 dB), more than at 30 dB, so the loading is needed as well.
 
 The test library in ``tests/cases/bursts`` is made by ``model/make_cases.py`` at 2 to 10 dB SNR, and its 48 bursts decode with 5 bit errors in 5,568.
 
@@ -229,7 +239,7 @@ Cycle budget
    * - traceback and result
      - about 300
 
-A burst therefore takes about 15,616/``BM_UNITS`` + 3,050 cycles, 6,950 at 4 units. All 16 bursts of a timeslot complete within a few symbols of each other, so each partition takes four in turn, about 27,800 cycles (30.9 us) against the 48 us (43,200 cycles) that the channel decoder reserves. The testbench's workload run measures this as ``timeslot_cycles`` (32,702 at 3 units). The factor's 14 update terms and the wider divider add about 550 cycles a burst, mostly the 26 cycles of each division.
+A burst therefore takes about 15,616/``BM_UNITS`` + 3,050 cycles, 6,950 at 4 units. All 16 bursts of a timeslot complete within a few symbols of each other, so each partition takes four in turn, about 27,800 cycles (30.9 us) against the 48 us (43,200 cycles) that the channel decoder reserves. The testbench's workload run measures this as ``timeslot_cycles`` (32,734 at 3 units). The factor's 14 update terms and the wider divider add about 550 cycles a burst, mostly the 26 cycles of each division, and the loading and the row shifts about 8 more.
 
 Clocks and modes
 ----------------

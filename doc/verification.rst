@@ -52,7 +52,7 @@ The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal
      - no noise
      - covariance 0, every ``d`` at the floor of 1
    * - 51
-     - one noise source seen equally on all four subchannels
+     - one weak noise source seen equally on all four subchannels, below the level at which the diagonal is loaded
      - ``d[1]`` to ``d[3]`` at the floor of 1
    * - 52 to 58
      - noise of a different level in each subchannel, signal 6 dB above it

@@ -17,6 +17,7 @@ FORWARD_ROW = 128
 L_FRACTION = 10
 TERM_MAX = (1 << 22) - 1
 COVARIANCE_BITS = 22
+LOADING_SHIFT = 12
 WEIGHT_BITS = 8
 METRIC_UNIT_SHIFT = 3
 BRANCH_MAX = 4095
@@ -149,6 +150,13 @@ def normalize(c):
     return r, shift
 
 
+def load_diagonal(r):
+    """Adds the power of two just below largest / 2^12 to every diagonal entry."""
+    length = max(r[a][a][0] for a in range(SUBCHANNELS)).bit_length()
+    loading = 1 << (length - 1 - LOADING_SHIFT) if length > LOADING_SHIFT else 0
+    return [[(v[0] + loading, v[1]) if a == b else v for b, v in enumerate(row)] for a, row in enumerate(r)]
+
+
 # LDL FACTOR, INVERSE, WEIGHTS
 def divide(numerator, divisor):
     quotient = min(32767, (abs(numerator) << L_FRACTION) // divisor)
@@ -170,7 +178,7 @@ def ldl(r):
         for k in range(j):
             u_jk = u[j][k]
             acc -= reduce(u_jk[0] * u_jk[0] + u_jk[1] * u_jk[1], d[k])
-        d[j] = max(acc, 1)
+        d[j] = min(max(acc, 1), TERM_MAX)
         for i in range(j + 1, SUBCHANNELS):
             x_re, x_im = r[i][j]
             for k in range(j):
@@ -197,7 +205,16 @@ def inverse(lower):
     return m
 
 
-def apply_inverse(m, vector):
+def row_shifts(m):
+    """Right shift of whitened row i: the least s with 1 + sum of |Re M[i][j]| + |Im M[i][j]| <= 2^s."""
+    shifts = [0]
+    for i in range(1, SUBCHANNELS):
+        gain = (1 << L_FRACTION) + sum(abs(m[i][j][0]) + abs(m[i][j][1]) for j in range(i))
+        shifts.append(max(0, (gain - 1).bit_length() - L_FRACTION))
+    return shifts
+
+
+def apply_inverse(m, vector, shifts):
     out = [vector[0]]
     for i in range(1, SUBCHANNELS):
         acc_re = vector[i][0] << L_FRACTION
@@ -206,24 +223,25 @@ def apply_inverse(m, vector):
             p = cmul(m[i][j], vector[j])
             acc_re += p[0]
             acc_im += p[1]
-        out.append((saturate(acc_re >> L_FRACTION, 16), saturate(acc_im >> L_FRACTION, 16)))
+        scale = L_FRACTION + shifts[i]
+        out.append((saturate(acc_re >> scale, 16), saturate(acc_im >> scale, 16)))
     return out
 
 
-def weights(d, shift):
-    """Pseudo-float 1/d: term = (|delta|^2 * mantissa) >> exponent."""
+def weights(d, shift, shifts):
+    """Pseudo-float 1/d: term = (|delta|^2 * mantissa) >> exponent, the exponent less twice the row shift."""
     result = []
-    for value in d:
+    for value, row_shift in zip(d, shifts):
         e = value.bit_length()
         mantissa = min((1 << WEIGHT_BITS) - 1, (1 << (e + WEIGHT_BITS - 1)) // value)
-        exponent = e + WEIGHT_BITS - 1 + shift - METRIC_UNIT_SHIFT
+        exponent = max(0, e + WEIGHT_BITS - 1 + shift - METRIC_UNIT_SHIFT - 2 * row_shift)
         result.append((mantissa, exponent))
     return result
 
 
-def whiten(rows, taps, m):
-    white_rows = [apply_inverse(m, row) for row in rows]
-    per_tap = [apply_inverse(m, [taps[s][l] for s in range(SUBCHANNELS)]) for l in range(TAPS)]
+def whiten(rows, taps, m, shifts):
+    white_rows = [apply_inverse(m, row, shifts) for row in rows]
+    per_tap = [apply_inverse(m, [taps[s][l] for s in range(SUBCHANNELS)], shifts) for l in range(TAPS)]
     white_taps = [[per_tap[l][s] for l in range(TAPS)] for s in range(SUBCHANNELS)]
     return white_rows, white_taps
 
@@ -329,10 +347,12 @@ def equalize(beats, sequence, carrier=0, timeslot=0, trace=None, combining=True)
         # diagonal only: per-subchannel noise weighting without interference rejection
         c = [[c[a][b] if a == b else (0, 0) for b in range(SUBCHANNELS)] for a in range(SUBCHANNELS)]
     r, shift = normalize(c)
+    r = load_diagonal(r)
     lower, d = ldl(r)
     m = inverse(lower)
-    weight = weights(d, shift)
-    white_rows, white_taps = whiten(rows, taps, m)
+    shifts = row_shifts(m)
+    weight = weights(d, shift, shifts)
+    white_rows, white_taps = whiten(rows, taps, m, shifts)
 
     backward_start = bits[61] | bits[62] << 1 | bits[63] << 2 | bits[64] << 3
     forward_start = bits[86] | bits[85] << 1 | bits[84] << 2 | bits[83] << 3
@@ -354,7 +374,7 @@ def equalize(beats, sequence, carrier=0, timeslot=0, trace=None, combining=True)
 
     if trace is not None:
         trace.update(rows=rows, taps=taps, errors=errors, covariance=c, normalized=r, shift=shift,
-                     lower=lower, d=d, inverse=m, weights=weight, white_rows=white_rows,
+                     lower=lower, d=d, inverse=m, row_shifts=shifts, weights=weight, white_rows=white_rows,
                      white_taps=white_taps, backward_words=words_b, forward_words=words_f,
                      backward_metric=metric_b, forward_metric=metric_f, soft=soft)
     return words

@@ -200,7 +200,7 @@ def corners(rng):
     add("no noise, every d clamped to 1", sequence_value(0), dict(sigma=[0, 0, 0, 0]),
         lambda t, a: largest_diagonal(t) == 0 and t["d"] == [1, 1, 1, 1])
     add("one noise source on all four subchannels, d[1] to d[3] clamped", sequence_value(1),
-        dict(sigma=[300] * 4, shared_noise=True), lambda t, a: t["d"][0] > 1 and t["d"][1:] == [1, 1, 1])
+        dict(sigma=[30] * 4, shared_noise=True), lambda t, a: t["d"][0] > 1 and t["d"][1:] == [1, 1, 1])
 
     missing = set(range(2, 23))
     while missing:

@@ -10,6 +10,7 @@ module covariance_estimator (
   output logic [191:0] inverse,
   output logic [31:0]  weight_mantissa,
   output logic [23:0]  weight_exponent,
+  output logic [11:0]  row_shift,           // rows 3 to 1
   output logic [4:0]   noise_shift,
   output logic         mem_ce,
   output logic         mem_we,
@@ -20,6 +21,7 @@ module covariance_estimator (
 
   localparam logic [7:0] WINDOW_FIRST     = 8'd66;
   localparam int         ACCUMULATOR_BITS = 37;
+  localparam logic signed [ACCUMULATOR_BITS-1:0] DIAGONAL_MAX = (1 <<< 22) - 1;
 
   // ACCUMULATOR MAP
   // Entries 0 to 3 hold the diagonal. Entries 4 to 9 and 10 to 15 hold the
@@ -44,12 +46,14 @@ module covariance_estimator (
   typedef enum logic [3:0] {
     STEP_SHIFT,
     STEP_NORMALIZE,
+    STEP_LOAD,
     STEP_CLAMP,
     STEP_DIVIDE,
     STEP_UPDATE,
     STEP_FIRST,
     STEP_PASS,
     STEP_FINISH,
+    STEP_SCALE,
     STEP_END
   } step_kind_t;
 
@@ -66,47 +70,50 @@ module covariance_estimator (
   // UPDATE subtracts u_a * conj(u_b) / d_k from its target, where u_a and
   // u_b are the entries of the pairs a and b, that is L * d before the
   // division. The inverse is built negated, -1024 * m from FIRST (-1024 * l)
-  // and PASS (-l * m), so that FINISH needs no negation.
+  // and PASS (-l * m), so that FINISH needs no negation. LOAD adds the
+  // diagonal loading through the multiplier as loading * 1.
   function automatic step_t program_step(input logic [5:0] index);
     case (index)
       6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
       6'd1:  program_step = '{STEP_NORMALIZE, 1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
-      6'd2:  program_step = '{STEP_CLAMP,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
-      6'd3:  program_step = '{STEP_DIVIDE,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
-      6'd4:  program_step = '{STEP_DIVIDE,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
-      6'd5:  program_step = '{STEP_DIVIDE,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
-      6'd6:  program_step = '{STEP_UPDATE,    1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
-      6'd7:  program_step = '{STEP_CLAMP,     1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
-      6'd8:  program_step = '{STEP_UPDATE,    1'b0, 3'd2, 3'd1, 3'd0, 2'd0};
-      6'd9:  program_step = '{STEP_DIVIDE,    1'b0, 3'd2, 3'd0, 3'd0, 2'd1};
-      6'd10: program_step = '{STEP_UPDATE,    1'b0, 3'd4, 3'd3, 3'd0, 2'd0};
-      6'd11: program_step = '{STEP_DIVIDE,    1'b0, 3'd4, 3'd0, 3'd0, 2'd1};
-      6'd12: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd1, 3'd1, 2'd0};
-      6'd13: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd2, 3'd2, 2'd1};
-      6'd14: program_step = '{STEP_CLAMP,     1'b1, 3'd2, 3'd0, 3'd0, 2'd0};
-      6'd15: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd3, 3'd1, 2'd0};
-      6'd16: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd4, 3'd2, 2'd1};
-      6'd17: program_step = '{STEP_DIVIDE,    1'b0, 3'd5, 3'd0, 3'd0, 2'd2};
-      6'd18: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd3, 3'd3, 2'd0};
-      6'd19: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd4, 3'd4, 2'd1};
-      6'd20: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd5, 3'd5, 2'd2};
-      6'd21: program_step = '{STEP_CLAMP,     1'b1, 3'd3, 3'd0, 3'd0, 2'd0};
-      6'd22: program_step = '{STEP_FIRST,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
-      6'd23: program_step = '{STEP_FIRST,     1'b0, 3'd1, 3'd1, 3'd0, 2'd0};
-      6'd24: program_step = '{STEP_FIRST,     1'b0, 3'd2, 3'd2, 3'd0, 2'd0};
-      6'd25: program_step = '{STEP_FIRST,     1'b0, 3'd3, 3'd3, 3'd0, 2'd0};
-      6'd26: program_step = '{STEP_FIRST,     1'b0, 3'd4, 3'd4, 3'd0, 2'd0};
-      6'd27: program_step = '{STEP_FIRST,     1'b0, 3'd5, 3'd5, 3'd0, 2'd0};
-      6'd28: program_step = '{STEP_FINISH,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
-      6'd29: program_step = '{STEP_PASS,      1'b0, 3'd1, 3'd2, 3'd0, 2'd0};
-      6'd30: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd4, 3'd0, 2'd0};
-      6'd31: program_step = '{STEP_FINISH,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
-      6'd32: program_step = '{STEP_FINISH,    1'b0, 3'd2, 3'd0, 3'd0, 2'd0};
-      6'd33: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd5, 3'd1, 2'd0};
-      6'd34: program_step = '{STEP_PASS,      1'b0, 3'd4, 3'd5, 3'd2, 2'd0};
-      6'd35: program_step = '{STEP_FINISH,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
-      6'd36: program_step = '{STEP_FINISH,    1'b0, 3'd4, 3'd0, 3'd0, 2'd0};
-      6'd37: program_step = '{STEP_FINISH,    1'b0, 3'd5, 3'd0, 3'd0, 2'd0};
+      6'd2:  program_step = '{STEP_LOAD,      1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd3:  program_step = '{STEP_CLAMP,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd4:  program_step = '{STEP_DIVIDE,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd5:  program_step = '{STEP_DIVIDE,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd6:  program_step = '{STEP_DIVIDE,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd7:  program_step = '{STEP_UPDATE,    1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd8:  program_step = '{STEP_CLAMP,     1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd9:  program_step = '{STEP_UPDATE,    1'b0, 3'd2, 3'd1, 3'd0, 2'd0};
+      6'd10: program_step = '{STEP_DIVIDE,    1'b0, 3'd2, 3'd0, 3'd0, 2'd1};
+      6'd11: program_step = '{STEP_UPDATE,    1'b0, 3'd4, 3'd3, 3'd0, 2'd0};
+      6'd12: program_step = '{STEP_DIVIDE,    1'b0, 3'd4, 3'd0, 3'd0, 2'd1};
+      6'd13: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd1, 3'd1, 2'd0};
+      6'd14: program_step = '{STEP_UPDATE,    1'b1, 3'd2, 3'd2, 3'd2, 2'd1};
+      6'd15: program_step = '{STEP_CLAMP,     1'b1, 3'd2, 3'd0, 3'd0, 2'd0};
+      6'd16: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd3, 3'd1, 2'd0};
+      6'd17: program_step = '{STEP_UPDATE,    1'b0, 3'd5, 3'd4, 3'd2, 2'd1};
+      6'd18: program_step = '{STEP_DIVIDE,    1'b0, 3'd5, 3'd0, 3'd0, 2'd2};
+      6'd19: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd3, 3'd3, 2'd0};
+      6'd20: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd4, 3'd4, 2'd1};
+      6'd21: program_step = '{STEP_UPDATE,    1'b1, 3'd3, 3'd5, 3'd5, 2'd2};
+      6'd22: program_step = '{STEP_CLAMP,     1'b1, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd23: program_step = '{STEP_FIRST,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd24: program_step = '{STEP_FIRST,     1'b0, 3'd1, 3'd1, 3'd0, 2'd0};
+      6'd25: program_step = '{STEP_FIRST,     1'b0, 3'd2, 3'd2, 3'd0, 2'd0};
+      6'd26: program_step = '{STEP_FIRST,     1'b0, 3'd3, 3'd3, 3'd0, 2'd0};
+      6'd27: program_step = '{STEP_FIRST,     1'b0, 3'd4, 3'd4, 3'd0, 2'd0};
+      6'd28: program_step = '{STEP_FIRST,     1'b0, 3'd5, 3'd5, 3'd0, 2'd0};
+      6'd29: program_step = '{STEP_FINISH,    1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd30: program_step = '{STEP_PASS,      1'b0, 3'd1, 3'd2, 3'd0, 2'd0};
+      6'd31: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd4, 3'd0, 2'd0};
+      6'd32: program_step = '{STEP_FINISH,    1'b0, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd33: program_step = '{STEP_FINISH,    1'b0, 3'd2, 3'd0, 3'd0, 2'd0};
+      6'd34: program_step = '{STEP_PASS,      1'b0, 3'd3, 3'd5, 3'd1, 2'd0};
+      6'd35: program_step = '{STEP_PASS,      1'b0, 3'd4, 3'd5, 3'd2, 2'd0};
+      6'd36: program_step = '{STEP_FINISH,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
+      6'd37: program_step = '{STEP_FINISH,    1'b0, 3'd4, 3'd0, 3'd0, 2'd0};
+      6'd38: program_step = '{STEP_FINISH,    1'b0, 3'd5, 3'd0, 3'd0, 2'd0};
+      6'd39: program_step = '{STEP_SCALE,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
       default: program_step = '{STEP_END,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
     endcase
   endfunction
@@ -188,6 +195,7 @@ module covariance_estimator (
   logic signed [50:0]                 update_product;
   logic signed [15:0]                 factor_re [6];
   logic signed [15:0]                 factor_im [6];
+  logic [ACCUMULATOR_BITS-1:0]        diagonal_or;
 
   assign mem_we    = 1'b0;
   assign mem_wdata = '0;
@@ -370,6 +378,20 @@ module covariance_estimator (
     assign residual[m] = stored;
   end
 
+  // DIAGONAL LOADING
+  // 2^(b-13) for a largest normalized diagonal entry of b bits, and none up
+  // to 12 bits. The entries are below 2^22 when LOAD reads them.
+  logic [15:0] loading;
+
+  always_comb begin
+    loading = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (diagonal_or[k + 12]) begin
+        loading = 16'(1) << k;
+      end
+    end
+  end
+
   // PRODUCT ISSUE
   // An issue is the real or imaginary part of a*b or a*conj(b). Its product
   // is accumulated four cycles later.
@@ -463,6 +485,14 @@ module covariance_estimator (
             2'd3:    issue_tag = '{OP_LOW, 1'b0, target_re};
             default: issue_tag = '{OP_MIDDLE, 1'b0, target_re};
           endcase
+        end
+        STEP_LOAD: begin
+          issue_valid     = 1'b1;
+          issue_tag       = '{OP_ACCUMULATE, 1'b0, {2'd0, step_cycle[1:0]}};
+          issue_imaginary = 1'b0;
+          issue_negate    = 1'b0;
+          issue_a         = {16'd0, loading};
+          issue_b         = {16'd0, 16'sd1};
         end
         STEP_FIRST: begin
           issue_valid = 1'b1;
@@ -623,8 +653,15 @@ module covariance_estimator (
       write_enable = 1'b1;
       write_value  = read_value >>> noise_shift;
     end else if (state == PROGRAM && step_ready && step.kind == STEP_CLAMP && step_cycle == 5'd1) begin
+      // The loading can carry a diagonal entry past the divider's 22 bits
       write_enable = 1'b1;
-      write_value  = read_value > ACCUMULATOR_BITS'(0) ? read_value : ACCUMULATOR_BITS'(1);
+      if (read_value <= ACCUMULATOR_BITS'(0)) begin
+        write_value = ACCUMULATOR_BITS'(1);
+      end else if (read_value > DIAGONAL_MAX) begin
+        write_value = DIAGONAL_MAX;
+      end else begin
+        write_value = read_value;
+      end
     end else if (update_write) begin
       write_enable = 1'b1;
       write_value  = read_value - ACCUMULATOR_BITS'(quotient);
@@ -765,6 +802,10 @@ module covariance_estimator (
         end
         step_advance = update_write && (step.diagonal || step_cycle == 5'd24);
       end
+      STEP_LOAD: begin
+        step_ready   = 1'b1;
+        step_advance = step_cycle == 5'd3;
+      end
       STEP_FIRST, STEP_PASS: begin
         step_ready   = 1'b1;
         step_advance = step_cycle == 5'd1;
@@ -791,8 +832,7 @@ module covariance_estimator (
   // NOISE SHIFT
   // The bit length of the largest diagonal entry is that of the OR of all
   // four, since none is negative here.
-  logic [ACCUMULATOR_BITS-1:0] diagonal_or;
-  logic [4:0]                  shift_needed;
+  logic [4:0] shift_needed;
 
   assign diagonal_or = accumulator[0] | accumulator[1] | accumulator[2] | accumulator[3];
 
@@ -857,6 +897,50 @@ module covariance_estimator (
     assign factor_im[q] = stored_im;
   end
 
+  // ROW SHIFTS
+  // Row i of the whitener is shifted right by the bit length of
+  // (1023 + sum of |Re M| + |Im M| over its entries) >> 10, so that its
+  // gain stays at most 1.
+  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
+    return value < 0 ? 16'(-value) : 16'(value);
+  endfunction
+
+  function automatic logic [3:0] bit_length8(input logic [7:0] value);
+    bit_length8 = 4'd0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (value[bit_index]) begin
+        bit_length8 = 4'(bit_index + 1);
+      end
+    end
+  endfunction
+
+  logic [17:0] row_bound [1:3];             // row gain in Q10, less one
+  logic [3:0]  shift_of_row [1:3];
+
+  assign row_bound[1] = 18'd1023 + 18'(magnitude(factor_re[0])) + 18'(magnitude(factor_im[0]));
+  assign row_bound[2] = 18'd1023 + 18'(magnitude(factor_re[1])) + 18'(magnitude(factor_im[1]))
+                      + 18'(magnitude(factor_re[2])) + 18'(magnitude(factor_im[2]));
+  assign row_bound[3] = 18'd1023 + 18'(magnitude(factor_re[3])) + 18'(magnitude(factor_im[3]))
+                      + 18'(magnitude(factor_re[4])) + 18'(magnitude(factor_im[4]))
+                      + 18'(magnitude(factor_re[5])) + 18'(magnitude(factor_im[5]));
+
+  logic scale_clock;
+
+  clock_gate u_scale_gate (
+    .clock       (clk),
+    .enable      (state == PROGRAM && step.kind == STEP_SCALE),
+    .test_enable (scan_en),
+    .gated_clock (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    for (int row = 1; row < 4; row++) begin
+      shift_of_row[row] <= bit_length8(row_bound[row][17:10]);
+    end
+  end
+
+  assign row_shift = {shift_of_row[3], shift_of_row[2], shift_of_row[1]};
+
   // WEIGHTS
   // The mantissa 2^(e+7) / d, with e the bit length of d, is formed as
   // 2^29 / (d << (22-e)) from the numerator 2^19.
@@ -901,10 +985,18 @@ module covariance_estimator (
     end
   end
 
+  // The exponent loses twice the row shift in the last cycle, after every
+  // weight and shift is known, and stops at 0.
+  logic weight_adjust;
+
+  assign weight_adjust = state == PROGRAM && step.kind == STEP_END && step_ready;
+
   for (genvar j = 0; j < 4; j++) begin : g_weight
     logic       weight_clock;
+    logic       exponent_clock;
     logic [7:0] mantissa;
     logic [5:0] exponent;
+    logic [5:0] reduction;
 
     clock_gate u_weight_gate (
       .clock       (clk),
@@ -913,9 +1005,29 @@ module covariance_estimator (
       .gated_clock (weight_clock)
     );
 
+    clock_gate u_exponent_gate (
+      .clock       (clk),
+      .enable      ((weight_state == WEIGHT_WAIT && divide_done && weight_index == 2'(j)) || weight_adjust),
+      .test_enable (scan_en),
+      .gated_clock (exponent_clock)
+    );
+
+    if (j == 0) begin : g_first
+      assign reduction = '0;
+    end else begin : g_shifted
+      assign reduction = {1'b0, shift_of_row[j], 1'b0};
+    end
+
     always_ff @(posedge weight_clock) begin
       mantissa <= quotient[15:8] != '0 ? 8'd255 : quotient[7:0];
-      exponent <= 6'd26 - 6'(zeros) + 6'(noise_shift);
+    end
+
+    always_ff @(posedge exponent_clock) begin
+      if (weight_adjust) begin
+        exponent <= exponent > reduction ? exponent - reduction : 6'd0;
+      end else begin
+        exponent <= 6'd26 - 6'(zeros) + 6'(noise_shift);
+      end
     end
 
     assign weight_mantissa[8*j +: 8] = mantissa;

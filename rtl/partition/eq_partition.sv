@@ -173,6 +173,7 @@ module eq_partition #(
   logic [191:0] inverse;
   logic [31:0]  weight_mantissa;
   logic [23:0]  weight_exponent;
+  logic [11:0]  row_shift;
   logic [4:0]   noise_shift;
   logic [639:0] white_taps;
 
@@ -221,6 +222,7 @@ module eq_partition #(
     .inverse           (inverse),
     .weight_mantissa   (weight_mantissa),
     .weight_exponent   (weight_exponent),
+    .row_shift         (row_shift),
     .noise_shift       (noise_shift),
     .mem_ce            (covariance_ce),
     .mem_we            (covariance_we),
@@ -236,6 +238,7 @@ module eq_partition #(
     .start      (whitener_start),
     .taps       (taps),
     .inverse    (inverse),
+    .row_shift  (row_shift),
     .done       (whitener_done),
     .white_taps (white_taps),
     .mem_ce     (whitener_ce),

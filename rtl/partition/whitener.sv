@@ -6,6 +6,7 @@ module whitener (
   input  logic         start,
   input  logic [639:0] taps,
   input  logic [191:0] inverse,
+  input  logic [11:0]  row_shift,         // rows 3 to 1
   output logic         done,
   output logic [639:0] white_taps,
   output logic         mem_ce,
@@ -172,6 +173,7 @@ module whitener (
   // before its first product arrives.
   logic               sum_valid;
   logic [2:0]         sum_phase;
+  logic [3:0]         sum_shift;            // row shift of the output in sum
   logic signed [33:0] sum_re;
   logic signed [33:0] sum_im;
   logic [31:0]        load_v;
@@ -220,6 +222,11 @@ module whitener (
 
   always_ff @(posedge clk) begin
     sum_phase <= product_phase;
+    case (product_phase)
+      3'd0:       sum_shift <= row_shift[3:0];
+      3'd1, 3'd2: sum_shift <= row_shift[7:4];
+      default:    sum_shift <= row_shift[11:8];
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -230,7 +237,7 @@ module whitener (
     end
   end
 
-  assign sum_saturated = {saturate16(24'(sum_im >>> 10)), saturate16(24'(sum_re >>> 10))};
+  assign sum_saturated = {saturate16(24'((sum_im >>> sum_shift) >>> 10)), saturate16(24'((sum_re >>> sum_shift) >>> 10))};
   assign finished      = {sum_saturated, out2, out1, hold_v0};
 
   logic out1_clock;

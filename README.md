@@ -53,7 +53,7 @@ Figures are from run 16 (release 1.1): the partition built in that run's build f
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 32,702 | testbench `test=workload`, `BM_UNITS` = 3 |
+| timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 32,734 | testbench `test=workload`, `BM_UNITS` = 3 |
 | partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 16, `signoff run` goals |

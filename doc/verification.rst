@@ -34,7 +34,7 @@ Burst (t % 3) * 16 + c is sent on carrier c in the t-th timeslot of a run, unles
 Corner bursts
 ~~~~~~~~~~~~~
 
-The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal ``d`` of 17 to 22 bits, weight exponents of 22 to 29 and no ``d`` at the floor of 1. Much of the normalization, the weights and the trellis is therefore never reached by it. ``tests/make_corners.py`` builds 14 corner bursts with the reference model and writes them in the same three files to ``tests/cases/corners/``. The bench loads them after the library as bursts 48 to 61, and the ``backpressure`` run sends them. Except for the full-scale bursts, taps and noise are integers in the derotated domain, so a burst without noise leaves every residual at exactly 0. Each burst is drawn again until the model shows the property in the table, and the script fails when none of 400 draws has it.
+The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal ``d`` of 17 to 22 bits, weight exponents of 18 to 29, row shifts of 1 to 3 and no ``d`` at the floor of 1. Much of the normalization, the weights and the trellis is therefore never reached by it. ``tests/make_corners.py`` builds 14 corner bursts with the reference model and writes them in the same three files to ``tests/cases/corners/``. The bench loads them after the library as bursts 48 to 61, and the ``backpressure`` run sends them. Except for the full-scale bursts, taps and noise are integers in the derotated domain, so a burst without noise leaves every residual at exactly 0. Each burst is drawn again until the model shows the property in the table, and the script fails when none of 400 draws has it.
 
 .. list-table::
    :header-rows: 1

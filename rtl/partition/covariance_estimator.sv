@@ -71,7 +71,9 @@ module covariance_estimator (
   // u_b are the entries of the pairs a and b, that is L * d before the
   // division. The inverse is built negated, -1024 * m from FIRST (-1024 * l)
   // and PASS (-l * m), so that FINISH needs no negation. LOAD adds the
-  // diagonal loading through the multiplier as loading * 1.
+  // diagonal loading through the multiplier as loading * 1. SCALE adds the
+  // parts of entry a_index of M to the gain bound of row target, and starts
+  // the row where diagonal is set.
   function automatic step_t program_step(input logic [5:0] index);
     case (index)
       6'd0:  program_step = '{STEP_SHIFT,     1'b1, 3'd0, 3'd0, 3'd0, 2'd0};
@@ -113,7 +115,12 @@ module covariance_estimator (
       6'd36: program_step = '{STEP_FINISH,    1'b0, 3'd3, 3'd0, 3'd0, 2'd0};
       6'd37: program_step = '{STEP_FINISH,    1'b0, 3'd4, 3'd0, 3'd0, 2'd0};
       6'd38: program_step = '{STEP_FINISH,    1'b0, 3'd5, 3'd0, 3'd0, 2'd0};
-      6'd39: program_step = '{STEP_SCALE,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
+      6'd39: program_step = '{STEP_SCALE,     1'b1, 3'd1, 3'd0, 3'd0, 2'd0};
+      6'd40: program_step = '{STEP_SCALE,     1'b1, 3'd2, 3'd1, 3'd0, 2'd0};
+      6'd41: program_step = '{STEP_SCALE,     1'b0, 3'd2, 3'd2, 3'd0, 2'd0};
+      6'd42: program_step = '{STEP_SCALE,     1'b1, 3'd3, 3'd3, 3'd0, 2'd0};
+      6'd43: program_step = '{STEP_SCALE,     1'b0, 3'd3, 3'd4, 3'd0, 2'd0};
+      6'd44: program_step = '{STEP_SCALE,     1'b0, 3'd3, 3'd5, 3'd0, 2'd0};
       default: program_step = '{STEP_END,     1'b0, 3'd0, 3'd0, 3'd0, 2'd0};
     endcase
   endfunction
@@ -900,7 +907,7 @@ module covariance_estimator (
   // ROW SHIFTS
   // Row i of the whitener is shifted right by the bit length of
   // (1023 + sum of |Re M| + |Im M| over its entries) >> 10, so that its
-  // gain stays at most 1.
+  // gain stays at most 1. One entry of M is added a cycle.
   function automatic logic [15:0] magnitude(input logic signed [15:0] value);
     return value < 0 ? 16'(-value) : 16'(value);
   endfunction
@@ -914,28 +921,39 @@ module covariance_estimator (
     end
   endfunction
 
-  logic [17:0] row_bound [1:3];             // row gain in Q10, less one
+  logic        scale_step;
+  logic [17:0] bound;                       // row gain in Q10, less one
+  logic [17:0] bound_next;
   logic [3:0]  shift_of_row [1:3];
+  logic        bound_clock;
 
-  assign row_bound[1] = 18'd1023 + 18'(magnitude(factor_re[0])) + 18'(magnitude(factor_im[0]));
-  assign row_bound[2] = 18'd1023 + 18'(magnitude(factor_re[1])) + 18'(magnitude(factor_im[1]))
-                      + 18'(magnitude(factor_re[2])) + 18'(magnitude(factor_im[2]));
-  assign row_bound[3] = 18'd1023 + 18'(magnitude(factor_re[3])) + 18'(magnitude(factor_im[3]))
-                      + 18'(magnitude(factor_re[4])) + 18'(magnitude(factor_im[4]))
-                      + 18'(magnitude(factor_re[5])) + 18'(magnitude(factor_im[5]));
+  assign scale_step = state == PROGRAM && step.kind == STEP_SCALE;
+  assign bound_next = (step.diagonal ? 18'd1023 : bound) + 18'(magnitude(factor_a[15:0])) + 18'(magnitude(factor_a[31:16]));
 
-  logic scale_clock;
-
-  clock_gate u_scale_gate (
+  clock_gate u_bound_gate (
     .clock       (clk),
-    .enable      (state == PROGRAM && step.kind == STEP_SCALE),
+    .enable      (scale_step),
     .test_enable (scan_en),
-    .gated_clock (scale_clock)
+    .gated_clock (bound_clock)
   );
 
-  always_ff @(posedge scale_clock) begin
-    for (int row = 1; row < 4; row++) begin
-      shift_of_row[row] <= bit_length8(row_bound[row][17:10]);
+  always_ff @(posedge bound_clock) begin
+    bound <= bound_next;
+  end
+
+  // The last entry of a row leaves its shift
+  for (genvar row = 1; row < 4; row++) begin : g_row_shift
+    logic shift_clock;
+
+    clock_gate u_shift_gate (
+      .clock       (clk),
+      .enable      (scale_step && step.target == 3'(row)),
+      .test_enable (scan_en),
+      .gated_clock (shift_clock)
+    );
+
+    always_ff @(posedge shift_clock) begin
+      shift_of_row[row] <= bit_length8(bound_next[17:10]);
     end
   end
 

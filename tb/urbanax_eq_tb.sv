@@ -2201,9 +2201,11 @@ module urbanax_eq_tb;
 
     for (int b = 0; b < INTERFERER_BURSTS; b++)
       note($sformatf("burst %0d on carrier %0d: %0d of 116 decided bits wrong", b, b, burst_bit_errors[b]));
-    $display("FIGURE interferer_bit_errors %0d", sent_bit_errors);
+    // No figure once the data or the delivery has failed, so that a count from bad input is never reported
     if (sent_words_seen != INTERFERER_BURSTS * (WORDS_PER_BURST - 1))
       fail($sformatf("%0d soft-bit words judged, expected %0d", sent_words_seen, INTERFERER_BURSTS * (WORDS_PER_BURST - 1)));
+    else if (failures == 0)
+      $display("FIGURE interferer_bit_errors %0d", sent_bit_errors);
     if (sent_bit_errors != 0)
       fail($sformatf("%0d of %0d decided bits differ from the bits sent", sent_bit_errors, INTERFERER_BURSTS * 116));
   endtask

@@ -98,9 +98,7 @@
       "+test=backpressure",
       "+test=overrun",
       "+test=framing",
-      "+test=test_mode",
-      "+test=reset_window",
-      "+test=interferer"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

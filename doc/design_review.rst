@@ -201,7 +201,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Found against the interface after release 1.1. A front-end reset broke every open window. Whenever the FIFO's read side was cleared, the ingest unit marked every carrier as interrupted, whether or not one of its samples was lost, so each carrier's next sample failed the tag check. In traffic nearly every carrier has a window open, so each front-end reset lost every open burst.
      - serious
      - The mark is exact. The write side collects the carriers whose samples it discards while cleared in a 16-bit field that travels with the next FIFO entry. A front-end reset no longer resets the pointers (row 2): the read side discards the entries still held one by one, and the ingest unit marks their carriers and counts them in ``SAMPLES_DISCARDED``.
-     - ``test=reset_window`` (four carriers with windows open across a 32.55 ns front-end reset complete their bursts, two carriers that lost a sample break theirs), ``test=reset_dfe``, ``test=reset_sweep``
+     - ``test=reset_dfe``, its second part (four carriers with windows open across a 32.55 ns front-end reset complete their bursts, two carriers that lost a sample break theirs), ``test=reset_sweep``
    * - 39
      - Found against the interface after release 1.1. A counter read presented with a ``CONTROL`` clear returned the old count in silicon. The lite registers take the value launched at the ``core_clk`` edge before their own, because the core edge at a lite edge is a hold check, while RTL simulation clocks them after the core registers of that edge, and the counters were cleared at the very edge at which the read took its data. Every counter and ``STATUS`` value was one core cycle later in RTL simulation than in silicon.
      - serious

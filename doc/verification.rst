@@ -79,7 +79,7 @@ Interferer bursts
 - One interferer of random +1/-1 symbols through a single tap, with its own complex Gaussian gain on each subchannel at the power of tap 0 (SIR 0 dB).
 - White noise at 45 dB SNR, about 15 LSB in each part. No sample reaches half scale.
 
-``samples.hex`` and ``training.hex`` have the library's layout. ``sent.hex`` holds the 116 data bits of each burst as 29 words, each bit in the sign bit (bit 7) of its soft-bit byte, so that a word can be compared with the hard decisions of a soft-bit word. The bench loads the eight bursts in place of library bursts 0 to 7 in the ``interferer`` run only. A missing or short file fails that run.
+``samples.hex`` and ``training.hex`` have the library's layout. ``sent.hex`` holds the 116 data bits of each burst as 29 words, each bit in the sign bit (bit 7) of its soft-bit byte, so that a word can be compared with the hard decisions of a soft-bit word. The bench loads the eight bursts in place of library bursts 0 to 7 for the interferer part of the ``backpressure`` run only. A missing or short file fails that run.
 
 Reference behaviour in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,8 +120,8 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms
      - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle. Then four bursts complete and a second core reset falls at symbol 25 of the next timeslot (about 3.3 us later), while the four partitions still work on them, followed by one clean timeslot.
      - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1. Before the second reset ``STATUS`` shows four busy partitions and no queue, and none of their results has left. Those bursts never appear, and the four bursts of the clean timeslot are correct.
    * - ``reset_dfe``
-     - front-end reset at symbol 5 with the previous timeslot's bursts pending, timeslot restarted at symbol 0 on the third edge after it, carrier 4 offering (0, 0) in its first cycle, carrier 5 going on with its next tags after the reset
-     - pending bursts arrive unchanged, each open window is counted once, including the one of carrier 5
+     - front-end reset at symbol 5 with the previous timeslot's bursts pending, timeslot restarted at symbol 0 on the third edge after it, carrier 4 offering (0, 0) in its first cycle, carrier 5 going on with its next tags after the reset. Then, after all three resets, open windows across a front-end reset: carriers 0 to 3 stop at symbols 19, 55, 87 and 119 and disabled carrier 6 at symbol 40, then three quiet ``dfe_clk`` cycles and a front-end reset of 32.55 ns. Carriers 4 and 5 each offer one sample while it is low. Every carrier goes on with its next tag from the third edge after the reset rises.
+     - pending bursts arrive unchanged, each open window is counted once, including the one of carrier 5. In the second part the four open windows survive the reset and their bursts arrive and match the model, ``BURSTS_QUEUED`` is 4, ``WINDOWS_DROPPED`` is 2 (carriers 4 and 5 only), the disabled window is neither queued nor counted
    * - ``reset_lite``
      - lite reset early in a timeslot with the previous bursts pending, a read response waiting, and a write and a read offered in its first cycle
      - nothing is accepted in that cycle, ``axi_rvalid`` falls with the reset, the write offered in the first cycle after it is served, registers read their reset values, a carrier left disabled gives no burst
@@ -135,20 +135,14 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms
      - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion. At the end, three times, a burst, seven broken windows and three samples sent into a front-end reset, then a write of 1 to ``CONTROL`` presented in the same cycle as a read of ``BURSTS_QUEUED``, ``WINDOWS_DROPPED`` or ``SAMPLES_DISCARDED``.
      - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events. A read presented with a write has its ``axi_rvalid`` rise after ``axi_bvalid``, and a counter read presented with a clear returns 0.
    * - ``backpressure``
-     - the 14 corner bursts on seven carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot
-     - words stay unchanged until taken, bursts leave in completion order
+     - the 14 corner bursts on seven carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot. Then, after all three resets, the eight interferer bursts on carriers 0 to 7 in one 156-symbol timeslot with ``soft_ready`` at 1.
+     - words stay unchanged until taken, bursts leave in completion order. For the interferer bursts every hard decision equals the bit sent, all 232 soft-bit words arrive, counters
    * - ``overrun``
      - six carriers over two timeslots with ``soft_ready`` held low until the end
      - ``OVERRUNS`` is 2, ``STATUS`` shows four busy partitions and six queued bursts, delivered plus overruns equals queued. A read of ``OVERRUNS`` presented together with a clear returns 0, as in the ``axi`` run.
    * - ``framing``
      - four carriers over eight timeslots (157, 156, 156, 156, 157, 156, 156, 156): a missing sample, a repeated tag, symbol 200, symbol 0 missing on every carrier, every window restarted at symbol 2, a core reset at symbol 130 and another at symbol 20
      - ``WINDOWS_DROPPED``, timeslot numbers that advance once per timeslot, the first complete windows report timeslot 1 after the first reset and 2 after the second
-   * - ``reset_window``
-     - carriers 0 to 3 stop at symbols 19, 55, 87 and 119 and disabled carrier 6 at symbol 40, then three quiet ``dfe_clk`` cycles and a front-end reset of 32.55 ns. Carriers 4 and 5 each offer one sample while it is low. Every carrier goes on with its next tag from the third edge after the reset rises.
-     - the four open windows survive the reset and their bursts arrive and match the model, ``BURSTS_QUEUED`` is 4, ``WINDOWS_DROPPED`` is 2 (carriers 4 and 5 only), the disabled window is neither queued nor counted
-   * - ``interferer``
-     - the eight interferer bursts on carriers 0 to 7 in one 156-symbol timeslot
-     - every hard decision equals the bit sent, all 232 soft-bit words arrive, counters
    * - ``test_mode``
      - ``test_mode`` 1 and ``scan_en`` 0 throughout, ``core_clk`` and ``dfe_clk`` running beside ``scan_clk``, resets driven straight onto the registers for 4 ``scan_clk`` cycles, writes of four ``CARRIER`` registers, then burst 0 on carrier 0 after the tail (symbols 120 to 156) of a timeslot, one sample every 15 ``scan_clk`` cycles (``+sample_cycles=N`` changes this). Then eight FIFO fills (below).
      - ``lite_clk_out`` equals ``scan_clk`` in level and period, register reset values and read-back, the burst reports carrier 0 and timeslot 1 and matches the model, counters, ``STATUS`` idle at the end, and the losses of the FIFO fills
@@ -164,25 +158,14 @@ The ``test_mode`` run ends with eight fills of the front-end FIFO, because only 
 
 Before fill r, single samples 8 cycles apart move the FIFO pointers on, so that fill r starts r entries (modulo 8) past fill 0. A drained FIFO differs from another only in its pointers, so a loss count that changes from fill to fill shows a pointer or full flag that depends on the pointer value. The bench leaves its ingest model out of these samples and adds the measured counts to it afterwards.
 
-Open misses
-~~~~~~~~~~~
+Cases added with the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two runs fail on the current RTL, and they stay in the list until the design is mended.
+The second part of ``reset_dfe`` and the interferer part of ``backpressure`` failed on the RTL before the fixes of the front-end reset and of the factor (``BURSTS_QUEUED`` 0 instead of 4, ``WINDOWS_DROPPED`` 7 instead of 2, no burst; 133 of 928 decided bits wrong, the same with ``BM_UNITS`` at 3, 4, 5 and 6), and pass on the current RTL. The bench has at most 12 runs, so both are parts of existing runs.
 
-.. list-table::
-   :header-rows: 1
+A ``CONTROL`` clear presented with a counter read passes in zero-delay simulation in function whatever the order of the clear and the read, because the lite registers are evaluated after the core registers of the same edge. The ``test_mode`` run presents one in test mode, where every core edge is a lite edge and simulation takes the order of silicon. It failed on the RTL before the counters' lite copies (read of ``BURSTS_QUEUED`` returned 1, expected 0) and passes on the current RTL.
 
-   * - run
-     - result
-     - cause
-   * - ``reset_window``
-     - ``BURSTS_QUEUED`` 0 instead of 4, ``WINDOWS_DROPPED`` 7 instead of 2, no burst
-     - the ingest unit breaks every open window at a front-end reset, not only those that lost a sample
-   * - ``interferer``
-     - 133 of 928 decided bits wrong (bursts 3, 4, 5 and 7)
-     - the reference model decides the same 133 bits wrong. The count is the same with ``BM_UNITS`` at 3, 4, 5 and 6.
-
-The clears presented with a counter read in the ``axi`` and ``overrun`` runs pass in zero-delay simulation, because the lite registers are evaluated after the core registers of the same edge. They are meant to hold once the read is guaranteed the cleared counts in silicon as well.
+The row shifts of the whitener are covered only through their weights: a change that halves a shift's weight compensation fails ``workload``, but a bound that leaves one entry of ``M`` out of its row passes every run, because a consistent change to a row's shift and its weight leaves the soft bits of these bursts unchanged. No burst reaches a row shift of 6 to 8 or the weight exponent's clamp at 0.
 
 Figures
 ~~~~~~~
@@ -203,7 +186,7 @@ Figures
      - ``idle``
      - a 25 us window with all carriers arriving and no burst pending
    * - ``interferer_bit_errors``
-     - ``interferer``
+     - ``backpressure``
      - decided bits that differ from the bits sent, of 928 (limit 0)
 
 Running the bench

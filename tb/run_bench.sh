@@ -38,8 +38,7 @@ elif [[ -f design.json ]] && python3 -c 'import json,sys; sys.exit(not json.load
   mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 else
   runs=(+test=workload +test=idle +test=reset_core +test=reset_dfe +test=reset_lite "+test=reset_all +seed=3"
-        +test=reset_sweep +test=axi +test=backpressure +test=overrun +test=framing +test=test_mode
-        +test=reset_window +test=interferer)
+        +test=reset_sweep +test=axi +test=backpressure +test=overrun +test=framing +test=test_mode)
 fi
 
 # BUILD

@@ -1108,7 +1108,7 @@ module urbanax_eq_tb;
   end
 
   task automatic start_run(real limit_ns);
-    watchdog_ns = limit_ns;
+    watchdog_ns = $realtime + limit_ns;
     #0.1;
     core_rst_n = 1'b0;
     dfe_rst_n = 1'b0;
@@ -2137,8 +2137,10 @@ module urbanax_eq_tb;
     int group;
     int depth [7] = '{19, 55, 87, 119, 64, 29, 40};
     int resume [7];
+    int bursts_before;
 
     start_run(200000.0);
+    bursts_before = expected_bursts.size();
     auto_training = 1'b0;
     enabled_carriers = 16'h003F;
     group = open_group(16'h007F);
@@ -2174,9 +2176,9 @@ module urbanax_eq_tb;
     wait_front_end_drained();
     wait_delivered(40000.0);
 
-    if (expected_bursts.size() != 4 || model_dropped != 2)
+    if (expected_bursts.size() - bursts_before != 4 || model_dropped != 2)
       fail($sformatf("bench: the ingest model expects %0d bursts and %0d broken windows, not 4 and 2",
-                     expected_bursts.size(), model_dropped));
+                     expected_bursts.size() - bursts_before, model_dropped));
     check_counters();
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the front-end reset with open windows");
   endtask
@@ -2188,6 +2190,8 @@ module urbanax_eq_tb;
     bit [15:0] carriers = 16'(1 << INTERFERER_BURSTS) - 16'd1;
 
     start_run(200000.0);
+    check_order = 1'b0;
+    ready_mode = READY_ALWAYS;
     load_interferer_data();
     judge_by_sent = 1'b1;
     auto_training = 1'b0;
@@ -2211,9 +2215,8 @@ module urbanax_eq_tb;
   endtask
 
   // MAIN
-  string run_names [14] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
-                            "reset_sweep", "axi", "backpressure", "overrun", "framing", "test_mode",
-                            "reset_window", "interferer"};
+  string run_names [12] = '{"workload", "idle", "reset_core", "reset_dfe", "reset_lite", "reset_all",
+                            "reset_sweep", "axi", "backpressure", "overrun", "framing", "test_mode"};
   bit setup_done = 1'b0;
 
   initial begin : main
@@ -2267,6 +2270,7 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("reset_dfe")) begin
       run_reset_dfe();
+      run_reset_window();
       finish_run();
     end
   end
@@ -2307,6 +2311,7 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("backpressure")) begin
       run_backpressure();
+      run_interferer();
       finish_run();
     end
   end
@@ -2331,22 +2336,6 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("test_mode")) begin
       run_test_mode();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.01;
-    if (selected("reset_window")) begin
-      run_reset_window();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #0.01;
-    if (selected("interferer")) begin
-      run_interferer();
       finish_run();
     end
   end

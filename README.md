@@ -35,9 +35,9 @@ Release 1.0 (commit `fd930c7`, tag `v1.0`) had SIGNOFF PASS at both levels on re
 
 The commits after the tag change the RTL of both levels, the flow and the project's own clock report; the released design is the tag's. The changed RTL has not yet been laid out and signed off (What is open).
 
-- **Front-end reset** (commit `c60ae1d`, review row 38). A front-end reset broke every open window, because the ingest unit marked every carrier as interrupted whenever the FIFO's read side was cleared. Only carriers that lost a sample are marked now: the write side collects the carriers of the samples it discards in a field that travels with the next FIFO entry, and a front-end reset keeps the FIFO's pointers while the read side discards the entries still held, one a cycle. The bench's `test=reset_window` fails on the RTL before the commit (`BURSTS_QUEUED` 0 against 4, `WINDOWS_DROPPED` 7 against 2) and passes after it.
+- **Front-end reset** (commit `c60ae1d`, review row 38). A front-end reset broke every open window, because the ingest unit marked every carrier as interrupted whenever the FIFO's read side was cleared. Only carriers that lost a sample are marked now: the write side collects the carriers of the samples it discards in a field that travels with the next FIFO entry, and a front-end reset keeps the FIFO's pointers while the read side discards the entries still held, one a cycle. The second part of the bench's `test=reset_dfe` (open windows across a front-end reset) fails on the RTL before the commit (`BURSTS_QUEUED` 0 against 4, `WINDOWS_DROPPED` 7 against 2) and passes after it.
 - **Counter and status reads** (commit `e37840d`, review row 39). A counter read presented with a `CONTROL` clear returned the old count in silicon, where a lite register takes the value of the core edge before its own, while RTL simulation returned 0. The register file now reads core copies that load only at the core edge in the middle of a lite cycle, and the clear acts one core period before the lite edge at which `axi_bvalid` rises. In test mode every core edge is a lite edge and RTL simulation takes the silicon order, so the bench's `test=test_mode` presents a clear and a read together there; it fails on the RTL before the commit and passes after it.
-- **Combining under a strong interferer** (commits `e12d93a` to `4d13d1c`; *Urbanax-EQ specification*, LDL factor, inverse and weights, Interferer-to-noise range, Whitening gain). With `L` rounded to Q12 inside the factor, `d` lost the noise once an interferer was about 33 dB above it, and eight bursts at 45 dB SNR and 0 dB SIR decoded with 133 of 928 bits wrong. The factor now forms each update term from unrounded products with one rounding, `L` and `M` are in Q10 (to +-32), each whitened row has a right shift that keeps it within the input's range, and the diagonal is loaded with about `R_max / 4096` before the factor. The bench's `test=interferer` (tests/make_interferer.py) judges those bursts against the bits sent: 0 wrong, against 133 before. `make model` gives combining no error from 12 to 45 dB SNR at every SIR of its colored interferer. `timeslot_cycles` rose from 30,494 to 32,734 (limit 43,200), and synthesis of the partition gives 73,778 cells against 71,329 (`make synth-partition` at four threads).
+- **Combining under a strong interferer** (commits `e12d93a` to `4d13d1c`; *Urbanax-EQ specification*, LDL factor, inverse and weights, Interferer-to-noise range, Whitening gain). With `L` rounded to Q12 inside the factor, `d` lost the noise once an interferer was about 33 dB above it, and eight bursts at 45 dB SNR and 0 dB SIR decoded with 133 of 928 bits wrong. The factor now forms each update term from unrounded products with one rounding, `L` and `M` are in Q10 (to +-32), each whitened row has a right shift that keeps it within the input's range, and the diagonal is loaded with about `R_max / 4096` before the factor. The interferer part of the bench's `test=backpressure` (bursts from tests/make_interferer.py) judges those bursts against the bits sent: 0 wrong, against 133 before. `make model` gives combining no error from 12 to 45 dB SNR at every SIR of its colored interferer. `timeslot_cycles` rose from 30,494 to 32,734 (limit 43,200), and synthesis of the partition gives 73,778 cells against 71,329 (`make synth-partition` at four threads).
 - **Flow threads.** The flow runs at twelve threads, pinned, in place of eight (commit `875e606`).
 
 - **Repair before detailed routing** (commit `c2f4a42`, runs/18_grt_repair.rst). A stage after global routing (`make grt-repair-top`, run by `make final-top`) repairs slew and setup on the global routes, then runs the steps of an ECO round on the global routes' estimate: setup with long wires split, hold in shift, hold at FF and at TT, setup again. On run 18 it took setup at SS on the global routes from -79.5 to +21.5 ps, shift hold from -110.5 to -10.2 ps and hold at FF from -37.9 to -6.7 ps, in 13.5 minutes. An ECO round whose sessions change nothing now keeps its routes and skips the detailed router, and the sixth round adds its delay cells only where setup at the soft-bit registers is short.

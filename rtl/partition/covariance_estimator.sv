@@ -193,6 +193,7 @@ module covariance_estimator (
   logic [4:0] step_cycle;
   step_t      step;
   logic       step_ready;
+  logic       scale_previous;               // the cycle after a SCALE step
   logic       step_advance;
   logic       drained;
 
@@ -825,7 +826,7 @@ module covariance_estimator (
         step_advance = step_cycle == 5'd3 && divide_done;
       end
       STEP_END: begin
-        step_ready = weight_state == WEIGHT_DONE;
+        step_ready = weight_state == WEIGHT_DONE && !scale_previous;
       end
       default: begin
         step_advance = drained;
@@ -907,7 +908,10 @@ module covariance_estimator (
   // ROW SHIFTS
   // Row i of the whitener is shifted right by the bit length of
   // (1023 + sum of |Re M| + |Im M| over its entries) >> 10, so that its
-  // gain stays at most 1. One entry of M is added a cycle.
+  // gain stays at most 1. One entry of M is added a cycle. A row's shift is
+  // taken from the registered sum in the cycle after each of its entries,
+  // to keep the step decode and the sum out of the shift's path, and the
+  // END step waits that cycle before the weights take the shifts.
   function automatic logic [15:0] magnitude(input logic signed [15:0] value);
     return value < 0 ? 16'(-value) : 16'(value);
   endfunction
@@ -922,6 +926,7 @@ module covariance_estimator (
   endfunction
 
   logic        scale_step;
+  logic [2:0]  scale_row;                   // row of the SCALE step before
   logic [17:0] bound;                       // row gain in Q10, less one
   logic [17:0] bound_next;
   logic [3:0]  shift_of_row [1:3];
@@ -941,19 +946,29 @@ module covariance_estimator (
     bound <= bound_next;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_previous <= 1'b0;
+      scale_row <= '0;
+    end else begin
+      scale_previous <= scale_step;
+      scale_row <= step.target;
+    end
+  end
+
   // The last entry of a row leaves its shift
   for (genvar row = 1; row < 4; row++) begin : g_row_shift
     logic shift_clock;
 
     clock_gate u_shift_gate (
       .clock       (clk),
-      .enable      (scale_step && step.target == 3'(row)),
+      .enable      (scale_previous && scale_row == 3'(row)),
       .test_enable (scan_en),
       .gated_clock (shift_clock)
     );
 
     always_ff @(posedge shift_clock) begin
-      shift_of_row[row] <= bit_length8(bound_next[17:10]);
+      shift_of_row[row] <= bit_length8(bound[17:10]);
     end
   end
 

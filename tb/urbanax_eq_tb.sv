@@ -1754,18 +1754,20 @@ module urbanax_eq_tb;
   endtask
 
   // RUN: BACKPRESSURE
-  // The two timeslots carry the corner bursts, seven each
+  // The two timeslots carry the corner bursts, half in each
   task automatic run_backpressure();
+    localparam int SLOT_CARRIERS = CORNER_BURSTS / 2;
+    localparam logic [15:0] SLOT_MASK = 16'((1 << SLOT_CARRIERS) - 1);
     int group;
 
     start_run(300000.0);
     check_order = 1'b1;
     ready_mode = READY_RANDOM;
-    for (int c = 0; c < 7; c++) begin
+    for (int c = 0; c < SLOT_CARRIERS; c++) begin
       burst_override[c] = BURSTS + c;
       slot_burst[c] = BURSTS + c;
     end
-    update_training(16'h007F);
+    update_training(SLOT_MASK);
 
     // Port held while the partitions finish
     fork
@@ -1776,9 +1778,9 @@ module urbanax_eq_tb;
         ready_mode = READY_RANDOM;
       end
     join_none
-    send_timeslot(157, 16'h007F, group);
-    for (int c = 0; c < 7; c++) burst_override[c] = BURSTS + 7 + c;
-    send_timeslot(156, 16'h007F, group);
+    send_timeslot(157, SLOT_MASK, group);
+    for (int c = 0; c < SLOT_CARRIERS; c++) burst_override[c] = BURSTS + SLOT_CARRIERS + c;
+    send_timeslot(156, SLOT_MASK, group);
     wait_front_end_drained();
     wait_delivered(80000.0);
     ready_mode = READY_ALWAYS;

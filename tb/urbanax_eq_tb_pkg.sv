@@ -3,7 +3,7 @@ package urbanax_eq_tb_pkg;
   // GEOMETRY
   localparam int CARRIERS = 16;
   localparam int BURSTS = 48;
-  localparam int CORNER_BURSTS = 14;       // after the library, from tests/cases/corners
+  localparam int CORNER_BURSTS = 18;       // after the library, from tests/cases/corners
   localparam int ALL_BURSTS = BURSTS + CORNER_BURSTS;
   localparam int INTERFERER_BURSTS = 8;    // from tests/cases/interferer, in place of bursts 0 to 7
   localparam int WINDOW_SYMBOLS = 156;

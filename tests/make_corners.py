@@ -25,7 +25,7 @@ SNR_DB = 6.0
 # BURST
 # Integer taps and integer noise in the derotated domain, so that a burst
 # without noise leaves every residual at exactly 0.
-def make_burst(rng, sequence, sigma, tap_scale=1.0, snr_db=None, shared_noise=False, clip=False):
+def make_burst(rng, sequence, sigma, tap_scale=1.0, snr_db=None, shared_noise=False, clip=False, hidden=()):
     bits = rng.integers(0, 2, SYMBOLS + HISTORY)
     for first in TAIL_FIRST:
         bits[HISTORY + first:HISTORY + first + TAIL_LENGTH] = 0
@@ -44,6 +44,8 @@ def make_burst(rng, sequence, sigma, tap_scale=1.0, snr_db=None, shared_noise=Fa
     if shared_noise:
         noise[1:] = noise[0]
     noise = np.round(noise)
+    for scales in hidden:
+        noise += np.outer(hidden_gains(rng, scales), hidden_sequence(rng, symbols))
 
     beats = []
     for k in range(SYMBOLS):
@@ -67,6 +69,34 @@ def make_burst(rng, sequence, sigma, tap_scale=1.0, snr_db=None, shared_noise=Fa
     for first in DATA_FIRST:
         sent.extend(int(b) for b in bits[HISTORY + first:HISTORY + first + DATA_LENGTH])
     return beats, sent
+
+
+# HIDDEN INTERFERER
+# A sequence on symbols 66 to 85 only, orthogonal to the training symbols at
+# each of the estimator's five lags. The channel estimate stays exact and no
+# data row sees it, so the residuals are exactly gain * sequence and a few
+# such sequences set the rank and shape of the covariance.
+def hidden_sequence(rng, symbols):
+    first = equalizer.WINDOW_FIRST
+    last = first + equalizer.WINDOW_LENGTH - 1
+    training = symbols[HISTORY:]
+    values = np.zeros(SYMBOLS, dtype=int)
+    values[first:last] = rng.choice([-1, 1], last - first)
+    for lag in range(5):
+        values[last + lag] = -training[last] * sum(values[first + i + lag] * training[first + i] for i in range(last - first))
+    return values
+
+
+# Interferer m reaches subchannel m with gain 4, none before it, and a random
+# gain after it with parts up to 4 * scales[s - m - 1]. A multiple of 4 keeps
+# the residual's shift by 2 exact.
+def hidden_gains(rng, scales):
+    gains = np.zeros(4, dtype=complex)
+    first = 4 - len(scales) - 1
+    gains[first] = 4
+    for offset, scale in enumerate(scales):
+        gains[first + 1 + offset] = 4 * complex(*rng.integers(-scale, scale + 1, 2))
+    return gains
 
 
 # Only the training sequence is sent, on subchannel 0, through one tap and an
@@ -145,6 +175,64 @@ def saturated_differences(trace):
     return count
 
 
+# Soft bits with one function of the model replaced
+def changes_soft_bits(trace, name, replacement):
+    saved = getattr(equalizer, name)
+    setattr(equalizer, name, replacement)
+    try:
+        changed = equalize(trace["beats"], trace["sequence"])
+    finally:
+        setattr(equalizer, name, saved)
+    return changed[1:] != trace["words"][1:]
+
+
+# Weight exponents before the reduction by twice the row shift
+def raw_exponents(trace):
+    return [value.bit_length() + 4 + trace["shift"] for value in trace["d"]]
+
+
+# Weights whose exponent is clamped where it is at most limit[i] and takes
+# floor there, against the design's limit 2 s and floor 0
+def weights_clamped(limit, floor):
+    original = equalizer.weights
+
+    def replacement(d, shift, shifts):
+        result = []
+        for i, (mantissa, _) in enumerate(original(d, shift, shifts)):
+            raw = d[i].bit_length() + 4 + shift
+            result.append((mantissa, raw - 2 * shifts[i] if raw > limit(i, shifts) else floor))
+        return result
+    return replacement
+
+
+def clamp_decides(trace):
+    return changes_soft_bits(trace, "weights", weights_clamped(lambda i, shifts: 2 * shifts[i], 1))
+
+
+def boundary_decides(trace):
+    return changes_soft_bits(trace, "weights", weights_clamped(lambda i, shifts: 2 * shifts[i] + 1, 0))
+
+
+# Entries (i, j) of M whose omission from row i's bound changes the soft bits
+def bound_entries(trace):
+    entries = set()
+    for row in range(1, 4):
+        for column in range(row):
+            def replacement(m, row=row, column=column):
+                shifts = [0]
+                for i in range(1, 4):
+                    gain = 1024 + sum(abs(m[i][j][0]) + abs(m[i][j][1]) for j in range(i) if (i, j) != (row, column))
+                    shifts.append(max(0, (gain - 1).bit_length() - 10))
+                return shifts
+            if changes_soft_bits(trace, "row_shifts", replacement):
+                entries.add((row, column))
+    return entries
+
+
+def bit_errors(trace):
+    return sum(a != b for a, b in zip(hard_bits(trace["words"]), trace["sent"]))
+
+
 def bit_lengths(trace):
     return [value.bit_length() for value in trace["d"]]
 
@@ -172,8 +260,9 @@ def draw(rng, sequence, options, holds):
             beats, sent = make_burst(rng, sequence, **options)
         if beats is None:
             continue
-        trace = {"beats": beats, "sequence": sequence}
+        trace = {"beats": beats, "sequence": sequence, "sent": sent}
         words = equalize(beats, sequence, carrier=0, timeslot=0, trace=trace)
+        trace["words"] = words
         if holds(trace, attempt):
             return beats, sent, words, trace
     return None
@@ -219,6 +308,31 @@ def corners(rng):
         dict(sigma=[4, 4, 4, 4], tap_scale=4.5), lambda t, a: saturated_differences(t) > 0)
     add("every sample -32768 and every training bit 1, taps saturated", (1 << TRAINING_LENGTH) - 1,
         dict(full_scale=True), lambda t, a: all(tap == (32767, 32767) for taps in t["taps"] for tap in taps))
+
+    # Exponent clamp, reached without loading and with d at the floor
+    def clamped(t, a):
+        raw = raw_exponents(t)
+        return (largest_diagonal(t) <= 12 and t["d"][1:] == [1, 1, 1]
+                and any(raw[i] < 2 * t["row_shifts"][i] for i in range(1, 4))
+                and any(raw[i] == 2 * t["row_shifts"][i] + 1 for i in range(1, 4))
+                and bit_errors(t) == 0 and clamp_decides(t) and boundary_decides(t))
+
+    add("no noise, one hidden interferer, weight exponents at the clamp and at 2 s + 1", sequence_value(7),
+        dict(sigma=[0, 0, 0, 0], hidden=[[1, 2, 4]]), clamped)
+
+    # Large row shifts, and every entry of M in its row's bound
+    hidden = [[3, 8, 10], [8, 10], [10]]
+    add("no noise, three hidden interferers, row shift 8", sequence_value(0),
+        dict(sigma=[0, 0, 0, 0], hidden=hidden),
+        lambda t, a: t["row_shifts"][3] == 8 and bit_errors(t) == 0)
+    missing = {(i, j) for i in range(1, 4) for j in range(i)}
+    while missing:
+        wanted = min(3, len(missing))
+        trace = add("no noise, three hidden interferers, row shift 6 or more", sequence_value(1 + len(result) % 7),
+                    dict(sigma=[0, 0, 0, 0], hidden=hidden),
+                    lambda t, a: (max(t["row_shifts"]) >= 6 and bit_errors(t) == 0
+                                  and len(bound_entries(t) & missing) >= (wanted if a < ATTEMPTS // 2 else 1)))
+        missing -= bound_entries(trace)
     return result
 
 
@@ -235,7 +349,8 @@ def main():
     for index, (name, sequence, beats, sent, words, trace) in enumerate(corners(rng)):
         errors = "no data" if sent is None else f"{sum(a != b for a, b in zip(hard_bits(words), sent))} bit errors"
         print(f"{index:2d} {name}: d {trace['d']} ({', '.join(str(n) for n in bit_lengths(trace))} bits), "
-              f"shift {trace['shift']}, {errors}")
+              f"shift {trace['shift']}, row shifts {trace['row_shifts'][1:]}, "
+              f"exponents {[exponent for _, exponent in trace['weights']]}, {errors}")
         for beat in beats:
             samples.append(beat & ((1 << 64) - 1))
             samples.append(beat >> 64)

@@ -136,7 +136,7 @@ Each part of ``z[i]`` is then at most the largest part of ``v`` in magnitude, so
 
 After whitening the subchannels are uncorrelated with variances ``d[i] * 2^n / 4^s[i]``. Their weights ``1/d`` are kept as a pseudo-float: with ``e = bitlength(d[i])``, the mantissa is ``min(255, floor(2^(e+7) / d[i]))`` and the exponent is ``max(0, e + 7 + n - 3 - 2 * s[i])``. A branch metric term is then ``|delta|^2 / (d * 2^n / 4^s)`` in units of 1/8 of the noise variance.
 
-The exponent stops at 0 only when ``e + 4 + n < 2 * s[i]``, that is, when the shifted row's noise variance is below 1/16 LSB^2 and smaller than its own rounding. The terms of that subchannel are then smaller than the exact weighting by ``2^(2s - e - 4 - n)``. The clamped weight stands for a noise of 1/32 to 1/16 LSB^2, still below the row's rounding noise, so the subchannel is weighted somewhat too strongly and is never dropped. With the loading in force and ``n`` above 0, ``d`` stays within a few LSB of 512 or above, so the clamp needs ``s = 8``. No burst of the testbench's three case sets reaches it (the least exponent before the clamp is 3, in the corner bursts).
+The exponent stops at 0 only when ``e + 4 + n < 2 * s[i]``, that is, when the shifted row's noise variance is below 1/16 LSB^2 and smaller than its own rounding. The terms of that subchannel are then smaller than the exact weighting by ``2^(2s - e - 4 - n)``. The clamped weight stands for a noise of 1/32 to 1/16 LSB^2, still below the row's rounding noise, so the subchannel is weighted somewhat too strongly and is never dropped. With the loading in force and ``n`` above 0, ``d`` stays within a few LSB of 512 or above, so the clamp needs ``s = 8``. Without loading and with ``n`` at 0, a ``d`` of 1 reaches it from ``s = 3``, and the testbench's corner bursts reach it that way.
 
 Interferer-to-noise range
 ~~~~~~~~~~~~~~~~~~~~~~~~~

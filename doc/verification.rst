@@ -34,7 +34,7 @@ Burst (t % 3) * 16 + c is sent on carrier c in the t-th timeslot of a run, unles
 Corner bursts
 ~~~~~~~~~~~~~
 
-The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal ``d`` of 17 to 22 bits, weight exponents of 18 to 29, row shifts of 1 to 3 and no ``d`` at the floor of 1. Much of the normalization, the weights and the trellis is therefore never reached by it. ``tests/make_corners.py`` builds 14 corner bursts with the reference model and writes them in the same three files to ``tests/cases/corners/``. The bench loads them after the library as bursts 48 to 61, and the ``backpressure`` run sends them. Except for the full-scale bursts, taps and noise are integers in the derotated domain, so a burst without noise leaves every residual at exactly 0. Each burst is drawn again until the model shows the property in the table, and the script fails when none of 400 draws has it.
+The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal ``d`` of 17 to 22 bits, weight exponents of 18 to 29, row shifts of 1 to 3 and no ``d`` at the floor of 1. Much of the normalization, the weights and the trellis is therefore never reached by it. ``tests/make_corners.py`` builds 18 corner bursts with the reference model and writes them in the same three files to ``tests/cases/corners/``. The bench loads them after the library as bursts 48 to 65, and the ``backpressure`` run sends them. Except for the full-scale bursts, taps and noise are integers in the derotated domain, so a burst without noise leaves every residual at exactly 0. Each burst is drawn again until the model shows the property in the table, and the script fails when none of 400 draws has it.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,19 @@ The library is drawn at 2 to 10 dB SNR, so every burst in it has an LDL diagonal
    * - 61
      - every sample -32768 and every training bit 1
      - every tap sum is 2^19, so every tap saturates at 32767, and the noise exponent is 13
+   * - 62
+     - no noise, one hidden interferer (below) with gains 4 on subchannel 0 and up to 4, 8 and 16 a part on subchannels 1 to 3
+     - no loading, ``d[1]`` to ``d[3]`` at 1, one row exponent below ``2 s`` before the reduction and one at exactly ``2 s + 1``. The soft bits change when the clamp gives 1 instead of 0, and when an exponent of ``2 s + 1`` is clamped to 0. No bit error.
+   * - 63
+     - no noise, three hidden interferers, gains up to 40 a part
+     - row shift 8 in row 3, no bit error
+   * - 64, 65
+     - as burst 63
+     - row shifts of 6 or more. Together they contain, for each of the six entries of ``M``, a burst whose soft bits change when that entry is left out of its row's bound. No bit error.
+
+A hidden interferer is a sequence on symbols 66 to 85 only, chosen orthogonal to the training symbols at each of the estimator's five lags, times a gain per subchannel that is a multiple of 4. The taps stay exact, no data row sees it, and the residuals are exactly the gains times the sequence, so the interferers set the rank and shape of the covariance directly. Without noise, a rank below 4 puts the last ``d`` values at the floor of 1, and with the largest diagonal entry at 12 bits or less nothing is loaded. With ``d`` at 1 and ``n`` at 0 the exponent before the reduction is 5, so any row shift of 3 or more reaches the clamp. Burst 62 has row shifts 2, 3 and 2 and exponents 1, 0 and 1.
+
+The whitener's rounding dominates in these bursts, so a row whose exponent is clamped weights that rounding strongly, and the branch metrics often saturate. A draw is therefore also rejected when its decisions differ from the bits sent.
 
 The echo of burst 59 lies one symbol beyond the five taps, and the training sequence's correlation property makes it invisible to the channel estimate. It therefore shows up only in the covariance, which gives subchannel 0 a small ``d`` (59) while the other subchannels are silent.
 
@@ -135,7 +148,7 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms
      - reset values, all bits of every ``CARRIER`` register, a partial strobe, eight unmapped and four unaligned addresses, writes to read-only registers, a write and a read of one register presented together, training-sequence writes while bursts are queued and in partitions, ``CONTROL`` clears, an enable cleared before completion. At the end, three times, a burst, seven broken windows and three samples sent into a front-end reset, then a write of 1 to ``CONTROL`` presented in the same cycle as a read of ``BURSTS_QUEUED``, ``WINDOWS_DROPPED`` or ``SAMPLES_DISCARDED``.
      - SLVERR and read data 0 on unmapped and unaligned addresses, the read returns the written value and is answered after the write, bursts keep the sequence captured at completion, counters clear once and count later events. A read presented with a write has its ``axi_rvalid`` rise after ``axi_bvalid``, and a counter read presented with a clear returns 0.
    * - ``backpressure``
-     - the 14 corner bursts on seven carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot. Then, after all three resets, the eight interferer bursts on carriers 0 to 7 in one 156-symbol timeslot with ``soft_ready`` at 1.
+     - the 18 corner bursts on nine carriers over two timeslots, with ``soft_ready`` random, held low for 1,000 to 4,000 cycles at random times and for 12 us while the partitions finish each timeslot. Then, after all three resets, the eight interferer bursts on carriers 0 to 7 in one 156-symbol timeslot with ``soft_ready`` at 1.
      - words stay unchanged until taken, bursts leave in completion order. For the interferer bursts every hard decision equals the bit sent, all 232 soft-bit words arrive, counters
    * - ``overrun``
      - six carriers over two timeslots with ``soft_ready`` held low until the end
@@ -165,7 +178,33 @@ The second part of ``reset_dfe`` and the interferer part of ``backpressure`` fai
 
 A ``CONTROL`` clear presented with a counter read passes in zero-delay simulation in function whatever the order of the clear and the read, because the lite registers are evaluated after the core registers of the same edge. The ``test_mode`` run presents one in test mode, where every core edge is a lite edge and simulation takes the order of silicon. It failed on the RTL before the counters' lite copies (read of ``BURSTS_QUEUED`` returned 1, expected 0) and passes on the current RTL.
 
-The row shifts of the whitener are covered only through their weights: a change that halves a shift's weight compensation fails ``workload``, but a bound that leaves one entry of ``M`` out of its row passes every run, because a consistent change to a row's shift and its weight leaves the soft bits of these bursts unchanged. No burst reaches a row shift of 6 to 8 or the weight exponent's clamp at 0.
+The row shifts of the whitener were at first covered only through their weights. A change that halves a shift's weight compensation fails ``workload``, but in the library a consistent change to a row's shift and its weight leaves the soft bits unchanged, and we had noted that a bound leaving one entry of ``M`` out of its row passed every run. Corner bursts 62 to 65 reach the exponent's clamp, where that change is no longer consistent. A row shift that is one too small doubles the whitened row, while a clamped exponent rises by less than 2 or not at all, so the terms grow and the soft bits change. We applied each fault below by hand to a copy of ``covariance_estimator.sv`` in the build folder and ran ``backpressure`` on it with ``RTL_FILES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing bursts
+   * - clamp of the exponent gives 1 instead of 0 (sign-off's partition mutant 95)
+     - 62, 64
+   * - an exponent of exactly ``2 s + 1`` clamped to 0 (``exponent > reduction + 1``)
+     - 62
+   * - entry (2, 1) of ``M`` left out of row 2's bound
+     - 52 to 54, 64
+   * - row 2's bound restarted at its second entry, leaving (2, 0) out (``diagonal`` set on SCALE step 41)
+     - 55, 62, 64
+   * - row 3's bound restarted at (3, 1) (step 43)
+     - 49, 55, 62, 64, 65
+   * - row 3's bound restarted at (3, 2) (step 44)
+     - 49, 54, 55, 62, 64, 65
+
+Leaving out entries (1, 0), (2, 0), (3, 0), (3, 1) or (3, 2) alone also fails, first on burst 48 for (1, 0), 55 for (2, 0) and 49 for the entries of row 3. These bursts were in the set before, so the earlier finding did not hold for those forms of the fault in this RTL. Those five runs printed only their first 40 failures, so the table gives no full list for them. ``+printed_failures=N`` raises that limit.
+
+What the bursts still leave open:
+
+- Only bursts 62 to 65 reach a clamped exponent, all with ``n`` at 0 and without loading. With the loading in force the clamp needs a row shift of 8 and a ``d`` near 512, and no burst has that.
+- Row shift 8 comes from a single burst (63). A row shift that saturates the whitened row (a ``G`` above ``2^s`` with samples near full scale) is not reached.
+- At an exponent of exactly ``2 s`` the clamp and the subtraction both give 0, so ``>=`` in place of ``>`` in that comparison cannot be seen at the ports. No burst has that exponent.
 
 Figures
 ~~~~~~~
@@ -195,7 +234,7 @@ Running the bench
 ``tb/run_bench.sh`` builds the bench with Verilator into ``build/bench/`` and runs every entry of ``bench.plusargs`` in ``design.json``, or the runs named on its command line. It takes the RTL list from ``design.json`` when it has one, else every file under ``rtl/``, together with the models in ``tb/models/`` and the ASAP7 cell models. It prints one line per run and ends with ``N passed, M failed``.
 
 - ``RTL_FILES`` replaces the RTL list, for example with a netlist.
-- ``BENCH_ARGS`` adds plusargs to every run, for example ``+seed=5``.
+- ``BENCH_ARGS`` adds plusargs to every run, for example ``+seed=5``, or ``+printed_failures=N`` to print more than the first 40 ``BENCH FAIL`` lines.
 - ``BENCH_BUILD`` moves the build folder.
 
 Four-state simulation
@@ -291,6 +330,13 @@ Clean draws of both levels left the survivors below.
 
 With ``backpressure`` in the partition's bench, the partition's draw caught 30 of 30 mutants over all modules and 18 of 20 in control logic, and the top's draw 28 of 30 and 17 of 20. The checker proved one more mutant of each draw equivalent and replaced it. What still survives is partition 90 and 101 and top 1, 2, 100, 108 and 110 above.
 
+A later draw over the partition's control logic, taken after the row shifts and the loading were added, left two survivors in ``covariance_estimator.sv``. In that draw's numbering they are:
+
+- 95, line 1045: the clamp of the weight exponent writes 1 instead of 0 (``exponent > reduction ? exponent - reduction : 6'd1``). No burst had an exponent at or below twice its row shift. Corner bursts 62 and 64 now fail on it in ``backpressure``.
+- 94, line 835: ``step_advance`` is held at 1 instead of 0 outside ``PROGRAM``. It is equivalent (below).
+
+We did not rerun sign-off's mutant check after adding the bursts, so its new counts are not known.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
@@ -299,6 +345,7 @@ We found no input that lets the following mutants change a port, and the reasons
 - Partition 90, top 1 and top 110 change the reset of ``result_step`` (metric bank), ``step`` (branch scheduler) and ``read_term`` (channel estimator). Each register is loaded by its unit's start (``detect_start`` for the bank and the scheduler, ``channel_start`` for the estimator) before it is first read. It is read only together with a valid flag that has its own reset and rises only after that start: ``metric_valid[0]`` once the first branch has passed the units' pipeline, ``issuing`` three cycles after the start, and ``term_valid`` one cycle after ``reading``. Before the start, ``read_term`` reaches only the estimator's free-running sums, which the first term of every tap reloads, and its SRAM address while ``mem_ce`` is 0. These three resets therefore serve no function.
 - Top 100 inverts bit 1 of the next ``step`` in every cycle outside reset. Counting the start cycle as 0, the register then holds the true count in every even cycle and the count with bit 1 inverted in every odd one. Issuing begins in cycle 3, and ``step`` is read only at ``prefetch`` and ``step_end``, subchannels 1 and 3 of a step's last slot. With ``S = ceil(32 / BM_UNITS)`` slots a step lasts 4S cycles and issuing never pauses, so these reads fall in cycles 3 + 4Sk + 4S - 3 and 3 + 4Sk + 4S - 1, which are even. The increment at ``step_end`` starts from the true count, and the inverted bit that it writes is restored in the next cycle, before the next read.
 - Top 108 lets ``drained`` ignore ``operand_valid``. The two differ only in a cycle where an issue sits in the operand register and the three stages behind it are empty, which is the cycle after an issue that follows at least three cycles without one. In the step program that happens only inside the issuing steps: in cycle 1 of an ``UPDATE``, ``FIRST`` or ``PASS`` that follows a step without issues, and in cycle 9 of an ``UPDATE``, whose issue at cycle 8 follows the gap of cycles 4 to 7. None of these steps looks at ``drained``. The steps that do (``SHIFT``, ``NORMALIZE``, ``CLAMP``, ``DIVIDE``, ``FINISH``) issue nothing themselves, and each starts either after a step without issues or after a run of at least two consecutive issues (``ROWS``, ``UPDATE`` cycles 8 to 9 or 8 to 11, ``FIRST`` and ``PASS`` cycles 0 to 1).
+- Mutant 94 of the later draw sets ``step_advance`` to 1 outside ``PROGRAM``. The signal is read in two places only. The ``step`` register takes ``program_step(0)`` whenever ``state != PROGRAM``, and that branch comes before the one that reads ``step_advance``. The sequencer reads it only in its ``PROGRAM`` arm, and the move from ``ROWS`` to ``PROGRAM`` sets ``step_index`` and ``step_cycle`` to 0 on entry. A 1 outside ``PROGRAM`` therefore reaches no register.
 - Partition 101 gives the ``lead`` register the ``LEAD`` arm's ``lead <= 0`` in ``IDLE``, so ``lead`` is 0 on entering ``LEAD`` and the whitener stays there one cycle instead of two. Everything after it runs one cycle earlier. The first product of row 0 (``M10 v0`` at phase 0) then takes ``mem_rdata`` one cycle before row 0 arrives, so row 0's subchannel 1 is whitened from the previous read. A log of the burst SRAM's writes in the workload run showed exactly this and no other difference. No unit reads row 0 after whitening, because the backward trellis reads rows 64 down to 4 and the forward one rows 87 to 147. The soft bits are unchanged and leave one cycle earlier, which the interface does not fix. The second cycle of ``LEAD`` therefore serves only row 0. The whitening of rows 0 to 3, 65 to 86 and 148 to 155 serves no later unit either.
 
 Limits of the bench

@@ -6,7 +6,7 @@ module urbanax_eq_tb;
 
   localparam real WRITE_GUARD_NS = 200.0;   // register change to burst completion, either order
   localparam int QUEUE_DEPTH = 96;          // front-end records buffered ahead of the driver
-  localparam int PRINTED_FAILURES = 40;
+  int printed_failures = 40;               // +printed_failures=N
   localparam int AXI_TIMEOUT = 1000;        // lite_clk cycles
   localparam int IN_FLIGHT = 4;             // samples a reset may catch between the port and the ingest unit
   localparam int FLIGHT_EDGES = 1;          // dfe_clk edges before a front-end reset whose samples count as lost
@@ -115,9 +115,11 @@ module urbanax_eq_tb;
   int failures = 0;
   string test_name = "";
 
+  initial void'($value$plusargs("printed_failures=%d", printed_failures));
+
   function automatic void fail(string message);
     failures++;
-    if (failures <= PRINTED_FAILURES) $display("BENCH FAIL: at %0.1f ns: %s", $realtime, message);
+    if (failures <= printed_failures) $display("BENCH FAIL: at %0.1f ns: %s", $realtime, message);
   endfunction
 
   function automatic void note(string message);

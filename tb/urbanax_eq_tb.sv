@@ -6,7 +6,7 @@ module urbanax_eq_tb;
 
   localparam real WRITE_GUARD_NS = 200.0;   // register change to burst completion, either order
   localparam int QUEUE_DEPTH = 96;          // front-end records buffered ahead of the driver
-  localparam int PRINTED_FAILURES = 40;
+  int printed_failures = 40;               // +printed_failures=N
   localparam int AXI_TIMEOUT = 1000;        // lite_clk cycles
   localparam int IN_FLIGHT = 4;             // samples a reset may catch between the port and the ingest unit
   localparam int FLIGHT_EDGES = 1;          // dfe_clk edges before a front-end reset whose samples count as lost
@@ -115,9 +115,11 @@ module urbanax_eq_tb;
   int failures = 0;
   string test_name = "";
 
+  initial void'($value$plusargs("printed_failures=%d", printed_failures));
+
   function automatic void fail(string message);
     failures++;
-    if (failures <= PRINTED_FAILURES) $display("BENCH FAIL: at %0.1f ns: %s", $realtime, message);
+    if (failures <= printed_failures) $display("BENCH FAIL: at %0.1f ns: %s", $realtime, message);
   endfunction
 
   function automatic void note(string message);
@@ -1754,18 +1756,20 @@ module urbanax_eq_tb;
   endtask
 
   // RUN: BACKPRESSURE
-  // The two timeslots carry the corner bursts, seven each
+  // The two timeslots carry the corner bursts, half in each
   task automatic run_backpressure();
+    localparam int SLOT_CARRIERS = CORNER_BURSTS / 2;
+    localparam logic [15:0] SLOT_MASK = 16'((1 << SLOT_CARRIERS) - 1);
     int group;
 
     start_run(300000.0);
     check_order = 1'b1;
     ready_mode = READY_RANDOM;
-    for (int c = 0; c < 7; c++) begin
+    for (int c = 0; c < SLOT_CARRIERS; c++) begin
       burst_override[c] = BURSTS + c;
       slot_burst[c] = BURSTS + c;
     end
-    update_training(16'h007F);
+    update_training(SLOT_MASK);
 
     // Port held while the partitions finish
     fork
@@ -1776,9 +1780,9 @@ module urbanax_eq_tb;
         ready_mode = READY_RANDOM;
       end
     join_none
-    send_timeslot(157, 16'h007F, group);
-    for (int c = 0; c < 7; c++) burst_override[c] = BURSTS + 7 + c;
-    send_timeslot(156, 16'h007F, group);
+    send_timeslot(157, SLOT_MASK, group);
+    for (int c = 0; c < SLOT_CARRIERS; c++) burst_override[c] = BURSTS + SLOT_CARRIERS + c;
+    send_timeslot(156, SLOT_MASK, group);
     wait_front_end_drained();
     wait_delivered(80000.0);
     ready_mode = READY_ALWAYS;

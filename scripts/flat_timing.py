@@ -30,7 +30,7 @@ def read_summary(folder, code):
         raise SessionError(f"session exited with {code}, see {folder / 'session.log'}")
     if not path.is_file():
         raise SessionError(f"{path} does not exist")
-    summary = {"worst_setup": [], "worst_hold": [], "internal_hold": {}}
+    summary = {"worst_setup": [], "worst_hold": [], "internal_hold": {}, "gate_enable_setup": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         try:
@@ -42,8 +42,8 @@ def read_summary(folder, code):
                 summary[fields[0]] = float(fields[1])
             elif fields[0] in ("worst_setup", "worst_hold"):
                 summary[fields[0]].append((float(fields[1]), fields[2]))
-            elif fields[0] == "internal_hold":
-                summary["internal_hold"][fields[1]] = float(fields[2])
+            elif fields[0] in ("internal_hold", "gate_enable_setup"):
+                summary[fields[0]][fields[1]] = float(fields[2])
             else:
                 raise ValueError
         except (IndexError, ValueError):
@@ -112,6 +112,19 @@ def main():
             for slack, endpoint in summary[f"worst_{check}"][:3]:
                 print(f"{mode:6} {corner:6} {check:5} {slack:9.1f}  {endpoint}")
     print(f"paths: {arguments.out}/flat/MODE/CORNER/paths.rpt")
+
+    # REGIONAL GATE ENABLES
+    # Setup from each enable register in the hub to its partition's gate
+    print()
+    for (mode, corner), summary in flat.items():
+        if summary is None or mode != "func":
+            continue
+        if len(summary["gate_enable_setup"]) != 4:
+            failures += 1
+            print(f"{mode:6} {corner:6} FAIL  {len(summary['gate_enable_setup'])} regional gate enables reported, not 4")
+            continue
+        figures = ", ".join(f"{gate} {slack:.1f}" for gate, slack in sorted(summary["gate_enable_setup"].items()))
+        print(f"{mode:6} {corner:6} gate enable setup (ps): {figures}")
 
     # HOLD INSIDE THE PARTITIONS
     # Register to register inside each copy, flat against the partition alone.

@@ -237,6 +237,23 @@ foreach {side label} {max setup min hold} {
   }
 }
 
+# REGIONAL GATE ENABLES
+# Setup at the enable pin of each partition's clock gate, from its register
+# in the hub (figure of the specification's clock plan)
+if {$level ne "partition"} {
+  foreach gate {0 1 2 3} {
+    set pin [get_pins -quiet u_clock_reset/u_eq_gate$gate/gate_cell/ENA]
+    if {$pin eq ""} {
+      fail "no enable pin on regional gate u_eq_gate$gate"
+    }
+    set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {$ends eq ""} {
+      fail "no timed path to the enable of u_eq_gate$gate"
+    }
+    puts $summary "gate_enable_setup u_eq_gate$gate [ps [[lindex $ends 0] slack]]"
+  }
+}
+
 # HOLD INSIDE EACH PARTITION
 # Register to register inside one partition, for comparison with the
 # partition timed alone.

@@ -929,7 +929,7 @@ module covariance_estimator (
   logic [2:0]  scale_row;                   // row of the SCALE step before
   logic [17:0] bound;                       // row gain in Q10, less one
   logic [17:0] bound_next;
-  logic [3:0]  shift_of_row [1:3];
+  logic [3:1][3:0] shift_of_row;            // packed, so that its bits keep their indices
   logic        bound_clock;
 
   assign scale_step = state == PROGRAM && step.kind == STEP_SCALE;

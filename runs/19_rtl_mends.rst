@@ -59,6 +59,16 @@ Two checks failed:
 - ``record``: the figures moved with the RTL (cells, area, power, setup, the bench's throughput), and ``bench_interferer_bit_errors`` was not yet in ``runs/signoff.csv``. A run with ``--record`` renews them.
 - ``rtl``: sign-off's RTL reader left one memory unmapped, ``u_covariance.shift_of_row``, an unpacked array written by three gated ``always_ff`` blocks, so a memory with three write clocks. Commit ``db0156a`` declares it packed. Synthesis of that RTL in a separate build folder gives the same ``1_synth.odb`` (sha1 ``61578f06``) as the laid-out partition, and a netlist that differs only in the source paths of its attributes. The top's synthesis, which reads the partition's RTL for its ports, gives a netlist equal to the one in this run but for those paths too. The partition's stage stamps were therefore removed and adopted for the changed RTL (``STAMP_ADOPT=1``), with no stage run again.
 
+The partition's ``signoff run --record`` on the adopted stamps (commit ``9042831``, side by side with the top's flow, 2,664 s) then passed every check it runs, ``rtl`` among them, and wrote the partition's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS eq_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A recording run leaves ``record`` itself out. The next plain ``signoff run`` compares with these figures.
+
 Scan shift on the partition passed (7,495 flops on 4 chains, 2,002 shift cycles) and so did the four-state simulation.
 
 Top

@@ -239,7 +239,7 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``18_grt_repair.rst``
    * - 19
      - ``eq_partition`` and ``urbanax_eq`` from an empty build folder, with the RTL mends since release 1.1, at twelve flow threads
-     - partition signed off but for ``rtl`` and ``record``; top in detailed routing
+     - partition SIGNOFF PASS (recording run, 28 checks); top in detailed routing
      - partition +40.2 at sign-off; top +22.8 on the repaired global routes
      - 0
      - partition +15.2; top shift -4.74, FF +7.51 on the global routes

@@ -47,6 +47,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
+- **Partition utilization on the mended RTL.** The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), so its starting utilization is 56.0% against the 54% of the requirements, outside the point that `make utilization` and CI's floorplan check allow; both fail on it, and CI fails with them. The outline of floorplan revision 2 is kept in run 19. A core 7 rows taller (95.04 um, a die of 229.176 x 97.200 um = 22,276 um2, inside the locked range of 21,200 to 22,300) gives 54.9%; the top's core then needs 3.8 um more height for the 2 x 2 block, inside its own locked range. That floorplan change needs both levels laid out again and is not made yet.
 - **The mended RTL is not yet laid out and signed off** (runs/19_rtl_mends.rst). Run 19 built the partition from an empty build folder at twelve flow threads: setup +40.2 ps and hold +15.2 ps at sign-off, router and DRC clean, LVS, scan shift and the four-state simulation pass; its first `signoff run` failed `record` (the figures moved with the RTL) and `rtl` (an unpacked array that the RTL reader could not map, fixed by `db0156a` without a change to the netlist), and a run with `--record` after that fix gave SIGNOFF PASS with 28 checks, `record` left out as a recording run does. The top reached detailed routing: on its global routes the repair stage took setup from -179.8 to +22.8 ps at SS, shift hold to -4.74 ps and hold at FF to +7.51 ps. Its ECO rounds, GDS and sign-off, and the project's own checks on it (flat timing with the regional gate enables' setup, the clock report, idle power, scan shift at the top), are still to run, so the release's figures in the table below stand for release 1.1's RTL only.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
@@ -63,7 +64,7 @@ Figures are from run 16 (release 1.1): the partition built in that run's build f
 | partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 16, `signoff run` goals |
-| utilization, partition / top | 54% / 52% | 54.6% / 52.1% | run 16, `make utilization` |
+| utilization, partition / top | 54% / 52% (within a point) | 54.6% / 52.1%; on the mended RTL 56.0% (missed) / 52.4% | run 16 and run 19, `make utilization` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 16, `signoff run` |
 | top setup, both modes, every corner, extracted | 0 ps or better | func +16.5 / +178.3 / +250.0 ps at SS / TT / FF (`soft_ready` to the soft-bit output registers); outputs +106.0 / +299.8 / +395.0 ps; shift +7.04 ns | run 16, `signoff run` |
 | top hold, extracted | 0 ps or better | +18.6 ps, the worst of both modes and three corners (func +49.9 / +35.1 / +20.1 ps at SS / TT / FF, shift +18.6 ps at FF); output hold +21.8 ps at FF | run 16, `signoff run` |

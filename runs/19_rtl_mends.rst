@@ -122,4 +122,4 @@ Three pins of the lite tree's first level (``clk_lite_all_tap_2`` to ``_4``) rea
 Not run in this session
 -----------------------
 
-Detailed routing of the top began at 06:06. The top's ECO rounds, finish, GDS and sign-off, scan shift at the top, idle power, flat timing (with the new setup figures of the four regional gate enables), the clock report, SLVT share and utilization have not run on this RTL. So the routed setup slack of the enable paths, which the specification's clock plan asks for, is not yet measured.
+Detailed routing of the top began at 06:06 and was stopped in its second iteration (1,289 violations after the first), before the session ended. The top's stamps from synthesis to the repair stage, whose synthesis had read the partition's RTL before ``db0156a``, were removed and adopted for the present inputs (``STAMP_ADOPT=1``), since the top's synthesis of the changed RTL gives the same netlist. ``make final-top`` starts from the routing stage. The top's ECO rounds, finish, GDS and sign-off, scan shift at the top, idle power, flat timing (with the new setup figures of the four regional gate enables), the clock report, SLVT share and utilization have not run on this RTL. So the routed setup slack of the enable paths, which the specification's clock plan asks for, is not yet measured.

@@ -69,6 +69,10 @@ The partition's ``signoff run --record`` on the adopted stamps (commit ``9042831
 
 A recording run leaves ``record`` itself out. The next plain ``signoff run`` compares with these figures.
 
+.. figure:: 19_partition_routed.jpg
+
+   The routed partition of run 19 (``scripts/layout_image.tcl`` on ``6_final.odb``).
+
 Scan shift on the partition passed (7,495 flops on 4 chains, 2,002 shift cycles) and so did the four-state simulation.
 
 The partition's cells after synthesis take 9,741.6 um2 (run 10: 9,448.1), so the starting utilization under the plan's definition is 56.0% against 54% within a point (``make utilization`` on run 19's floorplan, FAIL). CI's floorplan check fails on the same figure. The outline was not changed in this run.

@@ -47,7 +47,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **Partition utilization on the mended RTL.** The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), so its starting utilization is 56.0% against the 54% of the requirements, outside the point that `make utilization` and CI's floorplan check allow; both fail on it, and CI fails with them. The outline of floorplan revision 2 is kept in run 19. A core 7 rows taller (95.04 um, a die of 229.176 x 97.200 um = 22,276 um2, inside the locked range of 21,200 to 22,300) gives 54.9%; the top's core then needs 3.8 um more height for the 2 x 2 block, inside its own locked range. That floorplan change needs both levels laid out again and is not made yet.
+- **Partition utilization on the mended RTL.** The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), so its starting utilization is 56.0% against the 54% of the requirements, outside the point that `make utilization` and CI's floorplan check allow; both fail on it, and CI fails with them. The outline of floorplan revision 2 is kept in run 19. A partition core 7 rows taller (95.04 um, a die of 229.176 x 97.200 um = 22,276 um2, inside its locked range of 21,200 to 22,300) gives 54.9%. The 2 x 2 block then needs 3.8 um more height at the top, whose locked outline (at most 143,400 um2 at 1.6:1, 140,654 now) grows by only about 2.9 um in height, so the band above the partitions would give up about 0.9 um; the top's utilization would be about 51.4%. Whether the band can give that, or the factor's area should come down instead (about 150 um2 brings the partition to 55%), is open. Either needs both levels laid out again, and neither is made yet.
 - **The mended RTL is not yet laid out and signed off** (runs/19_rtl_mends.rst). Run 19 built the partition from an empty build folder at twelve flow threads: setup +40.2 ps and hold +15.2 ps at sign-off, router and DRC clean, LVS, scan shift and the four-state simulation pass; its first `signoff run` failed `record` (the figures moved with the RTL) and `rtl` (an unpacked array that the RTL reader could not map, fixed by `db0156a` without a change to the netlist), and a run with `--record` after that fix gave SIGNOFF PASS with 28 checks, `record` left out as a recording run does. The top reached detailed routing: on its global routes the repair stage took setup from -179.8 to +22.8 ps at SS, shift hold to -4.74 ps and hold at FF to +7.51 ps. Its ECO rounds, GDS and sign-off, and the project's own checks on it (flat timing with the regional gate enables' setup, the clock report, idle power, scan shift at the top), are still to run, so the release's figures in the table below stand for release 1.1's RTL only.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.

@@ -6,9 +6,9 @@ Urbanax-EQ equalizes the GSM uplink of one sector, and the SoC holds three of th
 Outline and pins
 ----------------
 
-The outline is 474.444 x 296.460 um (1.6:1), with the core 1.08 um inside it on each side. The block routes its signals on M1 to M7, and its supply grid adds M8 and M9. The abstract obstructs all layers that the block uses, and SoC routing must go around it.
+The outline is 477.360 x 298.350 um (1.6:1), with the core 1.08 um inside it on each side. The block routes its signals on M1 to M7, and its supply grid adds M8 and M9. The abstract obstructs all layers that the block uses, and SoC routing must go around it.
 
-The four partitions fill the south part of the block down to its south edge, and the top's logic sits in a band about 92 um high along the north edge. Signal pins are therefore on the west and east edges within that band, between 204.46 and 294.46 um from the south edge, on M4. Only the two clocks and ``test_mode`` enter from the south, in the mouth of the channel between the partitions, on M5. The north edge has no pins.
+The four partitions fill the south part of the block down to its south edge, and the top's logic sits in a band about 92 um high along the north edge. Signal pins are therefore on the west and east edges within that band, between 206.35 and 296.35 um from the south edge, on M4. Only the two clocks and ``test_mode`` enter from the south, in the mouth of the channel between the partitions, on M5. The north edge has no pins.
 
 .. list-table::
    :header-rows: 1

@@ -306,7 +306,7 @@ What each reset alone does is listed in the interface note. The ``lite_clk`` div
 Floorplan
 ---------
 
-We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It is 54% in a partition and 52% at the top. The outline of each level is fixed at RTL freeze as numbers in the flow (``DIE_AREA`` and ``CORE_AREA`` in each level's ``config.mk``), so a new netlist changes the utilization, not the outline.
+We define utilization at both levels as standard cells plus SRAM macros over the core less the partition footprints, measured at the floorplan with the synthesized netlist. It is 54% in a partition and 52% at the top. The outline of each level is given as numbers in the flow (``DIE_AREA`` and ``CORE_AREA`` in each level's ``config.mk``), so a new netlist changes the utilization, not the outline. The outline is revised only when a netlist leaves the tolerance of one point, and it stays inside the die area locked for sign-off.
 
 Sizes
 ~~~~~
@@ -318,19 +318,20 @@ The first floorplan stood the four partitions in a row on a trunk strip under a 
 Partition
 ~~~~~~~~~
 
-- Cells 9,309 um2 and SRAMs 2,107 um2 (``fakeram_256x128``, 16.72 x 84 um, and ``fakeram_256x64``, 16.72 x 42 um) need 21,140 um2 of core at 54%.
-- The core is 4,204 sites by 345 rows, 227.016 x 93.150 um (2.44:1, 21,147 um2), inside a margin of 1.08 um, so the outline is 229.176 x 95.310 um (21,843 um2).
+- Revision 2 was sized for the frozen netlist, 9,309 um2 of cells and 2,107 um2 of SRAMs (``fakeram_256x128``, 16.72 x 84 um, and ``fakeram_256x64``, 16.72 x 42 um), at 54% of a core of 227.016 x 93.150 um.
+- The mended LDL factor adds about 290 um2, and the netlist is 9,742 um2 of cells after synthesis. In that core it would start at 56.0%. Revision 2.1 takes the largest core whose outline stays inside the locked die area of 21,200 to 22,300 um2 at 2.44:1 within 0.01.
+- The core is 4,244 sites by 349 rows, 229.176 x 94.230 um (2.43:1, 21,595 um2), inside a margin of 1.08 um, so the outline is 231.336 x 96.390 um (22,298 um2). The netlist starts at 54.9%.
 - The outline's width is 0.024 um more than a multiple of the 0.048 um M5 pitch, whose tracks start at 0.012 um. A copy mirrored in x then keeps every pin on the top's M5 tracks.
-- The two SRAMs do not fit in one column of the 93 um core, so they stand side by side against the south edge at the east end, the burst SRAM flush with the east edge and the decision SRAM 5 um west of it. Both are in R0, so their pins, all on the macro's west edge, face the logic. The burst SRAM's lower pins face the decision SRAM's back across the gap and rise to M5, which passes over both macros.
+- The two SRAMs do not fit in one column of the 94 um core, so they stand side by side against the south edge at the east end, the burst SRAM flush with the east edge and the decision SRAM 5 um west of it. Both are in R0, so their pins, all on the macro's west edge, face the logic. The burst SRAM's lower pins face the decision SRAM's back across the gap and rise to M5, which passes over both macros.
 - Every port is on the north edge, with ``eq_clk`` in its middle. The logic runs from the burst receiver at the pin edge to the trellis arrays and the traceback.
 
 Top
 ~~~
 
-- Cells 4,499 um2 and eight ``fakeram7_256x256`` (33.25 x 84 um, 22,344 um2 together) need 51,620 um2 beside the partitions at 52%. Four partitions add 87,371 um2, so the core is about 139,000 um2.
-- The core is 8,746 sites by 1,090 rows, 472.284 x 294.300 um (138,993 um2), inside a margin of 1.08 um, so the outline is 474.444 x 296.460 um (140,654 um2), 1.60:1.
-- The four partitions form a 2 x 2 block against the south edge, 470.232 x 202.446 um. The lower row is R0 (``u_partition0``) and MY (``u_partition1``), the upper row MX (``u_partition2``) and R180 (``u_partition3``), so every partition's north edge with its pins faces the horizontal channel. The vertical channel is 11.88 um wide and centred on the ``core_clk`` pin, and the horizontal channel is 11.83 um high. Macro corners stay on a 0.432 um grid, which holds the sites and the M4 and M5 tracks, so both channels are a little under 12 um.
-- A band of 91.6 um runs along the north edge above the block. The ring SRAMs stand at its top in four facing pairs (MY then R0, pins towards the pair's channel of 20 um), two pairs on each side of a hub of 90 um centred over the vertical channel. The hub holds the dispatcher, the FIFO's read side, the collector and the clock and reset logic. About 17 um is left at each end of the band, the FIFO's write side and the front-end port registers at the west end by the ``dfe_`` pins and the AXI registers and the collector's port registers at the east end by the ``soft_`` and ``axi_`` pins. A strip of about 7.5 um under the SRAMs joins the ends to the hub.
+- Cells 4,499 um2 and eight ``fakeram7_256x256`` (33.25 x 84 um, 22,344 um2 together) need 51,620 um2 beside the partitions at 52%. Four partitions of revision 2.1 add 89,194 um2, so the core is about 141,000 um2.
+- The core is 8,800 sites by 1,097 rows, 475.200 x 296.190 um (140,749 um2), inside a margin of 1.08 um, so the outline is 477.360 x 298.350 um (142,420 um2), 1.60:1, inside the locked 136,400 to 143,400 um2. The top's netlist of 4,697 um2 starts at 52.4%.
+- The four partitions form a 2 x 2 block against the south edge, 474.552 x 204.390 um. The lower row is R0 (``u_partition0``) and MY (``u_partition1``), the upper row MX (``u_partition2``) and R180 (``u_partition3``), so every partition's north edge with its pins faces the horizontal channel. The vertical channel is 11.88 um wide and centred on the ``core_clk`` pin, and the horizontal channel is 11.61 um high. Macro corners stay on a 0.432 um grid, which holds the sites and the M4 and M5 tracks, so both channels are a little under 12 um.
+- A band of 91.6 um runs along the north edge above the block. The ring SRAMs stand at its top in four facing pairs (MY then R0, pins towards the pair's channel of 20 um), two pairs on each side of a hub of 90 um centred over the vertical channel. The hub holds the dispatcher, the FIFO's read side, the collector and the clock and reset logic. About 18 um is left at each end of the band, the FIFO's write side and the front-end port registers at the west end by the ``dfe_`` pins and the AXI registers and the collector's port registers at the east end by the ``soft_`` and ``axi_`` pins. A strip of about 7.3 um under the SRAMs joins the ends to the hub.
 - The south edge under the lower partitions is out of the top's reach. Only ``core_clk``, ``scan_clk`` and ``test_mode`` stand in the mouth of the vertical channel, and the other reset, test and scan ports are on the band's west and east edges, each partition's scan ports on its own side.
 
 The top routes M1 to M7 and a partition M1 to M6. A partition has its supply straps and pins on M5 and M6. The top grid adds M7, M8 and M9 and joins each partition from M7. It is fed on the M9 straps under 16 um pads at a 50 um pitch, which stand for the SoC's bumps. The feed points in the top's sign-off configuration are printed from the floorplan (``make power-sources``), and the floorplan check fails when they no longer match it.

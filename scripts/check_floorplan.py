@@ -49,7 +49,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLAN = {
     "eq_partition": {
         "utilization_pct": 54.0,
-        "core_um": (227.016, 93.150),
+        "core_um": (229.176, 94.230),
         "margin_um": 1.08,
         "aspect": 2.44,
         "sram_gap_um": 5.0,
@@ -68,8 +68,8 @@ PLAN = {
         "channel_um": (11.0, 12.0),
         "pair_channel_um": 20.0,
         "hub_um": 90.0,
-        "band_end_um": 17.0,
-        "strip_um": 7.5,
+        "band_end_um": 18.0,
+        "strip_um": 7.3,
         "mouth_ports": {"core_clk", "scan_clk", "test_mode"},
         "clock": ("core_clk", "south"),
         "top_layer": "M7",
@@ -554,7 +554,8 @@ def expected_side(level, block, bterm, plan):
         return "south"
     if name.startswith("dfe_"):
         return "west"
-    if re.match(r"(soft_|axi_|lite_)", name):
+    # core_rst_n stands with the soft_ ports, whose reset synchronizer it feeds.
+    if re.match(r"(soft_|axi_|lite_)", name) or name == "core_rst_n":
         return "east"
     if name.startswith("scan_"):
         inst = port_partition(block, bterm)

@@ -17,12 +17,12 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-# Revision 2 of the floorplan, fixed at RTL freeze (doc/plan.rst, Floorplan):
-# a core of 4,204 sites by 345 rows, 227.016 x 93.150 um (2.44:1), which holds
-# the frozen netlist's cells and SRAMs at 54%, inside a margin of 1.08 um.
+# Revision 2.1 of the floorplan (doc/plan.rst, Floorplan): a core of 4,244
+# sites by 349 rows, 229.176 x 94.230 um (2.43:1), which holds the mended
+# netlist's cells and SRAMs at 54.9%, inside a margin of 1.08 um.
 export CORE_MARGIN_UM      = 1.08
-export DIE_AREA            = 0 0 229.176 95.310
-export CORE_AREA           = 1.08 1.08 228.096 94.230
+export DIE_AREA            = 0 0 231.336 96.390
+export CORE_AREA           = 1.08 1.08 230.256 95.310
 export PLAN_UTILIZATION    = 0.54
 # The burst SRAM stands at the east end of the core, the decision SRAM west of
 # it, with a gap for the burst SRAM's pins behind the decision SRAM.

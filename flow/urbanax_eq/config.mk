@@ -26,14 +26,14 @@ export ADDITIONAL_TYP_LIBS  = $(PARTITION_VIEWS)/eq_partition_typ.lib
 export ADDITIONAL_GDS       = $(PARTITION_VIEWS)/6_final.gds
 
 # FLOORPLAN
-# Revision 2 of the floorplan, fixed at RTL freeze (doc/plan.rst, Floorplan):
-# a core of 8,746 sites by 1,090 rows, 472.284 x 294.300 um, in an outline of
-# 1.6:1. It holds the partitions in a 2 x 2 block against the south edge and
-# the ring SRAMs in a band along the north edge, and the frozen netlist's
-# cells and SRAMs at 52% of the core less the partitions.
+# Revision 2.1 of the floorplan (doc/plan.rst, Floorplan): a core of 8,800
+# sites by 1,097 rows, 475.200 x 296.190 um, in an outline of 1.6:1. It holds
+# the partitions in a 2 x 2 block against the south edge and the ring SRAMs in
+# a band along the north edge, and the netlist's cells and SRAMs at 52.4% of
+# the core less the partitions.
 export CORE_MARGIN_UM       = 1.08
-export DIE_AREA             = 0 0 474.444 296.460
-export CORE_AREA            = 1.08 1.08 473.364 295.380
+export DIE_AREA             = 0 0 477.360 298.350
+export CORE_AREA            = 1.08 1.08 476.280 297.270
 export PLAN_UTILIZATION     = 0.52
 export PARTITION_CHANNEL_UM = 12
 export SRAM_PAIR_CHANNEL_UM = 20

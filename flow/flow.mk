@@ -169,7 +169,6 @@ eco-top: route-top
 	$(call top_eco_stage,eco3,eco2,$(TOP_ECO2_SCRIPTS),5_7_eco.done 5_2_route_eco3.odb,5_7_eco.done 5_2_route_eco3.odb 5_[7-8]_eco_* 5_7_eco.critical,5_5_eco.done,5_7_eco.done)
 	$(call top_eco_stage,eco4,eco3,flow/urbanax_eq/eco_port_skew.tcl $(TOP_ECO2_SCRIPTS),5_8_eco.done,5_8_eco.done 5_2_route_eco4.odb 5_8_eco_* 5_8_eco.critical*,5_7_eco.done,5_8_eco.done)
 	$(call top_eco_stage,eco5,eco4,$(TOP_ECO2_SCRIPTS),5_9_eco.done,5_9_eco.done 5_2_route_eco5.odb 5_9_eco_* 5_9_eco.critical*,5_8_eco.done,5_9_eco.done)
-	$(call top_eco_stage,eco6,eco5,flow/urbanax_eq/eco_port_delay.tcl $(TOP_ECO2_SCRIPTS),5_10_eco.done,5_10_eco.done 5_10_eco_* 5_10_eco.critical*,5_9_eco.done,5_10_eco.done)
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
 	if [ ! -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ]; then \
@@ -276,30 +275,8 @@ $(TOP_RESULTS)/5_9_eco.done: $(TOP_RESULTS)/5_8_eco.done $(TOP_ECO2_SCRIPTS) $(T
 	mv $(TOP_RESULTS)/5_9_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
 	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $(TOP_RESULTS)/5_8_eco.done $@
 
-# SIXTH ECO ROUND
-# In run 16 the fifth round's routed result read -14.2 ps of setup at SS at
-# 32 soft-bit output registers, from soft_ready through the collector's
-# handshake logic, which sits about 170 um west of the port and of the
-# registers, and repair_timing had no move left on it. A delay cell below
-# each local buffer that clocks those registers (eco_port_delay.tcl), then
-# the second round's steps on its result, and its nets are routed with
-# theirs. A build whose fifth round ran before that round kept its result
-# takes the routing stage's database, which is then the fifth round's.
-$(TOP_RESULTS)/5_10_eco.done: $(TOP_RESULTS)/5_9_eco.done flow/urbanax_eq/eco_port_delay.tcl $(TOP_ECO2_SCRIPTS) $(TOP_CONFIG) constraints/urbanax_eq.sdc
-	if [ ! -f $(TOP_RESULTS)/5_2_route_eco5.odb ]; then \
-	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco5.odb; \
-	fi
-	$(call TOP_ECO_RUN,eco_extract.tcl,ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco5.odb \
-	  ECO_SPEF=$(TOP_RESULTS)/5_10_eco_delay_input.spef RUN_LOG_NAME_STEM=5_10_eco_extract_delay)
-	$(call TOP_ECO_RUN,eco_port_delay.tcl,CORNERS=slow ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco5.odb \
-	  ECO_SPEF=$(TOP_RESULTS)/5_10_eco_delay_input.spef ECO_OUTPUT=$(TOP_RESULTS)/5_10_eco_delay.odb \
-	  RUN_LOG_NAME_STEM=5_10_eco_delay)
-	$(call eco_round,$(TOP_RESULTS)/5_10_eco_delay.odb,$(TOP_RESULTS)/5_10_eco,ECO_SPLIT_WIRE_PS=60 ECO2_SETUP_MARGIN_PS=40,$(TOP_RESULTS)/5_10_eco_delay.nets)
-	mv $(TOP_RESULTS)/5_10_eco_route.odb $(TOP_RESULTS)/5_2_route.odb
-	touch $(TOP_RESULTS)/5_4_eco.done $(TOP_RESULTS)/5_5_eco.done $(TOP_RESULTS)/5_7_eco.done $(TOP_RESULTS)/5_8_eco.done $(TOP_RESULTS)/5_9_eco.done $@
-
 final-top: eco-top
-	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco6,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call flow_stage,urbanax_eq,finish,route final,urbanax_eq/eco5,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call flow_stage,urbanax_eq,gds,final,urbanax_eq/finish eq_partition/gds,6_final.gds,$(STAMP_CLEAR_GDS),-o $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds)
 
 # The feed points under the pads follow the outline, so the [power] table of

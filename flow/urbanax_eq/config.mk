@@ -152,10 +152,3 @@ export ECO_SKEW_CLOCKS     = lite_clk
 export ECO_SKEW_LIMIT_PCT  = 4.5
 export ECO_SKEW_CELL       = BUFx4_ASAP7_75t_L
 export ECO_SKEW_MAX_CELLS  = 3
-# Sixth round (eco_port_delay.tcl): a delay cell below each local buffer
-# that clocks the soft-bit output registers, whose setup from soft_ready
-# crosses the band twice; run 16's fifth round left it at -14.2 ps at SS.
-export ECO_PORT_DELAY_REGS  = u_softbit_collector/soft_data*
-export ECO_PORT_DELAY_CLOCK = core_clk
-export ECO_PORT_DELAY_CELL  = BUFx4_ASAP7_75t_L
-export ECO_PORT_DELAY_CELLS = 1

@@ -81,103 +81,103 @@ reason = "the FIFO write side's clear, taken into core_clk through the read-side
 # Printed by 'make power-sources' from the floorplan, one line a pad.
 [power]
 sources.VDD = [
-  ["M9", 38.080, 43.230], ["M9", 38.080, 48.230], ["M9", 38.080, 53.230],
-  ["M9", 38.080, 93.230], ["M9", 38.080, 98.230], ["M9", 38.080, 103.230],
-  ["M9", 38.080, 143.230], ["M9", 38.080, 148.230], ["M9", 38.080, 153.230],
-  ["M9", 38.080, 193.230], ["M9", 38.080, 198.230], ["M9", 38.080, 203.230],
-  ["M9", 38.080, 243.230], ["M9", 38.080, 248.230], ["M9", 38.080, 253.230],
-  ["M9", 88.080, 43.230], ["M9", 88.080, 48.230], ["M9", 88.080, 53.230],
-  ["M9", 88.080, 93.230], ["M9", 88.080, 98.230], ["M9", 88.080, 103.230],
-  ["M9", 88.080, 143.230], ["M9", 88.080, 148.230], ["M9", 88.080, 153.230],
-  ["M9", 88.080, 193.230], ["M9", 88.080, 198.230], ["M9", 88.080, 203.230],
-  ["M9", 88.080, 243.230], ["M9", 88.080, 248.230], ["M9", 88.080, 253.230],
-  ["M9", 138.080, 43.230], ["M9", 138.080, 48.230], ["M9", 138.080, 53.230],
-  ["M9", 138.080, 93.230], ["M9", 138.080, 98.230], ["M9", 138.080, 103.230],
-  ["M9", 138.080, 143.230], ["M9", 138.080, 148.230], ["M9", 138.080, 153.230],
-  ["M9", 138.080, 193.230], ["M9", 138.080, 198.230], ["M9", 138.080, 203.230],
-  ["M9", 138.080, 243.230], ["M9", 138.080, 248.230], ["M9", 138.080, 253.230],
-  ["M9", 188.080, 43.230], ["M9", 188.080, 48.230], ["M9", 188.080, 53.230],
-  ["M9", 188.080, 93.230], ["M9", 188.080, 98.230], ["M9", 188.080, 103.230],
-  ["M9", 188.080, 143.230], ["M9", 188.080, 148.230], ["M9", 188.080, 153.230],
-  ["M9", 188.080, 193.230], ["M9", 188.080, 198.230], ["M9", 188.080, 203.230],
-  ["M9", 188.080, 243.230], ["M9", 188.080, 248.230], ["M9", 188.080, 253.230],
-  ["M9", 238.080, 43.230], ["M9", 238.080, 48.230], ["M9", 238.080, 53.230],
-  ["M9", 238.080, 93.230], ["M9", 238.080, 98.230], ["M9", 238.080, 103.230],
-  ["M9", 238.080, 143.230], ["M9", 238.080, 148.230], ["M9", 238.080, 153.230],
-  ["M9", 238.080, 193.230], ["M9", 238.080, 198.230], ["M9", 238.080, 203.230],
-  ["M9", 238.080, 243.230], ["M9", 238.080, 248.230], ["M9", 238.080, 253.230],
-  ["M9", 288.080, 43.230], ["M9", 288.080, 48.230], ["M9", 288.080, 53.230],
-  ["M9", 288.080, 93.230], ["M9", 288.080, 98.230], ["M9", 288.080, 103.230],
-  ["M9", 288.080, 143.230], ["M9", 288.080, 148.230], ["M9", 288.080, 153.230],
-  ["M9", 288.080, 193.230], ["M9", 288.080, 198.230], ["M9", 288.080, 203.230],
-  ["M9", 288.080, 243.230], ["M9", 288.080, 248.230], ["M9", 288.080, 253.230],
-  ["M9", 338.080, 43.230], ["M9", 338.080, 48.230], ["M9", 338.080, 53.230],
-  ["M9", 338.080, 93.230], ["M9", 338.080, 98.230], ["M9", 338.080, 103.230],
-  ["M9", 338.080, 143.230], ["M9", 338.080, 148.230], ["M9", 338.080, 153.230],
-  ["M9", 338.080, 193.230], ["M9", 338.080, 198.230], ["M9", 338.080, 203.230],
-  ["M9", 338.080, 243.230], ["M9", 338.080, 248.230], ["M9", 338.080, 253.230],
-  ["M9", 388.080, 43.230], ["M9", 388.080, 48.230], ["M9", 388.080, 53.230],
-  ["M9", 388.080, 93.230], ["M9", 388.080, 98.230], ["M9", 388.080, 103.230],
-  ["M9", 388.080, 143.230], ["M9", 388.080, 148.230], ["M9", 388.080, 153.230],
-  ["M9", 388.080, 193.230], ["M9", 388.080, 198.230], ["M9", 388.080, 203.230],
-  ["M9", 388.080, 243.230], ["M9", 388.080, 248.230], ["M9", 388.080, 253.230],
-  ["M9", 438.080, 43.230], ["M9", 438.080, 48.230], ["M9", 438.080, 53.230],
-  ["M9", 438.080, 93.230], ["M9", 438.080, 98.230], ["M9", 438.080, 103.230],
-  ["M9", 438.080, 143.230], ["M9", 438.080, 148.230], ["M9", 438.080, 153.230],
-  ["M9", 438.080, 193.230], ["M9", 438.080, 198.230], ["M9", 438.080, 203.230],
-  ["M9", 438.080, 243.230], ["M9", 438.080, 248.230], ["M9", 438.080, 253.230],
+  ["M9", 38.080, 44.175], ["M9", 38.080, 49.175], ["M9", 38.080, 54.175],
+  ["M9", 38.080, 94.175], ["M9", 38.080, 99.175], ["M9", 38.080, 104.175],
+  ["M9", 38.080, 144.175], ["M9", 38.080, 149.175], ["M9", 38.080, 154.175],
+  ["M9", 38.080, 194.175], ["M9", 38.080, 199.175], ["M9", 38.080, 204.175],
+  ["M9", 38.080, 244.175], ["M9", 38.080, 249.175], ["M9", 38.080, 254.175],
+  ["M9", 88.080, 44.175], ["M9", 88.080, 49.175], ["M9", 88.080, 54.175],
+  ["M9", 88.080, 94.175], ["M9", 88.080, 99.175], ["M9", 88.080, 104.175],
+  ["M9", 88.080, 144.175], ["M9", 88.080, 149.175], ["M9", 88.080, 154.175],
+  ["M9", 88.080, 194.175], ["M9", 88.080, 199.175], ["M9", 88.080, 204.175],
+  ["M9", 88.080, 244.175], ["M9", 88.080, 249.175], ["M9", 88.080, 254.175],
+  ["M9", 138.080, 44.175], ["M9", 138.080, 49.175], ["M9", 138.080, 54.175],
+  ["M9", 138.080, 94.175], ["M9", 138.080, 99.175], ["M9", 138.080, 104.175],
+  ["M9", 138.080, 144.175], ["M9", 138.080, 149.175], ["M9", 138.080, 154.175],
+  ["M9", 138.080, 194.175], ["M9", 138.080, 199.175], ["M9", 138.080, 204.175],
+  ["M9", 138.080, 244.175], ["M9", 138.080, 249.175], ["M9", 138.080, 254.175],
+  ["M9", 188.080, 44.175], ["M9", 188.080, 49.175], ["M9", 188.080, 54.175],
+  ["M9", 188.080, 94.175], ["M9", 188.080, 99.175], ["M9", 188.080, 104.175],
+  ["M9", 188.080, 144.175], ["M9", 188.080, 149.175], ["M9", 188.080, 154.175],
+  ["M9", 188.080, 194.175], ["M9", 188.080, 199.175], ["M9", 188.080, 204.175],
+  ["M9", 188.080, 244.175], ["M9", 188.080, 249.175], ["M9", 188.080, 254.175],
+  ["M9", 238.080, 44.175], ["M9", 238.080, 49.175], ["M9", 238.080, 54.175],
+  ["M9", 238.080, 94.175], ["M9", 238.080, 99.175], ["M9", 238.080, 104.175],
+  ["M9", 238.080, 144.175], ["M9", 238.080, 149.175], ["M9", 238.080, 154.175],
+  ["M9", 238.080, 194.175], ["M9", 238.080, 199.175], ["M9", 238.080, 204.175],
+  ["M9", 238.080, 244.175], ["M9", 238.080, 249.175], ["M9", 238.080, 254.175],
+  ["M9", 288.080, 44.175], ["M9", 288.080, 49.175], ["M9", 288.080, 54.175],
+  ["M9", 288.080, 94.175], ["M9", 288.080, 99.175], ["M9", 288.080, 104.175],
+  ["M9", 288.080, 144.175], ["M9", 288.080, 149.175], ["M9", 288.080, 154.175],
+  ["M9", 288.080, 194.175], ["M9", 288.080, 199.175], ["M9", 288.080, 204.175],
+  ["M9", 288.080, 244.175], ["M9", 288.080, 249.175], ["M9", 288.080, 254.175],
+  ["M9", 338.080, 44.175], ["M9", 338.080, 49.175], ["M9", 338.080, 54.175],
+  ["M9", 338.080, 94.175], ["M9", 338.080, 99.175], ["M9", 338.080, 104.175],
+  ["M9", 338.080, 144.175], ["M9", 338.080, 149.175], ["M9", 338.080, 154.175],
+  ["M9", 338.080, 194.175], ["M9", 338.080, 199.175], ["M9", 338.080, 204.175],
+  ["M9", 338.080, 244.175], ["M9", 338.080, 249.175], ["M9", 338.080, 254.175],
+  ["M9", 388.080, 44.175], ["M9", 388.080, 49.175], ["M9", 388.080, 54.175],
+  ["M9", 388.080, 94.175], ["M9", 388.080, 99.175], ["M9", 388.080, 104.175],
+  ["M9", 388.080, 144.175], ["M9", 388.080, 149.175], ["M9", 388.080, 154.175],
+  ["M9", 388.080, 194.175], ["M9", 388.080, 199.175], ["M9", 388.080, 204.175],
+  ["M9", 388.080, 244.175], ["M9", 388.080, 249.175], ["M9", 388.080, 254.175],
+  ["M9", 438.080, 44.175], ["M9", 438.080, 49.175], ["M9", 438.080, 54.175],
+  ["M9", 438.080, 94.175], ["M9", 438.080, 99.175], ["M9", 438.080, 104.175],
+  ["M9", 438.080, 144.175], ["M9", 438.080, 149.175], ["M9", 438.080, 154.175],
+  ["M9", 438.080, 194.175], ["M9", 438.080, 199.175], ["M9", 438.080, 204.175],
+  ["M9", 438.080, 244.175], ["M9", 438.080, 249.175], ["M9", 438.080, 254.175],
 ]
 sources.VSS = [
-  ["M9", 13.080, 43.230], ["M9", 13.080, 48.230], ["M9", 13.080, 53.230],
-  ["M9", 13.080, 93.230], ["M9", 13.080, 98.230], ["M9", 13.080, 103.230],
-  ["M9", 13.080, 143.230], ["M9", 13.080, 148.230], ["M9", 13.080, 153.230],
-  ["M9", 13.080, 193.230], ["M9", 13.080, 198.230], ["M9", 13.080, 203.230],
-  ["M9", 13.080, 243.230], ["M9", 13.080, 248.230], ["M9", 13.080, 253.230],
-  ["M9", 63.080, 43.230], ["M9", 63.080, 48.230], ["M9", 63.080, 53.230],
-  ["M9", 63.080, 93.230], ["M9", 63.080, 98.230], ["M9", 63.080, 103.230],
-  ["M9", 63.080, 143.230], ["M9", 63.080, 148.230], ["M9", 63.080, 153.230],
-  ["M9", 63.080, 193.230], ["M9", 63.080, 198.230], ["M9", 63.080, 203.230],
-  ["M9", 63.080, 243.230], ["M9", 63.080, 248.230], ["M9", 63.080, 253.230],
-  ["M9", 113.080, 43.230], ["M9", 113.080, 48.230], ["M9", 113.080, 53.230],
-  ["M9", 113.080, 93.230], ["M9", 113.080, 98.230], ["M9", 113.080, 103.230],
-  ["M9", 113.080, 143.230], ["M9", 113.080, 148.230], ["M9", 113.080, 153.230],
-  ["M9", 113.080, 193.230], ["M9", 113.080, 198.230], ["M9", 113.080, 203.230],
-  ["M9", 113.080, 243.230], ["M9", 113.080, 248.230], ["M9", 113.080, 253.230],
-  ["M9", 163.080, 43.230], ["M9", 163.080, 48.230], ["M9", 163.080, 53.230],
-  ["M9", 163.080, 93.230], ["M9", 163.080, 98.230], ["M9", 163.080, 103.230],
-  ["M9", 163.080, 143.230], ["M9", 163.080, 148.230], ["M9", 163.080, 153.230],
-  ["M9", 163.080, 193.230], ["M9", 163.080, 198.230], ["M9", 163.080, 203.230],
-  ["M9", 163.080, 243.230], ["M9", 163.080, 248.230], ["M9", 163.080, 253.230],
-  ["M9", 213.080, 43.230], ["M9", 213.080, 48.230], ["M9", 213.080, 53.230],
-  ["M9", 213.080, 93.230], ["M9", 213.080, 98.230], ["M9", 213.080, 103.230],
-  ["M9", 213.080, 143.230], ["M9", 213.080, 148.230], ["M9", 213.080, 153.230],
-  ["M9", 213.080, 193.230], ["M9", 213.080, 198.230], ["M9", 213.080, 203.230],
-  ["M9", 213.080, 243.230], ["M9", 213.080, 248.230], ["M9", 213.080, 253.230],
-  ["M9", 263.080, 43.230], ["M9", 263.080, 48.230], ["M9", 263.080, 53.230],
-  ["M9", 263.080, 93.230], ["M9", 263.080, 98.230], ["M9", 263.080, 103.230],
-  ["M9", 263.080, 143.230], ["M9", 263.080, 148.230], ["M9", 263.080, 153.230],
-  ["M9", 263.080, 193.230], ["M9", 263.080, 198.230], ["M9", 263.080, 203.230],
-  ["M9", 263.080, 243.230], ["M9", 263.080, 248.230], ["M9", 263.080, 253.230],
-  ["M9", 313.080, 43.230], ["M9", 313.080, 48.230], ["M9", 313.080, 53.230],
-  ["M9", 313.080, 93.230], ["M9", 313.080, 98.230], ["M9", 313.080, 103.230],
-  ["M9", 313.080, 143.230], ["M9", 313.080, 148.230], ["M9", 313.080, 153.230],
-  ["M9", 313.080, 193.230], ["M9", 313.080, 198.230], ["M9", 313.080, 203.230],
-  ["M9", 313.080, 243.230], ["M9", 313.080, 248.230], ["M9", 313.080, 253.230],
-  ["M9", 363.080, 43.230], ["M9", 363.080, 48.230], ["M9", 363.080, 53.230],
-  ["M9", 363.080, 93.230], ["M9", 363.080, 98.230], ["M9", 363.080, 103.230],
-  ["M9", 363.080, 143.230], ["M9", 363.080, 148.230], ["M9", 363.080, 153.230],
-  ["M9", 363.080, 193.230], ["M9", 363.080, 198.230], ["M9", 363.080, 203.230],
-  ["M9", 363.080, 243.230], ["M9", 363.080, 248.230], ["M9", 363.080, 253.230],
-  ["M9", 413.080, 43.230], ["M9", 413.080, 48.230], ["M9", 413.080, 53.230],
-  ["M9", 413.080, 93.230], ["M9", 413.080, 98.230], ["M9", 413.080, 103.230],
-  ["M9", 413.080, 143.230], ["M9", 413.080, 148.230], ["M9", 413.080, 153.230],
-  ["M9", 413.080, 193.230], ["M9", 413.080, 198.230], ["M9", 413.080, 203.230],
-  ["M9", 413.080, 243.230], ["M9", 413.080, 248.230], ["M9", 413.080, 253.230],
-  ["M9", 463.080, 43.230], ["M9", 463.080, 48.230], ["M9", 463.080, 53.230],
-  ["M9", 463.080, 93.230], ["M9", 463.080, 98.230], ["M9", 463.080, 103.230],
-  ["M9", 463.080, 143.230], ["M9", 463.080, 148.230], ["M9", 463.080, 153.230],
-  ["M9", 463.080, 193.230], ["M9", 463.080, 198.230], ["M9", 463.080, 203.230],
-  ["M9", 463.080, 243.230], ["M9", 463.080, 248.230], ["M9", 463.080, 253.230],
+  ["M9", 13.080, 44.175], ["M9", 13.080, 49.175], ["M9", 13.080, 54.175],
+  ["M9", 13.080, 94.175], ["M9", 13.080, 99.175], ["M9", 13.080, 104.175],
+  ["M9", 13.080, 144.175], ["M9", 13.080, 149.175], ["M9", 13.080, 154.175],
+  ["M9", 13.080, 194.175], ["M9", 13.080, 199.175], ["M9", 13.080, 204.175],
+  ["M9", 13.080, 244.175], ["M9", 13.080, 249.175], ["M9", 13.080, 254.175],
+  ["M9", 63.080, 44.175], ["M9", 63.080, 49.175], ["M9", 63.080, 54.175],
+  ["M9", 63.080, 94.175], ["M9", 63.080, 99.175], ["M9", 63.080, 104.175],
+  ["M9", 63.080, 144.175], ["M9", 63.080, 149.175], ["M9", 63.080, 154.175],
+  ["M9", 63.080, 194.175], ["M9", 63.080, 199.175], ["M9", 63.080, 204.175],
+  ["M9", 63.080, 244.175], ["M9", 63.080, 249.175], ["M9", 63.080, 254.175],
+  ["M9", 113.080, 44.175], ["M9", 113.080, 49.175], ["M9", 113.080, 54.175],
+  ["M9", 113.080, 94.175], ["M9", 113.080, 99.175], ["M9", 113.080, 104.175],
+  ["M9", 113.080, 144.175], ["M9", 113.080, 149.175], ["M9", 113.080, 154.175],
+  ["M9", 113.080, 194.175], ["M9", 113.080, 199.175], ["M9", 113.080, 204.175],
+  ["M9", 113.080, 244.175], ["M9", 113.080, 249.175], ["M9", 113.080, 254.175],
+  ["M9", 163.080, 44.175], ["M9", 163.080, 49.175], ["M9", 163.080, 54.175],
+  ["M9", 163.080, 94.175], ["M9", 163.080, 99.175], ["M9", 163.080, 104.175],
+  ["M9", 163.080, 144.175], ["M9", 163.080, 149.175], ["M9", 163.080, 154.175],
+  ["M9", 163.080, 194.175], ["M9", 163.080, 199.175], ["M9", 163.080, 204.175],
+  ["M9", 163.080, 244.175], ["M9", 163.080, 249.175], ["M9", 163.080, 254.175],
+  ["M9", 213.080, 44.175], ["M9", 213.080, 49.175], ["M9", 213.080, 54.175],
+  ["M9", 213.080, 94.175], ["M9", 213.080, 99.175], ["M9", 213.080, 104.175],
+  ["M9", 213.080, 144.175], ["M9", 213.080, 149.175], ["M9", 213.080, 154.175],
+  ["M9", 213.080, 194.175], ["M9", 213.080, 199.175], ["M9", 213.080, 204.175],
+  ["M9", 213.080, 244.175], ["M9", 213.080, 249.175], ["M9", 213.080, 254.175],
+  ["M9", 263.080, 44.175], ["M9", 263.080, 49.175], ["M9", 263.080, 54.175],
+  ["M9", 263.080, 94.175], ["M9", 263.080, 99.175], ["M9", 263.080, 104.175],
+  ["M9", 263.080, 144.175], ["M9", 263.080, 149.175], ["M9", 263.080, 154.175],
+  ["M9", 263.080, 194.175], ["M9", 263.080, 199.175], ["M9", 263.080, 204.175],
+  ["M9", 263.080, 244.175], ["M9", 263.080, 249.175], ["M9", 263.080, 254.175],
+  ["M9", 313.080, 44.175], ["M9", 313.080, 49.175], ["M9", 313.080, 54.175],
+  ["M9", 313.080, 94.175], ["M9", 313.080, 99.175], ["M9", 313.080, 104.175],
+  ["M9", 313.080, 144.175], ["M9", 313.080, 149.175], ["M9", 313.080, 154.175],
+  ["M9", 313.080, 194.175], ["M9", 313.080, 199.175], ["M9", 313.080, 204.175],
+  ["M9", 313.080, 244.175], ["M9", 313.080, 249.175], ["M9", 313.080, 254.175],
+  ["M9", 363.080, 44.175], ["M9", 363.080, 49.175], ["M9", 363.080, 54.175],
+  ["M9", 363.080, 94.175], ["M9", 363.080, 99.175], ["M9", 363.080, 104.175],
+  ["M9", 363.080, 144.175], ["M9", 363.080, 149.175], ["M9", 363.080, 154.175],
+  ["M9", 363.080, 194.175], ["M9", 363.080, 199.175], ["M9", 363.080, 204.175],
+  ["M9", 363.080, 244.175], ["M9", 363.080, 249.175], ["M9", 363.080, 254.175],
+  ["M9", 413.080, 44.175], ["M9", 413.080, 49.175], ["M9", 413.080, 54.175],
+  ["M9", 413.080, 94.175], ["M9", 413.080, 99.175], ["M9", 413.080, 104.175],
+  ["M9", 413.080, 144.175], ["M9", 413.080, 149.175], ["M9", 413.080, 154.175],
+  ["M9", 413.080, 194.175], ["M9", 413.080, 199.175], ["M9", 413.080, 204.175],
+  ["M9", 413.080, 244.175], ["M9", 413.080, 249.175], ["M9", 413.080, 254.175],
+  ["M9", 463.080, 44.175], ["M9", 463.080, 49.175], ["M9", 463.080, 54.175],
+  ["M9", 463.080, 94.175], ["M9", 463.080, 99.175], ["M9", 463.080, 104.175],
+  ["M9", 463.080, 144.175], ["M9", 463.080, 149.175], ["M9", 463.080, 154.175],
+  ["M9", 463.080, 194.175], ["M9", 463.080, 199.175], ["M9", 463.080, 204.175],
+  ["M9", 463.080, 244.175], ["M9", 463.080, 249.175], ["M9", 463.080, 254.175],
 ]
 
 # UNUSED AXI BITS

@@ -248,3 +248,14 @@ Every run that decided something has a record in this folder. Placed timing is a
      - 73,768 (partition)
      - 10,173 (partition)
      - ``19_rtl_mends.rst``
+   * - 20
+     - ``eq_partition`` and ``urbanax_eq`` in floorplan revision 2.1 (commit ``9eb6608``), with run 19's synthesized partition
+     - partition in detailed routing; top placed in a trial folder on views from the partition's placement
+     - partition +56.85 on the repaired global routes; trial top +25.5 placed (ideal clocks)
+     - 0
+     - partition +19.80 on the global routes
+     - not read
+     - not routed
+     - 73,768 (partition)
+     - not recorded
+     - ``20_floorplan_2_1.rst``

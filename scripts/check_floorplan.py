@@ -529,7 +529,7 @@ def check_feed_points(report, path, configuration):
 
 
 # PINS
-def port_partition(block, bterm, depth=4):
+def port_partition(block, bterm, depth=12):
     """The partition instance that a port reaches, through port buffers if any."""
     nets = [bterm.getNet()] if bterm.getNet() else []
     for _ in range(depth):

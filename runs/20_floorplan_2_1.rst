@@ -1,0 +1,89 @@
+Run 20: floorplan revision 2.1 for the mended netlist
+=====================================================
+
+Run 19 built the partition from the mended RTL in revision 2's outline, and its cells after synthesis took 9,741.6 um2 against run 10's 9,448.1. Under the plan's definition (cells and SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) the partition then started at 56.0%, outside 54% within a point, and CI's floorplan check failed on it:
+
+.. code-block:: text
+
+   FAIL  floorplan/eq_partition/utilization           56.0% = (9,742 + 2,107 um2) / 21,147 um2 of core less partitions (plan 54% +-1)
+
+Run 20 lays both levels out again in revision 2.1 of the floorplan (commit ``9eb6608``), in the project's build folder, with run 19's synthesized partition kept (its stamp matches). Figures are at SS in function unless named.
+
+Choosing the outlines
+---------------------
+
+Two ways were open: a smaller factor, or a larger partition. ABC's area script was tried on the partition in a separate build folder, and gave 12,922.9 um2 for the whole partition against 11,243.5 with the flow's delay script, so synthesis offers no way out, and the factor's arithmetic was not redesigned. The partition's die may grow to 22,300 um2 (the lock), at 2.44:1 within 0.01 (the floorplan check), with a width 0.024 um more than a multiple of the M5 pitch (mirrored copies at the top). Of every core of whole sites and rows inside those bounds, the largest is 4,244 sites by 349 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 2
+     - revision 2.1
+   * - partition core
+     - 227.016 x 93.150 um (2.44:1)
+     - 229.176 x 94.230 um (2.43:1)
+   * - partition die
+     - 229.176 x 95.310 um, 21,843 um2
+     - 231.336 x 96.390 um, 22,298 um2 (lock 21,200 to 22,300)
+   * - partition utilization, mended netlist
+     - 56.0%
+     - 54.9%
+   * - top die
+     - 474.444 x 296.460 um, 140,654 um2
+     - 477.360 x 298.350 um, 142,420 um2 (lock 136,400 to 143,400)
+   * - top utilization
+     - 52.4%
+     - 52.4%
+   * - channels, vertical / horizontal
+     - 11.88 / 11.83 um
+     - 11.88 / 11.61 um
+   * - band ends, strip under the SRAMs
+     - 16.6 and 16.3 um, 7.5 um
+     - 17.9 and 17.9 um, 7.3 um
+
+The top keeps 1.6:1, and its core was chosen so that the 2 x 2 block, snapped to the 0.432 um macro grid, fits its width, the strip under the SRAMs stays about 7.3 um, and the band's ends stay equal. The partition's figures sit at their limits: its die is 2 um2 under the lock, and its utilization 0.1 point inside the tolerance.
+
+Floorplan checks
+----------------
+
+The partition's floorplan check on its legal placement (``make check-floorplan-partition``):
+
+.. code-block:: text
+
+   PASS  floorplan/eq_partition/outline               die 231.336 x 96.390 um = 22,298 um2 (locked 21,200-22,300), core 229.176 x 94.230 um, 2.432:1 (plan 229.176 x 94.230), margins 1.080 1.080 1.080 1.080 um (plan 1.08), as DIE_AREA and CORE_AREA
+   PASS  floorplan/eq_partition/utilization           54.9% = (9,742 + 2,107 um2) / 21,595 um2 of core less partitions (plan 54% +-1)
+   16 passed, 0 failed
+
+The top was floorplanned and placed in a separate build folder on views of the new partition written from its placement (``PARTITION_VIEW_STAGE=3_place``), to print the pad feed points of the new outline for the sign-off configuration (``make power-sources``, commit ``9902880``) and to run the top's floorplan check ahead of the partition's routing. The check found two faults of its own on that trial. It expected ``core_rst_n`` on the west edge, where the flow has put it on the east edge since its synchronizer moved beside the ``soft_`` ports, and it had reported the same on run 19's top. It also followed a partition's scan port through at most four buffers, and on the trial ``scan_out[13]`` leaves ``u_partition1`` through five (two placement buffers and three wire repeaters), so that it read the port as the top's own and expected it west. Both are mended, and on the trial's placement:
+
+.. code-block:: text
+
+   PASS  floorplan/urbanax_eq/outline                 die 477.360 x 298.350 um = 142,420 um2 (locked 136,400-143,400), outline 1.600:1 (plan 1.6:1), margins 1.080 1.080 1.080 1.080 um (plan 1.08), as DIE_AREA and CORE_AREA
+   PASS  floorplan/urbanax_eq/utilization             52.4% = (4,697 + 22,344 um2) / 51,556 um2 of core less partitions (plan 52% +-1)
+   PASS  floorplan/urbanax_eq/macros/channels         vertical 11.880 11.880 um, horizontal 11.610 11.610 um (plan 11 to 12), vertical channel middle 0.096 um from core_clk (at most 2)
+   PASS  floorplan/urbanax_eq/macros/band_spacing     pair channels 20.318 20.318 20.318 20.318 um (plan 20), hub 90.302 um, 0.101 um off the vertical channel (plan 90, centred), ends 17.928 and 17.942 um (plan 18), strip 7.290 um (plan 7.3)
+   PASS  floorplan/urbanax_eq/power/feed_points       [power] of urbanax_eq.toml against the points printed from the floorplan: VDD 135 against 135 and VSS 150 against 150, 0 differ (make power-sources prints them)
+   24 passed, 0 failed
+
+The trial top's placed timing on those views was +25.5 ps with ideal clocks.
+
+The sixth ECO round
+-------------------
+
+The new top runs five ECO rounds after routing. The sixth put a delay cell below the local buffers of the soft-bit output registers; run 18's sixth round read +67.70 ps at those registers and put in none, because the skid registers stand in the output registers' column. Commit ``277f311`` takes it out of the flow; ``flow/urbanax_eq/eco_port_delay.tcl`` stays in the tree and runs at commit ``9eb6608``.
+
+Partition
+---------
+
+The partition's placement, tree and global routes on the new core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement (``flow/report_place.tcl``, ideal clocks)
+     - setup +111.2 ps, hold +1.7 ps
+   * - tree and global routes, after the repair
+     - setup +56.85 ps, hold +19.80 ps

@@ -39,6 +39,8 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 - **Counter and status reads** (commit `e37840d`, review row 39). A counter read presented with a `CONTROL` clear returned the old count in silicon, where a lite register takes the value of the core edge before its own, while RTL simulation returned 0. The register file now reads core copies that load only at the core edge in the middle of a lite cycle, and the clear acts one core period before the lite edge at which `axi_bvalid` rises. In test mode every core edge is a lite edge and RTL simulation takes the silicon order, so the bench's `test=test_mode` presents a clear and a read together there; it fails on the RTL before the commit and passes after it.
 - **Combining under a strong interferer** (commits `e12d93a` to `4d13d1c`; *Urbanax-EQ specification*, LDL factor, inverse and weights, Interferer-to-noise range, Whitening gain). With `L` rounded to Q12 inside the factor, `d` lost the noise once an interferer was about 33 dB above it, and eight bursts at 45 dB SNR and 0 dB SIR decoded with 133 of 928 bits wrong. The factor now forms each update term from unrounded products with one rounding, `L` and `M` are in Q10 (to +-32), each whitened row has a right shift that keeps it within the input's range, and the diagonal is loaded with about `R_max / 4096` before the factor. The interferer part of the bench's `test=backpressure` (bursts from tests/make_interferer.py) judges those bursts against the bits sent: 0 wrong, against 133 before. `make model` gives combining no error from 12 to 45 dB SNR at every SIR of its colored interferer. `timeslot_cycles` rose from 30,494 to 32,734 (limit 43,200), and synthesis of the partition gives 73,778 cells against 71,329 (`make synth-partition` at four threads).
 - **Flow threads.** The flow runs at twelve threads, pinned, in place of eight (commit `875e606`).
+- **Floorplan revision 2.1** (commit `9eb6608`, doc/plan.rst, Floorplan). The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), which put its starting utilization at 56.0% in revision 2's core, outside 54% within a point. The partition's core grows to 4,244 sites by 349 rows (229.176 x 94.230 um, 2.43:1), in a die of 231.336 x 96.390 um (22,298 um2, locked 21,200 to 22,300), where the mended netlist starts at 54.9%. The top's outline follows at 1.6:1 to 477.360 x 298.350 um (142,420 um2, locked 136,400 to 143,400), where its netlist starts at 52.4%, with the band's ends at about 18 um and the horizontal channel at 11.61 um. Both partition figures sit near their limits: the die is 2 um2 under its lock and the utilization 0.1 point inside the tolerance, and no larger core fits the lock at 2.44:1 within 0.01. The floorplan check passes on run 20's placed partition and on a trial floorplan of the top (runs/20_floorplan_2_1.rst). The same check had reported `core_rst_n` misplaced on the top's east edge, where the flow has put it since its synchronizer moved beside the `soft_` ports; it now expects it there.
+- **The sixth ECO round leaves the flow** (commit `277f311`). It delayed the clock of the soft-bit output registers to make up for the collector's handshake logic standing about 170 um from the port (run 16). With the skid registers in the output registers' column, run 18's sixth round read +67.70 ps of setup there and put in no cell. `flow/urbanax_eq/eco_port_delay.tcl` stays in the tree, outside the build and CI; it runs at commit `9eb6608`.
 
 - **Repair before detailed routing** (commit `c2f4a42`, runs/18_grt_repair.rst). A stage after global routing (`make grt-repair-top`, run by `make final-top`) repairs slew and setup on the global routes, then runs the steps of an ECO round on the global routes' estimate: setup with long wires split, hold in shift, hold at FF and at TT, setup again. On run 18 it took setup at SS on the global routes from -79.5 to +21.5 ps, shift hold from -110.5 to -10.2 ps and hold at FF from -37.9 to -6.7 ps, in 13.5 minutes. An ECO round whose sessions change nothing now keeps its routes and skips the detailed router, and the sixth round adds its delay cells only where setup at the soft-bit registers is short.
 - **Run 18** (runs/18_grt_repair.rst) takes run 17's top on from its global routes with the repair stage, in the project's own build folder. The routing stage's result read, one corner a session, setup +5.25 ps at SS, hold +3.21 ps at FF and -6.52 ps in shift (run 16 at the same point: setup -32.7 ps and hold -264.3 ps with both corners loaded); round 1 put 2 hold cells on shift hold where run 16's put 785; after round 3 the ECO's own extraction reads setup +21.88 ps at SS, hold +20.14 / +34.80 ps at FF / TT, shift hold +19.28 ps and one slew pin over its limit (336.7 ps against 320). The third round first stopped on signal 11 inside `repair_timing` (the global router's callback on a cell swap); the ECO's timing sessions now open the global router's incremental window on routed databases too (commits `c070aa3` and `933109f`). Round 4 changed one cell; round 5, whose setup margin of 40 ps was set for run 16, took 18 hold cells out and put 6 back; round 6 changed nothing (the soft-bit output registers at +67.70 ps, so no delay cell) and kept its routes without running the router. Finish, GDS and sign-off had not ended when the session did.
@@ -47,12 +49,11 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **Partition utilization on the mended RTL.** The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), so its starting utilization is 56.0% against the 54% of the requirements, outside the point that `make utilization` and CI's floorplan check allow; both fail on it, and CI fails with them. The outline of floorplan revision 2 is kept in run 19. A partition core 7 rows taller (95.04 um, a die of 229.176 x 97.200 um = 22,276 um2, inside its locked range of 21,200 to 22,300) gives 54.9%. The 2 x 2 block then needs 3.8 um more height at the top, whose locked outline (at most 143,400 um2 at 1.6:1, 140,654 now) grows by only about 2.9 um in height, so the band above the partitions would give up about 0.9 um; the top's utilization would be about 51.4%. Whether the band can give that, or the factor's area should come down instead (about 150 um2 brings the partition to 55%), is open. Either needs both levels laid out again, and neither is made yet.
 - **The mended RTL is not yet laid out and signed off** (runs/19_rtl_mends.rst). Run 19 built the partition from an empty build folder at twelve flow threads: setup +40.2 ps and hold +15.2 ps at sign-off, router and DRC clean, LVS, scan shift and the four-state simulation pass; its first `signoff run` failed `record` (the figures moved with the RTL) and `rtl` (an unpacked array that the RTL reader could not map, fixed by `db0156a` without a change to the netlist), and a run with `--record` after that fix gave SIGNOFF PASS with 28 checks, `record` left out as a recording run does. The top reached detailed routing: on its global routes the repair stage took setup from -179.8 to +22.8 ps at SS, shift hold to -4.74 ps and hold at FF to +7.51 ps. Its ECO rounds, GDS and sign-off, and the project's own checks on it (flat timing with the regional gate enables' setup, the clock report, idle power, scan shift at the top), are still to run, so the release's figures in the table below stand for release 1.1's RTL only.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
-- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), so the sixth round's delay cells, which now go in only where setup there is short, would add none; that round has not run yet.
-- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds 3 and 4 started within a picosecond or two of their margins and changed one to three cells each (round 3 left one slew pin, which round 4 took), round 5's 40 ps setup margin only moved hold cells, and round 6 changed nothing. No round has yet left the flow: that needs a run that ends in sign-off with fewer rounds. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
+- **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), and its sixth round read +67.70 ps and added no delay cell, so that round has left the flow (Since release 1.1).
+- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds 3 and 4 started within a picosecond or two of their margins and changed one to three cells each (round 3 left one slew pin, which round 4 took), round 5's 40 ps setup margin only moved hold cells, and round 6 changed nothing. Round 6 has left the flow; whether the top signs off after five rounds is shown only by the next routed top. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
 
 ## Targets and measured results
 
@@ -63,8 +64,8 @@ Figures are from run 16 (release 1.1): the partition built in that run's build f
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 32,734 | testbench `test=workload`, `BM_UNITS` = 3 |
 | partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
-| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2 | run 16, `signoff run` goals |
-| utilization, partition / top | 54% / 52% (within a point) | 54.6% / 52.1%; on the mended RTL 56.0% (missed) / 52.4% | run 16 and run 19, `make utilization` |
+| outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2; revision 2.1 22,298 / 142,420 um2 | run 16, `signoff run` goals; run 20, `make check-floorplan` |
+| utilization, partition / top | 54% / 52% (within a point) | 54.6% / 52.1%; on the mended RTL in revision 2.1 54.9% / 52.4% | run 16, `make utilization`; run 20, `make check-floorplan` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 16, `signoff run` |
 | top setup, both modes, every corner, extracted | 0 ps or better | func +16.5 / +178.3 / +250.0 ps at SS / TT / FF (`soft_ready` to the soft-bit output registers); outputs +106.0 / +299.8 / +395.0 ps; shift +7.04 ns | run 16, `signoff run` |
 | top hold, extracted | 0 ps or better | +18.6 ps, the worst of both modes and three corners (func +49.9 / +35.1 / +20.1 ps at SS / TT / FF, shift +18.6 ps at FF); output hold +21.8 ps at FF | run 16, `signoff run` |
@@ -86,12 +87,12 @@ Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/READM
 
 The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. Since release 1.1 both levels have changed for three faults, each with a test of the bench that failed before its fix (Since release 1.1, review rows 38 and 39, *Urbanax-EQ specification*, LDL factor): the front-end reset (`c60ae1d`), the counter and status reads (`e37840d`), and the factor with its row shifts and loading (`e12d93a` to `4d13d1c`), with two follow-ups from run 19 that leave the soft bits unchanged (`ec5e625`, the row shift registered one cycle later for timing, and `db0156a`, the shifts declared packed for sign-off's RTL reader). Before that the partition RTL last changed at `62afc48` (its reset is registered at the edge), and the top four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
 
-The outlines of floorplan revision 2 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 10 (`make utilization`):
+The outlines of floorplan revision 2.1 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 20 (`make check-floorplan-partition`, and the same check on a trial floorplan of the top):
 
 | level | cells | SRAMs | core | utilization | target |
 |---|---|---|---|---|---|
-| partition | 9,448.1 um2 | 2,106.7 um2 | 227.016 x 93.150 um | 54.6% | 54% |
-| top | 4,535.0 um2 | 22,344 um2 | 472.284 x 294.300 um, 51,622 um2 beside the partitions | 52.1% | 52% |
+| partition | 9,741.6 um2 | 2,106.7 um2 | 229.176 x 94.230 um | 54.9% | 54% |
+| top | 4,697 um2 | 22,344 um2 | 475.200 x 296.190 um, 51,556 um2 beside the partitions | 52.4% | 52% |
 
 The plan's size is corrected to the measured one: about 70,000 cells a partition and 32,000 at the top, against the estimates of 26,000 and 14,000 (doc/plan.rst, Sizes).
 

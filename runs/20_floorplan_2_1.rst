@@ -68,6 +68,14 @@ The top was floorplanned and placed in a separate build folder on views of the n
 
 The trial top's placed timing on those views was +25.5 ps with ideal clocks.
 
+The flat timing sessions (``scripts/sta_sessions.py --placed``, function at SS only) ran on the trial's two placed databases, the first real session for the regional gates' enable figure of commit ``7c8a814``. ``scripts/flat_timing.py`` printed it for all four gates:
+
+.. code-block:: text
+
+   func   slow   gate enable setup (ps): u_eq_gate0 623.1, u_eq_gate1 619.4, u_eq_gate2 629.8, u_eq_gate3 630.3
+
+These are placement figures with ideal clocks, not the routed figure that the specification asks for. The same trial read -0.8 ps of flat setup at ``u_softbit_collector/soft_last`` with ideal clocks.
+
 The sixth ECO round
 -------------------
 

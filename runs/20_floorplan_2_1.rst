@@ -76,6 +76,8 @@ The flat timing sessions (``scripts/sta_sessions.py --placed``, function at SS o
 
 These are placement figures with ideal clocks, not the routed figure that the specification asks for. The same trial read -0.8 ps of flat setup at ``u_softbit_collector/soft_last`` with ideal clocks.
 
+The trial went on through the top's tree and global routes, and its trunk and balancing scripts ran in the new outline, but its timing says nothing of the real top: setup read -1,342.8 ps at ``u_softbit_collector/soft_data[12]`` after the tree, from ``u_partition2/result_valid``, because a partition without its own tree presents all its flops' clock pins at ``eq_clk`` (2,363.7 fF on ``u_eq_gate2``, 4,063.6 ps of slew). It was stopped in the repair stage.
+
 The sixth ECO round
 -------------------
 

@@ -52,12 +52,47 @@ grt-partition: cts-partition
 	$(call flow_stage,eq_partition,grt,grt,eq_partition/cts,5_1_grt.odb 5_1_grt.sdc,$(STAMP_CLEAR_GRT) $(PARTITION_VIEW_FILES),do-5_1_grt)
 
 route-partition: grt-partition
-	$(call flow_stage,eq_partition,route,route,eq_partition/grt,5_route.odb 5_route.sdc,$(STAMP_CLEAR_ROUTE) $(PARTITION_VIEW_FILES),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,eq_partition,route,route,eq_partition/grt,5_2_route.odb,$(STAMP_CLEAR_ROUTE) $(PARTITION_VIEW_FILES),do-5_2_route)
 
-# The GDS is merged in a stage of its own, so that a level's recorded
-# sign-off keeps its GDS while the stages before it stand.
-final-partition: route-partition
-	$(call flow_stage,eq_partition,finish,final,eq_partition/route,6_final.odb 6_final.v 6_final.sdc 6_final.def,6_* $(PARTITION_VIEW_FILES),do-finish)
+# SLEW ON THE ROUTED PARTITION
+# Slew and capacitance are repaired on the extracted routes, and the design
+# is routed again (flow/eq_partition/eco_slew.tcl). Keeping the wires of the
+# unchanged nets, as the top's rounds do, stopped the detailed router in its
+# first pass on run 20 with DRT-1231 at the scan enable pin of an unchanged
+# flop far from every changed cell, so every signal net is routed again. The routed
+# database is kept as 5_2_route_pre_eco.odb, which only a new run of the
+# routing stage removes, and the result takes the stage's name, so that
+# fill and finish continue from it.
+PARTITION_ECO_SCRIPTS := flow/eq_partition/eco_slew.tcl $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl eco_reroute.tcl)
+PARTITION_ECO_RUN      = $(ORFS) DESIGN_CONFIG=$(PARTITION_CONFIG) RUN_SCRIPT=$(abspath $(1)) \
+                         RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) $(2) run
+
+.PHONY: eco-partition partition-eco-steps
+
+eco-partition: route-partition
+	$(STAMP_RUN) $(STAMP_DIR)/eq_partition/eco.json --stage eq_partition/eco --config flow/eq_partition/config.mk \
+	  $(addprefix --file ,$(PARTITION_ECO_SCRIPTS)) --value FLOW_THREADS=$(FLOW_THREADS) \
+	  --after $(STAMP_DIR)/eq_partition/route.json --result $(PARTITION_RESULTS)/5_2_route_eco.odb \
+	  $(foreach removed,5_2_route_eco* $(STAMP_CLEAR_FINISH) $(PARTITION_VIEW_FILES),--clear '$(PARTITION_RESULTS)/$(removed)') \
+	  -- $(MAKE) --no-print-directory partition-eco-steps
+
+partition-eco-steps:
+	if [ ! -f $(PARTITION_RESULTS)/5_2_route_pre_eco.odb ]; then \
+	  cp $(PARTITION_RESULTS)/5_2_route.odb $(PARTITION_RESULTS)/5_2_route_pre_eco.odb; \
+	fi
+	$(call PARTITION_ECO_RUN,flow/urbanax_eq/eco_extract.tcl,ECO_INPUT=$(PARTITION_RESULTS)/5_2_route_pre_eco.odb \
+	  ECO_SPEF=$(PARTITION_RESULTS)/5_2_route_eco_input.spef)
+	$(call PARTITION_ECO_RUN,flow/eq_partition/eco_slew.tcl,ECO_INPUT=$(PARTITION_RESULTS)/5_2_route_pre_eco.odb \
+	  ECO_SPEF=$(PARTITION_RESULTS)/5_2_route_eco_input.spef ECO_OUTPUT=$(PARTITION_RESULTS)/5_2_route_eco_repair.odb)
+	$(call PARTITION_ECO_RUN,flow/urbanax_eq/eco_reroute.tcl,ECO_INPUT=$(PARTITION_RESULTS)/5_2_route_eco_repair.odb \
+	  ECO_OUTPUT=$(PARTITION_RESULTS)/5_2_route_eco.odb ECO_KEEP_WIRES=0 \
+	  ECO_NET_LISTS=$(PARTITION_RESULTS)/5_2_route_eco_repair.nets)
+	cp $(PARTITION_RESULTS)/5_2_route_eco.odb $(PARTITION_RESULTS)/5_2_route.odb
+
+# Fill follows the ECO. The GDS is merged in a stage of its own, so that a
+# level's recorded sign-off keeps its GDS while the stages before it stand.
+final-partition: eco-partition
+	$(call flow_stage,eq_partition,finish,route final,eq_partition/eco,6_final.odb 6_final.v 6_final.sdc 6_final.def,$(STAMP_CLEAR_FINISH) $(PARTITION_VIEW_FILES),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call flow_stage,eq_partition,gds,final,eq_partition/finish,6_final.gds,$(STAMP_CLEAR_GDS),-o $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds)
 
 abstract-partition: $(if $(filter 6_final,$(PARTITION_VIEW_STAGE)),final-partition,place-partition)

@@ -97,3 +97,17 @@ The partition's placement, tree and global routes on the new core:
      - setup +111.2 ps, hold +1.7 ps
    * - tree and global routes, after the repair
      - setup +56.85 ps, hold +19.80 ps
+   * - detailed routing
+     - 94.5 min at twelve threads beside CI and the trial top, 27.1 GB; 0 violations
+
+``signoff run --record`` on the routed partition (commit ``27252b6``) failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 267 s
+           fail slew/func/SS: 4 pins over; worst u_bank/_4113_/A 0.3473 ns (at most 0.32), u_bank/_6720_/C 0.3409 ns (at most 0.32)
+           fail slew/func/FF: 11 pins over; worst u_channel/_7118_/B 0.3258 ns (at most 0.32), u_channel/_7119_/B 0.3257 ns (at most 0.32)
+   figures: ... die_area_um2=22298 core_area_um2=21595 cell_area_um2=10166 wire_length_um=3.6148e+05 power_mw=10.061 period_ns=1.1111 setup_slack_ns=0.056258 hold_slack_ns=0.011611 ...
+   SIGNOFF FAIL eq_partition (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 19's partition, in the smaller core, had passed ``electrical``. The stock flow repairs slew on placement and global-route estimates without a margin, so a net that it leaves just under the limit can end over it on its routed wires. The metric bank's four pins sit on one net, ``u_bank/_4112_/Y``, which drives three loads. The partition now has an ECO stage on its routed database, as the top has (``make eco-partition``, ``flow/eq_partition/eco_slew.tcl``): extraction in a session of its own, ``repair_design`` at SS and FF on the extracted routes with 10% of slew and capacitance margin, legalization of the changed cells, and the changed nets routed again by the top's ``eco_reroute.tcl``. Fill and finish follow it. On run 20's routes the session read 4 pins over at SS, inserted 4 buffers on 3 nets and resized one cell, and read no pin over afterwards; setup stayed at +56.26 ps.

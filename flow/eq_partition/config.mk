@@ -46,3 +46,9 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_place.tcl
 # limit.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 40 \
                   -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ECO ON THE ROUTED DATABASE
+# Slew and capacitance are repaired on the extracted routes to 10% inside
+# their limits (eco_slew.tcl).
+export ECO_SLEW_MARGIN_PCT = 10
+export ECO_CAP_MARGIN_PCT  = 10

@@ -118,6 +118,8 @@ export ECO_SHIFT_HOLD_MARGIN_PS = 30
 export ECO_HOLD_MARGIN_PS       = 20
 export ECO_SETUP_MARGIN_PS      = 5
 export ECO_SLEW_MARGIN_PCT      = 10
+# Global routing in the ECO sessions sees the partitions' abstract only
+export ECO_GRT_TCL              = $(LEVEL_DIR)/grt_partitions.tcl
 # The strongest hold cell only, since HB1xp67 on a long wire broke the slew
 # limit on run 11.
 export ECO_HOLD_CELLS           = HB4xp67_ASAP7_75t_*

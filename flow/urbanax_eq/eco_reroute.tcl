@@ -42,7 +42,7 @@ proc eco_nets_without_guides {block} {
 # the detailed router, which passes over the whole die, is not run.
 if {[dict size $nets]} {
   source $::env(FASTROUTE_TCL)
-  source $::env(PROJECT_DIR)/flow/urbanax_eq/grt_partitions.tcl
+  source_env_var_if_exists ECO_GRT_TCL
   if {$::env(ECO_KEEP_WIRES)} {
     # Reconnecting their pins marks the changed nets for the incremental
     # global router. It takes only nets that it knows, and a net made by an

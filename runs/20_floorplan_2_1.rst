@@ -111,3 +111,16 @@ The partition's placement, tree and global routes on the new core:
    SIGNOFF FAIL eq_partition (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Run 19's partition, in the smaller core, had passed ``electrical``. The stock flow repairs slew on placement and global-route estimates without a margin, so a net that it leaves just under the limit can end over it on its routed wires. The metric bank's four pins sit on one net, ``u_bank/_4112_/Y``, which drives three loads. The partition now has an ECO stage on its routed database, as the top has (``make eco-partition``, ``flow/eq_partition/eco_slew.tcl``): extraction in a session of its own, ``repair_design`` at SS and FF on the extracted routes with 10% of slew and capacitance margin, legalization of the changed cells, and the changed nets routed again by the top's ``eco_reroute.tcl``. Fill and finish follow it. On run 20's routes the session read 4 pins over at SS, inserted 4 buffers on 3 nets and resized one cell, and read no pin over afterwards; setup stayed at +56.26 ps.
+
+The first reroute kept the unchanged nets' wires, as the top's rounds do. It stopped at 70% of the detailed router's first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_whitener/g_white_tap\[1\].column\[81\]$_DFF_P_/SE does not have access point
+
+The flop, its net and every cell within 3 um were unchanged, and the nearest changed cell is about 30 um away, so the cause was not found. The stage now routes every signal net again. That reroute (commit ``bb32f4c``) was still running when the session ended. The partition's sign-off, the top on the repaired partition and the top's own checks did not run in this run.
+
+Top
+---
+
+Before the slew failure was known, ``make final-top`` built the top on the partition's pre-ECO views through placement, the tree and balanced global routes. The balanced global routes read -98.0 ps of setup at SS (run 19: -179.8 ps). The run was stopped in the repair stage, because the repaired partition changes its views.

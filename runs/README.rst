@@ -250,12 +250,12 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``19_rtl_mends.rst``
    * - 20
      - ``eq_partition`` and ``urbanax_eq`` in floorplan revision 2.1 (commit ``9eb6608``), with run 19's synthesized partition
-     - partition in detailed routing; top placed in a trial folder on views from the partition's placement
-     - partition +56.85 on the repaired global routes; trial top +25.5 placed (ideal clocks)
+     - partition routed, sign-off failed on slew (15 pins), slew ECO's reroute cut by the end of the session; top to global routes on pre-ECO views
+     - partition +56.3 at sign-off (before the ECO); top -98.0 on balanced global routes
      - 0
-     - partition +19.80 on the global routes
+     - partition +11.6 at sign-off
      - not read
-     - not routed
+     - partition router 0
      - 73,768 (partition)
-     - not recorded
+     - 10,166 (partition)
      - ``20_floorplan_2_1.rst``

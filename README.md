@@ -49,7 +49,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **The mended RTL is not yet laid out and signed off** (runs/19_rtl_mends.rst). Run 19 built the partition from an empty build folder at twelve flow threads: setup +40.2 ps and hold +15.2 ps at sign-off, router and DRC clean, LVS, scan shift and the four-state simulation pass; its first `signoff run` failed `record` (the figures moved with the RTL) and `rtl` (an unpacked array that the RTL reader could not map, fixed by `db0156a` without a change to the netlist), and a run with `--record` after that fix gave SIGNOFF PASS with 28 checks, `record` left out as a recording run does. The top reached detailed routing: on its global routes the repair stage took setup from -179.8 to +22.8 ps at SS, shift hold to -4.74 ps and hold at FF to +7.51 ps. Its ECO rounds, GDS and sign-off, and the project's own checks on it (flat timing with the regional gate enables' setup, the clock report, idle power, scan shift at the top), are still to run, so the release's figures in the table below stand for release 1.1's RTL only.
+- **The mended RTL is not yet laid out and signed off** (runs/20_floorplan_2_1.rst, runs/19_rtl_mends.rst). Run 20 routed the partition in floorplan revision 2.1 (0 router violations). Its `signoff run --record` failed `electrical` only, on slew: 4 pins over 0.32 ns at SS (worst 0.347 ns) and 11 at FF (worst 0.326 ns). Setup was +56.3 ps and hold +11.6 ps, and the other 27 checks passed. The partition's new slew ECO stage (commit `bb32f4c`) repaired them on the extracted routes, with no pin over afterwards. Its first reroute, which kept the unchanged nets' wires, stopped with DRT-1231. The reroute of every net that replaced it was still running when the session ended, so the partition is not signed off. The top was placed and globally routed once on the partition's pre-ECO views (balanced global routes: setup -98.0 ps, run 19 -179.8 ps) and then stopped. It must be built again on the repaired partition. Its ECO rounds, GDS and sign-off, and the project's own checks on it, have not run. These are flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The figures in the table below are therefore still those of release 1.1's RTL.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
 - **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), and its sixth round read +67.70 ps and added no delay cell, so that round has left the flow (Since release 1.1).

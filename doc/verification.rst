@@ -110,7 +110,7 @@ The bench generates ``core_clk`` (period from ``+period_ns``, 1.1111 ns) and ``d
 
 Inputs change on falling edges and outputs are sampled on rising edges. ``lite_clk_out`` comes from a divider register, so in simulation its edge arrives after the registers that it clocks have already changed. We therefore take the lite edges on the ``core_clk`` edges at which the divider rises, and drive the AXI inputs on the falling ``core_clk`` edge after a lite edge.
 
-Resets fall asynchronously and are held for exactly their minimum low time: two ``dfe_clk`` periods for ``core_rst_n`` and ``dfe_rst_n`` and two ``lite_clk`` periods for ``lite_rst_n``. A sample is taken as lost when it meets the reset or one of the two ``dfe_clk`` edges after the port rises. The first sample after a reset is offered at the third edge and must be taken. A sample that is still between the port and the ingest unit when a reset falls may be lost, so no run depends on one. Outputs are judged only once a reset has acted, so gate-level runs from a random state are judged correctly.
+Resets fall asynchronously and are held for exactly their minimum low time: two ``dfe_clk`` periods for ``core_rst_n`` and ``dfe_rst_n`` and two ``lite_clk`` periods for ``lite_rst_n``. The one exception is the second part of ``reset_core``, which holds ``dfe_rst_n`` low while it stops ``dfe_clk``. The port and the bench's copy stop together after a falling edge and start again with a rising edge. A sample is taken as lost when it meets the reset or one of the two ``dfe_clk`` edges after the port rises. The first sample after a reset is offered at the third edge and must be taken. A sample that is still between the port and the ingest unit when a reset falls may be lost, so no run depends on one. Outputs are judged only once a reset has acted, so gate-level runs from a random state are judged correctly.
 
 Runs
 ----
@@ -130,8 +130,8 @@ Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms
      - one 157-symbol timeslot on all 16 carriers at the full rate, every enable 0
      - no word leaves the DUT, ``BURSTS_QUEUED`` and the other counters stay 0, ``STATUS`` idle
    * - ``reset_core``
-     - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle. Then four bursts complete and a second core reset falls at symbol 25 of the next timeslot (about 3.3 us later), while the four partitions still work on them, followed by one clean timeslot.
-     - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1. Before the second reset ``STATUS`` shows four busy partitions and no queue, and none of their results has left. Those bursts never appear, and the four bursts of the clean timeslot are correct.
+     - results held on the port by ``soft_ready``, core reset at symbol 100 of the next timeslot, a read of ``CARRIER[2]`` accepted before it and taken during it, a whole read during it, carrier 4 offering (0, 0) in its first cycle. Then four bursts complete and a second core reset falls at symbol 25 of the next timeslot (about 3.3 us later), while the four partitions still work on them, followed by one clean timeslot. In a second part, run twice after all three resets, 7 samples (12 the second time) move the FIFO pointers on and the front end goes quiet. Three edges later ``dfe_rst_n`` falls, three edges after that ``dfe_clk`` stops low, and a core reset of 32.55 ns comes and goes while it is stopped. ``dfe_clk`` then runs for two periods before ``dfe_rst_n`` rises, and one whole window of carrier 3 follows.
+     - ``soft_valid`` falls with the reset, the held bursts never appear, both reads return the register values, ``lite_clk_out`` keeps running, the next timeslot reports timeslot 1. Before the second reset ``STATUS`` shows four busy partitions and no queue, and none of their results has left. Those bursts never appear, and the four bursts of the clean timeslot are correct. In the second part ``SAMPLES_DISCARDED`` reads 0 both 200 ``core_clk`` cycles after the core reset and after the window, ``BURSTS_QUEUED`` is 1, ``WINDOWS_DROPPED`` is 0 and the burst matches the model.
    * - ``reset_dfe``
      - front-end reset at symbol 5 with the previous timeslot's bursts pending, timeslot restarted at symbol 0 on the third edge after it, carrier 4 offering (0, 0) in its first cycle, carrier 5 going on with its next tags after the reset. Then, after all three resets, open windows across a front-end reset: carriers 0 to 3 stop at symbols 19, 55, 87 and 119 and disabled carrier 6 at symbol 40, then three quiet ``dfe_clk`` cycles and a front-end reset of 32.55 ns. Carriers 4 and 5 each offer one sample while it is low. Every carrier goes on with its next tag from the third edge after the reset rises.
      - pending bursts arrive unchanged, each open window is counted once, including the one of carrier 5. In the second part the four open windows survive the reset and their bursts arrive and match the model, ``BURSTS_QUEUED`` is 4, ``WINDOWS_DROPPED`` is 2 (carriers 4 and 5 only), the disabled window is neither queued nor counted
@@ -175,6 +175,10 @@ Cases added with the fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second part of ``reset_dfe`` and the interferer part of ``backpressure`` failed on the RTL before the fixes of the front-end reset and of the factor (``BURSTS_QUEUED`` 0 instead of 4, ``WINDOWS_DROPPED`` 7 instead of 2, no burst; 133 of 928 decided bits wrong, the same with ``BM_UNITS`` at 3, 4, 5 and 6), and pass on the current RTL. The bench has at most 12 runs, so both are parts of existing runs.
+
+The second part of ``reset_core`` fails on the RTL of this revision. With ``dfe_clk`` stopped the core reset sets back only the read pointer, and the read side then discards the entries between the two pointers as if a front-end reset had removed them. ``SAMPLES_DISCARDED`` reads 7 and 12 while the clock is stopped and 16 after it restarts, although no sample met a reset. The burst itself arrives intact and the other counters are right.
+
+Verilator starts every register and memory at 0 unless a run is given ``+verilator+rand+reset+2`` (the bench is built with Verilator's default ``--x-initial unique``), so the FIFO storage is 0 at power-up in the usual runs. The second part of ``reset_core`` comes after the first, which has written every FIFO entry with an earlier sample, so the entries that a wrong read would take are not 0. ``BENCH_ARGS=+verilator+rand+reset+2`` starts every run from random register and memory contents instead.
 
 A ``CONTROL`` clear presented with a counter read passes in zero-delay simulation in function whatever the order of the clear and the read, because the lite registers are evaluated after the core registers of the same edge. The ``test_mode`` run presents one in test mode, where every core edge is a lite edge and simulation takes the order of silicon. It failed on the RTL before the counters' lite copies (read of ``BURSTS_QUEUED`` returned 1, expected 0) and passes on the current RTL.
 

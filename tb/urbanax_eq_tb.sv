@@ -213,9 +213,12 @@ module urbanax_eq_tb;
     end
   end
 
+  bit dfe_stopped = 1'b0;   // dfe_clk held low at the port from its next falling edge
+
   initial begin : dfe_clock
     #(DFE_FIRST_EDGE_NS);
     forever begin
+      wait (!dfe_stopped);
       dfe_clk_pin = 1'b1;
       if (!scan_timing) dfe_clk = 1'b1;
       #(DFE_PERIOD_NS / 2.0);
@@ -2187,6 +2190,65 @@ module urbanax_eq_tb;
     check_register(STATUS_ADDRESS, STATUS_IDLE, "STATUS after the front-end reset with open windows");
   endtask
 
+  // RUN: CORE RESET WITH DFE_CLK STOPPED
+  // The FIFO is left empty with both pointers at the given count. dfe_rst_n falls, dfe_clk stops
+  // low, and a core reset then sets back only the read pointer. Nothing may be read or counted
+  // from the FIFO, neither while the clock stays stopped nor once it runs again.
+  task automatic check_stopped_dfe_clock(int samples);
+    int group;
+    int bursts_before;
+    string where = $sformatf("(FIFO pointers at %0d)", samples);
+
+    start_run(60000.0);
+    bursts_before = expected_bursts.size();
+    group = open_group(16'h0008);
+    update_training(16'h0008);
+
+    // Pointers moved on, front end quiet
+    for (int i = 0; i < samples; i++) queue_sample(9, 140 + i / 2, i % 2, -1, -1);
+    wait_front_end_drained();
+
+    // Front-end reset, then dfe_clk stopped after three more edges
+    #5.0;
+    dfe_rst_n = 1'b0;
+    repeat (3) @(posedge dfe_clk);
+    dfe_stopped = 1'b1;
+    @(negedge dfe_clk_pin);
+    #(DFE_PERIOD_NS);
+
+    // Core reset of the minimum length while the clock stays stopped
+    pulse_resets(CORE_RESET, 0.0);
+    repeat (202) @(posedge core_clk);
+    if (dfe_clk_pin !== 1'b0 || dfe_rst_n !== 1'b0) fail("bench: dfe_clk or dfe_rst_n moved before the read");
+    check_register(SAMPLES_DISCARDED_ADDRESS, 32'h0, {"SAMPLES_DISCARDED with dfe_clk stopped ", where});
+
+    // dfe_clk runs two periods under the reset before it is released
+    dfe_stopped = 1'b0;
+    repeat (2) @(posedge dfe_clk);
+    #5.0;
+    dfe_rst_n = 1'b1;
+    repeat (3) @(posedge dfe_clk);
+
+    // One whole window of carrier 3
+    send_symbols(group, 16'h0008, 0, WINDOW_SYMBOLS - 1, 1'b1);
+    wait_front_end_drained();
+    wait_delivered(40000.0);
+    if (expected_bursts.size() - bursts_before != 1 || model_queued != 1 || model_dropped != 0)
+      fail($sformatf("bench: the ingest model expects %0d bursts and %0d broken windows, not 1 and 0",
+                     expected_bursts.size() - bursts_before, model_dropped));
+    check_register(SAMPLES_DISCARDED_ADDRESS, 32'h0, {"SAMPLES_DISCARDED after dfe_clk restarted ", where});
+    check_register(BURSTS_QUEUED_ADDRESS, 32'h1, {"BURSTS_QUEUED after dfe_clk restarted ", where});
+    check_register(WINDOWS_DROPPED_ADDRESS, 32'h0, {"WINDOWS_DROPPED after dfe_clk restarted ", where});
+    check_counters();
+    check_register(STATUS_ADDRESS, STATUS_IDLE, {"STATUS after dfe_clk restarted ", where});
+  endtask
+
+  // Seven entries leave one Gray bit set, twelve leave two and the wrap bit
+  task automatic run_reset_stopped_clock();
+    check_stopped_dfe_clock(7);
+    check_stopped_dfe_clock(12);
+  endtask
+
   // RUN: COMBINING UNDER A STRONG INTERFERER
   // Eight bursts at 0 dB SIR and 45 dB SNR, one a carrier, judged against the bits sent
   task automatic run_interferer();
@@ -2266,6 +2328,7 @@ module urbanax_eq_tb;
     #0.01;
     if (selected("reset_core")) begin
       run_reset_core();
+      run_reset_stopped_clock();
       finish_run();
     end
   end

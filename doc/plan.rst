@@ -293,7 +293,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
 
 The front-end FIFO is cleared on both sides when either ``dfe_rst_n`` or ``core_rst_n`` is asserted. The write side stops writing while the ``dfe_clk`` synchronizer of either reset is asserted. The read side is cleared while the core reset is asserted, and also while the write side's clear, brought into ``core_clk`` by a synchronizer with an asynchronous set, is asserted. The read side therefore leaves reset only two core edges after the write side has been cleared at a ``dfe_clk`` edge and has left reset, so no stale entry is read. A stopped ``dfe_clk`` keeps the read side cleared.
 
-Only the core reset sets the two pointers back to 0, on each side through its own synchronizer. Its minimum low time keeps the read pointer in reset until the write pointer has settled at 0, so the Gray pointers can never jump by more than one code. A front-end reset keeps the pointers. While its clear is asserted, the read side steps through the entries still in the FIFO and discards them, one a core cycle and at most eight, and the ingest unit marks each discarded sample's carrier as having lost a sample. Samples that the write side discards while it is cleared mark their carriers in a 16-bit field that travels with the next entry, as their count does. A marked carrier breaks its open window with its next sample, and no other carrier is affected.
+Only the core reset sets the two pointers back to 0, on each side through its own synchronizer. After a core reset the read pointer stays at 0, and the read side neither reads nor discards, until it sees the write side's clear released. The write pointer has been set to 0 by then at a ``dfe_clk`` edge, so the Gray pointers never jump by more than one code and no entry from before the reset is read or counted, whether or not ``dfe_clk`` ran during the core reset. A front-end reset keeps the pointers. While its clear is asserted, the read side steps through the entries still in the FIFO and discards them, one a core cycle and at most eight, and the ingest unit marks each discarded sample's carrier as having lost a sample. Samples that the write side discards while it is cleared mark their carriers in a 16-bit field that travels with the next entry, as their count does. A marked carrier breaks its open window with its next sample, and no other carrier is affected.
 
 The minimum low time of a reset lets the slowest clock that it clears see one edge while it is held:
 

@@ -86,14 +86,29 @@ module sample_fifo #(
   // through every entry still held, offering each with read_discard, so that
   // the pointers never jump and the reader learns what was lost. Only the
   // pointer resets set them back to 0.
+  //
+  // After its pointer reset the read side stays at 0 until the clear is
+  // released, because only then has the write side taken its own reset. A
+  // stopped write clock leaves the write pointer where it was, and reading
+  // or discarding against it would count entries that were never lost.
+  logic read_held;
+
+  always_ff @(posedge read_clock) begin
+    if (!read_reset_n) begin
+      read_held <= 1'b1;
+    end else if (read_clear_n) begin
+      read_held <= 1'b0;
+    end
+  end
+
   assign read_pending = read_gray != write_gray_read_side;
-  assign read_valid = read_clear_n & read_pending;
-  assign read_discard = read_reset_n & ~read_clear_n & read_pending;
+  assign read_valid = read_clear_n & ~read_held & read_pending;
+  assign read_discard = read_reset_n & ~read_held & ~read_clear_n & read_pending;
   assign read_enable = (read_pop & read_valid) | read_discard;
   assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clock) begin
-    if (!read_reset_n) begin
+    if (!read_reset_n || read_held) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_enable) begin

@@ -115,7 +115,7 @@ Resets fall asynchronously and are held for exactly their minimum low time: two 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All runs together simulate about 1.67 ms, which took 31 s of processor time on the RTL in our last full run.
+Each run is selected by ``+test=NAME``. All runs together simulate about 1.72 ms. In our last full run on the RTL, ``tb/run_bench.sh`` timed them at 42 s together, after a build of about 75 s.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ Cases added with the fixes
 
 The second part of ``reset_dfe`` and the interferer part of ``backpressure`` failed on the RTL before the fixes of the front-end reset and of the factor (``BURSTS_QUEUED`` 0 instead of 4, ``WINDOWS_DROPPED`` 7 instead of 2, no burst; 133 of 928 decided bits wrong, the same with ``BM_UNITS`` at 3, 4, 5 and 6), and pass on the current RTL. The bench has at most 12 runs, so both are parts of existing runs.
 
-The second part of ``reset_core`` fails on the RTL of this revision. With ``dfe_clk`` stopped the core reset sets back only the read pointer, and the read side then discards the entries between the two pointers as if a front-end reset had removed them. ``SAMPLES_DISCARDED`` reads 7 and 12 while the clock is stopped and 16 after it restarts, although no sample met a reset. The burst itself arrives intact and the other counters are right.
+The second part of ``reset_core`` failed on the RTL before the fix of the FIFO's read side after a core reset. With ``dfe_clk`` stopped the core reset set back only the read pointer, and the read side then discarded the entries between the two pointers as if a front-end reset had removed them. ``SAMPLES_DISCARDED`` read 7 and 12 while the clock was stopped and 16 after it restarted, although no sample met a reset, while the burst and the other counters were right. It passes on the current RTL, also with random power-up contents.
 
 Verilator starts every register and memory at 0 unless a run is given ``+verilator+rand+reset+2`` (the bench is built with Verilator's default ``--x-initial unique``), so the FIFO storage is 0 at power-up in the usual runs. The second part of ``reset_core`` comes after the first, which has written every FIFO entry with an earlier sample, so the entries that a wrong read would take are not 0. ``BENCH_ARGS=+verilator+rand+reset+2`` starts every run from random register and memory contents instead.
 

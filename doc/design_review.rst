@@ -80,8 +80,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - 14
      - A core reset of 8 cycles between two ``dfe_clk`` edges released the read side while the write pointer still held 5, so five stale samples were read and the write pointer then jumped by three Gray bits. A stopped ``dfe_clk`` gave the same fault.
      - serious
-     - The read side stays cleared until the write side's clear, synchronized into ``core_clk``, has been released. Each reset's minimum low time is counted in the slowest clock that it clears.
-     - ``test=reset_sweep``, ``test=reset_core``
+     - The read side stays cleared until the write side's clear, synchronized into ``core_clk``, has been released. Each reset's minimum low time is counted in the slowest clock that it clears. After a core reset the read pointer stays at 0 and nothing is read or discarded until that release, so that a write pointer left in place by a stopped ``dfe_clk`` is never compared against.
+     - ``test=reset_sweep``, ``test=reset_core`` (its second part stops ``dfe_clk`` during the core reset)
    * - 15
      - Full load was undefined. Against the workload average the partitions are busy at most 35% of the time, so the 15% idle limit could not be met by any gating.
      - moderate

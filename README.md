@@ -37,6 +37,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 - **Front-end reset** (commit `c60ae1d`, review row 38). A front-end reset broke every open window, because the ingest unit marked every carrier as interrupted whenever the FIFO's read side was cleared. Only carriers that lost a sample are marked now: the write side collects the carriers of the samples it discards in a field that travels with the next FIFO entry, and a front-end reset keeps the FIFO's pointers while the read side discards the entries still held, one a cycle. The second part of the bench's `test=reset_dfe` (open windows across a front-end reset) fails on the RTL before the commit (`BURSTS_QUEUED` 0 against 4, `WINDOWS_DROPPED` 7 against 2) and passes after it.
 - **Counter and status reads** (commit `e37840d`, review row 39). A counter read presented with a `CONTROL` clear returned the old count in silicon, where a lite register takes the value of the core edge before its own, while RTL simulation returned 0. The register file now reads core copies that load only at the core edge in the middle of a lite cycle, and the clear acts one core period before the lite edge at which `axi_bvalid` rises. In test mode every core edge is a lite edge and RTL simulation takes the silicon order, so the bench's `test=test_mode` presents a clear and a read together there; it fails on the RTL before the commit and passes after it.
+- **Core reset with `dfe_clk` stopped** (commit `a7b9020`, review row 14). Since the front-end reset mend, only the core reset sets the FIFO's pointers to 0, each side on its own clock, and the read side discards the entries between the pointers while the write side is cleared. With `dfe_clk` stopped during a core reset the write pointer kept its place while the read pointer went to 0, so `SAMPLES_DISCARDED` counted entries that were never lost (7 with the pointers at 7), and 16 more once `dfe_clk` ran again. After its pointer reset the read side now holds at 0, reading and discarding nothing, until it sees the write side's clear released. The second part of the bench's `test=reset_core` (pointers at 7 and at 12, `dfe_clk` stopped under `dfe_rst_n`, then a core reset) fails on the RTL before the commit (7 and 16, 12 and 16) and passes after it.
 - **Combining under a strong interferer** (commits `e12d93a` to `4d13d1c`; *Urbanax-EQ specification*, LDL factor, inverse and weights, Interferer-to-noise range, Whitening gain). With `L` rounded to Q12 inside the factor, `d` lost the noise once an interferer was about 33 dB above it, and eight bursts at 45 dB SNR and 0 dB SIR decoded with 133 of 928 bits wrong. The factor now forms each update term from unrounded products with one rounding, `L` and `M` are in Q10 (to +-32), each whitened row has a right shift that keeps it within the input's range, and the diagonal is loaded with about `R_max / 4096` before the factor. The interferer part of the bench's `test=backpressure` (bursts from tests/make_interferer.py) judges those bursts against the bits sent: 0 wrong, against 133 before. `make model` gives combining no error from 12 to 45 dB SNR at every SIR of its colored interferer. `timeslot_cycles` rose from 30,494 to 32,734 (limit 43,200), and synthesis of the partition gives 73,778 cells against 71,329 (`make synth-partition` at four threads).
 - **Flow threads.** The flow runs at twelve threads, pinned, in place of eight (commit `875e606`).
 - **Floorplan revision 2.1** (commit `9eb6608`, doc/plan.rst, Floorplan). The factor's mend adds about 290 um2 of cells to the partition (9,741.6 against 9,448.1 um2 after synthesis), which put its starting utilization at 56.0% in revision 2's core, outside 54% within a point. The partition's core grows to 4,244 sites by 349 rows (229.176 x 94.230 um, 2.43:1), in a die of 231.336 x 96.390 um (22,298 um2, locked 21,200 to 22,300), where the mended netlist starts at 54.9%. The top's outline follows at 1.6:1 to 477.360 x 298.350 um (142,420 um2, locked 136,400 to 143,400), where its netlist starts at 52.4%, with the band's ends at about 18 um and the horizontal channel at 11.61 um. Both partition figures sit near their limits: the die is 2 um2 under its lock and the utilization 0.1 point inside the tolerance, and no larger core fits the lock at 2.44:1 within 0.01. The floorplan check passes on run 20's placed partition and on a trial floorplan of the top (runs/20_floorplan_2_1.rst). The same check had reported `core_rst_n` misplaced on the top's east edge, where the flow has put it since its synchronizer moved beside the `soft_` ports; it now expects it there.
@@ -85,7 +86,7 @@ Every miss is listed in `signoff/pending`. Run records are in [runs/](runs/READM
 
 ## RTL freeze
 
-The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. Since release 1.1 both levels have changed for three faults, each with a test of the bench that failed before its fix (Since release 1.1, review rows 38 and 39, *Urbanax-EQ specification*, LDL factor): the front-end reset (`c60ae1d`), the counter and status reads (`e37840d`), and the factor with its row shifts and loading (`e12d93a` to `4d13d1c`), with two follow-ups from run 19 that leave the soft bits unchanged (`ec5e625`, the row shift registered one cycle later for timing, and `db0156a`, the shifts declared packed for sign-off's RTL reader). Before that the partition RTL last changed at `62afc48` (its reset is registered at the edge), and the top four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
+The RTL is frozen at commit `3b36055`. After the freeze an RTL change needs a reason from a report, a review or a failing test. Since release 1.1 both levels have changed for four faults, each with a test of the bench that failed before its fix (Since release 1.1, review rows 14, 38 and 39, *Urbanax-EQ specification*, LDL factor): the front-end reset (`c60ae1d`), the FIFO's read side after a core reset with `dfe_clk` stopped (`a7b9020`), the counter and status reads (`e37840d`), and the factor with its row shifts and loading (`e12d93a` to `4d13d1c`), with two follow-ups from run 19 that leave the soft bits unchanged (`ec5e625`, the row shift registered one cycle later for timing, and `db0156a`, the shifts declared packed for sign-off's RTL reader). Before that the partition RTL last changed at `62afc48` (its reset is registered at the edge), and the top four times, each with its reason in doc/design_review.rst or the run records: the lite phase register that replaced the divider's core-side copy (`d2db81c`), the reset synchronizer of the soft_ ports (`d01ba18`), the start of the phase check in simulation (`49c75e0`) and two arrays declared packed so that their netlist bits keep the RTL's indices (`6edc560`, review row 28). Synthesis keeps array registers flat (`--no-implicit-memories`), so sign-off pairs RTL and netlist registers by name. Coverage of lines and branches is above 90% and runs in CI with the bench.
 
 The outlines of floorplan revision 2.1 are fixed in the flow (doc/plan.rst, Floorplan). Utilization under the plan's definition (standard cells plus SRAMs over the core less the partition footprints, at the floorplan with the synthesized netlist) on run 20 (`make check-floorplan-partition`, and the same check on a trial floorplan of the top):
 

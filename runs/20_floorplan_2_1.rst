@@ -118,7 +118,58 @@ The first reroute kept the unchanged nets' wires, as the top's rounds do. It sto
 
    [ERROR DRT-1231] Pin u_whitener/g_white_tap\[1\].column\[81\]$_DFF_P_/SE does not have access point
 
-The flop, its net and every cell within 3 um were unchanged, and the nearest changed cell is about 30 um away, so the cause was not found. The stage now routes every signal net again. That reroute (commit ``bb32f4c``) was still running when the session ended. The partition's sign-off, the top on the repaired partition and the top's own checks did not run in this run.
+The flop, its net and every cell within 3 um were unchanged, and the nearest changed cell is about 30 um away, so the cause was not found. The stage now routes every signal net again (commit ``bb32f4c``). The first such reroute was cut by the end of a session. ``make abstract-partition`` on commit ``563926e`` then ran the stage from its start on the kept routing stage, followed by finish and the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction, slew repair (``eco_slew.tcl``)
+     - 4 buffers on 3 nets and one cell resized; setup +56.26 ps, hold +8.53 ps at FF in the session
+   * - detailed routing of every signal net from its guides
+     - about 100 min at twelve threads, 28.1 GB; 21,990 violations after the first pass, 0 at the end
+   * - fill and finish; GDS; views (three corners, a session each)
+     - 8 min; 30 s; 5 min
+
+``signoff run --record`` on the repaired partition (out folder ``build/signoff/eq_partition_r20eco``, 2,143 s at six jobs) passed, and its figures are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 476 s
+   PASS  slack        36 of 36 items passed, 481 s
+   PASS  clocks       10 of 10 items passed, 1150 s
+   PASS  drc          3 of 3 items passed, 2024 s
+   PASS  mutants      2 of 2 items passed, 2143 s
+   figures: ... cell_area_um2=10166 wire_length_um=3.6141e+05 power_mw=10.061 period_ns=1.1111 setup_slack_ns=0.049903 hold_slack_ns=0.008644 ...
+   SIGNOFF PASS eq_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - after the ECO and the reroute
+   * - worst slew at SS / FF
+     - 0.3473 / 0.3258 ns, 4 and 11 pins over 0.32
+     - 0.2593 / 0.2439 ns, none over
+   * - setup at SS
+     - +56.3 ps
+     - +49.9 ps
+   * - hold, worst corner
+     - +11.6 ps
+     - +8.6 ps
+   * - clock slew at TT
+     - 55.5 ps (60)
+     - 55.6 ps (60)
+   * - IR drop, VDD / VSS
+     - 0.14% / 0.16%
+     - 0.14% / 0.16%
+   * - mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+
+The reroute of every net moved setup by 6.4 ps and hold by 3.0 ps. Clock slew at 55.6 ps is 4.4 ps inside its limit. The picture ``20_partition_routed.jpg`` is of this database (``scripts/layout_image.tcl`` on ``6_final.odb``).
 
 Top
 ---

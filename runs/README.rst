@@ -250,10 +250,10 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``19_rtl_mends.rst``
    * - 20
      - ``eq_partition`` and ``urbanax_eq`` in floorplan revision 2.1 (commit ``9eb6608``), with run 19's synthesized partition
-     - partition routed, sign-off failed on slew (15 pins), slew ECO's reroute cut by the end of the session; top to global routes on pre-ECO views
-     - partition +56.3 at sign-off (before the ECO); top -98.0 on balanced global routes
+     - partition routed, sign-off failed on slew (15 pins); after the slew ECO and a reroute of every net SIGNOFF PASS (28 checks, recorded); top rebuilt on the repaired partition with the mended FIFO read side (commit ``a7b9020``)
+     - partition +49.9 at sign-off (+56.3 before the ECO)
      - 0
-     - partition +11.6 at sign-off
+     - partition +8.6 at sign-off (+11.6 before the ECO)
      - not read
      - partition router 0
      - 73,768 (partition)

@@ -3,18 +3,18 @@ eq_partition,bench_full_load_end_ns,117356
 eq_partition,bench_full_load_start_ns,81558
 eq_partition,bench_interferer_bit_errors,0
 eq_partition,bench_timeslot_cycles,32734
-eq_partition,cell_area_um2,10173.2
-eq_partition,core_area_um2,21146.5
-eq_partition,die_area_um2,21842.8
+eq_partition,cell_area_um2,10166.4
+eq_partition,core_area_um2,21595.3
+eq_partition,die_area_um2,22298.5
 eq_partition,excepted_endpoints,0
 eq_partition,exceptions,1
-eq_partition,hold_slack_ns,0.015152
+eq_partition,hold_slack_ns,0.008644
 eq_partition,period_ns,1.1111
-eq_partition,power_mw,10.067
-eq_partition,setup_slack_ns,0.040223
+eq_partition,power_mw,10.0609
+eq_partition,setup_slack_ns,0.049903
 eq_partition,synth_cells,73768
 eq_partition,timed_endpoints,30548
-eq_partition,wire_length_um,360625
+eq_partition,wire_length_um,361412
 urbanax_eq,bench_full_load_end_ns,114883
 urbanax_eq,bench_full_load_start_ns,81558
 urbanax_eq,bench_idle_end_ns,34996

@@ -128,9 +128,9 @@ The flop, its net and every cell within 3 um were unchanged, and the nearest cha
    * - extraction, slew repair (``eco_slew.tcl``)
      - 4 buffers on 3 nets and one cell resized; setup +56.26 ps, hold +8.53 ps at FF in the session
    * - detailed routing of every signal net from its guides
-     - about 100 min at twelve threads, 28.1 GB; 21,990 violations after the first pass, 0 at the end
+     - 100.5 min at twelve threads, 28.6 GB peak; 21,990 violations after the first pass, 0 at the end
    * - fill and finish; GDS; views (three corners, a session each)
-     - 8 min; 30 s; 5 min
+     - 8 min; 30 s; 3.4 min
 
 ``signoff run --record`` on the repaired partition (out folder ``build/signoff/eq_partition_r20eco``, 2,143 s at six jobs) passed, and its figures are in ``runs/signoff.csv``:
 

@@ -50,7 +50,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **The mended RTL is not yet laid out and signed off** (runs/20_floorplan_2_1.rst, runs/19_rtl_mends.rst). Run 20 routed the partition in floorplan revision 2.1 (0 router violations). Its `signoff run --record` failed `electrical` only, on slew: 4 pins over 0.32 ns at SS (worst 0.347 ns) and 11 at FF (worst 0.326 ns). Setup was +56.3 ps and hold +11.6 ps, and the other 27 checks passed. The partition's new slew ECO stage (commit `bb32f4c`) repaired them on the extracted routes, with no pin over afterwards. Its first reroute, which kept the unchanged nets' wires, stopped with DRT-1231. The reroute of every net that replaced it was still running when the session ended, so the partition is not signed off. The top was placed and globally routed once on the partition's pre-ECO views (balanced global routes: setup -98.0 ps, run 19 -179.8 ps) and then stopped. It must be built again on the repaired partition. Its ECO rounds, GDS and sign-off, and the project's own checks on it, have not run. These are flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The figures in the table below are therefore still those of release 1.1's RTL.
+- **The mended RTL is signed off at the partition, not yet at the top** (runs/20_floorplan_2_1.rst). Run 20 routed the partition in floorplan revision 2.1; its first sign-off failed on slew (15 pins, worst 0.347 ns at SS). The partition's slew ECO stage (commit `bb32f4c`) buffered 3 nets and resized one cell on the extracted routes and routed every net again (0 violations). The recorded `signoff run` of that database gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, worst slew 0.259 ns, clock slew 55.6 ps at TT. The top is being built again on those views, with the FIFO's read side mended (commit `a7b9020`). Its placement, tree and repair on the global routes have run (setup +20.1 ps at SS on the global routes' estimate, hold -13.9 ps at FF and -27.1 ps in shift, which the ECO rounds after routing take on). Its routing, ECO rounds, GDS and sign-off have not ended, nor have the project's own checks on it: flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The top figures in the table below are therefore still those of release 1.1's RTL.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
 - **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), and its sixth round read +67.70 ps and added no delay cell, so that round has left the flow (Since release 1.1).
@@ -67,7 +67,7 @@ Figures are from run 16 (release 1.1): the partition built in that run's build f
 | top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2; revision 2.1 22,298 / 142,420 um2 | run 16, `signoff run` goals; run 20, `make check-floorplan` |
 | utilization, partition / top | 54% / 52% (within a point) | 54.6% / 52.1%; on the mended RTL in revision 2.1 54.9% / 52.4% | run 16, `make utilization`; run 20, `make check-floorplan` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT | run 16, `signoff run` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT. Mended RTL in revision 2.1: SIGNOFF PASS, 28 checks; setup +49.9 ps, hold +8.6 ps, clock slew 55.6 ps at TT, IR drop 0.16% | run 16, `signoff run`; run 20, `signoff run --record` |
 | top setup, both modes, every corner, extracted | 0 ps or better | func +16.5 / +178.3 / +250.0 ps at SS / TT / FF (`soft_ready` to the soft-bit output registers); outputs +106.0 / +299.8 / +395.0 ps; shift +7.04 ns | run 16, `signoff run` |
 | top hold, extracted | 0 ps or better | +18.6 ps, the worst of both modes and three corners (func +49.9 / +35.1 / +20.1 ps at SS / TT / FF, shift +18.6 ps at FF); output hold +21.8 ps at FF | run 16, `signoff run` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; slew 0.3162 ns (0.32), capacitance 21.64 fF (23.04), clock slew 29.4 ps at TT (60), port skew `core_clk` 26.1 ps (55.6) and `lite_clk` 77.3 ps (111.1), DRC and router clean | run 16, `signoff run` |

@@ -175,3 +175,29 @@ Top
 ---
 
 Before the slew failure was known, ``make final-top`` built the top on the partition's pre-ECO views through placement, the tree and balanced global routes. The balanced global routes read -98.0 ps of setup at SS (run 19: -179.8 ps). The run was stopped in the repair stage, because the repaired partition changes its views.
+
+``make final-top`` on commit ``11d4f8e`` then built the top from its floorplan on the repaired partition's views, with the top's RTL of commit ``a7b9020`` (the FIFO's read side held after a core reset); synthesis of that RTL had run on commit ``a7b9020``. The figures are the flow's own, at SS in function unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan, placement
+     - 2 min, 15.4 min
+     - setup +21.2 ps, hold +0.8 ps with ideal clocks
+   * - tree
+     - 4.3 min
+     -
+   * - global routes, balanced
+     - 8.7 min
+     - no overflow (14.4% of resources used); setup -153.0 ps
+   * - repair on the global routes
+     - 13 min
+     - setup +20.09 ps at SS; hold -13.91 ps at FF and -27.07 ps in shift after their steps
+   * - detailed routing and its repair, both corners loaded
+     - 62.0 min
+     - router 0 violations; setup +1.55 ps, hold -63.09 ps as the two-corner session reads them; after its repair -23.43 / -60.67 ps, 119 cells routed again
+
+The routing stage's repair loads both corners, where the generated clocks' latencies mix, and it made setup worse here. The ECO rounds, one corner a session, follow it. Round 1 read shift hold +30.18 ps after its shift step (305 cells), and in function setup -69.70 ps and hold -15.71 ps before its repair and +7.22 / +20.01 ps after it, with 3,358 nets changed.

@@ -200,4 +200,18 @@ Before the slew failure was known, ``make final-top`` built the top on the parti
      - 62.0 min
      - router 0 violations; setup +1.55 ps, hold -63.09 ps as the two-corner session reads them; after its repair -23.43 / -60.67 ps, 119 cells routed again
 
-The routing stage's repair loads both corners, where the generated clocks' latencies mix, and it made setup worse here. The ECO rounds, one corner a session, follow it. Round 1 read shift hold +30.18 ps after its shift step (305 cells), and in function setup -69.70 ps and hold -15.71 ps before its repair and +7.22 / +20.01 ps after it, with 3,358 nets changed.
+The routing stage's repair loads both corners, where the generated clocks' latencies mix, and it made setup worse here. The ECO rounds, one corner a session, follow it. Round 1 read shift hold +30.18 ps after its shift step (305 cells), and in function setup -69.70 ps and hold -15.71 ps before its repair and +7.22 / +20.01 ps after it, with 3,358 nets changed. Round 1 took 39 min with its routing.
+
+Round 2 read round 1's routed result at -81.04 ps of setup at SS. Its setup step took out 69 hold cells that routing had left on setup paths (in the FIFO, the ring write paths and the collector) and reached +20.40 ps; shift hold went from -32.47 to +25.06 ps, hold at FF from -33.16 to +20.16 ps, hold at TT stayed at +23.45 ps, and its last setup step read +27.39 ps, with 1,695 nets to route again. Its five steps took 8 min. The reroute, which keeps the unchanged nets' wires, stopped 41 s into the router's first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ring0/row_data\[208\]$_DFF_P_/SE does not have access point
+
+as the partition's keep-wires reroute had, at an unchanged flop. Since commit ``66e847a`` the top's rounds run the reroute through ``flow/urbanax_eq/eco_reroute_retry.tcl``, which reads such pins from the router's messages, takes out the wires of every net on their cells and runs the router again, at most three times. ``eco_reroute.tcl`` itself is unchanged, because the partition's ECO stage takes it as an input. The round's reroute was then run by hand with the rule's command on the round's own databases, with the same retry written inline in a working copy of ``eco_reroute.tcl``:
+
+.. code-block:: text
+
+   [WARNING FLW-0979] ECO: 1 pins without access, 4 wires taken out, routing again
+
+The second attempt passed pin access and routed on.

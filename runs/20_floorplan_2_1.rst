@@ -214,4 +214,11 @@ as the partition's keep-wires reroute had, at an unchanged flop. Since commit ``
 
    [WARNING FLW-0979] ECO: 1 pins without access, 4 wires taken out, routing again
 
-The second attempt passed pin access and routed on.
+The second attempt passed pin access and finished the router's first pass (3,107 violations), and then stopped at the start of the second pass on another unchanged flop:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ring2/row_data\[162\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0979] ECO: 1 pins without access, 5 wires taken out, routing again
+
+Both pins are on ring row registers. The third attempt was running when the session ended, so round 2 has no result and no stamp, and the next ``make final-top`` runs the round again from its first step. Since a new pin can appear at each attempt, the wrapper now takes out every signal wire after its third attempt and routes the whole design from its guides, as the partition's ECO stage does (``FLW-0980``). That fallback has not yet run.

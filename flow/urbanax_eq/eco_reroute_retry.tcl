@@ -3,9 +3,12 @@
 # unchanged pin that has no access point left (DRT-1231; run 20's second
 # round at u_ring0/row_data[208]$_DFF_P_/SE, far from every changed cell).
 # The wires of every net on that pin's cell are taken out as well, and the
-# router runs again, at most three times. The top's rounds run the reroute
-# through this file, so that eco_reroute.tcl, which the partition's ECO
-# stage shares, stays as that stage ran it.
+# router runs again, at most three times. Run 20's second round met a new
+# pin at each attempt, so after the third every signal wire is taken out and
+# the whole design is routed from its guides, as the partition's ECO does.
+# The top's rounds run the reroute through this file, so that
+# eco_reroute.tcl, which the partition's ECO stage shares, stays as that
+# stage ran it.
 rename detailed_route eco_detailed_route_once
 
 proc detailed_route {args} {
@@ -17,8 +20,22 @@ proc detailed_route {args} {
     set output [utl::teeStringEnd]
     if {!$failed} return
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempts] > 3} {
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
       error $message
+    }
+    if {[incr attempts] > 3} {
+      set cleared 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      utl::warn FLW 980 "ECO: pins without access after $attempts attempts, every signal net ($cleared wires) routed again from its guides"
+      eco_detailed_route_once {*}$args
+      return
     }
 
     # Instance names are kept with their escapes, as the router prints them

@@ -50,7 +50,7 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **The mended RTL is signed off at the partition, not yet at the top** (runs/20_floorplan_2_1.rst). Run 20 routed the partition in floorplan revision 2.1; its first sign-off failed on slew (15 pins, worst 0.347 ns at SS). The partition's slew ECO stage (commit `bb32f4c`) buffered 3 nets and resized one cell on the extracted routes and routed every net again (0 violations). The recorded `signoff run` of that database gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, worst slew 0.259 ns, clock slew 55.6 ps at TT. The top is being built again on those views, with the FIFO's read side mended (commit `a7b9020`). Its placement, tree, repair on the global routes, detailed routing (0 violations) and first ECO round have run. Its second round's own figures are setup +27.39 ps at SS, hold +20.16 ps at FF and shift hold +25.06 ps; the reroute of its nets stopped on a pin without access (DRT-1231), which the rounds now handle by taking out the wires on that cell and routing again (commit `66e847a`). Rounds 3 to 5, GDS and sign-off have not run, nor have the project's own checks on the top: flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The top figures in the table below are therefore still those of release 1.1's RTL.
+- **The mended RTL is signed off at the partition, not yet at the top** (runs/20_floorplan_2_1.rst). Run 20 routed the partition in floorplan revision 2.1; its first sign-off failed on slew (15 pins, worst 0.347 ns at SS). The partition's slew ECO stage (commit `bb32f4c`) buffered 3 nets and resized one cell on the extracted routes and routed every net again (0 violations). The recorded `signoff run` of that database gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, worst slew 0.259 ns, clock slew 55.6 ps at TT. The top is being built again on those views, with the FIFO's read side mended (commit `a7b9020`). Its placement, tree, repair on the global routes, detailed routing (0 violations) and first ECO round have run. Its second round's own figures are setup +27.39 ps at SS, hold +20.16 ps at FF and shift hold +25.06 ps; the reroute of its nets stopped on a pin without access (DRT-1231), and on a second such pin after it was run again by hand with the wires on the first pin's cell taken out. The rounds now take out the wires on each such cell and route again, and after three attempts route every net from its guides (`flow/urbanax_eq/eco_reroute_retry.tcl`); round 2 has no result yet. Rounds 3 to 5, GDS and sign-off have not run, nor have the project's own checks on the top: flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The top figures in the table below are therefore still those of release 1.1's RTL.
 - **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
 - **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
 - **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), and its sixth round read +67.70 ps and added no delay cell, so that round has left the flow (Since release 1.1).

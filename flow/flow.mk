@@ -225,7 +225,7 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPTS) $(T
 # stay as the router wrote them, and only the changed nets are routed again.
 # Both rounds' results take the routing stage's name, so that finish
 # continues from them, and the first round's is kept as 5_2_route_eco1.odb.
-TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl eco_timing.tcl eco_reroute.tcl eco_reroute_retry.tcl)
+TOP_ECO2_SCRIPTS := $(addprefix flow/urbanax_eq/,eco_util.tcl eco_extract.tcl eco_timing.tcl eco_reroute.tcl eco_reroute_guides.tcl)
 TOP_ECO2_STEPS   := setup,slow,1 shift,slow+fast,0 hold,fast,0 hold,typ,0 setup,slow,0
 TOP_ECO2_NAMES   := setup shift hold_fast hold_typ check
 
@@ -252,7 +252,7 @@ endef
 # listed in files $(4)
 define eco_round
 	$(call eco_steps,$(1),$(2),$(3))
-	$(call TOP_ECO_RUN,eco_reroute_retry.tcl,ECO_INPUT=$(2)_check.odb ECO_OUTPUT=$(2)_route.odb ECO_KEEP_WIRES=1 \
+	$(call TOP_ECO_RUN,eco_reroute_guides.tcl,ECO_INPUT=$(2)_check.odb ECO_OUTPUT=$(2)_route.odb ECO_KEEP_WIRES=1 \
 	  ECO_NET_LISTS="$(4) $(foreach name,$(TOP_ECO2_NAMES),$(2)_$(name).nets)")
 endef
 

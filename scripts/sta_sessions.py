@@ -119,10 +119,11 @@ def main():
         return 1
 
     # SESSIONS
-    # One flat session at a time, since each holds the whole design, with the
-    # partition's own sessions beside it.
+    # Two flat sessions at a time, each holding the whole design, with the
+    # partition's own sessions beside them. One at a time, the four flat
+    # sessions of run 16 took 3,480 s after the top's sign-off run.
     sessions = {"flat": [], "partition": []}
-    for level in sessions:
+    for level in ("flat", "partition"):
         for mode in arguments.modes:
             for corner in arguments.corners:
                 folder = out / level / mode / corner
@@ -154,7 +155,8 @@ def main():
             print(f"{'done' if code == 0 else 'FAIL':5} {name:24} exit {code}"
                   + (f"  {reasons[0]}" if code != 0 and reasons else ""), flush=True)
 
-    threads = [threading.Thread(target=worker, args=(queue,)) for queue in sessions.values()]
+    queues = [sessions["flat"][0::2], sessions["flat"][1::2], sessions["partition"]]
+    threads = [threading.Thread(target=worker, args=(queue,)) for queue in queues if queue]
     for thread in threads:
         thread.start()
     for thread in threads:

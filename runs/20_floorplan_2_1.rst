@@ -222,3 +222,7 @@ The second attempt passed pin access and finished the router's first pass (3,107
    [WARNING FLW-0979] ECO: 1 pins without access, 5 wires taken out, routing again
 
 Both pins are on ring row registers. The third attempt was running when the session ended, so round 2 has no result and no stamp, and the next ``make final-top`` runs the round again from its first step. Since a new pin can appear at each attempt, the wrapper now takes out every signal wire after its third attempt and routes the whole design from its guides, as the partition's ECO stage does (``FLW-0980``). That fallback has not yet run.
+
+``make final-top`` on commit ``284040f`` ran round 2 again from its first step; its steps read the same figures (last setup step +27.39 ps, hold +24.85 ps as that step reads it; 5 cells and 11 nets changed in its setup step). The reroute met the same two pins in the same order (``FLW-0979`` twice), and the third attempt ran to its end without a new one. That attempt, though, began its first pass with 2,253 violations at 10%, the count at which the second attempt had stopped, and ended its 64th pass with exactly 2,253 (394 shorts on M2 and 457 on M3 among them): a router stopped by DRT-1231 leaves its state to the next call in the same session. The first pass of the kept-wire reroute had left 3,107 to 5,421 violations, where the routing stage's pass from guides over every net left 1,458 and ended at 0 (29.8 min). The round's result (``5_2_route_eco2.odb``, 60 min from the start of its steps) was not used, and the make was stopped in round 3's first step.
+
+Since commit ``36769d6`` the top's rounds route every signal net again from its guides (``flow/urbanax_eq/eco_reroute_guides.tcl``): the changed nets take new guides in the incremental window of ``eco_reroute.tcl``, the others keep the routing stage's, and every signal wire is taken out before the detailed router's first call. The retry wrapper has left the tree.

@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
+# Further arguments of both levels' signoff runs, such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci test bench cases model lock signoff clean
 .PHONY: signoff-partition signoff-top scan-shift-partition scan-shift-top xcheck idle-power
@@ -54,11 +56,11 @@ SCAN_INPUTS    = --file scripts/scan_shift.sh --value 'SCAN_CHAINS=$(SCAN_CHAINS
 
 signoff-partition: final-partition
 	$(call check_stage,signoff-partition,$(call SIGNOFF_INPUTS,eq_partition) --after $(STAMP_DIR)/eq_partition/gds.json) \
-	  signoff run signoff/eq_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/eq_partition
+	  signoff run signoff/eq_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eq_partition
 
 signoff-top: final-top
 	$(call check_stage,signoff-top,$(call SIGNOFF_INPUTS,urbanax_eq) --after $(STAMP_DIR)/urbanax_eq/gds.json) \
-	  signoff run signoff/urbanax_eq.toml -j $(SIGNOFF_JOBS) --out build/signoff/urbanax_eq
+	  signoff run signoff/urbanax_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/urbanax_eq
 
 scan-shift-partition: final-partition
 	$(call check_stage,scan-shift-partition,$(SCAN_INPUTS) --after $(STAMP_DIR)/eq_partition/finish.json) \

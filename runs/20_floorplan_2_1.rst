@@ -226,3 +226,31 @@ Both pins are on ring row registers. The third attempt was running when the sess
 ``make final-top`` on commit ``284040f`` ran round 2 again from its first step; its steps read the same figures (last setup step +27.39 ps, hold +24.85 ps as that step reads it; 5 cells and 11 nets changed in its setup step). The reroute met the same two pins in the same order (``FLW-0979`` twice), and the third attempt ran to its end without a new one. That attempt, though, began its first pass with 2,253 violations at 10%, the count at which the second attempt had stopped, and ended its 64th pass with exactly 2,253 (394 shorts on M2 and 457 on M3 among them): a router stopped by DRT-1231 leaves its state to the next call in the same session. The first pass of the kept-wire reroute had left 3,107 to 5,421 violations, where the routing stage's pass from guides over every net left 1,458 and ended at 0 (29.8 min). The round's result (``5_2_route_eco2.odb``, 60 min from the start of its steps) was not used, and the make was stopped in round 3's first step.
 
 Since commit ``36769d6`` the top's rounds route every signal net again from its guides (``flow/urbanax_eq/eco_reroute_guides.tcl``): the changed nets take new guides in the incremental window of ``eco_reroute.tcl``, the others keep the routing stage's, and every signal wire is taken out before the detailed router's first call. The retry wrapper has left the tree.
+
+``make final-top`` on commit ``36769d6`` then ran the rounds from round 2's first step. Figures are the rounds' own, one corner a session, each step reading the database that the step before it wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - read at the start
+     - changes
+     - after its last step
+     - routing every net from guides
+   * - 2
+     - setup -81.04 ps at SS (round 1's routes)
+     - as in the first run of the round; shift step 97 cells
+     - setup +27.39 ps, hold +24.85 ps
+     - 13,237 violations after the first pass, 0 after the seventh (about 35 min)
+   * - 3
+     - setup +10.73 ps, hold at FF -11.95 ps, shift hold +4.62 ps
+     - setup 13 cells, hold at FF 28 cells
+     - setup +20.11 ps, hold +25.47 ps
+     - 13,353 after the first pass, 0 after the fifth (about 40 min)
+   * - 4
+     - setup +20.52 ps, hold at FF +19.96 ps, shift hold +19.32 ps
+     - 4 delay cells on ``lite_clk`` port registers (2 of 89 more than 100 ps before the mean of 549.2 ps); hold at FF 2 cells
+     - setup +20.52 ps, hold +24.40 ps
+     - 13,474 after the first pass, 0 after the seventh (33.3 min in the router)
+
+Routed from guides, round 2 lost 16.7 ps of setup against its own last figure, and rounds 3 and 4 none.

@@ -252,5 +252,10 @@ Since commit ``36769d6`` the top's rounds route every signal net again from its 
      - 4 delay cells on ``lite_clk`` port registers (2 of 89 more than 100 ps before the mean of 549.2 ps); hold at FF 2 cells
      - setup +20.52 ps, hold +24.40 ps
      - 13,474 after the first pass, 0 after the seventh (33.3 min in the router)
+   * - 5
+     - setup +15.38 ps, hold at FF -8.36 ps, shift hold -8.73 ps
+     - setup 58 cells to its 40 ps margin, shift 20 cells, hold at FF 65 cells, last setup step 4 cells
+     - setup +40.57 ps, hold +24.99 ps
+     - 13,933 after the first pass, 0 after the eighth (33.7 min in the router)
 
-Routed from guides, round 2 lost 16.7 ps of setup against its own last figure, and rounds 3 and 4 none.
+Routed from guides, setup at SS moved from each round's last figure to the next round's first by -16.66 ps (round 2), +0.41 ps (round 3) and -5.14 ps (round 4), and hold at FF, from each round's FF step to the next round's first reading, by -32.11 ps (+20.16 to -11.95), +3.57 ps and -28.70 ps. The routing from guides therefore still costs hold at FF, which the next round repairs; round 5's routed result has had no round after it.

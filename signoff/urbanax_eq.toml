@@ -38,11 +38,15 @@ stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
 
 # CROSSINGS
-# Synthesis merges the top bit of the write pointer's Gray code with the same
-# bit of its binary count, so that register stands for it.
+# Synthesis merges the top bit of each pointer's Gray code with the same bit
+# of its binary count (a Gray code's top bit is the binary top bit), so that
+# register stands for it: write_binary[3] for the write pointer and, since
+# the read side holds its pointer after a core reset, read_binary[3] for the
+# read pointer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dfe_ingest.u_fifo.read_gray", "u_dfe_ingest.u_fifo.write_gray", "u_dfe_ingest.u_fifo.write_binary[3]"]
+from = ["u_dfe_ingest.u_fifo.read_gray", "u_dfe_ingest.u_fifo.write_gray", "u_dfe_ingest.u_fifo.write_binary[3]",
+        "u_dfe_ingest.u_fifo.read_binary[3]"]
 reason = "Gray-coded pointers of the sample FIFO, each bit through its own two-stage synchronizer"
 
 [[crossing]]

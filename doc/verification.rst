@@ -341,6 +341,8 @@ A later draw over the partition's control logic, taken after the row shifts and 
 
 We did not rerun sign-off's mutant check after adding the bursts, so its new counts are not known.
 
+Run 20's sign-off draws, on the RTL with those bursts, caught 29 of 30 and 18 of 20 at the partition, and 28 of 30 and 17 of 20 at the top. The top's survivors are all-modules 1 and 2 and control 104 and 110, which are top 1, 2, 100 and 108 above, and control 95: the weight exponent's clamp of ``covariance_estimator.sv`` line 1060 writing 1 instead of 0, in ``u_partition3``. Corner bursts 62 and 64 show that mutant at the partition; no run of the top's bench shows it in ``u_partition3``, and which partitions those bursts reach in the top's runs has not been read. It is an open miss, which needs a better test at the top.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 

@@ -259,3 +259,46 @@ Since commit ``36769d6`` the top's rounds route every signal net again from its 
      - 13,933 after the first pass, 0 after the eighth (33.7 min in the router)
 
 Routed from guides, setup at SS moved from each round's last figure to the next round's first by -16.66 ps (round 2), +0.41 ps (round 3) and -5.14 ps (round 4), and hold at FF, from each round's FF step to the next round's first reading, by -32.11 ps (+20.16 to -11.95), +3.57 ps and -28.70 ps. The routing from guides therefore still costs hold at FF, which the next round repairs; round 5's routed result has had no round after it.
+
+Top sign-off
+------------
+
+Finish and GDS took 6 min and 28.8 s. ``make signoff-top SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` on the routed top first failed ``crossings`` on one unlisted crossing, ``u_dfe_ingest.u_fifo.read_binary[3]`` (``core_clk``) to ``u_read_pointer_sync.bit_sync[3].stage1_reg`` (``dfe_clk``): synthesis of the FIFO of commit ``a7b9020`` merges the read pointer's Gray bit 3 with its binary bit 3, as it merged the write pointer's, which the synchronizer entry already listed. Every other check that had ended by then passed. With the bit listed (commit ``8176db7``), the run was started again: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, faults, record), 19 figures written to ``runs/signoff.csv``; setup +25.1 ps, hold +16.1 ps, 33,523 cells at the top after synthesis, cell area 5,314.3 um2, power 89.57 mW, clock slew 31.7 ps at TT, DRC 0 violations on 288 of 1,440 windows (3,589 s of the run's about 60 min).
+
+Its timing, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - +25.1 / +25.0 ps
+     - +258.8 / +25.9 ps
+     - +355.4 / +19.8 ps
+   * - shift
+     - +7,022.0 / +25.0 ps
+     - +7,310.2 / +25.9 ps
+     - +7,448.7 / +16.1 ps
+
+Worst slew 0.3152 ns at SS (``place9205/Y``, limit 0.32). IR drop 1.11% on VDD and 1.01% on VSS. Mutants 28 of 30 over all modules and 17 of 20 in control logic; the survivors are all 1 and 2 and control 104 and 110, the equivalent or power-only mutants of the verification notes, and control 95 (the weight exponent's clamp in ``u_partition3``), which corner bursts 62 and 64 show at the partition and no run of the top's bench shows in ``u_partition3``.
+
+``make flat-timing clock-report`` on the sign-off run's parasitics, with the flat sessions two at a time (8 sessions, about 28 min beside the top's sign-off run):
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  hold WNS   hold TNS endpoints  verdict  (ps)
+   func   slow         25.1         0.0      24.9        0.0     77247  PASS
+   func   fast        355.4         0.0       8.6        0.0     77247  PASS
+   shift  slow       7024.0         0.0      24.9        0.0     77331  PASS
+   shift  fast       7455.4         0.0       8.6        0.0     77331  PASS
+   func   slow   gate enable setup (ps): u_eq_gate0 170.2, u_eq_gate1 228.1, u_eq_gate2 194.8, u_eq_gate3 172.4
+   func   fast   gate enable setup (ps): u_eq_gate0 564.5, u_eq_gate1 593.2, u_eq_gate2 573.9, u_eq_gate3 566.9
+
+The routed setup of the four regional-gate enable paths at SS is 170.2 to 228.1 ps (placed trial, ideal clocks: 619.4 to 630.3 ps). Hold inside the partitions is the same flat as alone at FF (8.6 ps) and 3.3 to 3.4 ps better at SS.
+
+The clock report fails 12 figures: top flops at 504.5 / 509.1 ps at SS in func / shift and 352.9 / 354.5 ps at FF (350), the domain's skew 127.5 ps (100), ``lite_clk`` at 503.1 / 506.8 ps (420) with 94.4 ps of skew at SS and 94.6 ps at FF (80). The regional gates are at 130.2 to 131.3 ps (150), the partitions at 420.9 to 422.2 ps with 43.9 ps of skew (595, 80), the top's skew over its flops 60.4 ps, the partition's own tree 283.2 ps. The ring SRAMs' leads are -12.9 to +7.7 ps at SS, against the plan's 60.
+
+Not run on this top: scan shift, idle power, SLVT share and the utilization check, which ``make signoff`` runs.

@@ -250,12 +250,12 @@ Every run that decided something has a record in this folder. Placed timing is a
      - ``19_rtl_mends.rst``
    * - 20
      - ``eq_partition`` and ``urbanax_eq`` in floorplan revision 2.1 (commit ``9eb6608``), with run 19's synthesized partition
-     - partition routed, sign-off failed on slew (15 pins); after the slew ECO and a reroute of every net SIGNOFF PASS (28 checks, recorded); top rebuilt on the repaired partition with the mended FIFO read side (commit ``a7b9020``)
-     - partition +49.9 at sign-off (+56.3 before the ECO)
+     - partition routed, sign-off failed on slew (15 pins); after the slew ECO and a reroute of every net SIGNOFF PASS (28 checks, recorded); top rebuilt on the repaired partition with the mended FIFO read side (commit ``a7b9020``), five ECO rounds routed from guides, SIGNOFF PASS (29 checks, recorded) once the read pointer's bit 3 was listed as a crossing; flat timing passes, clock report 12 figures over
+     - partition +49.9 at sign-off (+56.3 before the ECO); top +25.1 at sign-off
      - 0
-     - partition +8.6 at sign-off (+11.6 before the ECO)
+     - partition +8.6 at sign-off (+11.6 before the ECO); top +16.1 at sign-off
      - not read
-     - partition router 0
-     - 73,768 (partition)
-     - 10,166 (partition)
+     - partition router 0; top router 0, DRC 0
+     - 73,768 (partition); 33,523 (top)
+     - 10,166 (partition); 5,314 (top)
      - ``20_floorplan_2_1.rst``

@@ -15,21 +15,22 @@ eq_partition,setup_slack_ns,0.049903
 eq_partition,synth_cells,73768
 eq_partition,timed_endpoints,30548
 eq_partition,wire_length_um,361412
-urbanax_eq,bench_full_load_end_ns,114883
+urbanax_eq,bench_full_load_end_ns,117356
 urbanax_eq,bench_full_load_start_ns,81558
 urbanax_eq,bench_idle_end_ns,34996
 urbanax_eq,bench_idle_start_ns,9996
-urbanax_eq,bench_timeslot_cycles,30494
-urbanax_eq,cell_area_um2,5018.1
-urbanax_eq,core_area_um2,138993
-urbanax_eq,die_area_um2,140654
-urbanax_eq,excepted_endpoints,252
+urbanax_eq,bench_interferer_bit_errors,0
+urbanax_eq,bench_timeslot_cycles,32734
+urbanax_eq,cell_area_um2,5314.32
+urbanax_eq,core_area_um2,140749
+urbanax_eq,die_area_um2,142420
+urbanax_eq,excepted_endpoints,316
 urbanax_eq,exceptions,12
-urbanax_eq,hold_slack_ns,0.020006
+urbanax_eq,hold_slack_ns,0.016148
 urbanax_eq,max_delays_ns,1.111
 urbanax_eq,period_ns,1.1111
-urbanax_eq,power_mw,88.5924
-urbanax_eq,setup_slack_ns,0.010246
-urbanax_eq,synth_cells,32430
-urbanax_eq,timed_endpoints,29699
-urbanax_eq,wire_length_um,573952
+urbanax_eq,power_mw,89.5745
+urbanax_eq,setup_slack_ns,0.025109
+urbanax_eq,synth_cells,33523
+urbanax_eq,timed_endpoints,30622
+urbanax_eq,wire_length_um,573541

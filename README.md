@@ -2,13 +2,15 @@
 
 Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection combining, for a multi-RAT baseband SoC. It takes each carrier at two samples per symbol from two antennas, keeps the samples in eight ring SRAMs, and hands every complete burst to one of four identical equalizer partitions. A partition estimates a 5-tap channel and the 4x4 noise covariance from the midamble, whitens the burst, runs two 16-state trellises outward from the midamble and returns 116 soft bits. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts: a top level with the ring SRAMs and four copies of the hardened partition.
 
-![Top level after routing, run 16 (release 1.1)](runs/16_top_routed.jpg)
+![Top level after routing, run 20](runs/20_top_routed.jpg)
+
+**Run 20** lays out the RTL after release 1.1, with its four mends (Since release 1.1), in floorplan revision 2.1 (runs/20_floorplan_2_1.rst). The partition's `signoff run --record` gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, clock slew 55.6 ps at TT. The top's `make signoff-top SIGNOFF_ARGS=--record` on commit `8176db7`: SIGNOFF PASS with 29 checks, `lock` and `record` among them (DRC 0 violations, LVS, IR drop 1.11%, mutants 28 of 30 and 17 of 20). Its timing at SS in function: setup +25.1 ps (+258.8 / +355.4 ps at TT / FF, shift +7.02 ns), hold +16.1 ps (the worst of both modes and three corners, shift at FF), worst slew 0.3152 ns against 0.32. Flat timing across both levels passes (setup +25.1 ps at SS, hold +8.6 ps at FF, inside the partitions), and the four regional gates' enable paths have 170.2, 228.1, 194.8 and 172.4 ps of routed setup at SS (`u_eq_gate0` to `u_eq_gate3`). The clock report fails 12 figures (What is open). Scan shift, idle power, SLVT share and utilization of the final databases have not run on run 20; their figures in the table are release 1.1's.
 
 **Release 1.1** is the commit tagged `v1.1` ([doc/release.rst](doc/release.rst)). The design is **not signed off**: the clock report, the project's own check of the specification's clock insertion and skew targets, fails, and its misses stay in `signoff/pending` with their figures, cause and attempts (What is open). In run 16, one `make -j2 signoff` from a clean checkout ([runs/16_release.rst](runs/16_release.rst)), resumed across sessions by the stages' stamps, the partition's `signoff run` gives SIGNOFF PASS with 29 checks and the top's SIGNOFF PASS with 30, `lock` and `record` among them, and every other own check passes.
 
 The top: setup +16.5 ps at SS in function (+178.3 / +250.0 ps at TT / FF, shift +7.04 ns), hold +18.6 ps (the worst of both modes and three corners), slew 0.3162 ns against 0.32, clock slew 29.4 ps at TT, `core_clk` port skew 26.1 ps (55.6), DRC and router clean, LVS, IR drop 1.02% on VDD and 0.90% on VSS, the comparison with the RTL and gate-level simulation. The partition: setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT, IR drop 0.14%, mutants 30 of 30 (control 18 of 20).
 
-![Equalizer partition after routing, run 16 (release 1.1)](runs/16_partition_routed.jpg)
+![Equalizer partition after routing, run 20](runs/20_partition_routed.jpg)
 
 **One build from a clean checkout.** Run 16's build folder began empty under a clean clone of commit `7523d1a`, which built the partition; the release clone took it over at commit `58da124` (run 15) and went on through commits `618623f`, `127a58b` and `c4cd5fc`. Each part in the table below ran to its end once (the fifth ECO round, cut by the end of a session, ran again from its start); where a session ended or a commit changed the flow, the next `make -j2 signoff` went on from the first stage whose inputs' content had changed, and kept the rest (README, Use). Every kept stage's inputs are equal in content to those of the release commit. A second `make -j2 signoff` on commit `c4cd5fc`, in the same clone and build folder right after the first ended, reported every stage, view and check of both levels unchanged, ran none and gave the kept verdicts again in 40 s, ending on the clock report as the first did; the later commits change only records and documents, and `STAMP_PREVIEW` on the release commit lists no stage to run. The parts and their times, at eight flow threads:
 
@@ -50,34 +52,34 @@ The commits after the tag change the RTL of both levels, the flow and the projec
 
 ### What is open
 
-- **The mended RTL is signed off at the partition, not yet at the top** (runs/20_floorplan_2_1.rst). Run 20 routed the partition in floorplan revision 2.1; its first sign-off failed on slew (15 pins, worst 0.347 ns at SS). The partition's slew ECO stage (commit `bb32f4c`) buffered 3 nets and resized one cell on the extracted routes and routed every net again (0 violations). The recorded `signoff run` of that database gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, worst slew 0.259 ns, clock slew 55.6 ps at TT. The top is being built again on those views, with the FIFO's read side mended (commit `a7b9020`). Its placement, tree, repair on the global routes, detailed routing (0 violations) and first ECO round have run. Its second round's own figures are setup +27.39 ps at SS, hold +20.16 ps at FF and shift hold +25.06 ps; the reroute of its nets stopped on a pin without access (DRT-1231), and on a second such pin after it was run again by hand with the wires on the first pin's cell taken out. The rounds now take out the wires on each such cell and route again, and after three attempts route every net from its guides (`flow/urbanax_eq/eco_reroute_retry.tcl`); round 2 has no result yet. Rounds 3 to 5, GDS and sign-off have not run, nor have the project's own checks on the top: flat timing with the regional gate enables' routed setup, the clock report, idle power and scan shift at the top. The top figures in the table below are therefore still those of release 1.1's RTL.
-- **Clock targets.** The routed clock report of run 16, read by the report as it counts since release 1.1, fails 10 figures (runs/16_clock_report_flops.txt; 12 as release 1.1 counted them, runs/16_clock_report.txt): at SS the top flops are reached at 461.5 ps against 350 (run 13: 607.4), the domain's flops span 105.8 ps against 100, and `lite_clk` reaches its flops at 495.8 ps against 420 with 95.6 ps of skew against 80 (97.0 ps at FF); the same in shift. The regional gates pass (130.8 to 131.8 ps against 150), and so do the partitions and the top's skew over its flops (54.7 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree stays at 260.4 ps against the 200 ps of revision 3. Four attempts of revision 3 are in `signoff/pending`, which gives these figures.
-- **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early, so six of the eight ring SRAMs, whose taps are late, keep 1 to 7 ps of lead where the plan gives about 60 ps; `u_ring0` and `u_ring1` lead by 84 ps. Sign-off's timing passes with it.
+- **Run 20 at the top** (runs/20_floorplan_2_1.rst). The top was built again on the repaired partition's views with the FIFO's read side mended (commit `a7b9020`): placement, tree, repair on the global routes, detailed routing (0 violations) and five ECO rounds, each of which now routes every signal net again from its guides (commit `36769d6`, `flow/urbanax_eq/eco_reroute_guides.tcl`; each round's router ended at 0 violations in 33 to 40 minutes). Keeping the unchanged wires had stopped round 2 on pins without access (DRT-1231), and a router run again in the same session after such a stop kept the stopped run's 2,253 markers through 64 passes. The last round's own figures were setup +40.57 ps at SS and hold +24.99 ps. Sign-off's crossings check first failed on `u_dfe_ingest.u_fifo.read_binary[3]`, the read pointer's Gray bit 3 merged with its binary bit by synthesis since commit `a7b9020`, now listed with the write pointer's (`signoff/urbanax_eq.toml`). The top's sign-off run then gave SIGNOFF PASS with 29 checks, and flat timing passes. Not yet run on run 20: scan shift at both levels' final netlists, idle power, SLVT share and the utilization check of the final databases, which `make signoff` runs. In the top's mutant draw, control mutant 95 (`covariance_estimator.sv` line 1060, the weight exponent's clamp writing 1 instead of 0, in `u_partition3`) survives: corner bursts 62 and 64 show it at the partition, while no run of the top's bench shows it in `u_partition3` (which partitions those bursts reach there has not been read). It is an open miss that needs a better test at the top. Top all-modules survivors 1 and 2 and control survivors 104 and 110 are the equivalent or power-only mutants of doc/verification.rst (top 1, 2, 100 and 108 in its numbering).
+- **Clock targets.** The clock report of run 20 fails 12 figures (`make clock-report`; run 16: 10 as the report now counts): at SS the top flops are reached at 504.5 ps in function and 509.1 ps in shift against 350 (run 16: 461.5), and at FF at 352.9 and 354.5 ps; the domain's flops span 127.5 ps against 100 (run 16: 105.8), from the latest top flops to the partitions' flops at about 421 ps; `lite_clk` reaches its flops at 503.1 and 506.8 ps against 420, with 94.4 ps of skew at SS and 94.6 ps at FF against 80. The regional gates pass (130.2 to 131.3 ps against 150), and so do the partitions (420.9 to 422.2 ps against 595, 43.9 ps of skew) and the top's skew over its flops (60.4 ps). On run 14's routed trunk each inverter stage with its wire took 73 to 106 ps at SS, which puts the hub's outputs at about 250 ps before taps, leaves and balancing. The partition's own tree is at 283.2 ps against the 200 ps of revision 3 (run 16: 260.4). Four attempts of revision 3 are in `signoff/pending`, which gives run 16's figures.
+- **The ring SRAMs' lead.** The balancing pads an SRAM's clock only where the SRAM is early. In run 20 no ring SRAM leads its region's flops by the plan's 60 ps: the leads are -12.9 to +7.7 ps at SS (`u_ring0` and `u_ring1` 12.9 and 11.7 ps late; run 16: `u_ring0` and `u_ring1` 84 ps early, the others 1 to 7 ps). Sign-off's timing passes with it.
 - **The soft-bit handshake logic** sits in release 1.1 with the collector's other registers, about 170 um from its port and its output registers; the sixth ECO round makes up for it with a delay on those registers' clock. Since release 1.1 the skid registers stand in the output registers' column (`SOFT_PORT_REGISTERS`), which brings that logic beside the port: on run 17's global routes (runs/17_skid_region.rst) the `soft_ready` paths have +141.2 ps at SS against run 16's -32.5 ps at the same stage. Run 18 routed that top: after its third ECO round the soft-bit output registers read +22.50 ps at SS in the ECO's own extraction (run 16's fifth round: -14.17 ps), and its sixth round read +67.70 ps and added no delay cell, so that round has left the flow (Since release 1.1).
-- **ECO rounds.** Each round routes its changed nets again over the whole die (21 to 37 minutes of each round). With the repair stage before detailed routing, run 18's rounds 3 and 4 started within a picosecond or two of their margins and changed one to three cells each (round 3 left one slew pin, which round 4 took), round 5's 40 ps setup margin only moved hold cells, and round 6 changed nothing. Round 6 has left the flow; whether the top signs off after five rounds is shown only by the next routed top. Two more steps are in view and not taken: the routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix (on run 18 it saw setup +8.15 ps and hold -72.27 ps where one corner at a time reads +5.25 and +3.21 ps), and its second routing costs about 35 minutes; and a round that starts within its margins still routes the die for a change of one cell.
+- **ECO rounds.** Each round routes every signal net again from its guides (33 to 40 minutes in run 20). In run 20 that routing moved setup at SS by -16.7 to +0.4 ps from a round's last figure and cost up to 32 ps of hold at FF, which the next round repaired; the last round's routing has no round after it, and sign-off read hold +16.1 ps after it. The routing stage's own repair after detailed routing loads both corners, so that the generated clocks' latencies mix: on run 20 it read hold -63.09 ps and took setup from +1.55 to -23.43 ps, which round 1 took back. Dropping it would save about 35 minutes and has not been tried.
 
 ## Targets and measured results
 
-Figures are from run 16 (release 1.1): the partition built in that run's build folder (its flow on commit `7523d1a`, its views and sign-off on `58da124`), the top on commits `618623f` to `c4cd5fc` (runs/16_release.rst), unless another run is named. They are figures of release 1.1's RTL. The throughput row is the bench's on the current RTL.
+Figures are from run 20, the RTL after release 1.1 in floorplan revision 2.1 (runs/20_floorplan_2_1.rst): the partition's `signoff run --record` (recorded in commit `11d4f8e`), the top's `make signoff-top SIGNOFF_ARGS=--record` and `make flat-timing clock-report` on commit `8176db7`. Rows that name run 16 are release 1.1's (runs/16_release.rst) and have not yet run on run 20. The throughput row is the bench's on the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | timeslot throughput (`timeslot_cycles`) | 43,200 core cycles | 32,734 | testbench `test=workload`, `BM_UNITS` = 3 |
-| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 71,327 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
-| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 32,430 (estimate missed, ceiling check passes) | run 16, `signoff run` size |
+| partition cells after synthesis | estimate 26,000, ceiling 52,000 (size check 78,000) | 73,768 (estimate missed, ceiling check passes) | run 20, `signoff run` size |
+| top cells, without partitions and macros | estimate 14,000, ceiling 28,000 (size check 42,000) | 33,523 (estimate missed, ceiling check passes) | run 20, `signoff run` size |
 | outline, partition / top | 21,200 to 22,300 / 136,400 to 143,400 um2 | 21,843 / 140,654 um2; revision 2.1 22,298 / 142,420 um2 | run 16, `signoff run` goals; run 20, `make check-floorplan` |
 | utilization, partition / top | 54% / 52% (within a point) | 54.6% / 52.1%; on the mended RTL in revision 2.1 54.9% / 52.4% | run 16, `make utilization`; run 20, `make check-floorplan` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +70.3 ps, hold +5.3 ps, clock slew 49.6 ps at TT. Mended RTL in revision 2.1: SIGNOFF PASS, 28 checks; setup +49.9 ps, hold +8.6 ps, clock slew 55.6 ps at TT, IR drop 0.16% | run 16, `signoff run`; run 20, `signoff run --record` |
-| top setup, both modes, every corner, extracted | 0 ps or better | func +16.5 / +178.3 / +250.0 ps at SS / TT / FF (`soft_ready` to the soft-bit output registers); outputs +106.0 / +299.8 / +395.0 ps; shift +7.04 ns | run 16, `signoff run` |
-| top hold, extracted | 0 ps or better | +18.6 ps, the worst of both modes and three corners (func +49.9 / +35.1 / +20.1 ps at SS / TT / FF, shift +18.6 ps at FF); output hold +21.8 ps at FF | run 16, `signoff run` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; slew 0.3162 ns (0.32), capacitance 21.64 fF (23.04), clock slew 29.4 ps at TT (60), port skew `core_clk` 26.1 ps (55.6) and `lite_clk` 77.3 ps (111.1), DRC and router clean | run 16, `signoff run` |
-| IR drop, partition / top | 1.0% / 2.0% | 0.14% / 1.02% (VDD), 0.90% (VSS) | run 16, `signoff run` ir |
-| clock tree, partition's own | 220 ps planned | 260.4 ps at SS from the partition's pin alone, 42.9 ps of skew (missed; 168.8 ps at FF) | run 16, `make clock-report` |
-| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | 12 figures over, against run 14's 21 and run 13's 30: top registers 461.5 ps at SS in func (466.1 in shift) with 113.5 ps of skew, the domain 113.5 ps, `lite_clk` 495.8 ps (511.7 in shift) with 95.6 ps of skew, and 97.0 ps of `lite_clk` skew at FF; the regional gates 130.8 to 131.8 ps (pass; run 13: 275.3 to 279.0), partitions 398.6 to 400.0 ps with 42.9 ps (pass), and at FF every figure but the lite skew passes | run 16, `make clock-report` (runs/16_clock_report.txt) |
-| flat timing across the hierarchy | 0 ps or better | func setup +19.6 / +252.8 ps at SS / FF, shift +7,040.1 / +7,425.3 ps; hold +49.9 ps at SS and +5.3 ps at FF in both modes (the FF figure inside the partitions, equal to the partition alone) | run 16, `make flat-timing` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +49.9 ps, hold +8.6 ps, worst slew 0.259 ns, clock slew 55.6 ps at TT, IR drop 0.16% (run 16, release 1.1: 29 checks, setup +70.3 ps, hold +5.3 ps) | run 20, `signoff run --record` |
+| top setup, both modes, every corner, extracted | 0 ps or better | func +25.1 / +258.8 / +355.4 ps at SS / TT / FF (`u_dispatcher/burst_data[112]`); shift +7.02 ns | run 20, `signoff run` slack |
+| top hold, extracted | 0 ps or better | +16.1 ps, the worst of both modes and three corners (shift at FF; func +25.0 / +25.9 / +19.8 ps at SS / TT / FF) | run 20, `signoff run` slack |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; slew 0.3152 ns (0.32), clock slew 31.7 ps at TT (60), port skew 81.0 ps at the worst clock, DRC 0 and router clean, LVS, power 89.57 mW | run 20, `signoff run` |
+| IR drop, partition / top | 1.0% / 2.0% | 0.16% / 1.11% (VDD), 1.01% (VSS) | run 20, `signoff run` ir |
+| clock tree, partition's own | 220 ps planned | 283.2 ps at SS from the partition's pin alone, 43.9 ps of skew (missed; run 16: 260.4 ps) | run 20, `make clock-report` |
+| clock insertion and skew | top 350, partitions 595, gates 150, skew 80 / 100 across the domain, lite 420 ps | 12 figures over: top flops 504.5 ps at SS in func (509.1 in shift) and 352.9 ps at FF (354.5), the domain's skew 127.5 ps, `lite_clk` 503.1 ps (506.8 in shift) with 94.4 ps of skew at SS and 94.6 ps at FF; the regional gates 130.2 to 131.3 ps (pass), partitions 420.9 to 422.2 ps with 43.9 ps (pass), top skew over its flops 60.4 ps (pass) | run 20, `make clock-report` |
+| flat timing across the hierarchy | 0 ps or better | func setup +25.1 / +355.4 ps at SS / FF, shift +7,024.0 / +7,455.4 ps; hold +24.9 ps at SS and +8.6 ps at FF in both modes (the FF figure inside the partitions, equal to the partition alone); regional gate enables' setup at SS 170.2 / 228.1 / 194.8 / 172.4 ps (`u_eq_gate0` to `3`) | run 20, `make flat-timing` |
 | scan chains | balanced, one tree each | partition 1,830 to 1,831 flops in 4 chains, top 518 to 1,142 in 6 chains; the shift simulation passes on both levels (22 chains) | run 16, `scripts/scan_shift.sh` |
 | SLVT share | at most 32% of cells | 0% of 333,062 cells | run 16, `make slvt-share` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | partition 30 of 30 / 18 of 20; top 28 of 30 / 17 of 20 | run 16, `signoff run` mutants |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20; top 28 of 30 / 17 of 20 (survivors under What is open) | run 20, `signoff run` mutants |
 | line / branch coverage | 90% / 90% | partition 99.5% / 99.0%; top 99.7% / 99.4% | run 16, `signoff run` coverage |
 | four-state simulation | no control output unknown after reset | passes | run 16, `scripts/xcheck.sh` on the RTL |
 | idle power against full load | at most 15% | 7.07% (4.724 against 66.826 mW, standard cells, 100% of nets traced at both levels) | run 16, `scripts/idle_power.sh` on the routed netlists |

@@ -4,7 +4,7 @@ Urbanax-EQ is a 16-carrier GSM uplink MLSE equalizer with interference-rejection
 
 ![Top level after routing, run 20](runs/20_top_routed.jpg)
 
-**Run 20** lays out the RTL after release 1.1, with its four mends (Since release 1.1), in floorplan revision 2.1 (runs/20_floorplan_2_1.rst). The partition's `signoff run --record` gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, clock slew 55.6 ps at TT. The top's `make signoff-top SIGNOFF_ARGS=--record` on commit `8176db7`: SIGNOFF PASS with 29 checks, `lock` and `record` among them (DRC 0 violations, LVS, IR drop 1.11%, mutants 28 of 30 and 17 of 20). Its timing at SS in function: setup +25.1 ps (+258.8 / +355.4 ps at TT / FF, shift +7.02 ns), hold +16.1 ps (the worst of both modes and three corners, shift at FF), worst slew 0.3152 ns against 0.32. Flat timing across both levels passes (setup +25.1 ps at SS, hold +8.6 ps at FF, inside the partitions), and the four regional gates' enable paths have 170.2, 228.1, 194.8 and 172.4 ps of routed setup at SS (`u_eq_gate0` to `u_eq_gate3`). The clock report fails 12 figures (What is open). Scan shift, idle power, SLVT share and utilization of the final databases have not run on run 20; their figures in the table are release 1.1's.
+**Run 20** lays out the RTL after release 1.1, with its four mends (Since release 1.1), in floorplan revision 2.1 (runs/20_floorplan_2_1.rst). The partition's `signoff run --record` gives SIGNOFF PASS with 28 checks: setup +49.9 ps, hold +8.6 ps, clock slew 55.6 ps at TT. The top's `make signoff-top SIGNOFF_ARGS=--record` on commit `8176db7`: SIGNOFF PASS with 29 checks, `lock` among them, and 19 figures written to runs/signoff.csv (DRC 0 violations, LVS, IR drop 1.11%, mutants 28 of 30 and 17 of 20). Its timing at SS in function: setup +25.1 ps (+258.8 / +355.4 ps at TT / FF, shift +7.02 ns), hold +16.1 ps (the worst of both modes and three corners, shift at FF), worst slew 0.3152 ns against 0.32. Flat timing across both levels passes (setup +25.1 ps at SS, hold +8.6 ps at FF, inside the partitions), and the four regional gates' enable paths have 170.2, 228.1, 194.8 and 172.4 ps of routed setup at SS (`u_eq_gate0` to `u_eq_gate3`). The clock report fails 12 figures (What is open). Scan shift, idle power, SLVT share and utilization of the final databases have not run on run 20; their figures in the table are release 1.1's.
 
 **Release 1.1** is the commit tagged `v1.1` ([doc/release.rst](doc/release.rst)). The design is **not signed off**: the clock report, the project's own check of the specification's clock insertion and skew targets, fails, and its misses stay in `signoff/pending` with their figures, cause and attempts (What is open). In run 16, one `make -j2 signoff` from a clean checkout ([runs/16_release.rst](runs/16_release.rst)), resumed across sessions by the stages' stamps, the partition's `signoff run` gives SIGNOFF PASS with 29 checks and the top's SIGNOFF PASS with 30, `lock` and `record` among them, and every other own check passes.
 
